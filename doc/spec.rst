@@ -1,0 +1,338 @@
+.. ==========================================================================
+.. spec.rst : orw_engine specification, datapath, pipeline and floorplan
+.. ==========================================================================
+
+=========================================
+orw_engine specification
+=========================================
+
+1 Design
+========
+
+The engine produces one orthorectified pixel for each cell of a map grid.
+For each cell it interpolates the terrain height bilinearly, projects the
+map point into the descent image with the predicted pose and the pinhole
+intrinsics, and filters the 4 x 4 image neighbourhood of the projected point
+bicubically. The datapath runs on ``core_clk`` at 80 MHz. The register file
+runs on ``reg_clk`` at 25 MHz, asynchronous to it. Ports, registers and
+transfer rules are in ``doc/interface.rst``. This document fixes the
+internal formats, which the reference model (``model/orw_model.py``)
+computes bit for bit, and the pipeline, memories, clocks and floorplan.
+
+The block is implemented flat as one level, ``orw_engine``.
+
+2 Units
+=======
+
+The units are listed in data-flow order below.
+
+=============== ===================== ==================================================================================
+Instance        Module                Function
+=============== ===================== ==================================================================================
+``u_regs``      ``orw_regs``          Register file, holding set, start handshake, shadow registers, status
+``u_walker``    ``orw_grid_walker``   Frame sequence, grid walk, pose accumulators, issue credits
+``u_height``    ``orw_height_interp`` Terrain memories H0 and H1, bilinear height
+``u_proj``      ``orw_projection``    Fold of the intrinsics, height products, reciprocal of depth, image coordinate
+``u_tiles``     ``orw_tile_manager``  Tile slots, lookup, prefetch, requests, fill queues, bank arbiters, banks B0 to B7
+``u_resampler`` ``orw_bicubic``       Window alignment, coefficient tables, 4 x 4 filter
+``u_out``       ``orw_out_pack``      Beat packing and output buffer
+``u_pass``      ``orw_passthrough``   The two pass-through stages
+=============== ===================== ==================================================================================
+
+Memories, clock gates and synchronizers sit behind the wrappers
+``orw_sram_1024x8``, ``orw_sram_512x32``, ``orw_clock_gate``, ``orw_sync``
+and ``orw_reset_sync``.
+
+3 Pipeline
+==========
+
+The stages of one cell with no conflict are listed below. Cycle 1 is the
+cycle in which the walker issues the cell.
+
+====== ====== ==================================================================
+Stage  Cycles Work
+====== ====== ==================================================================
+W      1      Issue the cell, terrain address and fractions to H0 and H1
+H      3      Terrain data after the falling edge, captured; two lerp steps
+P      2      Height products with the H pose column, sums give X, Y, Z
+R      3      Normalize Z, seed, one Newton-Raphson step
+D      2      X and Y times the reciprocal, integer and phase, validity, window
+T      1      Tile lookup, bank grant, 16 bank addresses
+B      1      Bank read, data after the falling edge, window registers
+F      4      Horizontal taps, horizontal sums, vertical taps, vertical sum
+O      1      Pixel into the beat register
+====== ====== ==================================================================
+
+A beat is complete when its fourth cell leaves O, three cycles after its
+first. Stage T is the only stage that stalls. A cell waits there for a
+missing tile or a lost bank grant, and stages W to D hold through one clock
+gate each. Stages B to O never stall, because the walker issues a cell only
+while the output buffer has room for every cell in flight.
+
+Terrain data is valid for one cycle only. A terrain read is therefore issued
+only in a cycle in which stage W advances, its data is captured in the cycle
+it returns by a register that no stall holds, and a held stage H1 takes its
+data from that register.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The ten macros are the kit's 1rw1r SRAMs. They register their inputs on the
+rising edge and give read data after the falling edge.
+
+=========== ===================================== ====================================
+Instances   Macro                                 Use
+=========== ===================================== ====================================
+B0 to B7    ``sky130_sram_1kbyte_1rw1r_8x1024_8`` Image banks, 8 tiles of 32 x 32
+H0, H1      ``sky130_sram_2kbyte_1rw1r_32x512_8`` Terrain patch, 64 x 32 posts
+=========== ===================================== ====================================
+
+In mode ``shift`` (``test_mode`` at 1) every chip select is held inactive.
+
+4.2 Image banks
+---------------
+
+Pixel (x, y) of the tile in slot s, with x and y counted in the image, is
+held in bank (x + 4y) mod 8 at word address {s[2:0], y mod 32, (x mod 32) / 8}.
+A fill beat of eight pixels of one tile row writes one word into every bank.
+A 4 x 4 window with its top-left pixel at (ox, oy) needs exactly two words of
+every bank. Banks (ox + 4oy + t) mod 8, t = 0 to 3, hold window rows 0 and 2
+at column t. The other four banks hold rows 1 and 3 at column
+(b - ox - 4(oy + 1)) mod 8. Port 1 reads rows 0 and 1, and port 0 reads rows
+2 and 3 (the warp's second read) or writes fill data.
+
+4.3 Terrain memories
+--------------------
+
+H0 holds even post rows and H1 odd ones, two horizontally adjacent posts a
+word, the even post in bits [15:0]. Post (x, y) is at word {y / 2 (4 bits),
+x / 2 (5 bits)}. Terrain beat k writes word k of both memories through port 0
+in one cycle. A 2 x 2 neighbourhood needs word (ui / 2) on port 1 and word
+((ui + 1) / 2) on port 0 of each memory, at row vi / 2 of the memory that
+holds row vi and row (vi + 1) / 2 of the other.
+
+5 Datapath formats
+==================
+
+Every value below is a two's complement or unsigned integer. ``>>>`` is an
+arithmetic shift right, which rounds towards minus infinity. A width given in
+brackets is the width that the result is kept at, by dropping upper bits.
+
+5.1 Grid walk and terrain position
+----------------------------------
+
+Cells are walked row by row, j = 0 to GRID_HEIGHT - 1 and i = 0 to
+GRID_WIDTH - 1. The terrain position of cell (i, j) is
+
+* u = U0 + i x DU [16 bits, Q8.8] and v = V0 + j x DV [16 bits, Q8.8],
+* ui = min(u >> 8, 63), fu = u[7:0], or fu = 0 where u >> 8 exceeds 63,
+* vi = min(v >> 8, 31), fv = v[7:0], or fv = 0 where v >> 8 exceeds 31,
+* ui1 = min(ui + 1, 63) and vi1 = min(vi + 1, 31).
+
+5.2 Folded pose
+---------------
+
+At the start of a frame each pose vector w (A, U, V and H, components
+signed 24-bit) is folded with the intrinsics (unsigned Q12.4) as
+
+* w'x = (FX x wx + CX x wz) >>> 4 [32 bits],
+* w'y = (FY x wy + CY x wz) >>> 4 [32 bits],
+* w'z = wz, sign-extended to 32 bits.
+
+The walker keeps E = A' + i x U' + j x V' [32 bits per component] by
+adding U' for each cell and V' for each row.
+
+5.3 Height
+----------
+
+With p(x, y) the signed 16-bit post heights,
+
+* a = p(ui, vi) x (256 - fu) + p(ui1, vi) x fu,
+* b = p(ui, vi1) x (256 - fu) + p(ui1, vi1) x fu,
+* h = (a x (256 - fv) + b x fv + 32768) >>> 16 [16 bits].
+
+5.4 Projection
+--------------
+
+* X = EX + ((h x H'x) >>> 8) [32 bits], and Y and Z alike.
+* The cell's depth is valid when Z > 0 and Z >= ZMIN.
+* For a valid depth, k = floor(log2 Z) (0 to 30), and
+  m = Z >> (k - 15) for k >= 15, else Z << (15 - k), so that m[15] = 1.
+* idx = m[14:8]. The seed r0 = SEED[idx] = round(65536 / (257 + 2 x idx)),
+  8 bits (255 down to 128). round(v) is floor(v + 0.5).
+* e = 2^24 - m x r0 [24 bits], r = (r0 x e) >> 15 [17 bits].
+* xq = (X x r) >>> (k + 8) and yq = (Y x r) >>> (k + 8), kept at full width
+  (41 bits), in Q.8 image pixels.
+
+For an invalid depth the cell is invalid and xq and yq are not used.
+
+5.5 Window and validity
+-----------------------
+
+* x_int = xq >>> 8 and y_int = yq >>> 8, phase_x = xq[7 : 8 - PHASE_BITS]
+  and phase_y likewise.
+* The cell is valid when its depth is valid and -2 <= x_int <= IMAGE_WIDTH + 1
+  and -2 <= y_int <= IMAGE_HEIGHT + 1.
+* The window origin is ox = clamp(x_int - 1, 0, IMAGE_WIDTH - 4) and
+  oy = clamp(y_int - 1, 0, IMAGE_HEIGHT - 4).
+* Tap k (0 to 3) reads column clamp(x_int - 1 + k, 0, IMAGE_WIDTH - 1), which
+  always lies in ox to ox + 3, and row clamp(y_int - 1 + k, 0, IMAGE_HEIGHT - 1)
+  alike. So window pixels outside the image take the nearest edge pixel.
+* The window's tiles are columns ox / 32 and (ox + 3) / 32 and rows oy / 32 and
+  (oy + 3) / 32, at most four tiles.
+
+5.6 Bicubic filter
+------------------
+
+The kernel is Catmull-Rom (a = -0.5). For phase t (0 to 2^PHASE_BITS - 1)
+and tau = t / 2^PHASE_BITS the weights are
+
+* c0 = (-tau^3 + 2 tau^2 - tau) / 2,
+* c2 = (-3 tau^3 + 4 tau^2 + tau) / 2,
+* c3 = (tau^3 - tau^2) / 2.
+
+The coefficients are C0 = round(256 c0), C2 = round(256 c2), C3 = round(256 c3)
+and C1 = 256 - C0 - C2 - C3, signed 10-bit. The table for each PHASE_BITS is
+generated by ``model/gen_tables.py``.
+
+With P[j][k] the tap pixels (row j, column k),
+
+* S_j = sum over k of C_k(phase_x) x P[j][k], and H_j = (S_j + 8) >>> 4 [14 bits],
+* V = sum over j of C_j(phase_y) x H_j,
+* pixel = clamp((V + 2048) >>> 12, 0, 255).
+
+An invalid cell gives pixel 0.
+
+5.7 Phase precision
+-------------------
+
+PHASE_BITS is 6. The accepted range is 5 to 7, and it changes only the
+coefficient tables and the filter's phase inputs, not the throughput.
+
+6 Tile manager
+==============
+
+6.1 Slots
+---------
+
+Each of the eight slots holds a tag (parity, tile column, tile row), a state
+(empty, requested, filling, resident) and the last grid row in which a cell
+at T used it. A lookup hits only a resident slot whose tag equals the cell's
+tile and the frame's parity.
+
+6.2 Requests and fills
+----------------------
+
+A request names a slot, and the slot's state becomes requested. Requests
+enter an order queue, and fill beats are written into the slot at its head
+(or into the terrain memories for a terrain request). The slot turns to
+filling with its first beat, and to resident once its last write has left
+every bank's write queue. Each bank has a write queue of two entries, and
+``fill_ready`` is 1 only while every queue has room.
+
+6.3 Demand miss and eviction
+----------------------------
+
+When a valid cell at T misses, the manager requests each missing tile that
+is neither requested nor filling. The victim slot is, in order of
+preference, an empty slot, a resident slot not used during the current and
+previous grid row, or any resident slot that the cell at T does not use
+(the lowest index). Eviction clears the tag at least one cycle before the
+first write. The cell at T needs at most four slots, so a demand miss always
+makes progress. One request is made per cycle at most, demand first.
+
+6.4 Prefetch
+------------
+
+For each valid cell that leaves D in a grid row j below
+GRID_HEIGHT - PF_ROWS, the manager looks up the tile that holds the point
+(x_int + PF_DX, y_int + PF_DY). If that point lies inside the image and the
+tile is neither resident, requested nor filling, the tile is requested into
+an empty slot, or into a resident slot not used during the current and
+previous grid row. Otherwise nothing is requested. A wrong prediction costs
+only throughput, since a demand miss still fetches what a cell needs.
+
+6.5 Frame start
+---------------
+
+At the start of a frame with KEEP_TILES at 0 the parity toggles. Every slot
+whose tag carries the new parity is emptied, and a fill still owed to such a
+slot is written nowhere (its beats are accepted and dropped).
+
+6.6 Bank arbiter
+----------------
+
+Each bank's port 0 has a weighted round-robin arbiter between its fill
+queue and the warp's second read, after "A Multimedia-Oriented ATM Switch
+Cell Scheduling Algorithm and its Hardware Implementation" (sections 2.2
+and 3, and the appendix). The two requesters carry thermometer priority
+codes of two bits, 11 for the one that holds the highest code and 01 for the
+other. A phase is 16 cycles, counted by a 4-bit counter c. The fill holds the
+highest code in cycle c when bitreverse(c) < ARB_WEIGHT, which is the
+appendix's toggle-tree order, and the warp holds it otherwise. The AND block
+gives Q = OR of (R_i AND P_i) and the XOR block A_i = OR of (Q XOR P_i).
+Equation (6) of the reference is 1 for a requester whose code differs from
+the highest one, so the grant is G_i = R_i AND NOT A_i. A lone requester is
+therefore always granted, and no request gives no grant. The requests and
+codes are registers.
+
+The warp requests a bank in every cycle in which a valid cell sits at T and
+did not miss in the previous cycle. While the cell at T waits for a missing
+tile the warp raises no request, and the fill gets every cycle. A cell
+leaves T only in a cycle in which all eight banks grant the warp.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The two clocks and their periods in each mode are listed below.
+
+============ ======= ======= =======
+Clock        func    shift   Source
+============ ======= ======= =======
+``core_clk`` 12.5 ns 40 ns   port
+``reg_clk``  40 ns   40 ns   port
+============ ======= ======= =======
+
+The clocks are asynchronous. Configuration crosses to the core only at a
+start, as a held holding set qualified by a four-phase handshake whose
+request and acknowledge pass two-stage synchronizers. Status bits cross as
+levels through two-stage synchronizers.
+
+7.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through ``orw_reset_sync``
+(two stages) in its own domain. Minimum length and the behaviour of each
+reset are in the interface document, section 7.
+
+7.3 Modes and scan
+------------------
+
+Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has both
+at 1, both clocks at 40 ns, clock gates open through their test enable,
+reset synchronizers bypassed and SRAM chip selects inactive. There are eight
+mux-D scan chains, chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``.
+No chain crosses clocks, and no chain ends on a synchronizer's first stage.
+
+7.4 Long-life grade
+-------------------
+
+The grade is applied in the constraints. The derates are listed below.
+
+================ ========== ========== ==========================
+Corner           Cells      Nets       SRAMs (typical view only)
+================ ========== ========== ==========================
+ss_100C_1v60     1.13/0.95  1.05/0.95  1.18/0.90
+ff_n40C_1v95     1.05/0.95  1.05/0.95  1.10/0.90
+================ ========== ========== ==========================
+
+The late cell derate at the slow corner is 5% OCV plus 8% aging. The maximum
+transition is 1.0 ns on data and 0.5 ns on clock paths. Clock trunk nets, from
+each root up to the inputs of the last buffer level, are routed on met3 and
+met4 at double width and spacing. Leaf nets use the default rule.
