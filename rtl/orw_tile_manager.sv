@@ -1,0 +1,526 @@
+// ==============================================================================
+// orw_tile_manager.sv : tile slots, lookup, fills and image banks
+// ==============================================================================
+
+module orw_tile_manager #(
+  parameter int PHASE_BITS = 6
+) (
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  test_mode,
+
+  // Stage T record
+  input  logic                  t_cell,
+  input  logic                  t_ok,
+  input  logic                  t_last,
+  input  logic [9:0]            t_row,
+  input  logic [11:0]           t_ox,
+  input  logic [11:0]           t_oy,
+  input  logic [7:0]            t_sel_x,
+  input  logic [7:0]            t_sel_y,
+  input  logic [PHASE_BITS-1:0] t_phase_x,
+  input  logic [PHASE_BITS-1:0] t_phase_y,
+  input  logic [12:0]           t_x_int,
+  input  logic [12:0]           t_y_int,
+
+  // Frame sequence
+  input  logic                  frame_new,
+  input  logic                  frame_active,
+  input  logic                  terrain_request,
+
+  // Shadow configuration
+  input  logic [11:0]           cfg_image_width,
+  input  logic [11:0]           cfg_image_height,
+  input  logic [9:0]            cfg_grid_height,
+  input  logic [4:0]            cfg_arb_weight,
+  input  logic [11:0]           cfg_pf_dx,
+  input  logic [11:0]           cfg_pf_dy,
+  input  logic [7:0]            cfg_pf_rows,
+
+  // Fill stream and tile requests
+  input  logic                  fill_valid,
+  input  logic [63:0]           fill_data,
+  output logic                  fill_ready,
+  output logic                  treq_valid,
+  output logic [31:0]           treq_data,
+  input  logic                  treq_ready,
+
+  // Stall, terrain and status
+  output logic                  advance,
+  output logic                  terrain_write,
+  output logic [8:0]            terrain_address,
+  output logic [63:0]           terrain_data,
+  output logic                  terrain_done,
+  output logic                  tiles_idle,
+
+  // Stage B record and bank data
+  output logic                  b_cell,
+  output logic                  b_ok,
+  output logic                  b_last,
+  output logic [PHASE_BITS-1:0] b_phase_x,
+  output logic [PHASE_BITS-1:0] b_phase_y,
+  output logic [7:0]            b_sel_x,
+  output logic [7:0]            b_sel_y,
+  output logic [2:0]            b_rot_x,
+  output logic                  b_rot_y,
+  output logic [63:0]           bank_rdata0,
+  output logic [63:0]           bank_rdata1
+);
+
+  localparam logic [1:0] SLOT_EMPTY     = 2'd0;
+  localparam logic [1:0] SLOT_REQUESTED = 2'd1;
+  localparam logic [1:0] SLOT_FILLING   = 2'd2;
+  localparam logic [1:0] SLOT_RESIDENT  = 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Slot table
+  // ---------------------------------------------------------------------------
+
+  // Each tag also keeps its column and row minus one, so that the second
+  // window column and row compare without an adder in stage T.
+  logic [7:0][1:0] slot_state;
+  logic [7:0]      slot_parity;
+  logic [7:0][5:0] slot_column;
+  logic [7:0][5:0] slot_row;
+  logic [7:0][5:0] slot_column_before;
+  logic [7:0][5:0] slot_row_before;
+  logic            parity;
+
+  logic            issue;
+  logic [2:0]      issue_slot;
+  logic [5:0]      issue_column;
+  logic [5:0]      issue_row;
+  logic            first_beat;
+  logic [2:0]      first_beat_slot;
+  logic            fill_done;
+  logic [2:0]      fill_done_slot;
+
+  // A frame start empties every slot of the new parity, whatever else
+  // happens to it in that cycle.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_state         <= '0;
+      slot_parity        <= '0;
+      slot_column        <= '0;
+      slot_row           <= '0;
+      slot_column_before <= '0;
+      slot_row_before    <= '0;
+      parity             <= 1'b0;
+    end else begin
+      if (frame_new) begin
+        parity <= ~parity;
+      end
+
+      for (int slot = 0; slot < 8; slot++) begin
+        if (frame_new && slot_state[slot] != SLOT_EMPTY && slot_parity[slot] == ~parity) begin
+          slot_state[slot]         <= SLOT_EMPTY;
+        end else if (issue && issue_slot == 3'(slot)) begin
+          slot_state[slot]         <= SLOT_REQUESTED;
+          slot_parity[slot]        <= parity;
+          slot_column[slot]        <= issue_column;
+          slot_row[slot]           <= issue_row;
+          slot_column_before[slot] <= issue_column - 6'd1;
+          slot_row_before[slot]    <= issue_row - 6'd1;
+        end else if (fill_done && fill_done_slot == 3'(slot)) begin
+          slot_state[slot]         <= SLOT_RESIDENT;
+        end else if (first_beat && first_beat_slot == 3'(slot)) begin
+          slot_state[slot]         <= SLOT_FILLING;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lookup
+  // ---------------------------------------------------------------------------
+
+  // Window tiles, indexed by {second row, second column}
+  logic [5:0]      column0;
+  logic [5:0]      row0;
+  logic            column_cross;
+  logic            row_cross;
+  logic [7:0]      slot_current;
+  logic [7:0]      slot_resident;
+  logic [7:0]      slot_pending;
+  logic [1:0][7:0] column_match;
+  logic [1:0][7:0] row_match;
+  logic [3:0][7:0] tile_hit_slots;
+  logic [3:0][7:0] tile_wait_slots;
+  logic [3:0]      tile_hit;
+  logic [3:0]      tile_waiting;
+  logic [3:0][2:0] tile_slot;
+  logic            all_hit;
+
+  assign column0      = t_ox[10:5];
+  assign row0         = t_oy[10:5];
+  assign column_cross = t_ox[4:0] > 5'd28;
+  assign row_cross    = t_oy[4:0] > 5'd28;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_current[slot]    = slot_parity[slot] == parity;
+      slot_resident[slot]   = (slot_state[slot] == SLOT_RESIDENT) & slot_current[slot];
+      slot_pending[slot]    = ((slot_state[slot] == SLOT_REQUESTED) | (slot_state[slot] == SLOT_FILLING))
+                            & slot_current[slot];
+      column_match[0][slot] = slot_column[slot] == column0;
+      column_match[1][slot] = column_cross ? (slot_column_before[slot] == column0) : column_match[0][slot];
+      row_match[0][slot]    = slot_row[slot] == row0;
+      row_match[1][slot]    = row_cross ? (slot_row_before[slot] == row0) : row_match[0][slot];
+    end
+
+    for (int tile = 0; tile < 4; tile++) begin
+      tile_hit_slots[tile]  = column_match[tile % 2] & row_match[tile / 2] & slot_resident;
+      tile_wait_slots[tile] = column_match[tile % 2] & row_match[tile / 2] & slot_pending;
+      tile_hit[tile]        = |tile_hit_slots[tile];
+      tile_waiting[tile]    = |tile_wait_slots[tile];
+      tile_slot[tile][0]    = |(tile_hit_slots[tile] & 8'b1010_1010);
+      tile_slot[tile][1]    = |(tile_hit_slots[tile] & 8'b1100_1100);
+      tile_slot[tile][2]    = |(tile_hit_slots[tile] & 8'b1111_0000);
+    end
+  end
+
+  assign all_hit = &tile_hit;
+
+  // ---------------------------------------------------------------------------
+  // Bank arbiter codes and requests
+  // ---------------------------------------------------------------------------
+
+  // The fill holds the highest code in the cycles of the 16-cycle phase whose
+  // bit-reversed count is below the weight.
+  logic [3:0] phase;
+  logic [3:0] phase_next;
+  logic       fill_top;
+  logic       missed;
+  logic       fill_request;
+  logic       warp_request;
+  logic [1:0] fill_code;
+  logic [1:0] warp_code;
+
+  assign phase_next = phase + 4'd1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      phase    <= '0;
+      fill_top <= 1'b0;
+    end else begin
+      phase    <= phase_next;
+      fill_top <= {1'b0, phase_next[0], phase_next[1], phase_next[2], phase_next[3]} < cfg_arb_weight;
+    end
+  end
+
+  assign fill_code    = {fill_top, 1'b1};
+  assign warp_code    = {~fill_top, 1'b1};
+  assign warp_request = t_cell & t_ok & ~missed;
+
+  // ---------------------------------------------------------------------------
+  // Image banks
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]  window_rotation;
+  logic [7:0]  grant_fill;
+  logic [7:0]  grant_warp;
+  logic [9:0]  write_address;
+  logic [63:0] write_data;
+
+  assign window_rotation = {t_ox[2] ^ t_oy[0], t_ox[1:0]};
+
+  // Bank b holds window column (b - ox - 4 oy) mod 8 of rows 0 and 2 when
+  // that is below 4, else column - 4 of rows 1 and 3. Port 1 reads the upper
+  // row and port 0 the lower one.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic [2:0] offset;
+    logic [5:3] column_sum;
+    logic [5:0] row_sum1;
+    logic [5:0] row_sum0;
+    logic [3:0] select1;
+    logic [3:0] select0;
+    logic [2:0] slot1;
+    logic [2:0] slot0;
+    logic [9:0] warp_address1;
+    logic [9:0] warp_address0;
+    logic [1:0] grant;
+    logic       port0_enable;
+    logic [9:0] port0_addr;
+
+    assign offset     = 3'(bank) - window_rotation;
+    assign column_sum = 3'(({1'b0, t_ox[4:0]} + {4'b0, offset[1:0]}) >> 3);
+    assign row_sum1   = {1'b0, t_oy[4:0]} + {5'b0, offset[2]};
+    assign row_sum0   = {1'b0, t_oy[4:0]} + {4'b0, 1'b1, offset[2]};
+    assign select1    = 4'b0001 << {row_sum1[5], column_sum[5]};
+    assign select0    = 4'b0001 << {row_sum0[5], column_sum[5]};
+
+    // Decoded slot select
+    always_comb begin
+      slot1 = '0;
+      slot0 = '0;
+      for (int tile = 0; tile < 4; tile++) begin
+        slot1 |= {3{select1[tile]}} & tile_slot[tile];
+        slot0 |= {3{select0[tile]}} & tile_slot[tile];
+      end
+    end
+
+    assign warp_address1 = {slot1, row_sum1[4:0], column_sum[4:3]};
+    assign warp_address0 = {slot0, row_sum0[4:0], column_sum[4:3]};
+
+    orw_bank_arbiter u_arbiter (
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .request ({warp_request, fill_request}),
+      .code    ({warp_code, fill_code}),
+      .grant   (grant)
+    );
+
+    assign grant_fill[bank] = grant[0];
+    assign grant_warp[bank] = grant[1];
+    assign port0_enable     = grant[0] | grant[1];
+    assign port0_addr       = grant[0] ? write_address : warp_address0;
+
+    orw_sram_1024x8 u_bank (
+      .clk          (core_clk),
+      .test_mode    (test_mode),
+      .port0_enable (port0_enable),
+      .port0_write  (grant[0]),
+      .port0_addr   (port0_addr),
+      .port0_wdata  (write_data[8*bank +: 8]),
+      .port0_rdata  (bank_rdata0[8*bank +: 8]),
+      .port1_enable (warp_request),
+      .port1_addr   (warp_address1),
+      .port1_rdata  (bank_rdata1[8*bank +: 8])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Advance and stage B
+  // ---------------------------------------------------------------------------
+
+  logic cell_fresh;
+
+  assign advance = ~t_cell | ~t_ok | (all_hit & (&grant_warp));
+
+  // An invalid cell passes to B with no lookup, request or read.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      b_cell     <= 1'b0;
+      b_ok       <= 1'b0;
+      b_last     <= 1'b0;
+      missed     <= 1'b0;
+      cell_fresh <= 1'b0;
+    end else begin
+      b_cell     <= t_cell & advance;
+      b_ok       <= t_ok;
+      b_last     <= t_last;
+      missed     <= t_cell & t_ok & ~all_hit;
+      cell_fresh <= advance;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    b_phase_x <= t_phase_x;
+    b_phase_y <= t_phase_y;
+    b_sel_x   <= t_sel_x;
+    b_sel_y   <= t_sel_y;
+    b_rot_x   <= t_ox[2:0];
+    b_rot_y   <= t_oy[0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot use by grid row
+  // ---------------------------------------------------------------------------
+
+  // The last grid row in which a cell at T used a slot is kept as two flags,
+  // used in the current row and used in the previous one, because rows reach
+  // T in order. Both clear between frames.
+  logic [7:0] slot_in_use;
+  logic [7:0] used_this_row;
+  logic [7:0] used_last_row;
+  logic [7:0] victim_mask;
+  logic [9:0] usage_row;
+  logic       row_change;
+
+  assign slot_in_use = (tile_hit_slots[0] | tile_hit_slots[1] | tile_hit_slots[2] | tile_hit_slots[3])
+                     & {8{t_cell & t_ok}};
+  assign victim_mask = {8{issue}} & (8'b1 << issue_slot);
+  assign row_change  = t_cell & (t_row != usage_row);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      used_this_row <= '0;
+      used_last_row <= '0;
+      usage_row     <= '0;
+    end else begin
+      if (t_cell) begin
+        usage_row <= t_row;
+      end
+
+      if (!frame_active) begin
+        used_this_row <= '0;
+        used_last_row <= '0;
+      end else if (row_change) begin
+        used_this_row <= slot_in_use & ~victim_mask;
+        used_last_row <= used_this_row & ~victim_mask;
+      end else begin
+        used_this_row <= (used_this_row | slot_in_use) & ~victim_mask;
+        used_last_row <= used_last_row & ~victim_mask;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Requests
+  // ---------------------------------------------------------------------------
+
+  // The first missing tile that is neither requested nor filling
+  logic [3:0] tile_needed;
+  logic [1:0] demand_tile;
+  logic       demand_valid;
+  logic [5:0] demand_column;
+  logic [5:0] demand_row;
+  logic [7:0] slot_live;
+  logic [7:0] slot_empty;
+  logic [7:0] slot_spare;
+  logic       request_idle;
+  logic       order_push;
+  logic       order_terrain;
+  logic [2:0] order_slot;
+  logic       order_parity;
+  logic       order_drop;
+  logic       order_room;
+
+  assign tile_needed   = ~tile_hit & ~tile_waiting;
+  assign demand_valid  = t_cell & t_ok & (tile_needed != '0);
+  assign demand_tile   = tile_needed[0] ? 2'd0 :
+                         tile_needed[1] ? 2'd1 :
+                         tile_needed[2] ? 2'd2 : 2'd3;
+  assign demand_column = column0 + 6'(demand_tile[0] & column_cross);
+  assign demand_row    = row0 + 6'(demand_tile[1] & row_cross);
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_empty[slot] = slot_state[slot] == SLOT_EMPTY;
+      slot_live[slot]  = ~slot_empty[slot] & slot_current[slot];
+      slot_spare[slot] = (slot_state[slot] == SLOT_RESIDENT) & ~slot_in_use[slot];
+    end
+  end
+
+  orw_tile_request u_request (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .t_cell           (t_cell),
+    .t_ok             (t_ok),
+    .t_fresh          (cell_fresh),
+    .t_row            (t_row),
+    .t_x_int          (t_x_int),
+    .t_y_int          (t_y_int),
+    .demand_valid     (demand_valid),
+    .demand_column    (demand_column),
+    .demand_row       (demand_row),
+    .cfg_image_width  (cfg_image_width),
+    .cfg_image_height (cfg_image_height),
+    .cfg_grid_height  (cfg_grid_height),
+    .cfg_pf_dx        (cfg_pf_dx),
+    .cfg_pf_dy        (cfg_pf_dy),
+    .cfg_pf_rows      (cfg_pf_rows),
+    .parity           (parity),
+    .slot_live        (slot_live),
+    .slot_empty       (slot_empty),
+    .slot_spare       (slot_spare),
+    .slot_recent      (used_this_row | used_last_row),
+    .slot_column      (slot_column),
+    .slot_row         (slot_row),
+    .issue            (issue),
+    .issue_slot       (issue_slot),
+    .issue_column     (issue_column),
+    .issue_row        (issue_row),
+    .frame_new        (frame_new),
+    .terrain_request  (terrain_request),
+    .treq_valid       (treq_valid),
+    .treq_data        (treq_data),
+    .treq_ready       (treq_ready),
+    .order_push       (order_push),
+    .order_terrain    (order_terrain),
+    .order_slot       (order_slot),
+    .order_parity     (order_parity),
+    .order_drop       (order_drop),
+    .order_room       (order_room),
+    .request_idle     (request_idle)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Fills
+  // ---------------------------------------------------------------------------
+
+  logic fill_idle;
+
+  orw_tile_fill u_fill (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .order_push      (order_push),
+    .order_terrain   (order_terrain),
+    .order_slot      (order_slot),
+    .order_parity    (order_parity),
+    .order_drop      (order_drop),
+    .order_room      (order_room),
+    .frame_new       (frame_new),
+    .drop_parity     (~parity),
+    .fill_valid      (fill_valid),
+    .fill_data       (fill_data),
+    .fill_ready      (fill_ready),
+    .first_beat      (first_beat),
+    .first_beat_slot (first_beat_slot),
+    .fill_done       (fill_done),
+    .fill_done_slot  (fill_done_slot),
+    .write_request   (fill_request),
+    .write_address   (write_address),
+    .write_data      (write_data),
+    .write_grant     (grant_fill[0]),
+    .terrain_write   (terrain_write),
+    .terrain_address (terrain_address),
+    .terrain_data    (terrain_data),
+    .terrain_done    (terrain_done),
+    .fill_idle       (fill_idle)
+  );
+
+  assign tiles_idle = request_idle & fill_idle;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // Checked at each rising edge out of reset
+  logic [3:0] tile_hits_single;
+
+  always_comb begin
+    for (int tile = 0; tile < 4; tile++) begin
+      tile_hits_single[tile] = (tile_hit_slots[tile] & (tile_hit_slots[tile] - 8'd1)) == '0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+    end else begin
+      window_inside_image : assert (
+        !(t_cell && t_ok) || (!t_ox[11] && !t_oy[11]));
+
+      one_slot_per_tile : assert (
+        &tile_hits_single);
+
+      banks_in_lock_step : assert (
+        grant_fill == {8{grant_fill[0]}} && grant_warp == {8{grant_warp[0]}});
+
+      victim_free : assert (
+        !issue || slot_state[issue_slot] == SLOT_EMPTY || slot_state[issue_slot] == SLOT_RESIDENT);
+
+      first_beat_to_requested : assert (
+        !first_beat || slot_state[first_beat_slot] == SLOT_REQUESTED);
+
+      last_write_to_filling : assert (
+        !fill_done || slot_state[fill_done_slot] == SLOT_FILLING);
+
+      request_inside_image : assert (
+        !treq_valid || treq_data[31]
+        || ({1'b0, treq_data[5:0], 5'd0} < cfg_image_width
+            && {1'b0, treq_data[11:6], 5'd0} < cfg_image_height));
+    end
+  end
+
+endmodule
