@@ -1,0 +1,150 @@
+# ==============================================================================
+# checks.mk : constraint, placement and clock tree checks
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+DESIGN_TOP      ?= orw_engine
+FLOW_DIR        ?= build/flow
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF        ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF          ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEFS       ?= $(FLOW_DIR)/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
+                   $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LIBS       ?= $(FLOW_DIR)/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib \
+                   $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+NETLIST         ?= $(FLOW_DIR)/synth/$(DESIGN_TOP).v
+CELL_LIB_DIR    ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+CONS_DIR         = build/cons
+CHECK_SDC_DIR   ?= constraints
+SIGNOFF_CONFIG   = signoff/$(DESIGN_TOP).toml
+SIGNOFF_OUT     ?= build/signoff/$(DESIGN_TOP)
+PLACED_DEF      ?= $(FLOW_DIR)/place.def
+ROUTED_DEF      ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
+FINAL_NETLIST   ?= $(SIGNOFF_OUT)/layout/final.v
+EARLY_INPUT     ?= $(NETLIST)
+
+CHECK_THREADS   ?= 4
+CHECK_PNR        = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+CHECK_STA        = sta -exit -no_init -no_splash -threads $(CHECK_THREADS)
+CHECK_LEFS       = TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" SRAM_LEFS="$(SRAM_LEFS)"
+
+# Sign-off corners with their roles, and the modes with their constraints
+CHECK_CORNERS    = ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
+CHECK_MODES      = func shift
+
+.PHONY: check-early check-placed check-placed-selftest check-clock-slew \
+        check-clock-slew-selftest check-clock-trunk check-clock-trunk-selftest
+
+# ------------------------------------------------------------------------------
+# Constraints before routing
+# ------------------------------------------------------------------------------
+
+check-early:
+	@mkdir -p $(CONS_DIR)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(CONS_DIR)/early -j $(CHECK_THREADS)
+
+# ------------------------------------------------------------------------------
+# Placed design against floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+check-placed:
+	@mkdir -p $(CONS_DIR)
+	@status=0; \
+	$(CHECK_LEFS) NETLIST=$(NETLIST) PLACED_DEF=$(PLACED_DEF) \
+	  $(CHECK_PNR) scripts/check_placed.tcl > $(CONS_DIR)/check_placed.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|SUMMARY)|rror" $(CONS_DIR)/check_placed.log; \
+	exit $$status
+
+# A copy of the placed DEF with bank B2 mirrored, so that it faces away from
+# the centre, and core_rst_n moved to the south edge. The check must fail on
+# both.
+check-placed-selftest:
+	@mkdir -p $(CONS_DIR)/selftest
+	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	     pins && /^ *- core_rst_n / { moved = 1 } \
+	     moved && /\+ PLACED/ { sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " 242 )"); moved = 0 } \
+	     /^ *- u_tiles\.g_bank\\\[2\\\]\.u_bank\.u_macro / { \
+	       if (!sub(/ FN ;/, " N ;") && !sub(/ N ;/, " FN ;") && !sub(/ FS ;/, " S ;")) sub(/ S ;/, " FS ;") } \
+	     { print }' $(PLACED_DEF) > $(CONS_DIR)/selftest/placed_broken.def
+	@! diff -q $(PLACED_DEF) $(CONS_DIR)/selftest/placed_broken.def > /dev/null
+	@if $(CHECK_LEFS) NETLIST=$(NETLIST) PLACED_DEF=$(CONS_DIR)/selftest/placed_broken.def \
+	    $(CHECK_PNR) scripts/check_placed.tcl > $(CONS_DIR)/selftest/check_placed.log 2>&1; then \
+	  echo "check-placed-selftest: the broken DEF passed"; exit 1; fi
+	@grep -E "^FAIL  (macros/orientation|pins/sides)" $(CONS_DIR)/selftest/check_placed.log
+	@test $$(grep -cE "^FAIL  (macros/orientation|pins/sides)" $(CONS_DIR)/selftest/check_placed.log) -eq 2
+	@echo "check-placed-selftest: the broken DEF fails as it should"
+
+# ------------------------------------------------------------------------------
+# Clock tree slew, every mode and corner, with sign-off parasitics
+# ------------------------------------------------------------------------------
+
+# One timer session for each mode and corner, on the final netlist and the
+# parasitics that the sign-off run extracted.
+define clock_slew_runs
+	@mkdir -p $(CONS_DIR)/clock_slew
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for entry in $(CHECK_CORNERS); do \
+	    corner=$${entry%%:*}; role=$${entry##*:}; \
+	    CLOCK_NETLIST=$(1) CLOCK_SPEF=$(2)/$$corner.spef \
+	    CLOCK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+	    CLOCK_SDC=$(CHECK_SDC_DIR)/$(DESIGN_TOP)_$$mode.sdc DESIGN_TOP=$(DESIGN_TOP) \
+	    SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner SIGNOFF_ROLE=$$role \
+	      $(CHECK_STA) scripts/check_clock_slew.tcl > $(CONS_DIR)/clock_slew/$(3)$$mode.$$corner.log 2>&1 \
+	      || status=1; \
+	    grep -E "^(PASS|FAIL)|rror" $(CONS_DIR)/clock_slew/$(3)$$mode.$$corner.log \
+	      || echo "FAIL  clock_slew/$$mode/$$corner  no verdict, see $(CONS_DIR)/clock_slew/$(3)$$mode.$$corner.log"; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+check-clock-slew:
+	$(call clock_slew_runs,$(FINAL_NETLIST),$(SIGNOFF_OUT)/parasitics,)
+
+# The sign-off parasitics with every capacitance of the clock nets a hundred
+# times larger. The check must fail at every mode and corner.
+check-clock-slew-selftest:
+	@mkdir -p $(CONS_DIR)/selftest/parasitics
+	@for entry in $(CHECK_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  awk '/^\*NAME_MAP/ { map = 1 } /^\*(PORTS|D_NET)/ { map = 0 } \
+	       map && /^\*[0-9]+ / && $$2 ~ /clk/ { clock[$$1] = 1 } \
+	       /^\*D_NET/ { inside = ($$2 in clock) || ($$2 ~ /clk/); caps = 0 } \
+	       /^\*CAP/ { caps = 1 } /^\*(RES|END)/ { caps = 0 } \
+	       inside && caps && $$1 ~ /^[0-9]+$$/ { $$NF = $$NF * 100 } \
+	       { print }' $(SIGNOFF_OUT)/parasitics/$$corner.spef > $(CONS_DIR)/selftest/parasitics/$$corner.spef \
+	    || exit 1; \
+	done
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-slew \
+	    SIGNOFF_OUT=$(CONS_DIR)/selftest FINAL_NETLIST=$(FINAL_NETLIST) CONS_DIR=$(CONS_DIR)/selftest; then \
+	  echo "check-clock-slew-selftest: the heavy clock nets passed"; exit 1; fi
+	@echo "check-clock-slew-selftest: the heavy clock nets fail as they should"
+
+# ------------------------------------------------------------------------------
+# Clock trunk layers and widths in the routed DEF
+# ------------------------------------------------------------------------------
+
+check-clock-trunk:
+	@mkdir -p $(CONS_DIR)
+	@status=0; \
+	$(CHECK_LEFS) ROUTED_DEF=$(ROUTED_DEF) \
+	  $(CHECK_PNR) scripts/check_clock_trunk.tcl > $(CONS_DIR)/check_clock_trunk.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)|^  |rror" $(CONS_DIR)/check_clock_trunk.log; \
+	exit $$status
+
+# A copy of the routed DEF with the non-default rule taken off every net, so
+# that the trunks read at the default width. The check must fail.
+check-clock-trunk-selftest:
+	@mkdir -p $(CONS_DIR)/selftest
+	sed -e 's/ + NONDEFAULTRULE [^ ;]*//' $(ROUTED_DEF) > $(CONS_DIR)/selftest/routed_broken.def
+	@! diff -q $(ROUTED_DEF) $(CONS_DIR)/selftest/routed_broken.def > /dev/null
+	@if $(CHECK_LEFS) ROUTED_DEF=$(CONS_DIR)/selftest/routed_broken.def \
+	    $(CHECK_PNR) scripts/check_clock_trunk.tcl > $(CONS_DIR)/selftest/check_clock_trunk.log 2>&1; then \
+	  echo "check-clock-trunk-selftest: the broken DEF passed"; exit 1; fi
+	@grep -E "^FAIL" $(CONS_DIR)/selftest/check_clock_trunk.log
+	@echo "check-clock-trunk-selftest: the broken DEF fails as it should"
