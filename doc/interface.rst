@@ -185,7 +185,7 @@ The STATUS bits are listed below.
 ============== ===========================================================
 Bit            Meaning
 ============== ===========================================================
-BUSY           A start is pending or a frame runs
+BUSY           A start is pending or latched by the core, or a frame runs
 PENDING        A start has been accepted and not yet taken by the core
 REFUSED        A start was refused since the last clear (sticky)
 TERRAIN_VALID  The terrain memories hold a complete patch
@@ -343,9 +343,11 @@ after a core reset loads the terrain, whatever its LOAD_TERRAIN bit says.
 
 A register-port reset returns every register to its reset value, clears
 PENDING and REFUSED, and holds ``reg_ack`` at 0. A frame in progress
-finishes from the shadow registers. A start whose handshake has already
-reached the core runs, and one that has not is dropped. The handshake
-returns to idle without a transfer.
+finishes from the shadow registers. A start whose request has already
+reached the core is latched there and runs, and one that has not is
+dropped. The handshake returns to idle without a transfer. While a start
+latched by the core still waits to be taken, a new start is refused, so
+that its holding set is not overwritten, although PENDING reads 0.
 
 7.4 Both resets
 ---------------

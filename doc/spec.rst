@@ -260,7 +260,13 @@ only throughput, since a demand miss still fetches what a cell needs.
 
 At the start of a frame with KEEP_TILES at 0 the parity toggles. Every slot
 whose tag carries the new parity is emptied, and a fill still owed to such a
-slot is written nowhere (its beats are accepted and dropped).
+slot is written nowhere (its beats are accepted and dropped). Writes of such
+a fill that already sit in the bank write queues still reach the banks, but
+lose their mark as the fill's last write, so that they can never turn the
+emptied slot, or a later fill of the same slot, resident. A request of the
+new parity that is held on ``treq`` or queued for a fill is dropped alike.
+The walker waits for every fill to end before it starts a frame, so these
+drops are reached only by the tile manager's own unit testbench.
 
 6.6 Bank arbiter
 ----------------
@@ -283,6 +289,26 @@ The warp requests a bank in every cycle in which a valid cell sits at T and
 did not miss in the previous cycle. While the cell at T waits for a missing
 tile the warp raises no request, and the fill gets every cycle. A cell
 leaves T only in a cycle in which all eight banks grant the warp.
+
+6.7 Protocol model
+------------------
+
+The slot protocol and the lookup pipeline are model-checked in Murphi
+(``make model``) at 3 slots, 4 tiles, fills of 2 beats, write queues of 2
+entries and every arbiter weight. The checks cover ownership (a lookup never
+hits a slot under fill or of another frame), data (a hit reads its own tile),
+order (fills land in request order) and deadlock (the cell at T can always
+leave). The models showed three rules that the design keeps.
+
+* A slot turns resident only when its last write has left the write queues.
+  Marking it at the last accepted beat lets a new cell at T read stale data.
+* The warp raises no request in the cycle after a miss. Without that rule an
+  arbiter weight of 0 deadlocks, since the fill never gets the port.
+* A frame start unmarks the queued last write of a dropped fill, as above.
+
+The message model leaves out cycle timing, arbitration and core reset. The
+pipeline model leaves out frames, parity, terrain, the row-based victim age
+and the address arithmetic, and uses windows of two tiles.
 
 7 Clocks, resets and modes
 ==========================
