@@ -1,0 +1,48 @@
+# ==============================================================================
+# ci.mk : continuous integration sequence
+# ==============================================================================
+
+CI_DIR          ?= build/verify/ci
+CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_EARLY_INPUT  ?= $(FLOW_DIR)/stitch.def
+CI_SUB_MAKE      = $(MAKE) --no-print-directory
+CI_STEPS         = signoff flow equiv early placed four-state scan-shift tables
+
+.PHONY: ci
+
+# Every step runs whatever the steps before it gave, and the last line counts
+# them. The sign-off run builds the testbench for most of the time that CI
+# takes, and reads nothing that the flow writes, so it runs beside the other
+# steps. Its results go to a folder of their own, so that a whole sign-off
+# run in build/signoff is kept. The placement check needs the detailed
+# placement, which the place stage adds to the CI flow in seconds.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@step() { \
+	  name=$$1; shift; \
+	  echo "== ci $$name: $$*"; \
+	  start=$$(date +%s); \
+	  if "$$@" 2>&1 | tee $(CI_DIR)/$$name.log; then result=pass; else result=FAIL; fi; \
+	  printf '%-12s %-5s %6d s\n' $$name $$result $$(( $$(date +%s) - start )) > $(CI_DIR)/$$name.result; \
+	}; \
+	step signoff signoff run signoff/$(DESIGN_TOP).toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/signoff -j $(THREADS) \
+	  > /dev/null & \
+	signoff_job=$$!; \
+	step flow       $(CI_SUB_MAKE) ci-flow; \
+	step equiv      $(CI_SUB_MAKE) equiv; \
+	step early      $(CI_SUB_MAKE) check-early EARLY_INPUT=$(CI_EARLY_INPUT); \
+	step placed     $(CI_SUB_MAKE) place check-placed; \
+	step four-state $(CI_SUB_MAKE) four-state; \
+	step scan-shift $(CI_SUB_MAKE) scan-shift; \
+	step tables     python3 model/gen_tables.py --check rtl/orw_tables_pkg.sv; \
+	wait $$signoff_job; \
+	echo "== ci signoff, run beside the steps above"; \
+	cat $(CI_DIR)/signoff.log; \
+	echo; \
+	passed=0; failed=0; \
+	for name in $(CI_STEPS); do \
+	  if grep -qs ' pass ' $(CI_DIR)/$$name.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  cat $(CI_DIR)/$$name.result 2>/dev/null || printf '%-12s %-5s\n' $$name FAIL; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
