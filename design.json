@@ -24,33 +24,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "orw_tb",
-    "files": ["tb/orw_tb.sv"],
+    "files": [
+      "tb/orw_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resident",
+      "+test=passthrough",
+      "+test=resets_core",
+      "+test=resets_reg",
+      "+test=resets_both",
+      "+test=borders",
+      "+test=registers",
+      "+test=review",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/orw_model.py",
   "macros": [
-    {"name": "sky130_sram_1kbyte_1rw1r_8x1024_8", "instances": ["u_tiles.g_bank[*].u_bank.u_macro"], "count": 8},
-    {"name": "sky130_sram_2kbyte_1rw1r_32x512_8", "instances": ["u_height.u_h0.u_macro", "u_height.u_h1.u_macro"], "count": 2}
+    {
+      "name": "sky130_sram_1kbyte_1rw1r_8x1024_8",
+      "instances": [
+        "u_tiles.g_bank[*].u_bank.u_macro"
+      ],
+      "count": 8
+    },
+    {
+      "name": "sky130_sram_2kbyte_1rw1r_32x512_8",
+      "instances": [
+        "u_height.u_h0.u_macro",
+        "u_height.u_h1.u_macro"
+      ],
+      "count": 2
+    }
   ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/orw_engine_func.sdc"]
+    "sdc": [
+      "constraints/orw_engine_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_sustained_cells_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/spec.rst", "doc/interface.rst"]}
+  "goal": {
+    "figure": "bench_sustained_cells_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/spec.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

@@ -238,9 +238,12 @@ every bank's write queue. Each bank has a write queue of two entries, and
 
 When a valid cell at T misses, the manager requests each missing tile that
 is neither requested nor filling. The victim slot is, in order of
-preference, an empty slot, a resident slot not used during the current and
-previous grid row, or any resident slot that the cell at T does not use
-(the lowest index). Eviction clears the tag at least one cycle before the
+preference, an empty slot, a stale resident slot, or any resident slot that
+the cell at T does not use (the lowest index). A resident slot is stale when
+no cell at T read it in the current or previous grid row, and its tile was
+not marked by prefetch (below) in any grid row j with j + PF_ROWS at or
+above the current row. A prefetched tile therefore survives until the
+windows have had time to reach it. A demand request clears the mark. Eviction clears the tag at least one cycle before the
 first write. The cell at T needs at most four slots, so a demand miss always
 makes progress. One request is made per cycle at most, demand first.
 
@@ -251,8 +254,8 @@ For each valid cell that leaves D in a grid row j below
 GRID_HEIGHT - PF_ROWS, the manager looks up the tile that holds the point
 (x_int + PF_DX, y_int + PF_DY). If that point lies inside the image and the
 tile is neither resident, requested nor filling, the tile is requested into
-an empty slot, or into a resident slot not used during the current and
-previous grid row. Otherwise nothing is requested. A wrong prediction costs
+an empty or a stale slot. Otherwise nothing is requested. Either way the
+slot that holds, or is given, the tile is marked with the cell's grid row. A wrong prediction costs
 only throughput, since a demand miss still fetches what a cell needs.
 
 6.5 Frame start

@@ -365,6 +365,39 @@ module orw_tile_manager #(
     end
   end
 
+  // A prefetch point marks where the windows will be PF_ROWS grid rows later,
+  // and they may reach its tile only after the points have moved on. A slot
+  // that holds the point, or is taken for it, is therefore kept until that
+  // row has passed.
+  logic [7:0]       prefetch_slots;
+  logic [7:0][10:0] ahead_end;
+  logic [10:0]      ahead_row;
+  logic [7:0]       used_ahead;
+
+  assign ahead_row = {1'b0, usage_row} + {3'b0, cfg_pf_rows} + 11'd1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ahead_end <= '0;
+    end else begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (!frame_active) begin
+          ahead_end[slot] <= '0;
+        end else if (prefetch_slots[slot]) begin
+          ahead_end[slot] <= ahead_row;
+        end else if (victim_mask[slot]) begin
+          ahead_end[slot] <= '0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      used_ahead[slot] = {1'b0, usage_row} < ahead_end[slot];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Requests
   // ---------------------------------------------------------------------------
@@ -424,13 +457,14 @@ module orw_tile_manager #(
     .slot_live        (slot_live),
     .slot_empty       (slot_empty),
     .slot_spare       (slot_spare),
-    .slot_recent      (used_this_row | used_last_row),
+    .slot_recent      (used_this_row | used_last_row | used_ahead),
     .slot_column      (slot_column),
     .slot_row         (slot_row),
     .issue            (issue),
     .issue_slot       (issue_slot),
     .issue_column     (issue_column),
     .issue_row        (issue_row),
+    .prefetch_slots   (prefetch_slots),
     .frame_new        (frame_new),
     .terrain_request  (terrain_request),
     .treq_valid       (treq_valid),

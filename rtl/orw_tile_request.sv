@@ -37,6 +37,7 @@ module orw_tile_request (
   output logic [2:0]      issue_slot,
   output logic [5:0]      issue_column,
   output logic [5:0]      issue_row,
+  output logic [7:0]      prefetch_slots,
 
   // Frame sequence
   input  logic            frame_new,
@@ -169,6 +170,10 @@ module orw_tile_request (
                       & ~treq_valid & order_room & ~frame_new & ~terrain_pending;
   assign issue_column = candidate_column;
   assign issue_row    = candidate_row;
+
+  // Slots that hold the prefetch tile or are taken for it
+  assign prefetch_slots = {8{candidate_valid & ~candidate_demand}}
+                        & (candidate_match | ({8{issue}} & (8'b1 << issue_slot)));
 
   // ---------------------------------------------------------------------------
   // Request channel

@@ -521,6 +521,32 @@ module orw_tile_manager_tb;
     expect_requests("cell at T after the last beat", requests_before, 1);
     cfg_arb_weight = 5'd4;
 
+    // A prefetched tile is kept until its windows arrive. Tile (4, 1) is
+    // fetched for row 3 and read first in row 7, and the prefetch of row 5
+    // must take a stale slot of row 0 rather than this one. Invalid cells
+    // fill the rows in between.
+    start_frame();
+    start_frame();
+    for (int column = 0; column < 8; column++) begin
+      cells.push_back(make_cell(16 + 32 * column, 16, 0));
+    end
+    cells.push_back(make_cell(-10, 16, 1));
+    cells.push_back(make_cell(-10, 16, 2));
+    wait_idle();
+    requests_before = tile_requests;
+    cfg_pf_dy   = 12'd32;
+    cfg_pf_rows = 8'd4;
+    cells.push_back(make_cell(144, 16, 3));
+    wait_idle();
+    cells.push_back(make_cell(-10, 16, 4));
+    cells.push_back(make_cell(176, 16, 5));
+    wait_idle();
+    cfg_pf_rows = 8'd255;
+    cells.push_back(make_cell(-10, 16, 6));
+    cells.push_back(make_cell(144, 40, 7));
+    wait_idle();
+    expect_requests("prefetched tile kept", requests_before, 2);
+
     // Random windows over the whole image, some outside it, in four frames
     // with their own weight, prefetch and fill latency
     for (int frame = 0; frame < 4; frame++) begin
