@@ -53,7 +53,9 @@
       "tb/orw_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_cells.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

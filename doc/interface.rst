@@ -291,7 +291,7 @@ and the image axes, the strip width W is the largest multiple of 4 for which
 (W - 1) x s x max(abs(cos theta), abs(sin theta)) + 4 is at most 97. A
 strip row's windows then span at most four tile columns (or rows, near 90
 and 270 degrees). Examples: s = 1.0 and theta = 0 give W = 92, s = 0.8 gives
-116, and s = 1.1 at 15 degrees gives 84.
+116, and s = 1.1 at 15 degrees gives 88.
 
 6.3 Descent sequence
 --------------------
