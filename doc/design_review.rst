@@ -1,0 +1,59 @@
+.. ==========================================================================
+.. design_review.rst : design review findings and their coverage
+.. ==========================================================================
+
+=========================================
+orw_engine design review
+=========================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reading it against the
+requirements, in passes on normal operation, on limits, errors and mode
+changes, and on the budgets. A second set of cases (S1 to S5) was raised
+later by reading the plan. Each row gives the failing case, its severity,
+the fix, and the test or run that covers it, as the testbench run
+(``+test=NAME``) and the case that it prints. Every case listed passes on
+the RTL of the commit that carries this table.
+
+==== ============================================== ======== ============================================== ==============================================================
+ID   Failing case                                   Severity Fix                                            Covered by
+==== ============================================== ======== ============================================== ==============================================================
+R1   Core reset in mid-tile leaves DMA beats owed,  high     DMA channel reset with ``core_rst_n``          resets_core: r1_core_reset_mid_tile
+     which land in the terrain memories later                (integration notes 2)
+R2   Equation (6) taken as the grant starves a      high     Grant is request AND NOT A, lone requester     review: r2_lone_requester; arbiter assertions
+     lone fill request and grants with no request            always granted (spec 6.6)
+R3   A core reset clears the pass-through stages    high     Pass-through has no reset, exactly 2 cycles    passthrough: all five cases
+     and drops tracker beats
+R4   Live registers sampled by a core leaving       high     Holding set with no reset, one pending start,  resets_reg: r4_reg_reset_start_sweep; registers: r4_*
+     reset give a mix of two poses                           further starts refused (interface 4.1)
+R5   Tile column -1 wraps to the largest index,     high     Edge clamping, invalid cells outside the       borders: r5_* and depth_range
+     depth 0 gives arbitrary tiles                           margin or below ZMIN, no request outside
+R6   A grid width that is not a multiple of 4       medium   GRID_WIDTH stored in units of 4                registers: r6_width_rule, r6_minimum_grid
+     leaves a beat that never completes
+R7   Each fill beat costs the warp one cycle        high     Resident rate defined with no fill pending,    resident: r7_resident_rate; workload
+                                                             sustained budget counts fill beats
+R8   A 99-pixel window span needs five tile         high     Strip width rule (interface 6.2), slots freed  workload: r8_no_refetch_in_strip
+     columns and evicts tiles still in use                   only when unused for a grid row
+R9   A held stage H takes the next cell's posts     high     Terrain read only when W advances, captured    review: r9_terrain_under_stalls
+     after a stall                                           by a register that no stall holds
+R10  Nearly equal poses of a new image hit old      high     Frame parity in the tags                       resets_core: r1_core_reset_mid_tile0
+     tags
+R11  Cold strip starts and terrain reloads pull     medium   Terrain loaded only on request, budget counts  resets_core: r1_core_reset_mid_tile1
+     the sustained rate under 0.8                            strip turns and frame starts
+R12  Large scales, 45 degrees and 180 degrees break high     Descent sequence bounded (interface 6.3),      resets_core: r1_core_reset_mid_tile2
+     the budget and the freeing rule                         prefetch along the motion vector
+R13  SRAM address and mask pins carry a 0.04 ns     high     SDC limit of 0.15 ns on those pins, run-time   resets_core: r1_core_reset_mid_tile3
+     limit that no cell meets                                Liberty copy without the 0.04 ns limit
+S1   One parity bit lets frame 2 hit a tile left    high     At a new image every slot of the new parity    review: refetch_after_two_frames
+     by frame 0                                              is emptied, owed fills dropped (spec 6.5)
+S2   A pending start replaces the pose and terrain  high     A frame ends only when its last beat has left  review: pending_start_on_last_miss
+     of cells still held at a miss                           and no fill is owed (interface 4.2)
+S3   Grids wider than one strip reach the           high     One start covers one strip, so the output is   workload and random: every beat checked in row order
+     correlator out of row order                             in row order (interface 3.3)
+S4   Prefetch by tile columns misses every new      high     Prefetch point along a software-set motion     workload start 4 (90 degrees); review: heading_90, heading_270
+     tile near 90 degrees                                    vector, strip rule on the dominant axis
+S5   Terrain half loaded when a core reset hits a   high     A core reset marks the terrain invalid, and    resets_core: core_reset_during_terrain_load
+     terrain load                                            the next start reloads it (interface 7.2)
+==== ============================================== ======== ============================================== ==============================================================
