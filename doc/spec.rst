@@ -209,8 +209,19 @@ An invalid cell gives pixel 0.
 5.7 Phase precision
 -------------------
 
-PHASE_BITS is 6. The accepted range is 5 to 7, and it changes only the
-coefficient tables and the filter's phase inputs, not the throughput.
+PHASE_BITS is 7. The accepted range is 5 to 7, and it changes only the
+coefficient tables and the filter's phase inputs, not the throughput. It was
+set after the first synthesis to the value whose placed cell count comes
+nearest the planned 38,000, as the table below gives (same flow and
+settings for each, placement at the slow corner).
+
+=========== ============ ============ ==========
+PHASE_BITS  Synthesized  Placed       WNS (ns)
+=========== ============ ============ ==========
+5           29,721       36,079       +0.755
+6           30,495       36,867       +0.827
+7           30,876       37,102       +0.988
+=========== ============ ============ ==========
 
 6 Tile manager
 ==============

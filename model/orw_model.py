@@ -14,7 +14,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_tables
 
-PHASE_BITS = 6
+PHASE_BITS = 7
 TERRAIN_COLUMNS = 64
 TERRAIN_ROWS = 32
 TERRAIN_BEATS = 512

@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module orw_engine #(
-  parameter int PHASE_BITS = 6
+  parameter int PHASE_BITS = 7
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

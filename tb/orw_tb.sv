@@ -38,7 +38,7 @@ module orw_tb;
   localparam int          CTRL_LOAD_TERRAIN = 2;
   localparam int          CTRL_KEEP_TILES   = 4;
 
-  localparam int          PHASE_BITS        = 6;
+  localparam int          PHASE_BITS        = 7;
   localparam int          PHASES            = 1 << PHASE_BITS;
   localparam int          TILE_BEATS        = 128;
   localparam int          TERRAIN_BEATS     = 512;
