@@ -68,7 +68,8 @@
       "+test=borders",
       "+test=registers",
       "+test=review",
-      "+test=random"
+      "+test=random",
+      "+test=resets_both +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -294,8 +294,20 @@ module orw_tile_manager #(
   // ---------------------------------------------------------------------------
 
   logic cell_fresh;
+  logic reset_done;
 
-  assign advance = ~t_cell | ~t_ok | (all_hit & (&grant_warp));
+  // Advance is held at 1 through reset so that every stage gate opens and the
+  // gated valid bits clear on a clock edge. In a simulation from a random
+  // start the reset can be low from the outset with no falling edge, and a
+  // stale valid cell at T would then keep its own gate shut.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      reset_done <= 1'b0;
+    else
+      reset_done <= 1'b1;
+  end
+
+  assign advance = ~reset_done | ~t_cell | ~t_ok | (all_hit & (&grant_warp));
 
   // An invalid cell passes to B with no lookup, request or read.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
