@@ -21,7 +21,7 @@ module orw_out_pack (
 
   localparam int BEATS = 8;
 
-  logic [31:0] buffer [BEATS];
+  logic [BEATS-1:0][31:0] buffer;
   logic [2:0]  write_index;
   logic [2:0]  read_index;
   logic [3:0]  beats_held;
@@ -37,9 +37,16 @@ module orw_out_pack (
   // The beat is assembled in its own buffer entry, so a complete beat needs
   // no further register on its way to the port. The walker's credits keep the
   // entry under assembly clear of the one on the port.
+  // The lanes are written through a decoded enable with constant selects,
+  // because a part-select by a variable lane into an array word was read as
+  // a whole-word write by one of the tools.
   always_ff @(posedge core_clk) begin
-    if (f_cell) begin
-      buffer[write_index][8*lane +: 8] <= f_pixel;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      for (int byte_lane = 0; byte_lane < 4; byte_lane++) begin
+        if (f_cell && write_index == 3'(beat) && lane == 2'(byte_lane)) begin
+          buffer[beat][8*byte_lane +: 8] <= f_pixel;
+        end
+      end
     end
   end
 

@@ -11,8 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/orw_engine.v"
-def   = "build/flow/final/orw_engine.def"
-gds   = "build/flow/final/orw_engine.gds"
+def   = "build/flow/eco/orw_engine.def"
+gds   = "build/flow/eco/orw_engine.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -98,3 +98,15 @@ reason = "single-bit handshake and status signals, each through a two-flop orw_s
 # on the west and east edges. The flow puts a VPWR or VGND pin on each of those
 # ends, and the drop is taken from them, so no power.sources are listed. The
 # 5 mW per SRAM comes from the limits.
+
+# ------------------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+reason = "simulation model of a kit macro, whose read data stays valid 1 ns past the rising edge by a delay"
+
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "simulation model of a kit macro, whose read data stays valid 1 ns past the rising edge by a delay"
