@@ -325,7 +325,9 @@ add one partial tile row and one DMA latency each. The terrain load costs
 Each reset is asserted asynchronously and released in its own clock domain.
 Its minimum length is 8 cycles of ``reg_clk`` (320 ns), the slower clock.
 That covers the two-stage reset synchronizers of both domains and a full
-round trip of the start handshake (about 160 ns).
+round trip of the start handshake (about 160 ns). ``core_clk`` need not run
+while ``core_rst_n`` is asserted. The core takes its reset state
+asynchronously and leaves it only on ``core_clk`` edges after the release.
 
 7.2 Core reset alone
 --------------------
@@ -337,6 +339,14 @@ file, the holding set and PENDING are kept. A start that is pending, or
 whose handshake has not completed, is taken once the core is out of reset.
 A frame that was running is abandoned and is not restarted. The first start
 after a core reset loads the terrain, whatever its LOAD_TERRAIN bit says.
+
+A start accepted at least four ``reg_clk`` cycles before ``core_rst_n`` is
+released is taken as soon as the core leaves reset. Its terrain request is
+on ``treq_valid`` just after the 28th rising edge of ``core_clk``, counting
+the first edge at which ``core_rst_n`` is 1 as the first. The figure is the
+sum of the two-stage reset and request synchronizers, the take, the
+19-cycle fold and the request register, so a change to any of them changes
+it.
 
 7.3 Register-port reset alone
 -----------------------------

@@ -45,6 +45,9 @@ module orw_tb;
 
   localparam real         RESET_NS          = 320.0;
 
+  // core reset release to terrain request
+  localparam int          RELEASE_TO_TREQ   = 28;
+
   // start outcomes
   localparam int          EXPECT_ACCEPT     = 0;
   localparam int          EXPECT_REFUSE     = 1;
@@ -130,11 +133,17 @@ module orw_tb;
   real    reg_period_ns  = 40.0;
   longint core_cycle     = 0;
   longint reg_cycle      = 0;
+  bit     core_clock_on  = 1'b1;
 
+  // Clearing core_clock_on stops core_clk at its next falling edge.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 12.5;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (core_clock_on || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   // The odd start offset keeps the edges of the two clocks apart.
@@ -307,6 +316,7 @@ module orw_tb;
     int          requests;
     int          terrain_requests;
     int          mismatches;
+    logic [31:0] request_words [$];
     longint      first_beat_cycle;
     longint      last_beat_cycle;
 
@@ -1069,20 +1079,26 @@ module orw_tb;
     if (f != null) begin
       f.started = 1'b1;
       f.requests++;
+      f.request_words.push_back(word);
     end
     dma_queue.push_back(request);
   endfunction
+
+  // The channel is reset with core_rst_n and owes nothing afterwards.
+  task automatic dma_reset();
+    dma_queue.delete();
+    dma_beat   = 0;
+    treq_hold  = 1'b0;
+    fill_valid <= 1'b0;
+    fill_data  <= {$urandom, $urandom};
+    treq_ready <= 1'($urandom);
+  endtask
 
   task automatic dma_step();
     int owed;
 
     if (core_rst_n !== 1'b1) begin
-      dma_queue.delete();
-      dma_beat   = 0;
-      treq_hold  = 1'b0;
-      fill_valid <= 1'b0;
-      fill_data  <= {$urandom, $urandom};
-      treq_ready <= 1'($urandom);
+      dma_reset();
       return;
     end
 
@@ -1726,6 +1742,7 @@ module orw_tb;
     logic [31:0] status;
     bit          done;
     int          beats_mark;
+    int          edges;
 
     v               = default_view();
     v.grid_w        = 48;
@@ -1796,6 +1813,53 @@ module orw_tb;
 
     case_begin("core_reset_random");
     random_resets(1'b1, 1'b0, 4);
+    case_end();
+
+    // The clock stops before the reset and runs again only after its
+    // release, so the cells in flight must clear with no clock edge.
+    case_begin("core_reset_clock_stopped");
+    ready_mode      = READY_ALWAYS;
+    dma_gap_percent = 0;
+    run_frame("stopped clock fill", v, 0);
+    start_view("stopped clock", v, CTRL_KEEP_TILES, a);
+    wait_beats(a, a.beats / 2);
+    @(negedge core_clk);
+    core_clock_on = 1'b0;
+    #(core_period_ns + 0.37);
+    assert_core_reset();
+    dma_reset();
+    pix_hold          = 1'b0;
+    core_out_of_reset = 0;
+    #1;
+    if (fill_ready !== 1'b0 || treq_valid !== 1'b0 || pix_valid !== 1'b0)
+      fail($sformatf("core reset with the clock stopped left fill_ready %b treq_valid %b pix_valid %b",
+                     fill_ready, treq_valid, pix_valid));
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    #(2.0 * core_period_ns + 0.37);
+    core_clock_on = 1'b1;
+    run_frame("after stopped clock", w, 0);
+    case_end();
+
+    // A start that waits through the core reset is taken as soon as the core
+    // is out of it, so its terrain request rises on a fixed edge.
+    case_begin("core_reset_release_to_request");
+    program_view(small_view());
+    #3.1;
+    assert_core_reset();
+    repeat (4) @(posedge reg_clk);
+    start_frame("release timing", 0, EXPECT_ACCEPT, a);
+    repeat (8) @(posedge reg_clk);
+    release_core_reset();
+    edges = 0;
+    while (treq_valid !== 1'b1 && edges < 200) begin
+      core_edge();
+      edges++;
+    end
+    if (edges != RELEASE_TO_TREQ || treq_data !== 32'h8000_0000)
+      fail($sformatf("request 0x%08h rose on core_clk edge %0d after the core reset, expected terrain on edge %0d",
+                     treq_data, edges, RELEASE_TO_TREQ));
+    wait_idle();
     case_end();
   endtask
 
@@ -1895,8 +1959,10 @@ module orw_tb;
   task automatic test_resets_reg();
     view_t       v;
     view_t       w;
+    view_t       later;
     Frame        a;
     Frame        b;
+    Frame        c;
     logic [31:0] status;
 
     v          = default_view();
@@ -1937,6 +2003,40 @@ module orw_tb;
 
     case_begin("reg_reset_random");
     random_resets(1'b0, 1'b1, 4);
+    case_end();
+
+    // B is latched by the core behind A when the register port is reset. A
+    // new start must be refused until the core takes B, which then runs with
+    // its own holding set.
+    case_begin("reg_reset_latched_start");
+    ready_mode      = READY_RANDOM;
+    dma_gap_percent = 0;
+    start_view("latched A", v, 0, a);
+    wait_pending_clear();
+    start_view("latched B", w, CTRL_LOAD_TERRAIN, b);
+    repeat (12) @(posedge reg_clk);
+    #(real'(random_range(1, 38)) + 0.29);
+    assert_reg_reset();
+    #(RESET_NS);
+    release_reg_reset();
+    read_status(status);
+    if (status[PENDING] || status[REFUSED] || !status[BUSY])
+      fail($sformatf("STATUS 0x%02h after the register-port reset with B latched, expected BUSY alone", status));
+
+    later         = w;
+    later.x0      = 20.2;
+    later.y0      = 70.9;
+    later.heading = 90.0;
+    later.image_w = 128;
+    program_view(later);
+    start_frame("latched C", 0, EXPECT_REFUSE, c);
+    read_status(status);
+    if (!status[REFUSED] || status[PENDING] || !status[BUSY])
+      fail($sformatf("STATUS 0x%02h after a start while B is latched, expected BUSY and REFUSED", status));
+    if (frames.size() != 2 || a.beats_seen == a.beats)
+      fail("frame A ended before the refused start, so B was no longer latched");
+    wait_idle();
+    reg_wr(ADDR_STATUS_CLEAR, 32'h4);
     case_end();
   endtask
 
@@ -2375,6 +2475,7 @@ module orw_tb;
     Frame  b;
     Frame  c;
     int    weights [0:3];
+    bit    found;
 
     // R2: a lone requester is granted at either extreme weight
     case_begin("r2_lone_requester");
@@ -2522,6 +2623,26 @@ module orw_tb;
     v.y0      = 160.6;
     v.grid_h  = 64;
     run_frame("heading 270", v, 0);
+    case_end();
+
+    // The prefetch point lies 160 pixels right of every window, in tile
+    // columns 6 and 7 of tile row 1, which no window reaches.
+    case_begin("prefetch_beside_windows");
+    ready_mode      = READY_ALWAYS;
+    dma_gap_percent = 0;
+    v               = default_view();
+    v.prefetch_auto = 1'b0;
+    v.prefetch      = {8'd1, 12'd0, 12'd160};
+    start_view("prefetch beside", v, 0, a);
+    wait_idle();
+    for (int column = 6; column <= 7; column++) begin
+      found = 1'b0;
+      foreach (a.request_words[n])
+        if (!a.request_words[n][31] && a.request_words[n][11:0] == {6'd1, 6'(column)})
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("prefetch never requested tile column %0d row 1", column));
+    end
     case_end();
   endtask
 
