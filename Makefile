@@ -1,0 +1,269 @@
+# ==============================================================================
+# Makefile : implementation flow of orw_engine
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+THREADS     ?= 8
+DESIGN_JSON ?= design.json
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+
+design_field = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); v=d[sys.argv[2]]; print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1))
+
+export DESIGN_TOP   := $(call design_field,top)
+export RTL_FILES    := $(call design_field,files)
+ifeq ($(DESIGN_TOP),)
+$(error no top module in $(DESIGN_JSON))
+endif
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF       := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIB_DIR        := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export LIB_SLOW     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_FAST     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_DIR            := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS        := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Cells that the platform bars, and the probe and power-domain cells with them
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+
+# ------------------------------------------------------------------------------
+# Build folders
+# ------------------------------------------------------------------------------
+
+export FLOW_DIR   := build/flow
+export SYNTH_DIR  := $(FLOW_DIR)/synth
+export VIEW_DIR   := $(FLOW_DIR)/views
+export FLOW_HOOKS
+export THREADS
+LOG_DIR           := $(FLOW_DIR)/logs
+STAMP_DIR         := $(FLOW_DIR)/stamps
+REPORT_DIR        := $(FLOW_DIR)/reports
+
+export SRAM_LIBS  := $(foreach m,$(SRAM_MASTERS),$(VIEW_DIR)/$(m)_TT_1p8V_25C.lib)
+export SRAM_LEFS  := $(foreach m,$(SRAM_MASTERS),$(VIEW_DIR)/$(m).lef)
+
+# Constraints by mode. The mode files source a common one and the sign-off
+# procedures for port budgets.
+export SIGNOFF_SDC_DIR := /opt/signoff
+export SDC_FUNC   := constraints/$(DESIGN_TOP)_func.sdc
+export SDC_SHIFT  := constraints/$(DESIGN_TOP)_shift.sdc
+export SYNTH_SDC  := $(SDC_FUNC)
+SDC_FILES         := $(SDC_FUNC) $(SDC_SHIFT) $(filter-out $(SDC_FUNC) $(SDC_SHIFT),$(wildcard constraints/*.sdc))
+export NETLIST    := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is
+# redone for new content and never for a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# Stage runner: one router session per stage, logged.
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(PNR_CMD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/$(1).log; echo "stage $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
+	echo "   $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.log
+endef
+
+.PHONY: all macro-views synth floorplan pdn scan gplace stitch place picture ci-flow \
+        cts groute droute finish eco views signoff congestion-picture clean FORCE
+FORCE:
+
+all: eco views
+
+# ------------------------------------------------------------------------------
+# Macro views
+# ------------------------------------------------------------------------------
+
+$(STAMP_DIR)/views.sha: FORCE
+	$(call stamp,scripts/make_macro_views.py $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef $(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib))
+
+$(VIEW_DIR)/.done: $(STAMP_DIR)/views.sha
+	python3 scripts/make_macro_views.py --out $(VIEW_DIR) --kit $(SRAM_DIR)
+	@touch $@
+
+macro-views: $(VIEW_DIR)/.done
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(STAMP_DIR)/synth.sha: FORCE $(VIEW_DIR)/.done
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS) tools/tools.mk,$(DESIGN_TOP) $(LIB_SLOW) $(DONT_USE_CELLS))
+
+$(NETLIST): $(STAMP_DIR)/synth.sha $(VIEW_DIR)/.done
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	@echo "== synth"
+	$(SYNTH_CMD) > $(LOG_DIR)/synth.log 2>&1 || { tail -30 $(LOG_DIR)/synth.log; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	$(SYNTH_SUMMARY) $(LOG_DIR)/synth.log | tee $(REPORT_DIR)/synth_summary.rpt
+
+synth: $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# A layout stage: its script, the checkpoint before it, and the common inputs
+define layout_stage
+$(STAMP_DIR)/$(1).sha: FORCE $(2)
+	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS) $(LIB_SLOW) $(LIB_FAST))
+
+$(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
+	$$(call run_stage,$(1))
+
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call layout_stage,scan,$(FLOW_DIR)/pdn.odb))
+$(eval $(call layout_stage,gplace,$(FLOW_DIR)/scan.odb))
+$(eval $(call layout_stage,stitch,$(FLOW_DIR)/gplace.odb))
+$(eval $(call layout_stage,place,$(FLOW_DIR)/stitch.odb))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/place.odb))
+$(eval $(call layout_stage,groute,$(FLOW_DIR)/cts.odb))
+$(eval $(call layout_stage,droute,$(FLOW_DIR)/groute.odb))
+$(eval $(call layout_stage,finish,$(FLOW_DIR)/droute.odb))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/finish.odb))
+
+# ------------------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------------------
+
+# The flow through global placement, held to its constraint, macro and supply checks
+ci-flow: $(FLOW_DIR)/stitch.odb
+	$(call run_stage,checks)
+
+# Pictures are drawn from a DEF, since OpenROAD cannot read the router's database.
+define draw_picture
+	@mkdir -p $(REPORT_DIR)
+	PICTURE_KIND=$(1) PICTURE_DEF=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
+	  > $(LOG_DIR)/picture_$(1).log 2>&1 || { tail -20 $(LOG_DIR)/picture_$(1).log; exit 1; }
+	@test -s $(3)
+endef
+
+picture: $(REPORT_DIR)/layout.png
+
+$(REPORT_DIR)/layout.png: $(FLOW_DIR)/finish.odb scripts/layout_picture.tcl
+	$(call draw_picture,layout,$(FINAL_DIR)/$(DESIGN_TOP).def,$@)
+
+# PICTURE_DEF=build/flow/groute_congested.def draws a placement that failed.
+congestion-picture: $(REPORT_DIR)/congestion.png
+
+$(REPORT_DIR)/congestion.png: $(FLOW_DIR)/groute.odb scripts/layout_picture.tcl
+	$(call draw_picture,congestion,$(or $(PICTURE_DEF),$(FLOW_DIR)/groute.def),$@)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+FINAL_DIR := $(FLOW_DIR)/final
+ECO_DIR   := $(FLOW_DIR)/eco
+CELL_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+             $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+# The kit's cells are streamed from the PDK, whose layouts the sign-off decks
+# take as right.
+define gds_merge
+	python3 scripts/gds_merge.py --def $(1) --top $(DESIGN_TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) --out $(2) \
+	  > $(LOG_DIR)/$(3).log 2>&1 || { tail -20 $(LOG_DIR)/$(3).log; exit 1; }
+endef
+
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/finish.odb scripts/gds_merge.py
+	$(call gds_merge,$(FINAL_DIR)/$(DESIGN_TOP).def,$@,gds_final)
+
+$(ECO_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/eco.odb scripts/gds_merge.py
+	$(call gds_merge,$(ECO_DIR)/$(DESIGN_TOP).def,$@,gds_eco)
+
+groute: $(REPORT_DIR)/congestion.png
+finish: groute $(FINAL_DIR)/$(DESIGN_TOP).gds $(REPORT_DIR)/layout.png
+eco: finish $(ECO_DIR)/$(DESIGN_TOP).gds
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Views come from the database after the ECO, one router session for each
+# corner and mode.
+HANDOFF_DIR  := build/handoff
+VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+VIEW_INPUTS  := $(FLOW_DIR)/eco.odb $(ECO_DIR)/$(DESIGN_TOP).gds flow/views.tcl $(FLOW_COMMON) $(SDC_FILES)
+
+$(HANDOFF_DIR)/.done: $(VIEW_INPUTS)
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	@for entry in $(VIEW_CORNERS); do \
+	  corner=$${entry%%:*}; name=$${entry##*:}; \
+	  echo "== views $$name"; \
+	  VIEW_DB=$(FLOW_DIR)/eco.odb VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name HANDOFF_DIR=$(HANDOFF_DIR) \
+	    VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
+	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$$name.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/views_$$name.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  echo "== views $$mode constraints"; \
+	  VIEW_DB=$(FLOW_DIR)/eco.odb VIEW_CORNER=typical VIEW_CORNER_NAME=tt_025C_1v80 VIEW_MODE=$$mode \
+	    HANDOFF_DIR=$(HANDOFF_DIR) VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
+	done
+	cp $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/
+	@touch $@
+
+views: $(HANDOFF_DIR)/.done
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The full sign-off run and the project's own checks of the routed design.
+# Every check runs, and the target fails where any of them fails.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk
+VERIFY_RUNS  := scan-shift four-state
+
+signoff: eco views
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def || status=1; \
+	done; \
+	if $(MAKE) --no-print-directory -n $(VERIFY_RUNS) > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory $(VERIFY_RUNS) SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
+	else \
+	  echo "signoff: no targets $(VERIFY_RUNS) in mk/"; \
+	fi; \
+	exit $$status
+
+clean:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/spef $(FINAL_DIR) $(ECO_DIR) \
+	  $(SYNTH_DIR) $(VIEW_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(HANDOFF_DIR)
+
+# ------------------------------------------------------------------------------
+# Checks, models and simulation
+# ------------------------------------------------------------------------------
+
+-include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,335 @@
+# ==============================================================================
+# common.tcl : common procedures of the stage scripts
+# ==============================================================================
+
+source [file dirname [info script]]/settings.tcl
+
+set design_top  $::env(DESIGN_TOP)
+set out_dir     $::env(FLOW_DIR)
+set report_dir  $out_dir/reports
+file mkdir $report_dir
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+proc read_libraries {} {
+    define_corners slow fast
+    foreach lib [concat $::env(LIB_SLOW) $::env(SRAM_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(LIB_FAST) $::env(SRAM_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc read_physical_libraries {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(SRAM_LEFS) {
+        read_lef $lef
+    }
+}
+
+# The flow sets none of the sign-off variables, so the functional constraints
+# take the slow-corner derates at both corners and leave scan_en free for its
+# buffer tree.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FUNC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Wire values and barred cells
+proc read_layout_setup {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# ------------------------------------------------------------------------------
+# Checkpoints
+# ------------------------------------------------------------------------------
+
+proc load_stage {stage} {
+    read_db $::out_dir/$stage.odb
+    read_libraries
+    read_constraints
+    read_layout_setup
+}
+
+proc save_stage {stage} {
+    write_db $::out_dir/$stage.odb
+    write_def $::out_dir/$stage.def
+}
+
+# ------------------------------------------------------------------------------
+# Clock trunks
+# ------------------------------------------------------------------------------
+
+# A trunk net feeds only buffers, inverters and clock gates, so it runs from the
+# root up to the inputs of the last buffer level. Any net with a register or
+# macro clock pin among its loads is a leaf net.
+proc tree_cell {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    if {$pin eq "A" && [regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master]} {
+        return 1
+    }
+    return [expr {$pin eq "CLK" && [regexp {__s?dlclkp_} $master]}]
+}
+
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend queue [$bterm getNet]
+            }
+        }
+    }
+    set trunks {}
+    set leaves {}
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![tree_cell $iterm]} {
+                incr sinks
+                continue
+            }
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+        if {$sinks} {
+            lappend leaves $net
+        } else {
+            lappend trunks $net
+        }
+    }
+    return [list $trunks $leaves]
+}
+
+# Trunks get the double width and spacing rule, leaves the default one. Run
+# again after any step that may add cells to the tree.
+proc apply_trunk_rule {} {
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule $::trunk_rule] eq "NULL"} {
+        create_ndr -name $::trunk_rule -width $::trunk_width -spacing $::trunk_spacing
+    }
+    set rule [$block findNonDefaultRule $::trunk_rule]
+    lassign [clock_nets] trunks leaves
+    foreach net $trunks {
+        $net setNonDefaultRule $rule
+    }
+    foreach net $leaves {
+        $net setNonDefaultRule NULL
+    }
+    puts "clock trunks: [llength $trunks] nets with $::trunk_rule, [llength $leaves] leaf nets"
+    if {![llength $trunks]} {
+        error "no clock trunk net found"
+    }
+    set ::trunk_net_names [lmap net $trunks {$net getName}]
+    run_hook trunk_layers
+}
+
+# Cells whose npc layer breaks npc.2 against some neighbours keep a site free
+# on each side. Clock buffers and gates keep two, so that trunk wires reach
+# their pins from met3 within a few microns.
+proc set_cell_padding {} {
+    set_placement_padding -masters $::npc_cells -left 1 -right 1
+    set clock_cells [get_lib_cells [concat [lmap name $::clock_buffers {string cat */ $name}] */sky130_fd_sc_hd__sdlclkp_*]]
+    set_placement_padding -masters $clock_cells -left $::clock_cell_padding -right $::clock_cell_padding
+}
+
+# Rising-edge clock arrival at each SRAM clock pin against the mean of the
+# registers of its clock, midway between early and late, at the slow corner
+proc report_macro_clocks {file} {
+    set out [open $file w]
+    puts $out [format "%-44s %-9s %9s %9s %9s" "macro clock pin" clock "arrival" "registers" "offset"]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match clk* [[$iterm getMTerm] getName]]} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+            foreach clock [all_clocks] {
+                set name [get_name $clock]
+                if {![regexp [format {\(%s \^\) r (\S+):(\S+)} $name] $text -> early late]} continue
+                set arrival [expr {($early + $late) / 2}]
+                set mean [mean_clock_arrival $name slow]
+                puts $out [format "%-44s %-9s %9.3f %9.3f %9.3f" [get_full_name $pin] $name $arrival $mean [expr {$arrival - $mean}]]
+            }
+        }
+    }
+    close $out
+}
+
+# Gcells over the adjusted capacity, one marker each in the congestion report
+proc congestion_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set count 0
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $in
+    return $count
+}
+
+# ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+
+# Sign-off reads slew on nets that case analysis holds constant too, and
+# repair skips them. The test controls are freed for this step alone, so the
+# test_mode fanout to the clock gates gets its buffers.
+proc repair_electrical {args} {
+    foreach {port value} $::case_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design -max_utilization $::max_utilization {*}$args
+    foreach {port value} $::case_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Timing repair can take out the buffer behind an input port and hang a
+# register on the port itself. Each such input gets a buffer back, because
+# sign-off wants one between every switching port and its logic.
+proc buffer_bare_inputs {} {
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1} {
+            set master [[[lindex $loads 0] getInst] getMaster]
+            if {[regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)} [$master getName]]} continue
+        }
+        insert_buffer -buffer_cell $::port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+        incr count
+    }
+    puts "port buffers: $count inputs buffered again"
+}
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# Each timing corner takes the kit's rules of its own RC corner. The files are
+# kept for the stages and views that read them.
+proc extract_corners {dir {corners {slow fast}}} {
+    file mkdir $dir
+    foreach corner $corners {
+        extract_parasitics -ext_model_file $::rc_rules_dir/$::rc_rules($corner)
+        write_spef $dir/$::design_top.$corner.spef
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $dir/$::design_top.$corner.spef
+    }
+}
+
+# Tool-specific additions to a stage, kept apart from the flow.
+proc run_hook {name} {
+    set hook $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+proc report_stage {stage} {
+    set file $::report_dir/$stage.rpt
+    report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $file
+    report_checks -path_delay min -scenes fast -digits 3 >> $file
+    report_checks -path_delay max -scenes slow -group_path_count 50 -format end >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_summary $stage
+}
+
+# Cell count, area, utilization and slack of a stage, also kept as a table row
+proc report_summary {stage {timed 1}} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set dbu2  [expr {double([$block getDefUnits]) ** 2}]
+    set cells 0
+    set cell_area 0.0
+    set tap_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu2}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] eq "CORE_WELLTAP"} {
+            set tap_area [expr {$tap_area + $area}]
+        } elseif {![$master isFiller]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu2}]
+    set slacks {- - - - -}
+    if {$timed} {
+        set slacks [list \
+            [format %.3f [worst_slack -max -scene slow]] [format %.2f [total_negative_slack -max -scene slow]] \
+            [format %.3f [worst_slack -max -scene fast]] \
+            [format %.3f [worst_slack -min -scene slow]] [format %.3f [worst_slack -min -scene fast]]]
+    }
+    set row [format "%-10s %8d %12.0f %8.1f %9s %9s %9s %9s %9s" $stage $cells $cell_area \
+        [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] {*}$slacks]
+    set header [format "%-10s %8s %12s %8s %9s %9s %9s %9s %9s" stage cells "area um2" "util %" \
+        "wns slow" "tns slow" "wns fast" "hold slow" "hold fast"]
+    puts $header
+    puts $row
+    set file [open $::report_dir/${stage}_summary.rpt w]
+    puts $file $header
+    puts $file $row
+    close $file
+}
+
+# Worst setup endpoints at the slow corner, counted by the units of their
+# start and end points
+proc report_units {stage {count 2000}} {
+    set file [open $::report_dir/${stage}_units.rpt w]
+    set paths [find_timing_paths -path_delay max -scene slow -group_path_count $count -endpoint_path_count 1]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set from [regsub {\[\d+\]$} [lindex [split [get_full_name [get_property $path startpoint]] ./] 0] ""]
+        set to   [regsub {\[\d+\]$} [lindex [split [get_full_name [get_property $path endpoint]] ./] 0] ""]
+        set key "$from -> $to"
+        if {![info exists worst($key)] || $slack < $worst($key)} {
+            set worst($key) $slack
+        }
+        incr ends($key)
+    }
+    puts $file [format "%-40s %10s %10s" "start unit -> end unit" "endpoints" "worst ns"]
+    foreach key [lsort -command {apply {{a b} {upvar worst worst; expr {$worst($a) < $worst($b) ? -1 : 1}}}} [array names worst]] {
+        puts $file [format "%-40s %10d %10.3f" $key $ends($key) $worst($key)]
+    }
+    close $file
+}

@@ -1,0 +1,68 @@
+# ==============================================================================
+# cts.tcl : clock trees and repair of orw_engine
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+load_stage place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_cell_padding
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The tree builder takes the clock-path limit for the nets inside the tree,
+# and routing on met3 and met4 around the straps added up to 0.09 ns to their
+# slew. The limit is lowered for the build alone and read again after it.
+set_max_transition -clock_path $clock_net_slew [all_clocks]
+
+# The SRAM clock pins are sinks of the register tree, so they are balanced
+# against the registers that launch into and capture from them.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
+report_cts -out_file $report_dir/cts_tree.rpt
+
+apply_trunk_rule
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean register clock arrival, which exists only
+# now, so the constraints are read again.
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set repair_design_args {}
+set repair_timing_args {}
+run_hook repair_design
+run_hook repair_timing
+repair_electrical {*}$repair_design_args
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization {*}$repair_timing_args
+repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization {*}$repair_timing_args
+buffer_bare_inputs
+
+detailed_placement
+check_placement -verbose
+apply_trunk_rule
+
+# ------------------------------------------------------------------------------
+# Save and report
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+save_stage cts
+report_stage cts
+report_units cts
+foreach scene {slow fast} {
+    report_clock_latency -scenes $scene -digits 3 >> $report_dir/cts.rpt
+}
+report_macro_clocks $report_dir/cts_macro_clocks.rpt

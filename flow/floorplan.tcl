@@ -1,0 +1,264 @@
+# ==============================================================================
+# floorplan.tcl : outline, macro field and pins of orw_engine
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_physical_libraries
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design_top
+read_constraints
+read_layout_setup
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc um {value} { expr {$value / double($::dbu)} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+proc snap_down {value pitch {origin 0}} { expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch} }
+proc snap_up {value pitch {origin 0}} { expr {$origin + ceil(($value - $origin) / $pitch - 1e-9) * $pitch} }
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Starting utilization counts the synthesized cells and the macros over the
+# core, so the outline follows the netlist of the first synthesis.
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Bank index from g_bank[N], terrain index from u_hN
+foreach inst $macros {
+    set name [$inst getName]
+    if {[regexp {g_bank\\?\[(\d+)\\?\]} $name -> index]} {
+        set macro(B$index) $inst
+    } elseif {[regexp {u_h(\d)\.} $name -> index]} {
+        set macro(H$index) $inst
+    } else {
+        error "floorplan: macro $name is neither a bank nor a terrain SRAM"
+    }
+}
+if {[lsort [array names macro]] ne {B0 B1 B2 B3 B4 B5 B6 B7 H0 H1}} {
+    error "floorplan: expected banks B0..B7 and terrain H0, H1"
+}
+
+# Top edges of a column's macros, from the north edge down. Each top edge is
+# snapped down to the router's cell grid plus the offset.
+set channel_above {north_channel bank_channel bank_channel passthrough_channel bank_channel}
+proc column_tops {core_top members} {
+    set tops {}
+    set top $core_top
+    foreach member $members channel $::channel_above {
+        set top [expr {$top - [set ::$channel]}]
+        set top [expr {[snap_down [expr {$top - $::top_edge_offset}] $::gcell_pitch] + $::top_edge_offset}]
+        lappend tops $top
+        set top [expr {$top - [um [[$::macro($member) getMaster] getHeight]]}]
+    }
+    return [list $tops $top]
+}
+
+set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+set margin_x  [snap_up $core_margin $site_width]
+set margin_y  [snap_up $core_margin $row_height]
+
+# The west column (H0 and B0..B3 with their channels) sets the least core
+# height. Where the outline at the planned aspect ratio is shorter, the core is
+# made taller, a row at a time, and narrower at the same area.
+set core_height [snap_up [expr {sqrt($core_area * $aspect_ratio)}] $row_height]
+while {1} {
+    set core_top [expr {$margin_y + $core_height}]
+    set bottom [lindex [column_tops $core_top {H0 B0 B1 B2 B3}] 1]
+    if {$bottom - $margin_y >= $south_channel_min} break
+    set core_height [expr {$core_height + $row_height}]
+}
+set core_width  [snap_up [expr {$core_area / $core_height}] $site_width]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+set core   [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_height / $core_width}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ------------------------------------------------------------------------------
+# Macro field
+# ------------------------------------------------------------------------------
+
+# Port 0 (address, clock, select, write enable) lies on the LEF's west edge
+# and port 1 on its east edge. Each column faces its port 0 to the centre, so
+# the west column is mirrored and paired macros face each other.
+set columns {
+    west MY {H0 B0 B1 B2 B3}
+    east R0 {H1 B4 B5 B6 B7}
+}
+
+foreach {side orient members} $columns {
+    lassign [column_tops $core_y1 $members] tops bottom
+    foreach member $members top $tops {
+        set inst $macro($member)
+        set master [$inst getMaster]
+        set width  [um [$master getWidth]]
+        set height [um [$master getHeight]]
+        set y [expr {$top - $height}]
+        if {$side eq "west"} {
+            set x [snap_up [expr {$core_x0 + $edge_channel}] $site_width $core_x0]
+        } else {
+            set x [snap_down [expr {$core_x1 - $edge_channel - $width}] $site_width $core_x0]
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set box($member) [list $x $y [expr {$x + $width}] $top]
+    }
+    if {$bottom - $core_y0 < $south_channel_min} {
+        error "floorplan: the $side column does not fit the core"
+    }
+}
+
+# Widened channel between the second and third bank of each column
+set passthrough_y0 [lindex $box(B2) 3]
+set passthrough_y1 [lindex $box(B1) 1]
+puts [format "pass-through channel: y %.2f to %.2f" $passthrough_y0 $passthrough_y1]
+
+# ------------------------------------------------------------------------------
+# Channel blockages
+# ------------------------------------------------------------------------------
+
+# Soft blockages keep global placement out of the channels between stacked
+# SRAMs, whose mouths otherwise fill with logic and overflow in routing.
+proc soft_blockage {x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setSoft
+}
+
+foreach {upper lower} {H0 B0 B0 B1 B2 B3
+                       H1 B4 B4 B5 B6 B7} {
+    lassign $box($lower) x0 - x1 y0
+    set y1 [lindex $box($upper) 1]
+    soft_blockage $x0 $y0 $x1 $y1
+}
+
+# The strips north and south of each column and its outer edge channel carry
+# only wires. The edge channel stays open at the pass-through channel, where
+# the first and second stages sit.
+foreach {first last} {H0 B3 H1 B7} {
+    lassign $box($first) x0 - x1 y1
+    soft_blockage $x0 $y1 $x1 $core_y1
+    lassign $box($last) x0 y0 x1
+    soft_blockage $x0 $core_y0 $x1 $y0
+    if {$x0 - $core_x0 < $core_x1 - $x1} {
+        set edge [list $core_x0 $x0]
+    } else {
+        set edge [list $x1 $core_x1]
+    }
+    soft_blockage [lindex $edge 0] $core_y0 [lindex $edge 1] $passthrough_y0
+    soft_blockage [lindex $edge 0] $passthrough_y1 [lindex $edge 1] $core_y1
+}
+
+# ------------------------------------------------------------------------------
+# Pass-through stages
+# ------------------------------------------------------------------------------
+
+# The first stage sits by the west pins and the second by the east pins, so
+# the crossing between them gets the full cycle.
+proc stage_region {name pattern x0 y0 x1 y1} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "floorplan: no instance matches $pattern"
+    }
+    puts "region $name: $count instances"
+}
+
+stage_region pass_west u_pass.stage1_* \
+    $core_x0 $passthrough_y0 [expr {$core_x0 + $passthrough_reach}] $passthrough_y1
+stage_region pass_east u_pass.stage2_* \
+    [expr {$core_x1 - $passthrough_reach}] $passthrough_y0 $core_x1 $passthrough_y1
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc ports {args} {
+    set names {}
+    foreach pattern $args {
+        foreach bterm [$::block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+            }
+        }
+    }
+    if {![llength $names]} {
+        error "floorplan: no port matches $args"
+    }
+    return $names
+}
+
+# North edge, between the terrain SRAMs, west to east
+set north_groups [list \
+    fill [ports fill_*] \
+    test [ports core_clk core_rst_n test_mode scan_*] \
+    reg  [ports reg_*] \
+    treq [ports treq_*]]
+set north_x0 [expr {[lindex $box(H0) 2] + $bank_channel}]
+set north_x1 [expr {[lindex $box(H1) 0] - $bank_channel}]
+set north_count 0
+foreach {group names} $north_groups {
+    incr north_count [llength $names]
+}
+set x $north_x0
+foreach {group names} $north_groups {
+    set span [expr {($north_x1 - $north_x0) * [llength $names] / double($north_count)}]
+    set_io_pin_constraint -pin_names $names -region [format "top:%.2f-%.2f" $x [expr {$x + $span}]]
+    set x [expr {$x + $span}]
+}
+
+# South edge, centred
+set pix [ports pix_*]
+set centre [expr {($core_x0 + $core_x1) / 2}]
+set_io_pin_constraint -pin_names $pix -region [format "bottom:%.2f-%.2f" [expr {$centre - 150}] [expr {$centre + 150}]]
+
+# West and east edges, at the height of the widened channel
+set margin [expr {0.1 * ($passthrough_y1 - $passthrough_y0)}]
+set trk_span [format "%.2f-%.2f" [expr {$passthrough_y0 + $margin}] [expr {$passthrough_y1 - $margin}]]
+set_io_pin_constraint -pin_names [ports trk_in_*] -region left:$trk_span
+set_io_pin_constraint -pin_names [ports trk_out_*] -region right:$trk_span
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 1 -min_distance_in_tracks
+
+# ------------------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------------------
+
+save_stage floorplan
+report_summary floorplan 0

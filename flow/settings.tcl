@@ -1,0 +1,115 @@
+# ==============================================================================
+# settings.tcl : flow settings of orw_engine by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+set site            unithd
+set row_height      2.72
+set site_width      0.46
+set tap_cell        sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance    14
+set npc_cells       {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+set signal_layers   met1-met4
+set clock_layers    met3-met4
+set power_net       VPWR
+set ground_net      VGND
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set start_utilization   0.46
+set aspect_ratio        1.2
+set core_margin         10.0
+
+# Macro field, in um. The top edge of each SRAM lies this far above a
+# multiple of the router's 6.9 um cell, where SRAM pin rows routed best.
+set gcell_pitch         6.9
+set top_edge_offset     1.0
+set edge_channel        20.0
+set north_channel       40.0
+set bank_channel        60.0
+set passthrough_channel 120.0
+set south_channel_min   30.0
+set macro_halo          4.0
+
+# Pass-through stages lie within this distance of their edge
+set passthrough_reach   200.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_hor_layer       met3
+set pin_ver_layer       met2
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width          0.48
+set strap4_width        1.6
+set strap4_pitch        27.14
+set strap4_offset       13.57
+set strap5_width        1.6
+set strap5_pitch        27.2
+set strap5_offset       13.6
+set supply_pin_length   4.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density       0.40
+set place_seed          1
+set setup_margin        0.0
+set hold_margin         0.05
+set max_utilization     80
+set port_buffer         sky130_fd_sc_hd__buf_2
+
+# Ports that the functional constraints hold by case analysis, with the value
+set case_ports          {test_mode 0}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree aims well under the 0.5 ns clock-path limit because sign-off also
+# holds register clock pins to 0.15 ns at the typical corner, about 0.33 ns here.
+set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
+set clock_max_slew      0.20
+set clock_net_slew      0.30
+set clock_max_skew      0.40
+
+# Trunk rule, double the met3 and met4 width and spacing
+set trunk_rule          clock_trunk
+set trunk_width         {met3 0.6 met4 0.6}
+set trunk_spacing       {met3 0.6 met4 0.6}
+set clock_cell_padding  2
+
+set cts_hold_margin     0.10
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set layer_adjustment    {met1 0.40 met2 0.30 met3 0.05 met4 0.10}
+set congestion_rounds   100
+set diode_cell          sky130_fd_sc_hd__diode_2
+set antenna_margin      30
+
+# ------------------------------------------------------------------------------
+# Detailed route and finish
+# ------------------------------------------------------------------------------
+
+set fill_cells          {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Extraction rules of the kit by timing corner
+set rc_rules_dir        $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules(slow)      rules.openrcx.sky130A.max.calibre
+set rc_rules(typical)   rules.openrcx.sky130A.nom.calibre
+set rc_rules(fast)      rules.openrcx.sky130A.min.calibre

@@ -1,0 +1,36 @@
+.. ==========================================================================
+.. README.rst : table of the layout runs of orw_engine
+.. ==========================================================================
+
+=======================================
+Layout runs of orw_engine
+=======================================
+
+1 Runs
+======
+
+Each run that decided something has a record of its own in this folder.
+WNS and TNS are the flow's setup figures at the slow corner and hold its
+figure at the fast corner, after the last stage that the run reached, on
+extracted parasitics from detailed route on. Sign-off's own slacks are in
+the records. Overflow counts the gcells above the adjusted capacity, none
+of them short of physical tracks, and area is the standard-cell area. DRC
+is the router's count after detailed route, and the sign-off deck's count
+for runs 007 and 009.
+
+The runs are listed below.
+
+=======================  ==========  =========  ========  ========  ========  ========  =====  =========
+Run                      Date        Stage      WNS ns    TNS ns    Hold ns   Overflow  DRC    Area um2
+=======================  ==========  =========  ========  ========  ========  ========  =====  =========
+001 clock slew           2026-12-25  cts        0.682     0.00      0.100     \-        \-     399,090
+002 congestion           2026-12-25  groute     0.453     0.00      0.093     25        \-     423,116
+003 trunk layers         2026-12-25  droute     0.294     0.00      0.083     25        0      423,213
+004 electrical           2026-12-25  eco        0.438     0.00      0.087     18        0      417,987
+005 scan chain end       2026-12-25  eco        0.352     0.00      0.058     15        0      413,527
+006 ECO round            2026-12-25  eco        0.423     0.00      0.174     \-        0      436,444
+007 DRC and LVS          2026-12-25  gds        0.352     0.00      0.058     15        4      413,527
+009 full sign-off        c85760d     signoff    0.149     0.00      0.098     29        0      419,559
+008 net slew 0.30        e080750     eco        -0.127    -20.75    0.095     34        0      445,939
+008 skew 0.40            e080750     eco        0.153     0.00      0.097     24        0      420,406
+=======================  ==========  =========  ========  ========  ========  ========  =====  =========
