@@ -17,9 +17,9 @@ the fix, and the test or run that covers it, as the testbench run
 (``+test=NAME``) and the case that it prints. Every case listed passes on
 the RTL of the commit that carries this table.
 
-==== ============================================== ======== ============================================== ==============================================================
+==== ============================================== ======== ============================================== ==================================================================
 ID   Failing case                                   Severity Fix                                            Covered by
-==== ============================================== ======== ============================================== ==============================================================
+==== ============================================== ======== ============================================== ==================================================================
 R1   Core reset in mid-tile leaves DMA beats owed,  high     DMA channel reset with ``core_rst_n``          resets_core: r1_core_reset_mid_tile
      which land in the terrain memories later                (integration notes 2)
 R2   Equation (6) taken as the grant starves a      high     Grant is request AND NOT A, lone requester     review: r2_lone_requester; arbiter assertions
@@ -38,14 +38,14 @@ R8   A 99-pixel window span needs five tile         high     Strip width rule (i
      columns and evicts tiles still in use                   only when unused for a grid row
 R9   A held stage H takes the next cell's posts     high     Terrain read only when W advances, captured    review: r9_terrain_under_stalls
      after a stall                                           by a register that no stall holds
-R10  Nearly equal poses of a new image hit old      high     Frame parity in the tags                       resets_core: r1_core_reset_mid_tile0
+R10  Nearly equal poses of a new image hit old      high     Frame parity in the tags                       review: r10_new_image_same_pose
      tags
-R11  Cold strip starts and terrain reloads pull     medium   Terrain loaded only on request, budget counts  resets_core: r1_core_reset_mid_tile1
+R11  Cold strip starts and terrain reloads pull     medium   Terrain loaded only on request, budget counts  workload: workload_descent
      the sustained rate under 0.8                            strip turns and frame starts
-R12  Large scales, 45 degrees and 180 degrees break high     Descent sequence bounded (interface 6.3),      resets_core: r1_core_reset_mid_tile2
+R12  Large scales, 45 degrees and 180 degrees break high     Descent sequence bounded (interface 6.3),      workload start 3; review: heading_90, r12_heading_180, heading_270
      the budget and the freeing rule                         prefetch along the motion vector
-R13  SRAM address and mask pins carry a 0.04 ns     high     SDC limit of 0.15 ns on those pins, run-time   resets_core: r1_core_reset_mid_tile3
-     limit that no cell meets                                Liberty copy without the 0.04 ns limit
+R13  SRAM address and mask pins carry a 0.04 ns     high     Run-time Liberty view holds them to 0.15 ns,   sign-off electrical: 212 pins, worst 0.101 ns
+     limit that no cell meets                                which the sign-off checks
 S1   One parity bit lets frame 2 hit a tile left    high     At a new image every slot of the new parity    review: refetch_after_two_frames
      by frame 0                                              is emptied, owed fills dropped (spec 6.5)
 S2   A pending start replaces the pose and terrain  high     A frame ends only when its last beat has left  review: pending_start_on_last_miss
@@ -56,4 +56,4 @@ S4   Prefetch by tile columns misses every new      high     Prefetch point alon
      tile near 90 degrees                                    vector, strip rule on the dominant axis
 S5   Terrain half loaded when a core reset hits a   high     A core reset marks the terrain invalid, and    resets_core: core_reset_during_terrain_load
      terrain load                                            the next start reloads it (interface 7.2)
-==== ============================================== ======== ============================================== ==============================================================
+==== ============================================== ======== ============================================== ==================================================================

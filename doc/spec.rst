@@ -376,3 +376,108 @@ The late cell derate at the slow corner is 5% OCV plus 8% aging. The maximum
 transition is 1.0 ns on data and 0.5 ns on clock paths. Clock trunk nets, from
 each root up to the inputs of the last buffer level, are routed on met3 and
 met4 at double width and spacing. Leaf nets use the default rule.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+Starting utilization is the synthesized standard-cell area plus the macro
+area over the core area. The sizes that set the outline are listed below,
+for the frozen RTL.
+
+================================== ===============
+Quantity                           Value
+================================== ===============
+Standard-cell area, synthesized    318,068 um2
+Eight banks, 455.30 x 446.46 um    1,626,186 um2
+Two terrain SRAMs, 683.10 x 416.54 568,929 um2
+Core area at 46%                   5,464,259 um2
+Core, width x height               2103.6 x 2597.6 um
+Die, with a 10 um margin           2123.6 x 2617.6 um
+================================== ===============
+
+A core of 1.2:1 at that area would be 2134 x 2561 um. The west column
+(H0 over four banks, with the channels of 8.2) needs 2597.6 um of height,
+so the flow makes the core taller one row at a time at the same area, and
+the ratio becomes 1.235. The core is then 5.56 mm2 of die, of which the
+macros take 40%.
+
+8.2 Macros and channels
+-----------------------
+
+The banks stand in two columns, B0 to B3 on the west edge and B4 to B7 on
+the east edge, north to south, each flush with the core edge so that no
+short row is left without taps. H0 and H1 sit in the north-west and
+north-east corners. Each macro is turned so that its port-0 pins face the
+centre column. The channels are listed below.
+
+============================== =========== ===================================
+Channel                        Width (um)  Reason
+============================== =========== ===================================
+Between bank pairs             64.1        Pins on all four sides, about 60
+Second to third bank           126.2       128-bit pass-through bus and pins
+Terrain SRAM to first bank     66.5        Pins, top edge on the 6.9 um grid
+Macro halo, no cells           4.0         Pin access
+============================== =========== ===================================
+
+The top edge of each SRAM lies 1.0 um above a multiple of the router's
+6.9 um gcell, where the SRAM pin rows route. The centre column is 1,193 um
+wide between the bank columns and 737 um between H0 and H1.
+
+8.3 Pins
+--------
+
+The register, fill, tile-request and test ports and ``core_rst_n`` are on
+the north edge, the output stream on the south edge, ``trk_in`` on the west
+edge and ``trk_out`` on the east edge, both at the height of the widened
+channel. The first pass-through stage is placed near the west pins and the
+second near the east pins, so the crossing has a full cycle.
+
+8.4 Power grid
+--------------
+
+The grid has met1 rails of 0.48 um, met4 straps of 1.6 um every 27.14 um
+running north to south, and met5 straps of 1.6 um every 27.2 um running east
+to west, which cross the macros to reach their met4 supply pins. VPWR and
+VGND are brought out as pins at the met5 strap ends on the west and east
+edges, where the chip grid joins. With 5 mW for each SRAM the static drop
+from an edge to the centre is 0.15% (2.8 mV) against 3%.
+
+9 Timing
+========
+
+9.1 Budgets
+-----------
+
+The usable time of a core cycle at the slow corner is 12.5 ns less 0.4 ns of
+uncertainty, less the derated clock-to-output and setup of the registers,
+about 11.3 ns, of which the logic sees about 9.5 ns after the derate. The
+paths of the plan are listed below. The worst path of the block, and so the
+bound on every other, has +0.163 ns at sign-off (``runs/011_signoff_pass.rst``).
+
+======================================== =========== ========================
+Path                                     Slack (ns)  Plan
+======================================== =========== ========================
+``pix_ready`` to the walker's credits    +0.163      Input at 4.4 ns, one
+                                                     adder level
+T record to SRAM address, lookup and     >= +0.163   One cycle, registered
+grant                                                arbiter inputs
+SRAM read data to window registers       >= +0.163   Half a cycle after the
+                                                     falling edge
+Multipliers in P, R, D and F             >= +0.163   One multiplier a stage
+Pass-through, west to east stage         >= +0.163   Full cycle on met3
+======================================== =========== ========================
+
+9.2 Clock trees
+---------------
+
+Both trees are built for 0.20 ns at the clock pins and 0.30 ns inside the
+tree, so the 0.5 ns limit holds at the slow corner with margin (0.335 ns
+worst). Skew is bounded at 0.40 ns, because a tighter bound grew the tree to
+4.4 ns of insertion delay and cost more setup than it saved. Trunk nets,
+from each root up to the inputs of the last buffer level, carry a
+non-default rule of 0.6 um width and double spacing on met3 and met4.
+Clock buffers and gates keep two free sites on each side, so that trunks
+reach their pins from met3.

@@ -32,7 +32,9 @@ sdc  = ["constraints/orw_engine_shift.sdc"]
 
 # Run-time views that the flow makes with scripts/make_macro_views.py and lays
 # out with. The Liberty holds the address and mask pins to 0.15 ns in place of
-# 0.04 ns, and the LEF gives each input pin a gate area for antenna repair.
+# 0.04 ns, the edge of its tables that no cell meets at the slow corner, so the
+# sign-off checks those 212 pins against 0.15 ns. The LEF gives each input pin
+# a gate area for antenna repair.
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
@@ -44,10 +46,6 @@ name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[timing.macro_pin]]
-name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the typical view's 0.04 ns limit on the SRAM address and mask pins is the edge of its tables, which no cell meets at the slow corner, so the flow holds these 212 pins to 0.15 ns through the run-time view"
 
 # ------------------------------------------------------------------------------
 # Scan
