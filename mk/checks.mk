@@ -36,7 +36,7 @@ CHECK_LEFS       = TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" SRAM_LEFS="$(SRAM_L
 CHECK_CORNERS    = ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
 CHECK_MODES      = func shift
 
-.PHONY: check-early check-placed check-placed-selftest check-clock-slew \
+.PHONY: report-clock-tree check-early check-placed check-placed-selftest check-clock-slew \
         check-clock-slew-selftest check-clock-trunk check-clock-trunk-selftest
 
 # ------------------------------------------------------------------------------
@@ -148,3 +148,24 @@ check-clock-trunk-selftest:
 	  echo "check-clock-trunk-selftest: the broken DEF passed"; exit 1; fi
 	@grep -E "^FAIL" $(CONS_DIR)/selftest/check_clock_trunk.log
 	@echo "check-clock-trunk-selftest: the broken DEF fails as it should"
+
+# ------------------------------------------------------------------------------
+# Clock insertion delay and skew, every mode and corner
+# ------------------------------------------------------------------------------
+
+report-clock-tree:
+	@mkdir -p $(CONS_DIR)/clock_tree
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for entry in $(CHECK_CORNERS); do \
+	    corner=$${entry%%:*}; role=$${entry##*:}; \
+	    CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    CLOCK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+	    CLOCK_SDC=$(CHECK_SDC_DIR)/$(DESIGN_TOP)_$$mode.sdc DESIGN_TOP=$(DESIGN_TOP) \
+	    SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner SIGNOFF_ROLE=$$role \
+	      $(CHECK_STA) scripts/report_clock_tree.tcl > $(CONS_DIR)/clock_tree/$$mode.$$corner.log 2>&1 \
+	      || { status=1; echo "FAIL  clock_tree/$$mode/$$corner  see $(CONS_DIR)/clock_tree/$$mode.$$corner.log"; }; \
+	    grep -E "^CLOCK" $(CONS_DIR)/clock_tree/$$mode.$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 CI_DIR          ?= build/verify/ci
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_EARLY_INPUT  ?= $(FLOW_DIR)/stitch.def
 CI_SUB_MAKE      = $(MAKE) --no-print-directory
 CI_STEPS         = signoff flow equiv early placed four-state scan-shift tables

@@ -15,36 +15,8 @@ if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {CLOCK_NETLIST CLOCK_LIBS CLOCK_SPEF CLOCK_SDC DESIGN_TOP SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "check_clock_slew: $name is not set"
-    }
-}
-foreach file [concat $::env(CLOCK_NETLIST) $::env(CLOCK_LIBS) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)] {
-    if {![file readable $file]} {
-        error "check_clock_slew: cannot read $file"
-    }
-}
-set label "$::env(SIGNOFF_MODE)/$::env(SIGNOFF_CORNER)"
-
-foreach lib $::env(CLOCK_LIBS) {
-    read_liberty $lib
-}
-read_verilog $::env(CLOCK_NETLIST)
-link_design $::env(DESIGN_TOP)
-read_spef $::env(CLOCK_SPEF)
-
-# The tree is built, so the SDC sets its port budgets against the registers,
-# and every clock is propagated to give real slews at the pins.
-set ::clock_tree_built 1
-foreach sdc $::env(CLOCK_SDC) {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-
-if {![llength [all_clocks]]} {
-    error "check_clock_slew: $label defines no clock"
-}
+set script_name check_clock_slew
+source [file join [file dirname [file normalize [info script]]] clock_session.tcl]
 
 # ------------------------------------------------------------------------------
 # Clock network pins

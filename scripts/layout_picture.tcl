@@ -39,6 +39,13 @@ if {$kind eq "congestion"} {
     gui::set_heatmap Routing DisplayMin 60
     gui::set_heatmap Routing ShowLegend 1
     save_image -width 500 {*}$hidden -display_option {{Heat Maps/Routing Congestion} true} $image
-} else {
+} elseif {$kind eq "density"} {
     save_image -width 400 {*}$hidden -display_option {{Heat Maps/Placement Density} true} $image
+} else {
+    save_image -width 400 \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        -display_option {Instances/Physical/* false} \
+        -display_option {Misc/Instances/Names false} \
+        $image
 }
