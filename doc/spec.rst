@@ -395,14 +395,14 @@ Eight banks, 455.30 x 446.46 um    1,626,186 um2
 Two terrain SRAMs, 683.10 x 416.54 568,929 um2
 Core area at 46%                   5,464,259 um2
 Core, width x height               2103.6 x 2597.6 um
-Die, with a 10 um margin           2123.6 x 2617.6 um
+Die                                2123.8 x 2619.4 um
 ================================== ===============
 
 A core of 1.2:1 at that area would be 2134 x 2561 um. The west column
 (H0 over four banks, with the channels of 8.2) needs 2597.6 um of height,
 so the flow makes the core taller one row at a time at the same area, and
-the ratio becomes 1.235. The core is then 5.56 mm2 of die, of which the
-macros take 40%.
+the ratio becomes 1.235. The die is 5.563 mm2, of which the macros take
+39%.
 
 8.2 Macros and channels
 -----------------------
