@@ -63,13 +63,16 @@ four-state             pass, all three reset cases
 3 Failures
 ==========
 
-The clock slew failure is mended in run 008. The test ``borders`` fails on
-the RTL as well as on both netlists, on a pixel that differs by one from the
-model, and the mutant run failed its reference run of ``workload`` on the
-RTL as Yosys reads it. These are matters of the RTL and the bench. The RTL
-also changed three times while the run read it (``PHASE_BITS`` went to 7 at
-02:46), so the ``rtl`` check compared a netlist of ``c85760d`` with newer
-RTL. Its four RTL registers without a partner (``phase_*[6]``) come from that
+The clock slew failure is mended in run 008. The test ``borders`` failed
+because the run read the RTL and the bench while ``PHASE_BITS`` moved to 7
+(run 010): its cross-check vectors had been written for 7 bits and the
+netlist and part of the RTL read still had 6, so one pixel in a few
+differed by one. The mutant run failed its reference run of ``workload`` on
+the RTL as the mutant harness reads it, which took a variable-lane
+part-select in the output packer as a whole-word write; the packer was
+rewritten with constant selects (commit ``e080750``). The RTL changed three
+times while the run read it, so the ``rtl`` check compared a netlist of
+``c85760d`` with newer RTL. Its four RTL registers without a partner (``phase_*[6]``) come from that
 change, and most of the 219 registers that differ are likely to as well. The
 ``record`` check needs a committed row in ``runs/signoff.csv`` from a run
 with ``--record``. None of these failures touches the layout.
