@@ -37,6 +37,75 @@ proc net_signatures {} {
     return $signatures
 }
 
+# Trunk nets with wire off the clock layers or under the rule width, away
+# from their own pins, each with the boxes of its bad pieces
+proc stray_trunk_wires {} {
+    set block [ord::get_db_block]
+    set reach [expr {round($::trunk_pin_reach * [$block getDefUnits])}]
+    lassign [regexp -inline -all {\d} $::clock_layers] low high
+    set layers {}
+    for {set level $low} {$level <= $high} {incr level} {
+        lappend layers met$level
+    }
+    set stray {}
+    foreach name $::trunk_net_names {
+        set net  [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+                }
+            }
+        }
+        set rule  [$net getNonDefaultRule]
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set piece [odb::dbWirePathShape]
+        set boxes {}
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            set path_rule [odb::dbWirePath_rule_get $path]
+            while {[$paths getNextShape $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                if {[$shape isVia]} continue
+                set layer [odb::dbWirePathShape_layer_get $piece]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                lassign $box x0 y0 x1 y1
+                set near 0
+                foreach pin $pins {
+                    lassign $pin px0 py0 px1 py1
+                    if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} continue
+                set width [$layer getWidth]
+                if {$path_rule ne "NULL" && [$path_rule getLayerRule $layer] ne "NULL"} {
+                    set width [[$path_rule getLayerRule $layer] getWidth]
+                }
+                if {[$layer getName] ni $layers || ($rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"
+                        && $width < [[$rule getLayerRule $layer] getWidth])} {
+                    lappend boxes $box
+                }
+            }
+        }
+        if {[llength $boxes]} {
+            dict set stray $name $boxes
+        }
+    }
+    return $stray
+}
+
 extract_corners $eco_dir/spef_before
 lassign [violations] setup hold slews caps
 puts "before the ECO: setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations"
@@ -113,6 +182,34 @@ if {$setup < 0 || $hold < 0 || $slews || $caps} {
 }
 
 # ------------------------------------------------------------------------------
+# Trunk wire repair
+# ------------------------------------------------------------------------------
+
+# Near crowded roots the router can leave met2 access longer than the pin reach,
+# or default-width met3 jogs between the grid's via pads, and a plain reroute
+# gives the same wires. Such nets are routed again under a rule with the
+# double width but default spacing, which lets their access land closer.
+apply_trunk_rule
+set stray [stray_trunk_wires]
+puts "eco: [dict size $stray] trunk nets with wire off the rule"
+set rerouted [dict size $stray]
+if {$rerouted} {
+    create_ndr -name ${trunk_rule}_tight -width $trunk_width -spacing $trunk_tight_spacing
+    set tight_rule [$block findNonDefaultRule ${trunk_rule}_tight]
+    foreach name [dict keys $stray] {
+        set net [$block findNet $name]
+        $net setNonDefaultRule $tight_rule
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    if {$violations} {
+        error "eco: $violations routing violations after the trunk reroute, see $report_dir/eco_trunk_drc.rpt"
+    }
+    puts "eco: trunk nets left off the rule after the reroute: [dict keys [stray_trunk_wires]]"
+}
+
+# ------------------------------------------------------------------------------
 # Save and report
 # ------------------------------------------------------------------------------
 
@@ -121,7 +218,7 @@ write_db  $eco_dir/$design_top.odb
 write_def $eco_dir/$design_top.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $eco_dir/$design_top.v
 
-if {$repaired} {
+if {$repaired || $rerouted} {
     extract_corners $eco_dir/spef_after
 }
 lassign [violations] setup hold slews caps

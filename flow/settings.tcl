@@ -89,6 +89,11 @@ set clock_max_skew      0.40
 set trunk_rule          clock_trunk
 set trunk_width         {met3 0.6 met4 0.6}
 set trunk_spacing       {met3 0.6 met4 0.6}
+
+# Trunk nets that the router leaves off the rule more than this far from their
+# pins are routed again in the ECO stage at double width and default spacing.
+set trunk_pin_reach     3.0
+set trunk_tight_spacing {met3 0.3 met4 0.3}
 set clock_cell_padding  2
 
 set cts_hold_margin     0.10
