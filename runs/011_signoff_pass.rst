@@ -46,8 +46,9 @@ asynchronous   +4.182       ``u_core_reset.stage2_q`` to ``u_tiles`` recovery
 Hold is +0.119 ns at ff_n40C_1v95 and +0.434 ns at ss_100C_1v60. The clock
 slew at every clock-tree pin is at most 0.335 ns at the slow corner
 (``check-clock-slew``, 7,250 pins in each mode and corner). The clock trunk
-check finds 3 of 5,722 segments off the rule, so that result stays open
-(``signoff/pending``).
+check found 3 of 5,722 segments off the rule in this run. Run 012 repaired
+them, and a second full run on that layout passed every check, own checks
+included, with the same timing figures (setup +0.163 ns, hold +0.119 ns).
 
 3 Clock trees
 =============
@@ -84,5 +85,6 @@ pins held to 0.15 ns by the view.
 5 Not run or open
 =================
 
-The clock trunk check (3 segments). The scan-shift simulation and the
-four-state reset simulation passed on the final netlist in the same run.
+The clock trunk check (3 segments), closed in run 012. The scan-shift
+simulation and the four-state reset simulation passed on the final netlist
+in the same run.

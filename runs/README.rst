@@ -16,7 +16,7 @@ extracted parasitics from detailed route on. Sign-off's own slacks are in
 the records. Overflow counts the gcells above the adjusted capacity, none
 of them short of physical tracks, and area is the standard-cell area. DRC
 is the router's count after detailed route, and the sign-off deck's count
-for runs 007, 009 and 011. Run 011 gives the sign-off's own slacks.
+for runs 007, 009, 011 and 012. Runs 011 and 012 give the sign-off's own slacks.
 
 The runs are listed below.
 
@@ -35,4 +35,5 @@ Run                      Date        Stage      WNS ns    TNS ns    Hold ns   Ov
 008 skew 0.40            e080750     eco        0.153     0.00      0.097     24        0      420,406
 010 PHASE_BITS 7         2026-12-25  place      0.988     0.00      0.113     \-        \-     396,268
 011 sign-off pass        b89a8d3     signoff    0.163     0.00      0.119     24        0      420,406
+012 trunk repair         aef5cad     signoff    0.163     0.00      0.119     24        0      420,406
 =======================  ==========  =========  ========  ========  ========  ========  =====  =========

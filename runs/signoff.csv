@@ -15,7 +15,7 @@ orw_engine,hold_slack_ns,0.119019
 orw_engine,max_delays_ns,52.5
 orw_engine,period_ns,12.5
 orw_engine,power_mw,133.375
-orw_engine,setup_slack_ns,0.163057
+orw_engine,setup_slack_ns,0.163078
 orw_engine,synth_cells,30682
 orw_engine,timed_endpoints,29140
 orw_engine,wire_length_um,2.76527e+06
