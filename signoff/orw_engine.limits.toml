@@ -107,3 +107,10 @@ max = 22
 figure = "bench_passthrough_cycles"
 min = 2
 max = 2
+
+# Outline at the starting utilization of 46%, fixed at RTL freeze: die 2123.8 x 2619.4 um
+
+[[goal]]
+figure = "die_area_um2"
+min = 5540000
+max = 5580000
