@@ -126,7 +126,7 @@ check-clock-slew-selftest:
 	@echo "check-clock-slew-selftest: the heavy clock nets fail as they should"
 
 # ------------------------------------------------------------------------------
-# Clock trunk layers and widths in the routed DEF
+# Clock trunk layers, widths and spacing in the routed DEF
 # ------------------------------------------------------------------------------
 
 check-clock-trunk:
@@ -137,17 +137,22 @@ check-clock-trunk:
 	grep -E "^(PASS|FAIL)|^  |rror" $(CONS_DIR)/check_clock_trunk.log; \
 	exit $$status
 
-# A copy of the routed DEF with the non-default rule taken off every net, so
-# that the trunks read at the default width. The check must fail.
+# Two copies of the routed DEF: one with the non-default rule taken off every
+# net, so that the trunks read at the default width, and one whose trunk rule
+# keeps the double width at the default spacing. The check must fail on both.
 check-clock-trunk-selftest:
 	@mkdir -p $(CONS_DIR)/selftest
 	sed -e 's/ + NONDEFAULTRULE [^ ;]*//' $(ROUTED_DEF) > $(CONS_DIR)/selftest/routed_broken.def
-	@! diff -q $(ROUTED_DEF) $(CONS_DIR)/selftest/routed_broken.def > /dev/null
-	@if $(CHECK_LEFS) ROUTED_DEF=$(CONS_DIR)/selftest/routed_broken.def \
-	    $(CHECK_PNR) scripts/check_clock_trunk.tcl > $(CONS_DIR)/selftest/check_clock_trunk.log 2>&1; then \
-	  echo "check-clock-trunk-selftest: the broken DEF passed"; exit 1; fi
-	@grep -E "^FAIL" $(CONS_DIR)/selftest/check_clock_trunk.log
-	@echo "check-clock-trunk-selftest: the broken DEF fails as it should"
+	sed -e '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/s/ SPACING 600/ SPACING 300/' $(ROUTED_DEF) \
+	  > $(CONS_DIR)/selftest/routed_tight.def
+	@for kind in broken tight; do \
+	  ! diff -q $(ROUTED_DEF) $(CONS_DIR)/selftest/routed_$$kind.def > /dev/null || exit 1; \
+	  if $(CHECK_LEFS) ROUTED_DEF=$(CONS_DIR)/selftest/routed_$$kind.def \
+	      $(CHECK_PNR) scripts/check_clock_trunk.tcl > $(CONS_DIR)/selftest/check_clock_trunk_$$kind.log 2>&1; then \
+	    echo "check-clock-trunk-selftest: the $$kind DEF passed"; exit 1; fi; \
+	  grep -E "^FAIL" $(CONS_DIR)/selftest/check_clock_trunk_$$kind.log || exit 1; \
+	done
+	@echo "check-clock-trunk-selftest: the broken and tight DEFs fail as they should"
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew, every mode and corner
@@ -169,3 +174,4 @@ report-clock-tree:
 	  done; \
 	done; \
 	exit $$status
+

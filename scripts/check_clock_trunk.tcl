@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_clock_trunk.tcl : clock trunk layers and widths in the routed DEF
+# check_clock_trunk.tcl : clock trunk layers, widths and spacing in the DEF
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -7,7 +7,8 @@
 # ------------------------------------------------------------------------------
 
 set trunk_layers {met3 met4}
-set width_factor 2.0
+set width_factor   2.0
+set spacing_factor 2.0
 set stub_radius  3.0
 
 set clock_ports {core_clk reg_clk}
@@ -128,10 +129,21 @@ proc pin_boxes {net} {
     return $boxes
 }
 
-# Wire segments as {layer width length x0 y0 x1 y1}, vias left out. The path
-# iterator draws every segment at the layer's default width, so the width is
-# taken from the non-default rule of the path where it has one, as a DEF
-# reader or the GDS writer would.
+# Spacing that a rule gives a layer, or the layer's own where the rule has none
+proc rule_spacing {rule layer} {
+    if {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > 0} {
+            return [$layer_rule getSpacing]
+        }
+    }
+    return [$layer getSpacing]
+}
+
+# Wire segments as {layer width spacing length x0 y0 x1 y1}, vias left out.
+# The path iterator draws every segment at the layer's default width, so the
+# width and spacing are taken from the non-default rule of the path where it
+# has one, as a DEF reader or the GDS writer would.
 proc wire_segments {wire} {
     set segments {}
     set paths [odb::dbWirePathItr]
@@ -152,12 +164,13 @@ proc wire_segments {wire} {
                     set width [$layer_rule getWidth]
                 }
             }
+            set spacing [rule_spacing $rule $layer]
             set x0 [$shape xMin]
             set y0 [$shape yMin]
             set x1 [$shape xMax]
             set y1 [$shape yMax]
             set length [expr {max($x1 - $x0, $y1 - $y0) - $drawn}]
-            lappend segments [list $layer $width $length $x0 $y0 $x1 $y1]
+            lappend segments [list $layer $width $spacing $length $x0 $y0 $x1 $y1]
         }
     }
     return $segments
@@ -174,7 +187,21 @@ proc is_stub {x0 y0 x1 y1 pins} {
     return 0
 }
 
+# A trunk net's own rule must give the double spacing on every trunk layer,
+# whatever its wires show.
 set bad         {}
+foreach net $trunk_nets {
+    set rule [$net getNonDefaultRule]
+    foreach name $trunk_layers {
+        set layer [$tech findLayer $name]
+        set least [expr {$spacing_factor * [um [$layer getSpacing]]}]
+        set spacing [um [rule_spacing $rule $layer]]
+        if {$spacing < $least - 1e-3} {
+            set rule_name [expr {$rule eq "NULL" ? "no rule" : "rule [$rule getName]"}]
+            lappend bad [format "%s %s spaces %s at %.3f um, under %.3f" [$net getName] $rule_name $name $spacing $least]
+        }
+    }
+}
 set unrouted    {}
 set checked     0
 set stubs       0
@@ -187,7 +214,7 @@ foreach net $trunk_nets {
     }
     set pins [pin_boxes $net]
     foreach segment [wire_segments $wire] {
-        lassign $segment layer width length x0 y0 x1 y1
+        lassign $segment layer width spacing length x0 y0 x1 y1
         set name [$layer getName]
         if {[is_stub $x0 $y0 $x1 $y1 $pins]} {
             incr stubs
@@ -203,6 +230,9 @@ foreach net $trunk_nets {
             lappend bad [format "%s %s %.2f um long on %s" [$net getName] $where $length $name]
         } elseif {$width < $least - 1e-3} {
             lappend bad [format "%s %s on %s %.3f um wide, under %.3f" [$net getName] $where $name $width $least]
+        } elseif {[um $spacing] < $spacing_factor * [um [$layer getSpacing]] - 1e-3} {
+            lappend bad [format "%s %s on %s spaced %.3f um, under %.3f" [$net getName] $where $name \
+                [um $spacing] [expr {$spacing_factor * [um [$layer getSpacing]]}]]
         }
     }
 }
@@ -217,7 +247,7 @@ foreach line [lrange $bad 0 19] {
 foreach name [lrange $unrouted 0 9] {
     puts "  unrouted  $name"
 }
-set text [format "%d trunk nets (%d leaf nets), %d segments over %.0f um checked, %d stubs left out, %d segments off %s or under %.1f times width, %d trunk nets unrouted" \
+set text [format "%d trunk nets (%d leaf nets), %d segments over %.0f um checked, %d stubs left out, %d rules or segments off %s or under %.1f times width or spacing, %d trunk nets unrouted" \
     [llength $trunk_nets] $leaf_count $checked $trunk_length $stubs [llength $bad] [join $trunk_layers /] $width_factor [llength $unrouted]]
 if {![llength $trunk_nets]} {
     puts "FAIL  clock_trunk  no trunk net: the clock tree is not built ($leaf_count leaf nets)"
