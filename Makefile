@@ -242,7 +242,7 @@ views: $(HANDOFF_DIR)/.done
 # Every check runs, and the target fails where any of them fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk report-clock-tree
+OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk report-clock-tree report-scan-enable
 VERIFY_RUNS  := scan-shift four-state
 
 signoff: eco views

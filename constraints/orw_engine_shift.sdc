@@ -14,11 +14,10 @@ create_clock -name reg_clk  -period 40.0 [get_ports reg_clk]
 # ------------------------------------------------------------------------------
 
 # Shift mode: clock gates open through their test enable, reset synchronizers
-# are bypassed and the SRAM chip selects are held inactive.
+# are bypassed and the SRAM chip selects are held inactive. scan_en stays free,
+# so that its fanout to every scan flop is timed here with the shift paths
+# and the capture cycle.
 set_case_analysis 1 [get_ports test_mode]
-
-# Shift mode: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [file normalize [info script]]] orw_engine_common.sdc]
 
@@ -27,7 +26,8 @@ source [file join [file dirname [file normalize [info script]]] orw_engine_commo
 # ------------------------------------------------------------------------------
 
 # Every port is budgeted at 40% of the 40 ns test period against the clock of
-# the logic behind it. Chain 7 and the register port are on reg_clk.
+# the logic behind it. Chain 7 and the register port are on reg_clk, and
+# scan_en reaches both clocks' flops.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside  [at_mean_arrival reg_clk]
@@ -49,3 +49,9 @@ set_input_delay  {*}$core_outside -max 16.0 $core_inputs
 set_input_delay  {*}$core_outside -min  0.0 $core_inputs
 set_output_delay {*}$core_outside -max 16.0 $core_outputs
 set_output_delay {*}$core_outside -min  0.0 $core_outputs
+
+# Scan enable
+set_input_delay  {*}$core_outside -max 16.0 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min  0.0 [get_ports scan_en]
+set_input_delay  {*}$reg_outside  -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$reg_outside  -min  0.0 -add_delay [get_ports scan_en]

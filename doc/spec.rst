@@ -354,9 +354,12 @@ reset are in the interface document, section 7.
 7.3 Modes and scan
 ------------------
 
-Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has both
-at 1, both clocks at 40 ns, clock gates open through their test enable,
-reset synchronizers bypassed and SRAM chip selects inactive. There are eight
+Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has
+``test_mode`` at 1, both clocks at 40 ns, clock gates open through their test
+enable, reset synchronizers bypassed and SRAM chip selects inactive.
+``scan_en`` is left free in that mode, with 40% of the test period as its
+input budget against both clocks, so that its fanout to every scan flop is
+timed with the shift and capture paths. There are eight
 mux-D scan chains, chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``.
 No chain crosses clocks, and no chain ends on a synchronizer's first stage.
 

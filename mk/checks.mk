@@ -37,7 +37,7 @@ CHECK_CORNERS    = ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
 CHECK_MODES      = func shift
 
 .PHONY: report-clock-tree check-early check-placed check-placed-selftest check-clock-slew \
-        check-clock-slew-selftest check-clock-trunk check-clock-trunk-selftest
+        check-clock-slew-selftest check-clock-trunk check-clock-trunk-selftest report-scan-enable
 
 # ------------------------------------------------------------------------------
 # Constraints before routing
@@ -175,3 +175,21 @@ report-clock-tree:
 	done; \
 	exit $$status
 
+# ------------------------------------------------------------------------------
+# Scan enable fanout in shift mode, every corner
+# ------------------------------------------------------------------------------
+
+report-scan-enable:
+	@mkdir -p $(CONS_DIR)/scan_enable
+	@status=0; \
+	for entry in $(CHECK_CORNERS); do \
+	  corner=$${entry%%:*}; role=$${entry##*:}; \
+	  CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  CLOCK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+	  CLOCK_SDC=$(CHECK_SDC_DIR)/$(DESIGN_TOP)_shift.sdc DESIGN_TOP=$(DESIGN_TOP) \
+	  SIGNOFF_MODE=shift SIGNOFF_CORNER=$$corner SIGNOFF_ROLE=$$role \
+	    $(CHECK_STA) scripts/report_scan_enable.tcl > $(CONS_DIR)/scan_enable/shift.$$corner.log 2>&1 \
+	    || { status=1; echo "FAIL  scan_enable/shift/$$corner  see $(CONS_DIR)/scan_enable/shift.$$corner.log"; }; \
+	  grep -E "^SCAN_EN" $(CONS_DIR)/scan_enable/shift.$$corner.log || status=1; \
+	done; \
+	exit $$status
