@@ -448,6 +448,39 @@ VGND are brought out as pins at the met5 strap ends on the west and east
 edges, where the chip grid joins. With 5 mW for each SRAM the static drop
 from an edge to the centre is 0.15% (2.8 mV) against 3%.
 
+8.5 Spare cells
+---------------
+
+A field of spare cells serves a metal-only change after tape-out. It holds
+about 1% of the 37,089 placed cells of the frozen RTL, which is 371, rounded
+up to 24 groups of 16 cells (384). The groups stand on a grid of four
+columns by six rows over the centre column, kept 40 um inside its edges, and
+each group takes the free sites nearest its grid point within 60 um. The
+contents of a group are listed below.
+
+=============================== ======= =====================================
+Cell                            Count   Use
+=============================== ======= =====================================
+``nand2_2``                     4       Any gate, with inverters
+``nor2_2``                      2
+``inv_2``                       2
+``and2_2``, ``or2_2``           1 each
+``xor2_1``, ``mux2_2``          1 each  Comparators, selects
+``a21oi_2``, ``o21ai_2``        1 each  Complex gates
+``buf_4``                       1       Repeater for a longer wire
+``sdfxtp_1``                    1       Scan flop, clocked by ``core_clk``
+``conb_1``                      3       Tie cells of the group
+=============================== ======= =====================================
+
+Every spare input is tied low through the group's tie cells and every output
+is left open. The flops' clock pins join ``core_clk`` before the tree is
+built, so a later change can use them without touching the tree, and their
+scan inputs are tied, so they belong to no chain. The spares are added in the
+layout after synthesis and scan stitching, are held against optimization and
+the gates are fixed in place. Each is named ``spare_GG_CELL_N``, with ``GG``
+the group (00 to 23, row by row from the south-west) and ``N`` its place in
+the group, so that an ECO script finds them by name.
+
 9 Timing
 ========
 

@@ -19,11 +19,17 @@ estimate_parasitics -placement
 # slew. The limit is lowered for the build alone and read again after it.
 set_max_transition -clock_path $clock_net_slew [all_clocks]
 
+# The tree builder cannot connect a dont_touch flop, so the spare flops are
+# freed for the build and held again after it.
+set spare_flops [get_cells spare_*_sdfxtp_*]
+unset_dont_touch $spare_flops
+
 # The SRAM clock pins are sinks of the register tree, so they are balanced
 # against the registers that launch into and capture from them.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 report_cts -out_file $report_dir/cts_tree.rpt
+set_dont_touch $spare_flops
 
 apply_trunk_rule
 

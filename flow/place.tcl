@@ -19,6 +19,187 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Groups of spare gates and scan flops on a grid over the centre column, for a
+# metal-only change after tape-out. Each group takes free sites near its grid
+# point, found by query of the rows and the fixed cells and blockages, and is
+# fixed there. The inputs are tied low by tie cells of the group, the outputs
+# stay open, and the flops' clock pins join core_clk, so the tree reaches them.
+# They come after scan stitching and synthesis, so neither sees them. The tie
+# cells are left to legalization, which keeps their npc padding, because it
+# does not pad its neighbours against fixed cells.
+set dbu  [$block getDefUnits]
+set site [expr {round($site_width * $dbu)}]
+set core [$block getCoreArea]
+
+set west_edge [$core xMin]
+set east_edge [$core xMax]
+set centre    [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $centre} {
+        set west_edge [expr {max($west_edge, [$box xMax])}]
+    } elseif {[$box xMin] > $centre} {
+        set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+}
+set inset [expr {round($spare_inset * $dbu)}]
+set west_edge [expr {$west_edge + $inset}]
+set east_edge [expr {$east_edge - $inset}]
+set south_edge [expr {[$core yMin] + $inset}]
+set north_edge [expr {[$core yMax] - $inset}]
+
+# Occupied spans by row: fixed cells, macros and hard blockages
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= [$box yMin] && [$row_box yMin] < [$box yMax]} {
+            dict lappend taken [$row_box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= [$box yMin] && [$row_box yMin] < [$box yMax]} {
+            dict lappend taken [$row_box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set rows {}
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    lappend rows [list [$row_box yMin] [$row_box xMin] [$row_box xMax] [$row getOrient]]
+}
+set rows [lsort -integer -index 0 $rows]
+
+# First free site at or after x in a row, with one free site on either side
+proc free_site {taken y x width row_x0 row_x1 site} {
+    set x [expr {$row_x0 + (($x - $row_x0 + $site - 1) / $site) * $site}]
+    while {$x + $width + $site <= $row_x1} {
+        set clash ""
+        if {[dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+                lassign $span t0 t1
+                if {$x - $site < $t1 && $x + $width + $site > $t0} {
+                    set clash $t1
+                    break
+                }
+            }
+        }
+        if {$clash eq ""} {
+            return $x
+        }
+        set x [expr {$row_x0 + (($clash + $site - $row_x0 + $site - 1) / $site) * $site}]
+    }
+    return ""
+}
+
+set db [ord::get_db]
+set clock_net  [[$block findBTerm core_clk] getNet]
+set spare_count 0
+set tie_count 0
+lassign $spare_grid columns grid_rows
+for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set group [format %02d [expr {$row_index * $columns + $column}]]
+        set gx [expr {$west_edge + ($east_edge - $west_edge) * (2 * $column + 1) / (2 * $columns)}]
+        set gy [expr {$south_edge + ($north_edge - $south_edge) * (2 * $row_index + 1) / (2 * $grid_rows)}]
+
+        # Rows from the grid point northwards, cells left to right from it
+        set start 0
+        while {$start < [llength $rows] - 1 && [lindex $rows $start 0] < $gy} {
+            incr start
+        }
+        set cells {}
+        foreach {master_name count} $spare_cells {
+            for {set index 0} {$index < $count} {incr index} {
+                lappend cells $master_name
+            }
+        }
+        set ties {}
+        for {set index 0} {$index < $spare_ties} {incr index} {
+            lappend ties $spare_tie_cell
+        }
+        set members {}
+        set row_pointer $start
+        set x $gx
+        foreach master_name [concat $ties $cells] {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "place: no spare master $master_name"
+            }
+            set width [$master getWidth]
+            set placed 0
+            while {!$placed && $row_pointer < [llength $rows]} {
+                lassign [lindex $rows $row_pointer] row_y row_x0 row_x1 orient
+                if {$gx < $row_x0 || $gx >= $row_x1} {
+                    incr row_pointer
+                    set x $gx
+                    continue
+                }
+                set fx [free_site $taken $row_y $x $width $row_x0 $row_x1 $site]
+                if {$fx ne "" && $fx + $width <= $gx + round($spare_span * $dbu)} {
+                    set kind [regsub {^sky130_fd_sc_hd__} $master_name ""]
+                    set name [format "spare_%s_%s_%d" $group $kind [llength $members]]
+                    set inst [odb::dbInst_create $block $master $name]
+                    $inst setOrient $orient
+                    $inst setLocation $fx $row_y
+                    $inst setPlacementStatus [expr {$master_name eq $spare_tie_cell ? "PLACED" : "FIRM"}]
+                    dict lappend taken $row_y [list $fx [expr {$fx + $width}]]
+                    lappend members $inst
+                    set x [expr {$fx + $width + $site}]
+                    set placed 1
+                } else {
+                    incr row_pointer
+                    set x $gx
+                }
+            }
+            if {!$placed} {
+                error "place: no free site for spare group $group"
+            }
+        }
+
+        # Tie every input low, a tie cell to each share of the inputs
+        set tie_nets {}
+        foreach tie [lrange $members 0 [expr {$spare_ties - 1}]] {
+            set net [odb::dbNet_create $block "[$tie getName]_low"]
+            [$tie findITerm LO] connect $net
+            lappend tie_nets $net
+            incr tie_count
+        }
+        set input_index 0
+        foreach inst [lrange $members $spare_ties end] {
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                if {[$mterm getIoType] ne "INPUT"} continue
+                if {[$mterm getName] eq "CLK"} {
+                    $iterm connect $clock_net
+                    continue
+                }
+                $iterm connect [lindex $tie_nets [expr {$input_index % $spare_ties}]]
+                incr input_index
+            }
+            incr spare_count
+        }
+    }
+}
+global_connect
+set spare_insts [get_cells spare_*]
+set_dont_touch $spare_insts
+set_dont_touch [get_nets spare_*_low]
+puts "spare cells: $spare_count in [expr {$columns * $grid_rows}] groups, with $tie_count tie cells"
+
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -70,6 +70,28 @@ set hold_margin         0.05
 set max_utilization     80
 set port_buffer         sky130_fd_sc_hd__buf_2
 
+# Spare cells: a grid of groups over the centre column, kept this far inside
+# its edges, each group within this width of its grid point and tied by its
+# own tie cells (counts derived in the specification's floorplan section)
+set spare_grid          {4 6}
+set spare_inset         40.0
+set spare_span          60.0
+set spare_tie_cell      sky130_fd_sc_hd__conb_1
+set spare_ties          3
+set spare_cells {
+    sky130_fd_sc_hd__nand2_2   4
+    sky130_fd_sc_hd__nor2_2    2
+    sky130_fd_sc_hd__inv_2     2
+    sky130_fd_sc_hd__and2_2    1
+    sky130_fd_sc_hd__or2_2     1
+    sky130_fd_sc_hd__xor2_1    1
+    sky130_fd_sc_hd__mux2_2    1
+    sky130_fd_sc_hd__a21oi_2   1
+    sky130_fd_sc_hd__o21ai_2   1
+    sky130_fd_sc_hd__buf_4     1
+    sky130_fd_sc_hd__sdfxtp_1  1
+}
+
 # Ports that the functional constraints hold by case analysis, with the value
 set case_ports          {test_mode 0}
 
