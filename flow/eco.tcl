@@ -185,15 +185,47 @@ if {$setup < 0 || $hold < 0 || $slews || $caps} {
 # Trunk wire repair
 # ------------------------------------------------------------------------------
 
-# Near crowded roots the router can leave met2 access longer than the pin reach,
-# or default-width met3 jogs between the grid's via pads, and a plain reroute
-# gives the same wires. Such nets are routed again under a rule with the
-# double width but default spacing, which lets their access land closer.
+# The router can taper a trunk to the default width where it jogs the wrong
+# way on met3 or met4. Each such net is routed again under its own rule, with
+# its tapered places closed by routing obstructions, which stay for the later
+# rounds so that no round returns to an earlier place.
 apply_trunk_rule
 set stray [stray_trunk_wires]
 puts "eco: [dict size $stray] trunk nets with wire off the rule"
 set rerouted [dict size $stray]
-if {$rerouted} {
+set obstructions {}
+set margin [expr {round($trunk_block_margin * [$block getDefUnits])}]
+set round 0
+while {[dict size $stray] && $round < $trunk_reroute_rounds} {
+    incr round
+    dict for {name boxes} $stray {
+        set net [$block findNet $name]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            foreach layer {met3 met4} {
+                lappend obstructions [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+                    [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+            }
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    if {$violations} {
+        error "eco: $violations routing violations after the trunk reroute, see $report_dir/eco_trunk_drc.rpt"
+    }
+    set stray [stray_trunk_wires]
+    puts "eco: trunk reroute $round leaves [dict size $stray] nets off the rule: [dict keys $stray]"
+}
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+
+# Nets still off the rule keep the double width under a second rule with the
+# default spacing, which lets their jogs land. They miss the double spacing
+# of the trunk rule, and the trunk check reports them.
+set tightened [dict size $stray]
+if {$tightened} {
     create_ndr -name ${trunk_rule}_tight -width $trunk_width -spacing $trunk_tight_spacing
     set tight_rule [$block findNonDefaultRule ${trunk_rule}_tight]
     foreach name [dict keys $stray] {
@@ -206,7 +238,8 @@ if {$rerouted} {
     if {$violations} {
         error "eco: $violations routing violations after the trunk reroute, see $report_dir/eco_trunk_drc.rpt"
     }
-    puts "eco: trunk nets left off the rule after the reroute: [dict keys [stray_trunk_wires]]"
+    puts "eco: [dict size $stray] trunk nets on the second rule: [dict keys $stray]"
+    puts "eco: trunk nets left off the rule width after the reroute: [dict keys [stray_trunk_wires]]"
 }
 
 # ------------------------------------------------------------------------------

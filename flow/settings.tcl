@@ -113,9 +113,13 @@ set trunk_width         {met3 0.6 met4 0.6}
 set trunk_spacing       {met3 0.6 met4 0.6}
 
 # Trunk nets that the router leaves off the rule more than this far from their
-# pins are routed again in the ECO stage at double width and default spacing.
-set trunk_pin_reach     3.0
-set trunk_tight_spacing {met3 0.3 met4 0.3}
+# pins are routed again in the ECO stage under the same rule, with each bad
+# place closed to them by this margin, for up to this many rounds. Those left
+# get the double width at default spacing.
+set trunk_pin_reach      3.0
+set trunk_block_margin   0.3
+set trunk_reroute_rounds 3
+set trunk_tight_spacing  {met3 0.3 met4 0.3}
 set clock_cell_padding  2
 
 set cts_hold_margin     0.10
