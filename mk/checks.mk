@@ -170,7 +170,8 @@ report-clock-tree:
 	    SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner SIGNOFF_ROLE=$$role \
 	      $(CHECK_STA) scripts/report_clock_tree.tcl > $(CONS_DIR)/clock_tree/$$mode.$$corner.log 2>&1 \
 	      || { status=1; echo "FAIL  clock_tree/$$mode/$$corner  see $(CONS_DIR)/clock_tree/$$mode.$$corner.log"; }; \
-	    grep -E "^CLOCK" $(CONS_DIR)/clock_tree/$$mode.$$corner.log || status=1; \
+	    grep -E "^(CLOCK|REGS|SRAM)" $(CONS_DIR)/clock_tree/$$mode.$$corner.log || status=1; \
+	    grep -q "^REGS" $(CONS_DIR)/clock_tree/$$mode.$$corner.log || status=1; \
 	  done; \
 	done; \
 	exit $$status
