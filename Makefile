@@ -254,7 +254,7 @@ signoff: eco views
 	if $(MAKE) --no-print-directory -n $(VERIFY_RUNS) > /dev/null 2>&1; then \
 	  $(MAKE) --no-print-directory $(VERIFY_RUNS) SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	else \
-	  echo "signoff: no targets $(VERIFY_RUNS) in mk/"; \
+	  echo "signoff: FAIL, no targets $(VERIFY_RUNS) in mk/"; status=1; \
 	fi; \
 	exit $$status
 
