@@ -60,6 +60,7 @@ module orw_tb;
   localparam int          READY_BURSTS      = 3;
   localparam int          READY_LOW         = 4;
   localparam int          READY_AFTER_VALID = 5;
+  localparam int          READY_COUNTED     = 6;
 
   typedef logic [31:0] regfile_t [0:31];
 
@@ -1160,6 +1161,7 @@ module orw_tb;
   bit          pix_hold         = 1'b0;
   logic [31:0] pix_hold_data    = '0;
   longint      beats_received   = 0;
+  int          ready_until      = 0;
 
   function automatic bit next_ready();
     case (ready_mode)
@@ -1176,6 +1178,7 @@ module orw_tb;
       end
       READY_LOW:         return 1'b0;
       READY_AFTER_VALID: return (pix_valid === 1'b1) && random_range(0, 2) != 0;
+      READY_COUNTED:     return frames.size() > 0 && frames[0].beats_seen < ready_until;
       default:           return 1'b1;
     endcase
   endfunction
@@ -1666,6 +1669,18 @@ module orw_tb;
   task automatic wait_beats(Frame f, int count);
     while (f.beats_seen < count && frames.size() > 0 && frames[0] == f)
       @(posedge core_clk);
+  endtask
+
+  // Waits until no fill is owed and no request is raised for the given
+  // number of cycles. The walker has then issued every cell that its
+  // credits allow.
+  task automatic wait_fills_quiet(int cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge core_clk);
+      quiet = (dma_owed_beats() == 0 && treq_valid !== 1'b1) ? quiet + 1 : 0;
+    end
   endtask
 
   task automatic test_passthrough();
@@ -2623,6 +2638,29 @@ module orw_tb;
     v.y0      = 160.6;
     v.grid_h  = 64;
     run_frame("heading 270", v, 0);
+    case_end();
+
+    // The correlator takes one grid row of beats at a time, so the walker
+    // runs out of credits at the end of every row. Tiles must still go stale
+    // by grid row, or each row that crosses into a new tile row evicts tiles
+    // that the same row needs again.
+    case_begin("stale_after_row_stalls");
+    v               = default_view();
+    v.scale         = 2.9;
+    v.grid_w        = 32;
+    v.grid_h        = 48;
+    v.relief        = 0.0;
+    v.prefetch_auto = 1'b0;
+    v.prefetch      = 32'hFF00_0000;
+    ready_mode      = READY_COUNTED;
+    ready_until     = 0;
+    start_view("row stalls", v, 0, a, FLAG_REFETCH);
+    for (int row = 0; row < v.grid_h; row++) begin
+      wait_fills_quiet(100);
+      ready_until += v.grid_w / 4;
+    end
+    wait_idle();
+    ready_mode = READY_ALWAYS;
     case_end();
 
     // The prefetch point lies 160 pixels right of every window, in tile

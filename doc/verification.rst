@@ -1,0 +1,322 @@
+.. ==========================================================================
+.. verification.rst : orw_engine testbench, runs and mutant results
+.. ==========================================================================
+
+=========================================
+orw_engine verification
+=========================================
+
+1 Testbench
+===========
+
+``tb/orw_tb.sv`` is the self-checking top-level testbench of ``orw_engine``.
+It holds one instance of the block, as ``dut``, and drives and reads its
+ports alone. It runs in Verilator as the sign-off builds it (``make sim``,
+``mk/sim.mk``), one run for each entry of the ``plusargs`` list in
+``design.json``. Each case prints ``CASE name PASS`` or ``FAIL``, and a run
+ends on ``BENCH PASS`` or ``BENCH FAIL``.
+
+The parts of the testbench are listed below.
+
+======================= ==========================================================================
+Part                    Function
+======================= ==========================================================================
+Register-port master    Four-phase accesses on ``reg_clk``, with a model of every register, its
+                        mask, reset value and read data (interface 3)
+Reference model         Bit-exact pixel of each cell (specification 5), compared in the borders
+                        run with the Python model's vectors in ``tests/cases/model_cells.hex``
+DMA model               Answers requests in order after a set latency, with optional jitter and
+                        gaps, serves a new noise image at each parity change and terrain by
+                        version, and is reset with ``core_rst_n``
+Correlator model        Drives ``pix_ready`` in one of seven patterns and checks every beat
+                        against the reference model in row order
+Pass-through check      Random ``trk_in`` traffic, compared with ``trk_out`` two cycles later
+Core-domain monitor     Reset levels of ``fill_ready``, ``treq_valid`` and ``pix_valid``, unknown
+                        bits, the valid/ready hold rule on both streams
+Register-domain monitor ``reg_ack`` during and after reset, its rise and fall against ``reg_req``
+======================= ==========================================================================
+
+Every request is checked as it is accepted. Bits [29:12] must be 0, a
+terrain request must have PARITY at 0 and come with no fill owed and no
+frame walking the grid, and an image tile must lie inside the image. A
+frame may be marked so that a second request of any tile, or any request at
+all, fails. A watchdog ends a run after 3,000,000 core cycles, and a frame
+that gives no beat for 60,000 cycles fails.
+
+2 Runs
+======
+
+The runs of ``design.json`` and what each checks are listed below. The
+directed cases named ``r1`` to ``r12`` cover the findings of
+``doc/design_review.rst``.
+
+========================================= ==================================================================
+Run                                       Cases and checks
+========================================= ==================================================================
+``+test=workload``                        The descent sequence of interface 6.3 at the worst tile
+                                          alignment, with no tile fetched twice in a strip (R8)
+``+test=resident``                        A frame with every tile resident and no request, its rate (R7),
+                                          and the output latency
+``+test=passthrough``                     Pass-through under traffic and under each reset, delay of
+                                          exactly two cycles (R3)
+``+test=resets_core``                     Core reset in mid-traffic, in mid-tile (R1), during the terrain
+                                          load, swept over a start handshake, at random, with the clock
+                                          stopped, and the 28th edge from release to the terrain request
+``+test=resets_reg``                      Register-port reset in mid-traffic, swept over a start (R4), at
+                                          random, and with a start latched by the core
+``+test=resets_both``                     Both resets in mid-traffic, swept and at random
+``+test=borders``                         Model cross-check, every image edge and corner (R5), tiny and
+                                          largest images, depth below ZMIN and over the whole reciprocal
+                                          range, posts clamped to the patch
+``+test=registers``                       Reset values, the whole address map, ARB_WEIGHT limit, width
+                                          rule and minimum grid (R6), refused starts, REFUSED and its
+                                          clear, starts during a core reset and writes during a frame (R4)
+``+test=review``                          Lone requester at extreme weights (R2), terrain under stalls
+                                          (R9), new image at the same pose (R10), refetch after two
+                                          frames (S1), a pending start on the last miss (S2), headings
+                                          of 90, 180 (R12) and 270 degrees, tiles that go stale when
+                                          every grid row ends on a credit stall, prefetch beside the
+                                          windows
+``+test=random``                          24 random frames of random geometry, weights, prefetch words,
+                                          ready patterns and DMA timing
+``+test=resets_both``, random start       The resets_both cases from a random start state of every
+                                          register (``+verilator+rand+reset+2 +verilator+seed+3``)
+========================================= ==================================================================
+
+The case ``stale_after_row_stalls`` of the review run was added for
+mutant 110 (section 5.7). The correlator takes one grid row of beats at a
+time (32 cells, scale 2.9, heading 0, no prefetch), so that the walker runs
+out of credits at the end of every grid row. The windows span four tile
+columns and pass from tile row 1 to tile row 5, and no tile may be fetched
+twice.
+
+3 Figures
+=========
+
+The figures are defined in interface 6.1. The values of the last run are
+listed below.
+
+============================= ============ ========== ================
+Figure                        Run          Value      Goal
+============================= ============ ========== ================
+sustained_cells_per_cycle     workload     0.8183     at least 0.8
+cycles                        workload     90,101     (descent span)
+descent_start_ns              workload     2,668      (marker)
+descent_end_ns                workload     1,129,628  (marker)
+resident_cells_per_cycle      resident     1.0000     at least 1.0
+latency_cycles                resident     22         at most 22
+passthrough_cycles            passthrough  2          exactly 2
+============================= ============ ========== ================
+
+The eleven runs take 5.2 s of simulation by the sign-off's measure
+(``rtl_simulation_s``) and 6.2 s of wall time, against the limit of 40 s.
+The new case adds about 0.4 s to the review run.
+
+4 Mutant results
+================
+
+4.1 Runs
+--------
+
+The last mutant run was made on the working tree with the command below,
+into its own folder.
+
+.. code-block:: sh
+
+   signoff run signoff/orw_engine.toml --only mutants --out build/h_mut/so_mutants
+
+Its results by draw are listed below. A mutant proved equivalent or set
+aside is replaced in the draw, and a run that hangs counts as caught.
+
+========= ===== ========== ========= ====== ========= ========
+Draw      Rows  Replaced   Counted   Caught Survived  Bar
+========= ===== ========== ========= ====== ========= ========
+all       31    1          30        26     4         26 of 30
+control   23    3          20        18     2         14 of 20
+========= ===== ========== ========= ====== ========= ========
+
+In the control draw, 17 mutants fail a run and mutant 101 hangs a run.
+Mutant 110 is now caught by the review run. The survivors are 5, 10, 18
+and 26 in the full draw and 90 and 93 in the control draw.
+
+With no mutant on, every run passes. The check of the design, bench and
+coverage was run with
+``signoff run signoff/orw_engine.toml --only design,bench,coverage --out build/h_mut/so_bench``.
+All 11 runs pass, lines are covered at 100% (832 of 832) and branches at
+99.4% (324 of 326).
+
+4.2 Mutants applied by hand
+---------------------------
+
+Each survivor was also applied by hand to a copy of the RTL in
+``build/h_mut/rtl_mNUMBER`` and the whole bench was run on it with
+``+verilator+rand+reset+1``, as the sign-off runs mutants. Mutant 110
+(``if (t_cell)`` made ``if (1'b1)`` at ``rtl/orw_tile_manager.sv:363``)
+fails the review run in Verilator with the line below. The project's
+four-state simulator reports the same eleven tiles.
+
+.. code-block:: text
+
+   ERROR core cycle 62523 (781544000): frame 16 (row stalls) fetches tile column 1 row 3 twice
+
+The sign-off run logs the same line for mutant 110
+(``build/h_mut/so_mutants/mutants/runs/110.log``). The other six pass every
+run.
+
+5 Survivors
+===========
+
+5.1 Summary
+-----------
+
+Every survivor of the previous full run is listed below with its outcome.
+Each argument assumes function mode, with ``test_mode`` held at 0.
+Interface 2 and the integration notes make it static, and the sign-off
+holds it at 0 for the inserted scan.
+
+===== ======================= ============================================ =====================================
+No.   Module, line            Change                                       Outcome
+===== ======================= ============================================ =====================================
+5     orw_engine, 288         ``~t_cell`` stuck at 1 in ``pipe_empty``     Equivalent (5.2)
+10    orw_grid_walker, 122    ``frame_active`` decodes LOAD in place of    Equivalent (5.3)
+                              FRAME_START
+18    orw_sram_512x32, 21     Port 0 chip select of ``u_height.u_h1``      Equivalent with ``test_mode`` at 0
+                              stuck active                                 (5.4)
+26    orw_tile_request, 197   ``treq_slot[2]`` cleared at a terrain        Equivalent (5.5)
+                              request
+90    orw_out_pack, 84        ``out_empty`` reduced to                     Equivalent (5.2)
+                              ``!resampler_busy``
+93    orw_tile_manager, 401   A demand into slot 2 keeps the slot's        Survives, distinguishable only
+                              prefetch mark                                through open victim choices (5.6)
+110   orw_tile_manager, 364   ``usage_row`` also takes the row of a        Caught, review
+                              bubble at T                                  ``stale_after_row_stalls`` (5.7)
+===== ======================= ============================================ =====================================
+
+The invariants used in 5.2 to 5.5 were also put as monitors into a copy
+of the RTL (``build/h_mut/rtl_inv``). None fired in any of the eleven
+runs. That supports the arguments but proves nothing beyond those runs, and
+the sign-off's own proofs stopped at eight frames without an answer.
+
+5.2 Frame end terms (5 and 90)
+------------------------------
+
+``pipe_empty`` and ``out_empty`` are read only by the walker's
+``frame_end``, the product of ``beats_done``, ``tiles_idle``, ``out_empty``
+and ``pipe_empty``, which acts only in state DRAIN. ``beats_done`` is set
+when the last of the frame's GRID_WIDTH x GRID_HEIGHT / 4 beats is
+transferred and is cleared only in the next FRAME_START. Each cell of the
+frame belongs to exactly one of those beats, the stages never reorder
+cells, and the walker issues cells only in WALK. While ``beats_done`` is 1,
+no cell is therefore at H or T and none is in F, the output buffer is
+empty, and ``lane`` is 0, because the last beat closed on lane 3. The
+dropped terms are 1 in every cycle in which the others are, so
+``frame_end`` and every later state are unchanged. A core reset clears all
+of these registers together.
+
+The assumption on ``test_mode`` matters here. With ``test_mode`` at 1 the
+clock gates are open, so the stages load on every edge even while T stalls,
+and the cells that reach the output no longer match the beats counted.
+
+5.3 Frame activity (10)
+-----------------------
+
+``frame_active`` is read only by the tile manager, which clears the
+row-use flags and the prefetch marks while it is 0. The mutant differs in
+LOAD, where it is 1, and in FRAME_START, where it is 0. LOAD always follows
+at least one cycle of IDLE, in which both clear these registers. In LOAD
+and FRAME_START no cell is at T and no candidate is held, since the walker
+issues only in WALK and the previous frame ended with ``tiles_idle``, which
+needs the candidate and prefetch registers empty. The flags and marks
+therefore hold 0 whether they are cleared or kept, and no register takes
+another value.
+
+5.4 Terrain chip select (18)
+----------------------------
+
+With ``test_mode`` at 0 the chip select differs only in cycles in which
+``port0_enable`` is 0. ``port0_write`` is ``terrain_write``, which is part
+of ``port0_enable``, so in those cycles the mutant makes an extra read of H1
+and never a write, and the patch is unchanged. The read data of port 0 is
+used only through ``read_posts`` while ``returned`` is 1, which is the cycle
+after a cycle with ``read`` at 1, when the chip select is active in both.
+The capture register loads only then, and the port 1 collision rule of the
+macro concerns writes alone.
+
+With ``test_mode`` at 1 the change is real. Port 0 of H1 is selected in
+shift mode, against specification 4.1 and 7.3, and a terrain beat in flight
+would be written. No port sequence within the interface shows it. The RTL
+has no scan path (``scan_out`` is tied to 0), the block's function with
+``test_mode`` at 1 is not defined, ``test_mode`` may not change during
+function, and after a core reset the terrain is always loaded again before
+it is used. The shift-mode chip selects can only be checked on the netlist
+with its scan chains, not by this testbench, which may not reach inside
+``dut``.
+
+5.5 Slot of a terrain request (26)
+----------------------------------
+
+``treq_slot`` reaches only the order queue, whose head slot is used through
+``queue_push`` and ``first_beat`` alone. Both are gated by the head's
+terrain flag, so the slot of a terrain order is never read. An image order
+is pushed only after the issue that made it, which loads all three bits of
+``treq_slot``, and the slot cannot change between that issue and the push,
+because both a new issue and a terrain request need ``treq_valid`` at 0.
+``treq_data`` itself is not changed. Interface 5.1 gives it no slot field,
+bits [29:12] are 0, and a terrain request is ``0x8000_0000`` in both.
+
+5.6 Prefetch mark of slot 2 (93)
+--------------------------------
+
+The mutant keeps the prefetch mark of slot 2 when a demand request takes
+that slot, where specification 6.3 clears it. A demand can take a marked
+slot only in the third victim class, when no slot is empty or stale and the
+slot is the lowest-index resident one that the cell at T does not use. No
+run reaches that class. A debug copy of the RTL counted 510 slot
+assignments over the eleven runs, and none was of the third class.
+
+A port sequence does tell the mutant apart. In a scratch case after a core
+reset (grid 4 x 131, scale 3.0, heading 0, image 128 x 2048, relief 0,
+PREFETCH ``0x41FF_8020``, so PF_ROWS 65, PF_DY -8 and PF_DX 32), the design
+makes 35 requests and the mutant 34. The design's 23rd request,
+``0x4000_01C2`` (tile column 2, row 7), goes into slot 2, which holds a tile
+taken by a third-class demand in grid row 51, and the mutant never makes
+it.
+
+No case was added for it, because the expected request does not follow
+from the specification alone. Which tiles are resident at that point
+depends on earlier choices among several empty or stale slots, and on a
+third-class pick whose index depends on them. Specification 6.3 fixes the
+index only for the third class, 6.4 allows "an empty or a stale slot", and
+the slot-protocol model of 6.7 admits any victim. About 10,000 generated
+sequences were searched for a difference that holds under every such
+choice, both by requiring single candidates and by counting the tiles in
+use or marked, and none was found. A case expecting the request would pin
+the RTL's choice of the lowest index in every class. If the specification
+is amended to fix that order, the scratch case can become a case of the
+review run.
+
+5.7 Row of a bubble at T (110)
+------------------------------
+
+The mutant lets ``usage_row`` follow stage T in every cycle, also when T
+holds a bubble. When the walker runs out of credits at the end of a grid
+row, the next bubble carries the following row, so the first cell of that
+row sees no row change. The row-use flags then never shift, no tile goes
+stale, and each row that crosses into a new tile row evicts, in the third
+class, tiles that the same row still needs. The review case
+``stale_after_row_stalls`` gives that stall at every row end, and the mutant
+fetches eleven tiles twice where the specification's stale rule allows no
+second fetch.
+
+6 Scope
+=======
+
+The two sign-off runs of section 4.1 were made on the working tree, and
+the whole bench was run on hand-applied copies of all seven survivors.
+The review run was also run in the project's four-state simulator, on the
+design and on mutant 110.
+
+Not run were the gate-level runs, the rest of the sign-off, other draws of
+mutants (``--seed``) and any formal proof of the five equivalence arguments.
+Mutant 93 still survives. No run of the bench reaches a demand eviction of
+the third victim class.
