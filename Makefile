@@ -207,12 +207,17 @@ eco: finish $(ECO_DIR)/$(DESIGN_TOP).gds
 # ------------------------------------------------------------------------------
 
 # Views come from the database after the ECO, one router session for each
-# corner and mode.
-HANDOFF_DIR  := build/handoff
-VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
-VIEW_INPUTS  := $(FLOW_DIR)/eco.odb $(ECO_DIR)/$(DESIGN_TOP).gds flow/views.tcl $(FLOW_COMMON) $(SDC_FILES)
+# corner and mode. The modes are written on the SPEF of the slow corner, so
+# the corners come first. The folder holds the views alone and is written anew.
+HANDOFF_DIR     := build/handoff
+VIEW_CORNERS    := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+VIEW_MODES      := func shift
+VIEW_MODE_ENTRY := slow:ss_100C_1v60
+VIEW_INPUTS     := $(FLOW_DIR)/eco.odb $(ECO_DIR)/$(DESIGN_TOP).gds flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) \
+                   $(SRAM_LIBS) $(SRAM_LEFS)
 
 $(HANDOFF_DIR)/.done: $(VIEW_INPUTS)
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	@for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; name=$${entry##*:}; \
@@ -221,15 +226,17 @@ $(HANDOFF_DIR)/.done: $(VIEW_INPUTS)
 	    VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
 	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$$name.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/views_$$name.log; exit 1; }; \
+	  grep '^views:' $(LOG_DIR)/views_$$name.log || true; \
 	done
-	@for mode in func shift; do \
+	@corner=$(firstword $(subst :, ,$(VIEW_MODE_ENTRY))); name=$(lastword $(subst :, ,$(VIEW_MODE_ENTRY))); \
+	for mode in $(VIEW_MODES); do \
 	  echo "== views $$mode constraints"; \
-	  VIEW_DB=$(FLOW_DIR)/eco.odb VIEW_CORNER=typical VIEW_CORNER_NAME=tt_025C_1v80 VIEW_MODE=$$mode \
-	    HANDOFF_DIR=$(HANDOFF_DIR) VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  VIEW_DB=$(FLOW_DIR)/eco.odb VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name VIEW_MODE=$$mode \
+	    HANDOFF_DIR=$(HANDOFF_DIR) VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
 	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
 	done
-	cp $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/
+	cp $(ECO_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/
 	@touch $@
 
 views: $(HANDOFF_DIR)/.done
