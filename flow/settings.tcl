@@ -128,7 +128,10 @@ set cts_hold_margin     0.10
 # Global route
 # ------------------------------------------------------------------------------
 
-set layer_adjustment    {met1 0.40 met2 0.30 met3 0.05 met4 0.10}
+# The clock trunks take double width and spacing on met3 and met4. With 5 and
+# 10% held back there, global route filled the north centre and the router
+# tapered trunks to the default width where they met, so more is kept free.
+set layer_adjustment    {met1 0.40 met2 0.30 met3 0.15 met4 0.20}
 set congestion_rounds   100
 set diode_cell          sky130_fd_sc_hd__diode_2
 set antenna_margin      30
