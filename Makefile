@@ -249,7 +249,8 @@ views: $(HANDOFF_DIR)/.done
 # Every check runs, and the target fails where any of them fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk report-clock-tree report-scan-enable
+OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk report-clock-tree report-scan-enable \
+                check-views
 VERIFY_RUNS  := scan-shift four-state
 
 signoff: eco views
