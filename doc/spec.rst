@@ -476,8 +476,9 @@ Every spare input is tied low through the group's tie cells and every output
 is left open. The flops' clock pins join ``core_clk`` before the tree is
 built, so a later change can use them without touching the tree, and their
 scan inputs are tied, so they belong to no chain. The spares are added in the
-layout after synthesis and scan stitching, are held against optimization and
-the gates are fixed in place. Each is named ``spare_GG_CELL_N``, with ``GG``
+layout after synthesis and scan stitching and are held against optimization.
+The gates and flops are fixed in place, and the tie cells are legalized
+beside them. Each is named ``spare_GG_CELL_N``, with ``GG``
 the group (00 to 23, row by row from the south-west) and ``N`` its place in
 the group, so that an ECO script finds them by name.
 
