@@ -260,7 +260,7 @@ signoff: eco views
 	  $(MAKE) --no-print-directory $$check ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def || status=1; \
 	done; \
 	if $(MAKE) --no-print-directory -n $(VERIFY_RUNS) > /dev/null 2>&1; then \
-	  $(MAKE) --no-print-directory $(VERIFY_RUNS) SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
+	  $(MAKE) --no-print-directory -k $(VERIFY_RUNS) SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
 	else \
 	  echo "signoff: FAIL, no targets $(VERIFY_RUNS) in mk/"; status=1; \
 	fi; \

@@ -476,12 +476,19 @@ proc first_stage {inst clock} {
     return 0
 }
 
+# Spare flops stay off the chains by design and are counted apart.
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare_flops [$inst getName]
+        } else {
+            incr scan_flops
+        }
     }
 }
+set on_chains {}
 
 set chained 0
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
@@ -516,6 +523,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
             break
         }
         dict set visited [$flop getName] 1
+        dict set on_chains [$flop getName] 1
         incr length
         lappend clocks [clock_port [$flop findITerm CLK]]
         set last $flop
@@ -538,7 +546,15 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     }
     item [expr {$problem eq ""}] scan/chain$chain $text
 }
-item [expr {$chained == $scan_flops}] scan/stitched "$chained of $scan_flops scan flops are on a chain"
+set chained_spares 0
+foreach name $spare_flops {
+    if {[dict exists $on_chains $name]} {
+        incr chained_spares
+    }
+}
+item [expr {$chained - $chained_spares == $scan_flops}] scan/stitched \
+    "[expr {$chained - $chained_spares}] of $scan_flops scan flops are on a chain"
+item [expr {$chained_spares == 0}] scan/spares "$chained_spares of [llength $spare_flops] spare flops are on a chain"
 
 # ------------------------------------------------------------------------------
 # Layers

@@ -478,6 +478,10 @@ def main():
 
     netlist = Netlist(args.netlist, args.top)
     scan_flops = {name for name in netlist.cells if netlist.kind(name) == "scan_flop"}
+
+    # Spare flops stay off the chains by design and are counted apart.
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spare_flops
     faults = []
     chains = {}
     chained = set()
@@ -489,6 +493,10 @@ def main():
     loose = sorted(scan_flops - chained)
     if loose:
         faults.append(f"{len(loose)} scan flops are on no chain, such as {' '.join(loose[:3])}")
+    chained_spares = sorted(spare_flops & chained)
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops are on a chain, such as {' '.join(chained_spares[:3])}")
+    chained -= spare_flops
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -502,7 +510,7 @@ def main():
     for text in faults:
         print(f"FAIL  {text}")
     print(f"{len(chains)} of {len(CHAIN_CLOCKS)} chains whole, {len(chained)} of {len(scan_flops)} scan flops reached, "
-          f"{len(faults)} faults")
+          f"{len(spare_flops)} spare flops kept apart, {len(faults)} faults")
     return 1 if faults else 0
 
 
