@@ -55,8 +55,9 @@ included, with the same timing figures (setup +0.163 ns, hold +0.119 ns).
 
 The insertion delay and skew from ``make report-clock-tree`` are listed
 below, at the clock pins of registers and macros, rise edge, mode func (shift
-gives the same). The skew of core_clk at the slow corner is that of the SRAM
-clock pins against the registers, since the SRAMs carry the larger derate.
+gives the same). This record put the skew of core_clk at the slow corner
+down to the SRAMs' larger derate. That reading was wrong, and run 013
+gives the cause.
 
 =========  ===============  =================  ==========
 Clock      Corner           Latency (ns)       Skew (ns)

@@ -16,24 +16,31 @@ extracted parasitics from detailed route on. Sign-off's own slacks are in
 the records. Overflow counts the gcells above the adjusted capacity, none
 of them short of physical tracks, and area is the standard-cell area. DRC
 is the router's count after detailed route, and the sign-off deck's count
-for runs 007, 009, 011 and 012. Runs 011 and 012 give the sign-off's own slacks.
+for runs 007, 009, 011, 012, 013 and 014.
 
-The runs are listed below.
+The commit is that of the sources that the run read. Runs 001 to 007 ran
+on the flow scripts while they were written, before their first commit
+``b89a8d3``, and the RTL commit of those runs was not recorded, so the
+table gives ``b89a8d3*``. Run 010 compared precisions on the RTL of
+``c85760d`` before ``PHASE_BITS`` was set.
 
-=======================  ==========  =========  ========  ========  ========  ========  =====  =========
-Run                      Date        Stage      WNS ns    TNS ns    Hold ns   Overflow  DRC    Area um2
-=======================  ==========  =========  ========  ========  ========  ========  =====  =========
-001 clock slew           2026-12-25  cts        0.682     0.00      0.100     \-        \-     399,090
-002 congestion           2026-12-25  groute     0.453     0.00      0.093     25        \-     423,116
-003 trunk layers         2026-12-25  droute     0.294     0.00      0.083     25        0      423,213
-004 electrical           2026-12-25  eco        0.438     0.00      0.087     18        0      417,987
-005 scan chain end       2026-12-25  eco        0.352     0.00      0.058     15        0      413,527
-006 ECO round            2026-12-25  eco        0.423     0.00      0.174     \-        0      436,444
-007 DRC and LVS          2026-12-25  gds        0.352     0.00      0.058     15        4      413,527
-009 full sign-off        c85760d     signoff    0.149     0.00      0.098     29        0      419,559
-008 net slew 0.30        e080750     eco        -0.127    -20.75    0.095     34        0      445,939
-008 skew 0.40            e080750     eco        0.153     0.00      0.097     24        0      420,406
-010 PHASE_BITS 7         2026-12-25  place      0.988     0.00      0.113     \-        \-     396,268
-011 sign-off pass        b89a8d3     signoff    0.163     0.00      0.119     24        0      420,406
-012 trunk repair         aef5cad     signoff    0.163     0.00      0.119     24        0      420,406
-=======================  ==========  =========  ========  ========  ========  ========  =====  =========
+The runs are listed below in the order of their numbers.
+
+=======================  =========  =========  ========  ========  ========  ========  =====  =========
+Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Overflow  DRC    Area um2
+=======================  =========  =========  ========  ========  ========  ========  =====  =========
+001 clock slew           b89a8d3*   cts        0.682     0.00      0.100     \-        \-     399,090
+002 congestion           b89a8d3*   groute     0.453     0.00      0.093     25        \-     423,116
+003 trunk layers         b89a8d3*   droute     0.294     0.00      0.083     25        0      423,213
+004 electrical           b89a8d3*   eco        0.438     0.00      0.087     18        0      417,987
+005 scan chain end       b89a8d3*   eco        0.352     0.00      0.058     15        0      413,527
+006 ECO round            b89a8d3*   eco        0.423     0.00      0.174     \-        0      436,444
+007 DRC and LVS          b89a8d3*   gds        0.352     0.00      0.058     15        4      413,527
+008 net slew 0.30        e080750    eco        -0.127    -20.75    0.095     34        0      445,939
+008 skew 0.40            e080750    eco        0.153     0.00      0.097     24        0      420,406
+009 full sign-off        c85760d    signoff    0.149     0.00      0.098     29        0      419,559
+010 PHASE_BITS 7         c85760d    place      0.988     0.00      0.113     \-        \-     396,268
+011 sign-off pass        b89a8d3    signoff    0.163     0.00      0.119     24        0      420,406
+012 trunk repair         aef5cad    signoff    0.163     0.00      0.119     24        0      420,406
+013 closure              cd2aaab    signoff    0.469     0.00      0.075     59        0      436,710
+=======================  =========  =========  ========  ========  ========  ========  =====  =========

@@ -6,16 +6,16 @@ orw_engine,bench_latency_cycles,22
 orw_engine,bench_passthrough_cycles,2
 orw_engine,bench_resident_cells_per_cycle,1
 orw_engine,bench_sustained_cells_per_cycle,0.8183
-orw_engine,cell_area_um2,420406
+orw_engine,cell_area_um2,436710
 orw_engine,core_area_um2,5.46426e+06
 orw_engine,die_area_um2,5.56305e+06
-orw_engine,excepted_endpoints,5448
-orw_engine,exceptions,12
-orw_engine,hold_slack_ns,0.119019
+orw_engine,excepted_endpoints,16888
+orw_engine,exceptions,11
+orw_engine,hold_slack_ns,0.126486
 orw_engine,max_delays_ns,52.5
 orw_engine,period_ns,12.5
-orw_engine,power_mw,133.375
-orw_engine,setup_slack_ns,0.163078
+orw_engine,power_mw,135.186
+orw_engine,setup_slack_ns,0.704121
 orw_engine,synth_cells,30682
-orw_engine,timed_endpoints,29140
-orw_engine,wire_length_um,2.76527e+06
+orw_engine,timed_endpoints,34860
+orw_engine,wire_length_um,2.77809e+06
