@@ -446,7 +446,7 @@ running north to south, and met5 straps of 1.6 um every 27.2 um running east
 to west, which cross the macros to reach their met4 supply pins. VPWR and
 VGND are brought out as pins at the met5 strap ends on the west and east
 edges, where the chip grid joins. With 5 mW for each SRAM the static drop
-from an edge to the centre is 0.15% (2.8 mV) against 3%.
+from an edge to the centre is 0.16% (2.9 mV, run 013) against 3%.
 
 8.5 Spare cells
 ---------------
@@ -454,7 +454,8 @@ from an edge to the centre is 0.15% (2.8 mV) against 3%.
 A field of spare cells serves a metal-only change after tape-out. It holds
 about 1% of the 37,089 placed cells of the frozen RTL, which is 371, rounded
 up to 24 groups of 16 cells (384). The groups stand on a grid of four
-columns by six rows over the centre column, kept 40 um inside its edges, and
+columns by six rows over the centre column between the terrain SRAMs, kept
+40 um inside its edges, and
 each group takes the free sites nearest its grid point within 60 um. The
 contents of a group are listed below.
 
@@ -492,29 +493,35 @@ The usable time of a core cycle at the slow corner is 12.5 ns less 0.4 ns of
 uncertainty, less the derated clock-to-output and setup of the registers,
 about 11.3 ns, of which the logic sees about 9.5 ns after the derate. The
 paths of the plan are listed below. The worst path of the block, and so the
-bound on every other, has +0.163 ns at sign-off (``runs/011_signoff_pass.rst``).
+bound on every other, has +0.704 ns at sign-off (run 013,
+``runs/013_closure.rst``).
 
 ======================================== =========== ========================
 Path                                     Slack (ns)  Plan
 ======================================== =========== ========================
-``pix_ready`` to the walker's credits    +0.163      Input at 4.4 ns, one
+``pix_ready`` to the walker's counters   +0.704      Input at 4.4 ns, one
                                                      adder level
-T record to SRAM address, lookup and     >= +0.163   One cycle, registered
+T record to SRAM address, lookup and     >= +0.704   One cycle, registered
 grant                                                arbiter inputs
-SRAM read data to window registers       >= +0.163   Half a cycle after the
+SRAM read data to window registers       >= +1.533   Half a cycle after the
                                                      falling edge
-Multipliers in P, R, D and F             >= +0.163   One multiplier a stage
-Pass-through, west to east stage         >= +0.163   Full cycle on met3
+Multipliers in P, R, D and F             >= +0.704   One multiplier a stage
+Pass-through, west to east stage         >= +0.704   Full cycle on met3
 ======================================== =========== ========================
 
 9.2 Clock trees
 ---------------
 
 Both trees are built for 0.20 ns at the clock pins and 0.30 ns inside the
-tree, so the 0.5 ns limit holds at the slow corner with margin (0.335 ns
-worst). Skew is bounded at 0.40 ns, because a tighter bound grew the tree to
+tree, so the 0.5 ns limit holds at the slow corner with margin (0.327 ns
+worst in run 013). Skew is bounded at 0.40 ns, because a tighter bound grew the tree to
 4.4 ns of insertion delay and cost more setup than it saved. Trunk nets,
 from each root up to the inputs of the last buffer level, carry a
 non-default rule of 0.6 um width and double spacing on met3 and met4.
 Clock buffers and gates keep two free sites on each side, so that trunks
-reach their pins from met3.
+reach their pins from met3. Global route holds back 15% of met3 and 20% of
+met4, so that the router has room for the trunks where the trees of the
+register file meet, and the ECO stage routes any trunk that the router
+tapers again under the full rule. In run 013 the register-to-register skew
+of ``core_clk`` is 0.26 ns at the slow corner and the SRAM clock pins lie
+0.14 ns before to 0.05 ns after the register mean.
