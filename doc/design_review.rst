@@ -21,7 +21,7 @@ the RTL of the commit that carries this table.
 ID   Failing case                                   Severity Fix                                            Covered by
 ==== ============================================== ======== ============================================== ==================================================================
 R1   Core reset in mid-tile leaves DMA beats owed,  high     DMA channel reset with ``core_rst_n``          resets_core: r1_core_reset_mid_tile
-     which land in the terrain memories later                (integration notes 2)
+     which land in the terrain memories later                (integration 6)      
 R2   Equation (6) taken as the grant starves a      high     Grant is request AND NOT A, lone requester     review: r2_lone_requester; arbiter assertions
      lone fill request and grants with no request            always granted (spec 6.6)
 R3   A core reset clears the pass-through stages    high     Pass-through has no reset, exactly 2 cycles    passthrough: all five cases
