@@ -22,8 +22,10 @@ on that run's database, SPEF and constraints, unless the text names another
 source. The sign-off of run 013 gave SIGNOFF PASS with 29 checks passed, among
 them timing, electrical, clocks, power, IR drop, DRC, LVS, antennas and
 equivalence. The other five (frozen, rebuilt, levels, faults and record) do
-not apply to that run. Timing, power and IR figures that involve the SRAMs
-are estimates, because the SRAMs have a typical view only.
+not apply to that run. Release 1.0 (commit ``d859035``, run 014) rebuilt
+the block from a clean checkout with the same figures and passed
+``signoff run --release``. Timing, power and IR figures that involve the
+SRAMs are estimates, because the SRAMs have a typical view only.
 
 The main figures of the layout are listed below.
 

@@ -43,4 +43,5 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 011 sign-off pass        b89a8d3    signoff    0.163     0.00      0.119     24        0      420,406
 012 trunk repair         aef5cad    signoff    0.163     0.00      0.119     24        0      420,406
 013 closure              cd2aaab    signoff    0.469     0.00      0.075     59        0      436,710
+014 release 1.0          d859035    release    0.469     0.00      0.075     59        0      436,710
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
