@@ -89,7 +89,7 @@ endef
         cts groute droute finish eco views signoff congestion-picture clean FORCE
 FORCE:
 
-all: eco views
+all: eco views eco1 eco1-views
 
 # ------------------------------------------------------------------------------
 # Macro views
@@ -216,28 +216,33 @@ VIEW_MODE_ENTRY := slow:ss_100C_1v60
 VIEW_INPUTS     := $(FLOW_DIR)/eco.odb $(ECO_DIR)/$(DESIGN_TOP).gds flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) \
                    $(SRAM_LIBS) $(SRAM_LEFS)
 
-$(HANDOFF_DIR)/.done: $(VIEW_INPUTS)
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+# $(call write_views,DATABASE,GDS,FOLDER)
+define write_views
+	@rm -rf $(3)
+	@mkdir -p $(3) $(LOG_DIR)
 	@for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; name=$${entry##*:}; \
 	  echo "== views $$name"; \
-	  VIEW_DB=$(FLOW_DIR)/eco.odb VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name HANDOFF_DIR=$(HANDOFF_DIR) \
+	  VIEW_DB=$(1) VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name HANDOFF_DIR=$(3) \
 	    VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
-	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$$name.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/views_$$name.log; exit 1; }; \
-	  grep '^views:' $(LOG_DIR)/views_$$name.log || true; \
+	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/$(notdir $(3))_$$name.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/$(notdir $(3))_$$name.log; exit 1; }; \
+	  grep '^views:' $(LOG_DIR)/$(notdir $(3))_$$name.log || true; \
 	done
 	@corner=$(firstword $(subst :, ,$(VIEW_MODE_ENTRY))); name=$(lastword $(subst :, ,$(VIEW_MODE_ENTRY))); \
 	for mode in $(VIEW_MODES); do \
 	  echo "== views $$mode constraints"; \
-	  VIEW_DB=$(FLOW_DIR)/eco.odb VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name VIEW_MODE=$$mode \
-	    HANDOFF_DIR=$(HANDOFF_DIR) VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
-	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
+	  VIEW_DB=$(1) VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name VIEW_MODE=$$mode \
+	    HANDOFF_DIR=$(3) VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
+	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/$(notdir $(3))_$$mode.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/$(notdir $(3))_$$mode.log; exit 1; }; \
 	done
-	cp $(ECO_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/
-	@touch $@
+	cp $(2) $(3)/
+	@touch $(3)/.done
+endef
+
+$(HANDOFF_DIR)/.done: $(VIEW_INPUTS)
+	$(call write_views,$(FLOW_DIR)/eco.odb,$(ECO_DIR)/$(DESIGN_TOP).gds,$(HANDOFF_DIR))
 
 views: $(HANDOFF_DIR)/.done
 
@@ -245,30 +250,47 @@ views: $(HANDOFF_DIR)/.done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The full sign-off run and the project's own checks of the routed design.
-# Every check runs, and the target fails where any of them fails.
+# The full sign-off run and the project's own checks of each routed design,
+# 1.0 and the 1.1 change of it. Every check runs, and the target fails where
+# any of them fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk report-clock-tree report-scan-enable \
                 check-views
 VERIFY_RUNS  := scan-shift four-state
 
-signoff: eco views
-	@status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def || status=1; \
+# Check settings of each design: its routed DEF, netlist and output folders
+SIGNOFF_1_0 := ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
+SIGNOFF_1_1 := ROUTED_DEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).def PLACED_DEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).def \
+               SCAN_NETLIST=$(FLOW_DIR)/eco1/$(DESIGN_TOP).v DESIGN_JSON=build/eco1/design.json \
+               SIGNOFF_OUT=build/signoff/$(DESIGN_TOP)_eco1 CONS_DIR=build/cons_eco1 \
+               VIEWS_HANDOFF=build/handoff_1_1 VIEWS_CHECK_DIR=build/views_check_eco1 \
+               VIEWS_SIGNOFF=build/signoff/$(DESIGN_TOP)_eco1 VIEWS_DEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).def \
+               VERIFY_DIR=build/verify_eco1
+
+# $(call signoff_design,CONFIGURATION,SETTINGS,EXTRA CHECKS)
+define signoff_design
+	echo "== signoff $(1)"; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS) $(3); do \
+	  $(MAKE) --no-print-directory $$check $(2) || status=1; \
 	done; \
-	if $(MAKE) --no-print-directory -n $(VERIFY_RUNS) > /dev/null 2>&1; then \
-	  $(MAKE) --no-print-directory -k $(VERIFY_RUNS) SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v || status=1; \
+	if $(MAKE) --no-print-directory -n $(VERIFY_RUNS) $(2) > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory -k $(VERIFY_RUNS) $(2) || status=1; \
 	else \
 	  echo "signoff: FAIL, no targets $(VERIFY_RUNS) in mk/"; status=1; \
-	fi; \
+	fi
+endef
+
+signoff: eco views eco1 eco1-views
+	@status=0; \
+	$(call signoff_design,$(DESIGN_TOP),$(SIGNOFF_1_0),); \
+	$(call signoff_design,$(DESIGN_TOP)_eco1,$(SIGNOFF_1_1),report-eco1-endpoints); \
 	exit $$status
 
 clean:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/spef $(FINAL_DIR) $(ECO_DIR) \
-	  $(SYNTH_DIR) $(VIEW_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(HANDOFF_DIR)
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/spef $(FINAL_DIR) $(ECO_DIR) $(FLOW_DIR)/eco1 \
+	  $(SYNTH_DIR) $(VIEW_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(HANDOFF_DIR) build/eco1 build/handoff_1_1
 
 # ------------------------------------------------------------------------------
 # Checks, models and simulation

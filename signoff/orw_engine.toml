@@ -2,7 +2,7 @@
 # orw_engine.toml : sign-off configuration of orw_engine
 # ==============================================================================
 
-include = "signoff/orw_engine.limits.toml"
+include = ["signoff/orw_engine.limits.toml", "signoff/orw_engine_common.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -13,98 +13,3 @@ design  = "design.json"
 synth = "build/flow/synth/orw_engine.v"
 def   = "build/flow/eco/orw_engine.def"
 gds   = "build/flow/eco/orw_engine.gds"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/orw_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/orw_engine_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# SRAM macros
-# ------------------------------------------------------------------------------
-
-# Run-time views that the flow makes with scripts/make_macro_views.py and lays
-# out with. The Liberty holds the address and mask pins to 0.15 ns in place of
-# 0.04 ns, the edge of its tables that no cell meets at the slow corner, so the
-# sign-off checks those 212 pins against 0.15 ns. The LEF gives each input pin
-# a gate area for antenna repair.
-[[macro]]
-name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-lib   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
-
-[[macro]]
-name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
-
-# ------------------------------------------------------------------------------
-# Clock-domain crossings
-# ------------------------------------------------------------------------------
-
-# Shift mode bypasses the reset synchronizers, so the resets reach every flop
-# straight from the ports.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["core_rst_n", "reg_rst_n"]
-reason = "shift mode bypasses the reset synchronizers, so the tester drives every reset flop from the ports"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["core_rst_n", "reg_rst_n"]
-reason = "each raw reset reaches only the orw_reset_sync of its own domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.holding_q"]
-reason = "holding set, loaded into the shadow set through u_shadow_gate only once the synchronized request is taken, and stable until the acknowledge returns"
-
-# Every other crossing ends in an orw_sync of u_regs: the start request and its
-# acknowledge, and the status bits of the core.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["*"]
-to     = ["u_regs.u_*_sync.stage1_q"]
-reason = "single-bit handshake and status signals, each through a two-flop orw_sync in u_regs"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# The grid is fed where the chip grid joins it, at the ends of the met5 straps
-# on the west and east edges. The flow puts a VPWR or VGND pin on each of those
-# ends, and the drop is taken from them, so no power.sources are listed. The
-# 5 mW per SRAM comes from the limits.
-
-# ------------------------------------------------------------------------------
-# Mutants
-# ------------------------------------------------------------------------------
-
-[[mutants.keep]]
-module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-reason = "simulation model of a kit macro, whose read data stays valid 1 ns past the rising edge by a delay"
-
-[[mutants.keep]]
-module = "sky130_sram_2kbyte_1rw1r_32x512_8"
-reason = "simulation model of a kit macro, whose read data stays valid 1 ns past the rising edge by a delay"
