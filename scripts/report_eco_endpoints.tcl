@@ -25,20 +25,40 @@ if {[file exists $::env(ECO_SPARES)]} {
     set file [open $::env(ECO_SPARES)]
     set spares [split [string trim [read $file]] \n]
     close $file
-    set outputs {}
+    # Each spare flop's data input is an endpoint, and so is every register
+    # input that the spares' outputs reach through gates and buffers.
+    set endpoints {}
+    set queue {}
     foreach spare $spares {
         set cell [get_cells -quiet $spare]
         if {![llength $cell]} {
             error "$script_name: no cell $spare"
         }
+        if {[regexp {__s?e?df} [get_property $cell ref_name]]} {
+            lappend endpoints [get_full_name [get_pins -of_objects $cell -filter "name == D"]]
+        }
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-            lappend outputs $pin
+            lappend queue [get_nets -of_objects $pin]
         }
     }
-    set endpoints {}
-    foreach pin [get_pins [all_fanout -from $outputs -endpoints_only -flat]] {
-        lappend endpoints [get_full_name $pin]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set name [get_full_name $net]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {__s?e?df} [get_property $cell ref_name]]} {
+                lappend endpoints [get_full_name $pin]
+                continue
+            }
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend queue [get_nets -of_objects $out]
+            }
+        }
     }
+    set endpoints [lsort -unique $endpoints]
     set file [open $::env(ECO_ENDPOINTS) w]
     puts $file [join [lsort -dictionary $endpoints] \n]
     close $file
