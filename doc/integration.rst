@@ -70,6 +70,13 @@ The two SDC files stand alone and carry the slow corner's derates, so a chip
 team that times the block at tt or ff with its own derates must replace
 their seven ``set_timing_derate`` lines.
 
+Release 1.1 is handed over the same way, by ``make eco1-views`` into
+``build/handoff_1_1/`` from the database of the 1.1 change, with the same
+files. Its cells, places, pins, outline and base layers are those of 1.0,
+so the outline, pins, supplies, clocks, test and power of this datasheet hold
+for both. Only the 34 changed nets' wires, the functions of section 10.1 and
+the timing figures of run 015 differ.
+
 ``make check-views`` compares the views with the sign-off (GDS in KLayout,
 LEF and netlists against the DEF, SPEF capacitance, flat and model timing).
 On the views of run 013 it gave 256 passed and 0 failed
@@ -409,7 +416,11 @@ Chain 7 sets the length of a load, 1,071 shift cycles or 42.84 us.
 ``scan_en`` is timed in mode ``shift`` to all 5,720 flops through a tree of
 474 nets. The figures of run 013 (``build/cons/scan_enable``) are listed
 below, for the input budget of section 5. The data transition limit is 1.0
-ns.
+ns. The setup figures are the worst of any launch, and the worst is a launch
+from the other clock, which the crossing bound of 40 ns times with no clock
+latency (specification, section 9.3). Against its own clock every pin has
+at least +18.356 ns of setup and +0.488 ns of hold at ss_100C_1v60, in a
+timer session on the layout of run 014.
 
 ============== ============ ========== ============ =====================================================
 Corner         Setup (ns)   Hold (ns)  Slew (ns)    Worst pins
@@ -571,6 +582,25 @@ Group   x                      y
 23      1292.60 to 1349.64     2360.96 to 2366.40
 ======= ====================== ======================
 
+10.1 Spares in use
+------------------
+
+Release 1.1 uses the 14 spare cells listed below, nine of group 09 and five
+of group 21 (specification, section 8.6). The other 370 spare cells, and
+every group's tie cells, stay as 1.0 has them. The flop of group 09 now holds
+the validity of the pixel in ``f_pixel`` and stays off the scan chains, so
+it is the one functional register that scan does not reach.
+
+======= ============================================================== ==============================
+Group   Cells                                                          Function
+======= ============================================================== ==============================
+09      ``sdfxtp_1_18``, ``nand2_2_3``, ``nand2_2_4``, ``nand2_2_5``,    Pixel floor of a valid cell
+        ``nor2_2_7``, ``nor2_2_8``, ``inv_2_9``, ``or2_2_12``,
+        ``o21ai_2_16``
+21      ``nand2_2_3``, ``nand2_2_4``, ``inv_2_9``, ``and2_2_11``,        ID value 0x4F525702
+        ``mux2_2_14``
+======= ============================================================== ==============================
+
 11 Software rules
 =================
 
@@ -579,3 +609,70 @@ A map wider than one strip is issued as one start command per strip
 order. A new image needs KEEP_TILES at 0, and a terrain patch that changed
 needs LOAD_TERRAIN at 1. The first start after a core reset reloads the
 terrain in any case.
+
+12 Extraction of the hand-off views
+===================================
+
+The hand-off views are written by ``make views`` from the database after the
+ECO stage (release 1.0) and by ``make eco1-views`` from the database of the
+1.1 change, before the sign-off runs. The figures below are those of the 1.0
+views of run 014. Layout, abstract and netlists carry no parasitics. The SPEF
+is the router's own extraction of that database with the kit's rules of each
+corner
+(``rules.openrcx.sky130A.max``, ``nom`` and ``min.calibre``), and the
+Liberty models and the reference pins of the SDC are built on it, so that the
+models reproduce the timing of the SPEF that comes with them. The source of
+each view is listed below.
+
+=============================== ======================================= ==========================================
+View                            Source                                  Reason
+=============================== ======================================= ==========================================
+``orw_engine.gds``              GDS of the ECO stage                    The layout that sign-off checked for DRC
+                                                                        and LVS
+``orw_engine.lef``              Abstract of the ECO database            Outline, pins and obstructions only
+``orw_engine.v``,               Netlist of the ECO database             Connectivity only, matched to the
+``orw_engine_power.v``                                                  sign-off's LVS netlist
+``orw_engine.CORNER.spef``      Router's extraction, kit rules of the   Written before sign-off extracts
+                                corner
+``orw_engine.CORNER.lib``       Timing model on the router's SPEF of    Model and SPEF must agree
+                                the same corner, ``func`` constraints
+``orw_engine_func.sdc``,        Committed constraints written on the    The register nearest the mean clock
+``orw_engine_shift.sdc``        router's ss_100C_1v60 SPEF              arrival, which each budget counts from,
+                                                                        depends on the wires
+=============================== ======================================= ==========================================
+
+The sign-off extracts the same layout again with the same rules files and
+its own via resistances. Both SPEF sets hold the same 43,910 nets by the same
+names. The total capacitance of each is listed below.
+
+============== ================= ================= =========
+Corner         Hand-off (pF)     Sign-off (pF)     Ratio
+============== ================= ================= =========
+ss_100C_1v60   521.63            493.98            1.056
+tt_025C_1v80   465.68            453.17            1.028
+ff_n40C_1v95   416.31            408.41            1.019
+============== ================= ================= =========
+
+The router's extraction gives small nets about 20% more capacitance and long
+nets nearly the same. Because of it the reference pins of the hand-off SDC
+differ from those that the sign-off picks (``u_height.h2_post11[4]`` and
+``u_regs.rdata_q[0]`` against ``u_height.captured_posts[60]`` and
+``u_regs.holding_q[95]``). The timing of the views against the sign-off, as
+``make check-views`` gave it for run 014 with each corner's own derates, is
+listed below.
+
+=========================================== =========== =========== ==========
+Figure (mode ``func``)                      Views (ns)  Sign-off    Difference
+=========================================== =========== =========== ==========
+Worst setup slack, ss_100C_1v60             +0.578      +0.704      -0.127
+Worst hold slack, ss_100C_1v60              +0.458      +0.430      +0.028
+Worst setup slack, ff_n40C_1v95             +4.178      +4.192      -0.014
+Worst hold slack, ff_n40C_1v95              +0.135      +0.126      +0.008
+=========================================== =========== =========== ==========
+
+The views are pessimistic for setup at the slow corner and 8 ps optimistic
+for hold at the fast corner. Each Liberty model reproduces the flat timing of
+its own SPEF within 11 ps at every port. A chip team that times the block
+flat should read the hand-off SPEF with the hand-off SDC, so that its figures
+agree with the models. The sign-off's own SPEF of
+run 014 is written with the sign-off output (``parasitics/CORNER.spef``).

@@ -93,7 +93,7 @@ Addr    Name            Access Reset            Fields
 0x01    STATUS          R      see 4.3          [0] BUSY, [1] PENDING, [2] REFUSED, [3] TERRAIN_VALID,
                                                 [4] CORE_IN_RESET
 0x02    STATUS_CLEAR    W      --               [2] write 1 to clear REFUSED
-0x03    ID              R      0x4F525701       Block identifier
+0x03    ID              R      0x4F525702       Block identifier (release 1.0: 0x4F525701)
 0x04    GRID_SIZE       RW     0x0000_0000      [9:2] GRID_WIDTH / 4, [25:16] GRID_HEIGHT
 0x05    IMAGE_SIZE      RW     0x0000_0000      [11:0] IMAGE_WIDTH, [27:16] IMAGE_HEIGHT
 0x06    MAP_U           RW     0x0000_0000      [13:0] U0 (Q6.8 posts), [25:16] DU (Q2.8 posts per cell)
@@ -243,10 +243,13 @@ so that no response is owed after a core reset.
 A beat holds four cells of one grid row in walk order, the pixel of cell
 4n + q in ``pix_data[8q+7:8q]``. A frame gives GRID_WIDTH x GRID_HEIGHT / 4
 beats. A cell whose projected point is outside the image by more than two
-pixels, or whose depth is below ZMIN, gives pixel 0. The pixel of every
-other cell is given by the specification's bit-exact algorithm (section 5
-of the specification). ``pix_ready`` may be held low for any time. The
-engine then stops issuing cells, and no pixel is lost.
+pixels, or whose depth is below ZMIN, gives pixel 0. Every other cell is
+valid and gives the value of the specification's bit-exact algorithm
+(section 5 of the specification), clamped to 1 to 255, so that the
+correlator, which reads 0 as no data, keeps every valid cell. Release 1.0
+clamps to 0 to 255, so a valid cell of a dark area can give 0 there.
+``pix_ready`` may be held low for any time. The engine then stops issuing
+cells, and no pixel is lost.
 
 5.4 Pass-through
 ----------------

@@ -202,7 +202,8 @@ With P[j][k] the tap pixels (row j, column k),
 
 * S_j = sum over k of C_k(phase_x) x P[j][k], and H_j = (S_j + 8) >>> 4 [14 bits],
 * V = sum over j of C_j(phase_y) x H_j,
-* pixel = clamp((V + 2048) >>> 12, 0, 255).
+* pixel = clamp((V + 2048) >>> 12, 0, 255) in release 1.0, and
+  clamp((V + 2048) >>> 12, 1, 255) in release 1.1 (section 8.6).
 
 An invalid cell gives pixel 0.
 
@@ -483,6 +484,67 @@ beside them. Each is named ``spare_GG_CELL_N``, with ``GG``
 the group (00 to 23, row by row from the south-west) and ``N`` its place in
 the group, so that an ECO script finds them by name.
 
+8.6 Release 1.1 change
+----------------------
+
+Release 1.1 raises the pixel of a valid cell from 0 to 1 and reads ID as
+0x4F525702 (interface, sections 3.2 and 5.3). It is a metal-only change of
+the routed 1.0 database on the spare cells of section 8.5. The RTL, model and
+testbench changes are held in ``eco/orw_engine_1_1.patch``, which make
+applies to a copy of the sources. The copy is synthesized apart, so that
+equivalence proves the changed layout against the changed RTL, and the 1.0
+sources and database stay as they are.
+
+The floor is applied where the packer takes the pixel, and not ahead of the
+``f_pixel`` register. The register's inputs come from x1 gates with about
+1 ns of setup slack at the slow corner, and a wire of 200 to 290 um to the
+nearest spare group cost them 1.4 to 2.0 ns (``runs/015_eco1.rst``). The
+packer's inputs have at least 6.9 ns. The cell's validity therefore follows
+the pixel one stage in a spare flop, and bit 0 of the pixel that the packer
+stores becomes
+
+    f_pixel[0] | (f_ok & ~f_pixel[1] & ... & ~f_pixel[7]),
+
+with ``f_ok`` the flop that holds ``stage_ok[4]``. The bits reach the
+packer's 32 bit-0 registers through one buffer, whose input moves to the new
+gate. The identifier changes bits 0 and 1 of the read data register on a read
+of address 0x03. Bit 0 is cleared and bit 1 is set there, from the decode
+of ``reg_addr[3:0] == 3`` and ``reg_addr[7:4] == 0`` and the read access term
+that the 1.0 netlist already holds. The register's own inputs come from x0
+gates, which exceed their capacitance and slew limits with a wire to a spare
+group, so the gates join one level earlier, at the two read-word terms that
+buffers drive (``net4558`` and ``net4559``, each loaded inverted on a read
+access). The gates are listed below, with the group nearest each cone found
+by query.
+
+========================== ============================== ==================================================
+Spare cell                 Output net                     Function
+========================== ============================== ==================================================
+``spare_09_sdfxtp_1_18``   ``u_resampler.f_ok``           ``f_ok``, from ``stage_ok[4]``
+``spare_09_nor2_2_7``      ``eco1_pixel_low12``           ~(bit 1 | bit 2)
+``spare_09_nor2_2_8``      ``eco1_pixel_low34``           ~(bit 3 | bit 4)
+``spare_09_nand2_2_3``     ``eco1_pixel_any1234``         bit 1 | ... | bit 4
+``spare_09_a21oi_2_15``    ``eco1_pixel_low56``           ~(bit 5 | bit 6), both A inputs on bit 5
+``spare_09_inv_2_9``       ``eco1_pixel_bit7_n``          ~bit 7
+``spare_09_nand2_2_4``     ``eco1_pixel_any567``          bit 5 | bit 6 | bit 7
+``spare_09_or2_2_12``      ``eco1_pixel_any``             bit 1 | ... | bit 7
+``spare_09_mux2_2_14``     ``eco1_pixel_bit0``            any ? bit 0 : ``f_ok``
+``spare_21_and2_2_11``     ``eco1_id_address``            ``reg_addr == 0x03``
+``spare_21_nand2_2_3``     ``eco1_id_read_n``             ~(read access to ID)
+``spare_21_inv_2_9``       ``eco1_id_word0_n``            ~``net4558``
+``spare_21_nand2_2_4``     ``eco1_id_word0``              ``net4558`` | (read access to ID), read data bit 0 low
+``spare_21_mux2_2_14``     ``eco1_id_word1``              ``net4559`` & ~(read access to ID), read data bit 1 high
+========================== ============================== ==================================================
+
+The ``f_ok`` flop keeps its scan inputs tied, so it joins no chain, and its
+clock pin has been on ``core_clk`` since the tree was built. The change
+routes only the nets whose pins changed: one for each spare output (14), the
+nets that gain a spare input or lose a moved pin (14), and the tie nets of
+the two groups (6), which is 34. To keep every other wire, the router works
+on a scratch copy of the design in which all other nets are special nets
+with their wires as fixed special wiring, and the changed nets' wires are
+spliced into the edited DEF. No cell is added, removed, moved or resized.
+
 9 Timing
 ========
 
@@ -525,3 +587,36 @@ register file meet, and the ECO stage routes any trunk that the router
 tapers again under the full rule. In run 013 the register-to-register skew
 of ``core_clk`` is 0.26 ns at the slow corner and the SRAM clock pins lie
 0.14 ns before to 0.05 ns after the register mean.
+
+9.3 Exceptions
+--------------
+
+The sign-off of run 014 counts 16,888 excepted endpoints of 34,860 timed, at
+ss_100C_1v60 over both modes, each ``set_max_delay`` and its
+``set_false_path -hold`` once apiece. Mode ``func`` gives 1,048 and mode
+``shift`` 15,840, nearly all through the four crossing exceptions of
+``orw_engine_common.sdc``, which bound every path from one clock to the other
+by the period of the capturing clock. They are right for the real crossings,
+the 513 paths from ``reg_clk`` and the 5 from ``core_clk`` that end in
+``u_regs``, and the reset bounds are right for the 1,132 and 551 flops that
+the raw resets reach when ``test_mode`` bypasses the synchronizers.
+
+In ``shift``, ``scan_en`` has a budget against both clocks, so each of the
+5,720 scan enable pins is also reached from the other clock, and the
+crossing exceptions take that launch too (11,440 of the count). Every pin
+keeps a setup and hold check against its own clock (+18.356 ns and +0.540 ns
+on ``core_clk``, +20.566 ns and +0.488 ns on ``reg_clk``, at ss_100C_1v60),
+but the other-clock launches rest on the 40 ns bound alone, with no clock
+latency and no hold check. In the layout flow, where ``scan_en`` is free on
+``core_clk`` alone, the 1,071 scan enable pins of chain 7 rest on the
+12.5 ns bound, and only the sign-off's ``shift`` mode checks their hold. The
+constraints belong to the frozen 1.0 layout and are not changed by release
+1.1. A later base-layer release will budget ``scan_en`` once, against
+``core_clk``, start the crossing exceptions from each clock's registers
+(``-from [all_registers -clock reg_clk]``) so that no port launch is caught,
+and bound the flow's free ``scan_en`` into ``reg_clk`` by an exception of its
+own. A timer session on the layout of run 014 with such constraints, at
+ss_100C_1v60 only, timed every scan enable pin against a clock (setup at
+least +18.356 ns, hold at least +0.540 ns). The sign-off was not run on them,
+so the count of 5,448 that they should leave is expected, not measured. They
+rest on the tester moving ``scan_en`` with ``core_clk``.

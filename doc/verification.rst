@@ -320,3 +320,76 @@ Not run were the gate-level runs, the rest of the sign-off, other draws of
 mutants (``--seed``) and any formal proof of the five equivalence arguments.
 Mutant 93 still survives. No run of the bench reaches a demand eviction of
 the third victim class.
+
+7 Release 1.1
+=============
+
+Release 1.1 is verified on the patched copy of the sources that make builds
+in ``build/eco1/src`` (``make eco1-copy``), with the design description
+``build/eco1/design.json``, which passes the copy's case file to every run.
+The patch changes the bench's pixel model and the Python model to the 1.1
+rule, sets ID to 0x4F525702 and adds a twelfth run, ``+test=pixel_range``.
+The run holds ``pix_ready`` low in bursts for its first two frames and at
+random in the third, with gaps and jitter on the DMA, and checks every beat
+against the patched model. Its cases are listed below.
+
+========================== ===================================================================
+Case                       Setup and check
+========================== ===================================================================
+``id_value``               ID reads 0x4F525702, before a frame and again in mid-frame
+``range_phase_zero``       64 x 64 grid at one pixel a cell on whole-pixel positions, so that
+                           image values 0, 1 and 255 reach the output unfiltered
+``range_overshoot_edges``  64 x 48 grid at fractional phases, whose overshoot falls below 0 and
+                           above 255, with the left columns and top rows outside the image
+``range_depth``            32 x 40 grid whose depth falls below ZMIN from row 14 and to 0 or
+                           less from row 32
+``range_classes_reached``  Prints the checked cells of each class below and fails where one
+                           is 0
+========================== ===================================================================
+
+The bench classes each checked cell by the model's value before the clamp.
+The counts of the run are listed below, the same for seeds 1 to 5, since the
+pixel values do not depend on the seed.
+
+========================================= ==========
+Class                                     Cells
+========================================= ==========
+Depth at or below 0, gives 0              256
+Depth below ZMIN, gives 0                 576
+Outside the image, gives 0                952
+Value below 0, gives 1                    8
+Value exactly 0, gives 1                  11
+Value exactly 1                           17
+Value above 255, gives 255                11
+Other valid cells                         6,617
+========================================= ==========
+
+On the 1.1 RTL all twelve runs pass in Verilator and in the four-state
+simulator, with the figures of section 3 unchanged. The patched bench run
+on the 1.0 RTL fails ``pixel_range`` with 21 errors, the first of them below,
+and the other eleven runs fail there too, on a pixel 0 where 1 is expected
+or on the ID. A copy of the 1.1 RTL that gives 1 to invalid cells as well
+fails ``pixel_range`` with 1,784 errors, which are the 952, 576 and 256
+invalid cells.
+
+.. code-block:: text
+
+   ERROR core cycle 79 (988000): block identifier: address 0x03 reads 0x4f525701, expected 0x4f525702
+   ERROR core cycle 2262 (28281000): frame 0 (phase zero) cell (26,7): pixel 0x00, expected 0x01
+
+The counts of the four edge classes are small (8 to 17 cells) and rest on a
+fixed image. A change of the views or of the image order could move them,
+and the run would then fail on a count of 0, not pass.
+
+The 1.0 bench keeps passing on the 1.0 RTL and on the 1.0 netlist in the
+sign-off of 1.0, and the sign-off of 1.1 runs the patched bench on the copy's
+RTL, its netlist and the changed layout's netlist.
+
+The mutants of the patched RTL were drawn and run by the sign-off of the 1.1
+configuration in run 015. The draw is the one of section 4.1, and it leaves
+the same survivors (5, 10, 18 and 26 in the full draw, 90 and 93 in the
+control draw), with 26 of 30 and 18 of 20 caught. No mutant fell in the
+changed lines, so the floor and the identifier rest on ``pixel_range`` and
+on equivalence, not on mutants. Lines are covered at 100% (835 of 835) and
+branches at 99.4% (326 of 328).
+

@@ -172,7 +172,7 @@ set groups [spare_groups]
 # The flop's output net takes the name of the changed RTL's register, which
 # is how equivalence pairs the two. The floor sits after the f_pixel register
 # and not ahead of it, because the register's inputs come from x1 cells with
-# about 1 ns of slack, and a wire to any spare group costs them 1.5 to 2 ns at
+# about 1 ns of slack, and a wire to any spare group costs them 1.4 to 2.0 ns at
 # the slow corner.
 set pixel_regs {}
 for {set bit 0} {$bit < 8} {incr bit} {

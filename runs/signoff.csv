@@ -19,3 +19,23 @@ orw_engine,setup_slack_ns,0.704121
 orw_engine,synth_cells,30682
 orw_engine,timed_endpoints,34860
 orw_engine,wire_length_um,2.77809e+06
+orw_engine_eco1,bench_cycles,90101
+orw_engine_eco1,bench_descent_end_ns,1.12963e+06
+orw_engine_eco1,bench_descent_start_ns,2668
+orw_engine_eco1,bench_latency_cycles,22
+orw_engine_eco1,bench_passthrough_cycles,2
+orw_engine_eco1,bench_resident_cells_per_cycle,1
+orw_engine_eco1,bench_sustained_cells_per_cycle,0.8183
+orw_engine_eco1,cell_area_um2,436710
+orw_engine_eco1,core_area_um2,5.46426e+06
+orw_engine_eco1,die_area_um2,5.56305e+06
+orw_engine_eco1,excepted_endpoints,16888
+orw_engine_eco1,exceptions,11
+orw_engine_eco1,hold_slack_ns,0.126486
+orw_engine_eco1,max_delays_ns,52.5
+orw_engine_eco1,period_ns,12.5
+orw_engine_eco1,power_mw,135.21
+orw_engine_eco1,setup_slack_ns,0.704061
+orw_engine_eco1,synth_cells,30800
+orw_engine_eco1,timed_endpoints,34862
+orw_engine_eco1,wire_length_um,2.77981e+06
