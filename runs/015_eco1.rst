@@ -116,7 +116,7 @@ report-eco1-endpoints``, ``build/cons_eco1/endpoints/endpoints.rpt``).
 =========================================== =============== =============== =============== ===============
 Endpoints                                   Setup ss, 1.0   Setup ss, 1.1   Hold ff, 1.0    Hold ff, 1.1
 =========================================== =============== =============== =============== ===============
-``u_out.buffer[8k]``, 32 registers          +7.243 to       +4.524 to       +0.814 to       +0.998 to
+``u_out.buffer[8k]``, 32 registers          +7.243 to       +4.524 to       +0.806 to       +0.991 to
                                             +8.040          +5.380          +1.049          +1.198
 ``u_regs.rdata_q[0]``                       +14.244         +13.826         +0.252          +0.251
 ``u_regs.rdata_q[1]``                       +14.809         +14.311         +0.291          +0.291

@@ -16,9 +16,9 @@ extracted parasitics from detailed route on. Sign-off's own slacks are in
 the records. Overflow counts the gcells above the adjusted capacity, none
 of them short of physical tracks, and area is the standard-cell area. DRC
 is the router's count after detailed route, and the sign-off deck's count
-for runs 007, 009, 011, 012, 013, 014 and 015. Run 015 changes the routed
-1.0 database on its spare cells and routes only the changed nets, so it has
-no global route of its own and no overflow figure.
+for runs 007, 009, 011, 012, 013, 014, 015 and 016. Runs 015 and 016 change
+the routed 1.0 database on its spare cells and route only the changed nets,
+so they have no global route of their own and no overflow figure.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
 on the flow scripts while they were written, before their first commit
@@ -47,4 +47,5 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 013 closure              cd2aaab    signoff    0.469     0.00      0.075     59        0      436,710
 014 release 1.0          d859035    release    0.469     0.00      0.075     59        0      436,710
 015 release 1.1 change   4ab1c46    signoff    0.468     0.00      0.075     \-        0      436,710
+016 release 1.1          76abeab    release    0.468     0.00      0.075     \-        0      436,710
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
