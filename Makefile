@@ -89,7 +89,7 @@ endef
         cts groute droute finish eco views signoff congestion-picture clean FORCE
 FORCE:
 
-all: eco views eco1 eco1-views
+all: eco views
 
 # ------------------------------------------------------------------------------
 # Macro views
@@ -250,23 +250,16 @@ views: $(HANDOFF_DIR)/.done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The full sign-off run and the project's own checks of each routed design,
-# 1.0 and the 1.1 change of it. Every check runs, and the target fails where
-# any of them fails.
+# The full sign-off run and the project's own checks of the routed design.
+# Every check runs, and the target fails where any of them fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk report-clock-tree report-scan-enable \
                 check-views
 VERIFY_RUNS  := scan-shift four-state
 
-# Check settings of each design: its routed DEF, netlist and output folders
-SIGNOFF_1_0 := ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
-SIGNOFF_1_1 := ROUTED_DEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).def PLACED_DEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).def \
-               SCAN_NETLIST=$(FLOW_DIR)/eco1/$(DESIGN_TOP).v DESIGN_JSON=build/eco1/design.json \
-               SIGNOFF_OUT=build/signoff/$(DESIGN_TOP)_eco1 CONS_DIR=build/cons_eco1 \
-               VIEWS_HANDOFF=build/handoff_1_1 VIEWS_CHECK_DIR=build/views_check_eco1 \
-               VIEWS_SIGNOFF=build/signoff/$(DESIGN_TOP)_eco1 VIEWS_DEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).def \
-               VERIFY_DIR=build/verify_eco1
+# Check settings: the routed DEF and netlist
+SIGNOFF_SETTINGS := ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 
 # $(call signoff_design,CONFIGURATION,SETTINGS,EXTRA CHECKS)
 define signoff_design
@@ -282,15 +275,14 @@ define signoff_design
 	fi
 endef
 
-signoff: eco views eco1 eco1-views
+signoff: eco views
 	@status=0; \
-	$(call signoff_design,$(DESIGN_TOP),$(SIGNOFF_1_0),); \
-	$(call signoff_design,$(DESIGN_TOP)_eco1,$(SIGNOFF_1_1),report-eco1-endpoints); \
+	$(call signoff_design,$(DESIGN_TOP),$(SIGNOFF_SETTINGS),); \
 	exit $$status
 
 clean:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/spef $(FINAL_DIR) $(ECO_DIR) $(FLOW_DIR)/eco1 \
-	  $(SYNTH_DIR) $(VIEW_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(HANDOFF_DIR) build/eco1 build/handoff_1_1
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/spef $(FINAL_DIR) $(ECO_DIR) \
+	  $(SYNTH_DIR) $(VIEW_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
 # Checks, models and simulation

@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=review",
       "+test=random",
-      "+test=resets_both +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=resets_both +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=pixel_range"
     ]
   },
   "spec": "doc/spec.rst",

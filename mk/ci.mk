@@ -6,7 +6,7 @@ CI_DIR          ?= build/verify/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_EARLY_INPUT  ?= $(FLOW_DIR)/stitch.def
 CI_SUB_MAKE      = $(MAKE) --no-print-directory
-CI_STEPS         = signoff flow equiv early placed four-state scan-shift tables release-1.1
+CI_STEPS         = signoff flow equiv early placed four-state scan-shift tables
 
 .PHONY: ci
 
@@ -35,7 +35,6 @@ ci:
 	step four-state $(CI_SUB_MAKE) four-state; \
 	step scan-shift $(CI_SUB_MAKE) scan-shift; \
 	step tables     python3 model/gen_tables.py --check rtl/orw_tables_pkg.sv; \
-	step release-1.1 $(CI_SUB_MAKE) ci-eco1 CI_DIR=$(CI_DIR); \
 	wait $$signoff_job; \
 	echo "== ci signoff, run beside the steps above"; \
 	cat $(CI_DIR)/signoff.log; \

@@ -321,7 +321,8 @@ def bicubic(taps, phase_x, phase_y, phase_bits):
         rows.append(wrap((s + 8) >> 4, 14))
     v = sum(c * h for c, h in zip(cy, rows))
     assert fits_signed(v + 2048, 26)
-    return clamp((v + 2048) >> 12, 0, 255)
+    # A valid cell gives 1 at least, because the correlator reads 0 as no data.
+    return clamp((v + 2048) >> 12, 1, 255)
 
 
 def window_taps(window, sel_x, sel_y):
@@ -576,6 +577,10 @@ def self_check():
         for phase in range(1 << bits):
             assert bicubic([[77] * 4] * 4, phase, phase, bits) == 77
     assert bicubic([[10, 20, 30, 40]] * 4, 0, 0, 6) == 20
+    assert bicubic([[0] * 4] * 4, 0, 0, 7) == 1
+    assert bicubic([[1] * 4] * 4, 0, 0, 7) == 1
+    assert bicubic([[255, 0, 0, 255]] * 4, 64, 0, 7) == 1
+    assert bicubic([[0, 255, 255, 0]] * 4, 64, 0, 7) == 255
 
     for z in (1, 2, 3, 255, 32768, 65535, 65536, 1 << 20, 3 << 28, (1 << 31) - 1):
         k, m, idx, r0, e, r = reciprocal(z)

@@ -25,6 +25,7 @@ module orw_bicubic
   output logic                  f_cell,
   output logic                  f_last,
   output logic [7:0]            f_pixel,
+  output logic                  f_ok,
   output logic                  busy
 );
 
@@ -169,6 +170,12 @@ module orw_bicubic
                       + 26'(vertical_product[2]) + 26'(vertical_product[3])
                       + 26'sd2048;
   assign rounded      = 14'(vertical_sum >>> 12);
+
+  // The pixel's validity follows it into the packer, which raises a valid
+  // cell's 0 to 1. It has no reset, like the pixel it qualifies.
+  always_ff @(posedge core_clk) begin
+    f_ok <= stage_ok[4];
+  end
 
   always_ff @(posedge core_clk) begin
     if (!stage_ok[4] || rounded < 0) begin

@@ -363,6 +363,7 @@ module orw_engine #(
   logic          f_cell;
   logic          f_last;
   logic [7:0]    f_pixel;
+  logic          f_ok;
   logic          resampler_busy;
 
   orw_bicubic #(
@@ -384,6 +385,7 @@ module orw_engine #(
     .f_cell      (f_cell),
     .f_last      (f_last),
     .f_pixel     (f_pixel),
+    .f_ok        (f_ok),
     .busy        (resampler_busy)
   );
 
@@ -397,6 +399,7 @@ module orw_engine #(
     .f_cell         (f_cell),
     .f_last         (f_last),
     .f_pixel        (f_pixel),
+    .f_ok           (f_ok),
     .resampler_busy (resampler_busy),
     .pix_ready      (pix_ready),
     .pix_valid      (pix_valid),

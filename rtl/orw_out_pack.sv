@@ -9,6 +9,7 @@ module orw_out_pack (
   input  logic        f_cell,
   input  logic        f_last,
   input  logic [7:0]  f_pixel,
+  input  logic        f_ok,
   input  logic        resampler_busy,
 
   input  logic        pix_ready,
@@ -27,8 +28,12 @@ module orw_out_pack (
   logic [3:0]  beats_held;
   logic [1:0]  lane;
   logic        beat_done;
+  logic [7:0]  pixel;
 
   assign beat_done = f_cell & ((lane == 2'd3) | f_last);
+
+  // The correlator reads pixel 0 as no data, so a valid cell gives at least 1.
+  assign pixel = (f_ok && f_pixel == 8'd0) ? 8'd1 : f_pixel;
 
   // ---------------------------------------------------------------------------
   // Buffer
@@ -44,7 +49,7 @@ module orw_out_pack (
     for (int beat = 0; beat < BEATS; beat++) begin
       for (int byte_lane = 0; byte_lane < 4; byte_lane++) begin
         if (f_cell && write_index == 3'(beat) && lane == 2'(byte_lane)) begin
-          buffer[beat][8*byte_lane +: 8] <= f_pixel;
+          buffer[beat][8*byte_lane +: 8] <= pixel;
         end
       end
     end

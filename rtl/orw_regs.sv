@@ -62,7 +62,7 @@ module orw_regs (
   localparam logic [7:0]  ADDR_ARB_WEIGHT   = 8'h17;
   localparam logic [7:0]  ADDR_PREFETCH     = 8'h18;
 
-  localparam logic [31:0] BLOCK_ID          = 32'h4F52_5701;
+  localparam logic [31:0] BLOCK_ID          = 32'h4F52_5702;
   localparam int          POSE_TERMS        = 12;
 
   typedef struct packed {
