@@ -60,6 +60,12 @@ export SYNTH_SDC  := $(SDC_FUNC)
 SDC_FILES         := $(SDC_FUNC) $(SDC_SHIFT) $(filter-out $(SDC_FUNC) $(SDC_SHIFT),$(wildcard constraints/*.sdc))
 export NETLIST    := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
+# The layout serves the 80 and 90 MHz grades, so synthesis and layout time the
+# core clock at the shorter period. Only their commands get it: sign-off and
+# the checks take each grade's period from their own settings.
+FLOW_PERIOD ?= 11.111
+FLOW_ENV     = CORE_PERIOD=$(FLOW_PERIOD)
+
 # ------------------------------------------------------------------------------
 # Content stamps
 # ------------------------------------------------------------------------------
@@ -80,7 +86,7 @@ define run_stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(PNR_CMD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	$(FLOW_ENV) $(PNR_CMD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/$(1).log; echo "stage $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
 	echo "   $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.log
 endef
@@ -109,12 +115,12 @@ macro-views: $(VIEW_DIR)/.done
 # ------------------------------------------------------------------------------
 
 $(STAMP_DIR)/synth.sha: FORCE $(VIEW_DIR)/.done
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS) tools/tools.mk,$(DESIGN_TOP) $(LIB_SLOW) $(DONT_USE_CELLS))
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS) tools/tools.mk,$(DESIGN_TOP) $(LIB_SLOW) $(DONT_USE_CELLS) $(FLOW_PERIOD))
 
 $(NETLIST): $(STAMP_DIR)/synth.sha $(VIEW_DIR)/.done
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
 	@echo "== synth"
-	$(SYNTH_CMD) > $(LOG_DIR)/synth.log 2>&1 || { tail -30 $(LOG_DIR)/synth.log; exit 1; }
+	$(FLOW_ENV) $(SYNTH_CMD) > $(LOG_DIR)/synth.log 2>&1 || { tail -30 $(LOG_DIR)/synth.log; exit 1; }
 	@mkdir -p $(REPORT_DIR)
 	$(SYNTH_SUMMARY) $(LOG_DIR)/synth.log | tee $(REPORT_DIR)/synth_summary.rpt
 
@@ -127,7 +133,7 @@ synth: $(NETLIST)
 # A layout stage: its script, the checkpoint before it, and the common inputs
 define layout_stage
 $(STAMP_DIR)/$(1).sha: FORCE $(2)
-	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS) $(LIB_SLOW) $(LIB_FAST))
+	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	$$(call run_stage,$(1))
@@ -207,42 +213,50 @@ eco: finish $(ECO_DIR)/$(DESIGN_TOP).gds
 # ------------------------------------------------------------------------------
 
 # Views come from the database after the ECO, one router session for each
-# corner and mode. The modes are written on the SPEF of the slow corner, so
-# the corners come first. The folder holds the views alone and is written anew.
+# corner and mode. Each corner's SPEF comes first, from the sign-off's
+# extractor, which the models and the constraints are then built on. The
+# functional constraints are written for each grade. The folder holds the
+# views alone and is written anew.
 HANDOFF_DIR     := build/handoff
 VIEW_CORNERS    := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
-VIEW_MODES      := func shift
+VIEW_MODES      := func:12.5 func:11.111 shift:
 VIEW_MODE_ENTRY := slow:ss_100C_1v60
-VIEW_INPUTS     := $(FLOW_DIR)/eco.odb $(ECO_DIR)/$(DESIGN_TOP).gds flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) \
-                   $(SRAM_LIBS) $(SRAM_LEFS)
+EXTRACT_CMD      = openroad -exit -no_init -no_splash -threads $(THREADS)
+VIEW_INPUTS     := $(FLOW_DIR)/eco.odb $(ECO_DIR)/$(DESIGN_TOP).gds flow/views.tcl flow/extract.tcl $(FLOW_COMMON) \
+                   $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS)
 
-# $(call write_views,DATABASE,GDS,FOLDER)
+# $(call write_views,DATABASE,DEF,GDS,FOLDER)
 define write_views
-	@rm -rf $(3)
-	@mkdir -p $(3) $(LOG_DIR)
+	@rm -rf $(4)
+	@mkdir -p $(4) $(LOG_DIR)
 	@for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; name=$${entry##*:}; \
 	  echo "== views $$name"; \
-	  VIEW_DB=$(1) VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name HANDOFF_DIR=$(3) \
+	  VIEW_DEF=$(2) VIEW_CORNER=$$corner VIEW_SPEF=$(4)/$(DESIGN_TOP).$$name.spef \
+	    $(EXTRACT_CMD) flow/extract.tcl > $(LOG_DIR)/$(notdir $(4))_extract_$$name.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/$(notdir $(4))_extract_$$name.log; exit 1; }; \
+	  VIEW_DB=$(1) VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name HANDOFF_DIR=$(4) \
 	    VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
-	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/$(notdir $(3))_$$name.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/$(notdir $(3))_$$name.log; exit 1; }; \
-	  grep '^views:' $(LOG_DIR)/$(notdir $(3))_$$name.log || true; \
+	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/$(notdir $(4))_$$name.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/$(notdir $(4))_$$name.log; exit 1; }; \
+	  grep '^views:' $(LOG_DIR)/$(notdir $(4))_$$name.log || true; \
 	done
 	@corner=$(firstword $(subst :, ,$(VIEW_MODE_ENTRY))); name=$(lastword $(subst :, ,$(VIEW_MODE_ENTRY))); \
-	for mode in $(VIEW_MODES); do \
-	  echo "== views $$mode constraints"; \
+	for entry in $(VIEW_MODES); do \
+	  mode=$${entry%%:*}; period=$${entry##*:}; \
+	  echo "== views $$mode constraints $$period"; \
 	  VIEW_DB=$(1) VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name VIEW_MODE=$$mode \
-	    HANDOFF_DIR=$(3) VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
-	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/$(notdir $(3))_$$mode.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/$(notdir $(3))_$$mode.log; exit 1; }; \
+	    HANDOFF_DIR=$(4) VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
+	    env $${period:+CORE_PERIOD=$$period} \
+	    $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/$(notdir $(4))_$$mode$$period.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/$(notdir $(4))_$$mode$$period.log; exit 1; }; \
 	done
-	cp $(2) $(3)/
-	@touch $(3)/.done
+	cp $(3) $(4)/
+	@touch $(4)/.done
 endef
 
 $(HANDOFF_DIR)/.done: $(VIEW_INPUTS)
-	$(call write_views,$(FLOW_DIR)/eco.odb,$(ECO_DIR)/$(DESIGN_TOP).gds,$(HANDOFF_DIR))
+	$(call write_views,$(FLOW_DIR)/eco.odb,$(ECO_DIR)/$(DESIGN_TOP).def,$(ECO_DIR)/$(DESIGN_TOP).gds,$(HANDOFF_DIR))
 
 views: $(HANDOFF_DIR)/.done
 

@@ -32,8 +32,8 @@ set_max_transition -clock_path 0.5 [all_clocks]
 # Derates
 # ------------------------------------------------------------------------------
 
-# The flow runs without SIGNOFF_ROLE and takes the slow-corner grade, which is
-# also the more pessimistic one for hold at the fast corner.
+# Sign-off and the flow give the corner's role in SIGNOFF_ROLE. Without it the
+# slow corner's derates apply.
 if {[info exists ::env(SIGNOFF_ROLE)]} {
     set corner_role $::env(SIGNOFF_ROLE)
 } else {
@@ -66,22 +66,25 @@ foreach master $sram_masters {
 # ------------------------------------------------------------------------------
 
 # Both clocks come from their own ports with no fixed phase, and every path
-# between them ends in u_regs. The start request, its acknowledge and the status
-# bits pass through orw_sync, and the holding set is loaded into the shadow set
-# only once the synchronized request is taken. One core_clk period bounds each
-# path, well inside the two core_clk cycles of the synchronizer. Hold is not
-# checked because the edges are unrelated.
+# between their registers ends in u_regs. The start request, its acknowledge
+# and the status bits pass through orw_sync, and the holding set is loaded into
+# the shadow set only once the synchronized request is taken. One core_clk
+# period bounds each path, well inside the two core_clk cycles of the
+# synchronizer. Hold is not checked because the edges are unrelated. The
+# exceptions start at the registers, so no port launch falls under them.
 set crossing_bound [get_property [get_clocks core_clk] period]
+set reg_registers  [all_registers -clock reg_clk]
+set core_registers [all_registers -clock core_clk]
 
 # reg_clk to core_clk: start request and holding set, bounded by one core_clk period
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reg_registers -to [get_clocks core_clk]
 # reg_clk to core_clk: unrelated edges, so no hold check
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $reg_registers -to [get_clocks core_clk]
 
 # core_clk to reg_clk: acknowledge and status bits, bounded by one core_clk period
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_registers -to [get_clocks reg_clk]
 # core_clk to reg_clk: unrelated edges, so no hold check
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from $core_registers -to [get_clocks reg_clk]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -6,7 +6,13 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 12.5 [get_ports core_clk]
+# 12.5 ns for the 80 MHz grade, 11.111 ns for the 90 MHz grade
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 12.5
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk  -period 40.0 [get_ports reg_clk]
 
 # ------------------------------------------------------------------------------
@@ -76,20 +82,29 @@ set_output_delay {*}$core_outside -min  0.0 $trk_outputs
 
 # Scan ports, 40% of the chain's clock: chains 0 to 6 on core_clk, chain 7 on
 # reg_clk
+set scan_core_budget [expr {0.4 * $core_period}]
 set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set scan_reg_inputs   [get_ports scan_in[7]]
 set scan_reg_outputs  [get_ports scan_out[7]]
-set_input_delay  {*}$core_outside -max  5.0 $scan_core_inputs
+set_input_delay  {*}$core_outside -max $scan_core_budget $scan_core_inputs
 set_input_delay  {*}$core_outside -min  0.0 $scan_core_inputs
-set_output_delay {*}$core_outside -max  5.0 $scan_core_outputs
+set_output_delay {*}$core_outside -max $scan_core_budget $scan_core_outputs
 set_output_delay {*}$core_outside -min  0.0 $scan_core_outputs
 set_input_delay  {*}$reg_outside  -max 16.0 $scan_reg_inputs
 set_input_delay  {*}$reg_outside  -min  0.0 $scan_reg_inputs
 set_output_delay {*}$reg_outside  -max 16.0 $scan_reg_outputs
 set_output_delay {*}$reg_outside  -min  0.0 $scan_reg_outputs
 
-# scan_en counts only where the flow leaves it free. It is timed against
-# core_clk, and its fanout to chain 7 falls under the core_clk to reg_clk bound.
-set_input_delay  {*}$core_outside -max  5.0 [get_ports scan_en]
+# scan_en counts only where the flow leaves it free, to build and repair its
+# tree. It is timed against core_clk.
+set_input_delay  {*}$core_outside -max $scan_core_budget [get_ports scan_en]
 set_input_delay  {*}$core_outside -min  0.0 [get_ports scan_en]
+
+# scan_en to chain 7 in the flow: the functional reg_clk has no fixed edge
+# relation to core_clk, so its reg_clk pins get the core_clk bound of
+# the other pins and keep their hold check. It toggles only in shift, where
+# both clocks run at 40 ns.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_max_delay $core_period -from [get_ports scan_en] -to [all_registers -clock reg_clk]
+}

@@ -26,8 +26,7 @@ source [file join [file dirname [file normalize [info script]]] orw_engine_commo
 # ------------------------------------------------------------------------------
 
 # Every port is budgeted at 40% of the 40 ns test period against the clock of
-# the logic behind it. Chain 7 and the register port are on reg_clk, and
-# scan_en reaches both clocks' flops.
+# the logic behind it. Chain 7 and the register port are on reg_clk.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside  [at_mean_arrival reg_clk]
@@ -50,8 +49,7 @@ set_input_delay  {*}$core_outside -min  0.0 $core_inputs
 set_output_delay {*}$core_outside -max 16.0 $core_outputs
 set_output_delay {*}$core_outside -min  0.0 $core_outputs
 
-# Scan enable
+# Scan enable, budgeted once against core_clk. Its chain 7 pins are timed from
+# that launch into reg_clk, since the tester runs both clocks at 40 ns here.
 set_input_delay  {*}$core_outside -max 16.0 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min  0.0 [get_ports scan_en]
-set_input_delay  {*}$reg_outside  -max 16.0 -add_delay [get_ports scan_en]
-set_input_delay  {*}$reg_outside  -min  0.0 -add_delay [get_ports scan_en]

@@ -34,6 +34,9 @@ foreach {mode sdc} [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] {
         }
     }
 }
+foreach mode {func shift} {
+    define_scene $mode -mode $mode -liberty [scene_libraries slow]
+}
 set_mode func
 read_layout_setup
 estimate_parasitics -placement

@@ -13,14 +13,17 @@ file mkdir $report_dir
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
+# Both corners' cell libraries are read without corners, and each scene names
+# its own. The SRAMs have a typical view only, which serves both scenes.
 proc read_libraries {} {
-    define_corners slow fast
-    foreach lib [concat $::env(LIB_SLOW) $::env(SRAM_LIBS)] {
-        read_liberty -corner slow $lib
+    foreach lib [concat $::env(LIB_SLOW) $::env(LIB_FAST) $::env(SRAM_LIBS)] {
+        read_liberty $lib
     }
-    foreach lib [concat $::env(LIB_FAST) $::env(SRAM_LIBS)] {
-        read_liberty -corner fast $lib
-    }
+}
+
+proc scene_libraries {role} {
+    set cells [expr {$role eq "slow" ? $::env(LIB_SLOW) : $::env(LIB_FAST)}]
+    return [concat $cells $::env(SRAM_LIBS)]
 }
 
 proc read_physical_libraries {} {
@@ -31,14 +34,27 @@ proc read_physical_libraries {} {
     }
 }
 
-# The flow sets none of the sign-off variables, so the functional constraints
-# take the slow-corner derates at both corners and leave scan_en free for its
-# buffer tree.
+# Each corner is timed as sign-off times it, in a scene with its own copy of
+# the functional constraints and that corner's derates, so that hold is
+# repaired at the fast corner with its own derates. The flow sets no sign-off
+# mode, so scan_en stays free for its buffer tree.
 proc read_constraints {} {
-    read_sdc $::env(SDC_FUNC)
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set_propagated_clock [all_clocks]
+    foreach role {slow fast} {
+        set ::env(SIGNOFF_ROLE) $role
+        read_sdc -mode $role $::env(SDC_FUNC)
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_mode $role
+            set_propagated_clock [all_clocks]
+        }
     }
+    unset ::env(SIGNOFF_ROLE)
+    if {![info exists ::scenes_defined]} {
+        foreach role {slow fast} {
+            define_scene $role -mode $role -liberty [scene_libraries $role]
+        }
+        set ::scenes_defined 1
+    }
+    set_mode slow
 }
 
 # Wire values and barred cells

@@ -69,21 +69,18 @@ proc column_tops {core_top members} {
     return [list $tops $top]
 }
 
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set margin_x  [snap_up $core_margin $site_width]
 set margin_y  [snap_up $core_margin $row_height]
 
-# The west column (H0 and B0..B3 with their channels) sets the least core
-# height. Where the outline at the planned aspect ratio is shorter, the core is
-# made taller, a row at a time, and narrower at the same area.
-set core_height [snap_up [expr {sqrt($core_area * $aspect_ratio)}] $row_height]
-while {1} {
-    set core_top [expr {$margin_y + $core_height}]
-    set bottom [lindex [column_tops $core_top {H0 B0 B1 B2 B3}] 1]
-    if {$bottom - $margin_y >= $south_channel_min} break
-    set core_height [expr {$core_height + $row_height}]
+# The outline was fixed at RTL freeze, from the first synthesis at the
+# starting utilization, and the die area is a locked goal. Later netlists
+# keep it, and their starting utilization follows.
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_top    [expr {$margin_y + $core_height}]
+if {[lindex [column_tops $core_top {H0 B0 B1 B2 B3}] 1] - $margin_y < $south_channel_min} {
+    error "floorplan: the west column does not fit the fixed core height"
 }
-set core_width  [snap_up [expr {$core_area / $core_height}] $site_width]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 

@@ -21,9 +21,12 @@ set ground_net      VGND
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set start_utilization   0.46
-set aspect_ratio        1.2
 set core_margin         10.0
+
+# Core of 2103.58 x 2597.60 um, fixed at RTL freeze (46% starting utilization
+# with the netlist of release 1.0)
+set core_sites          4573
+set core_rows           955
 
 # Macro field, in um. The top edge of each SRAM lies this far above a
 # multiple of the router's 6.9 um cell, where SRAM pin rows routed best.
@@ -147,3 +150,6 @@ set rc_rules_dir        $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rc_rules(slow)      rules.openrcx.sky130A.max.calibre
 set rc_rules(typical)   rules.openrcx.sky130A.nom.calibre
 set rc_rules(fast)      rules.openrcx.sky130A.min.calibre
+
+# Ohms per cut (mcon, via, via2, via3, via4) for the hand-off extraction
+set cut_resistance      {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}

@@ -229,6 +229,10 @@ proc cover_around {die boxes} {
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
     set ::env(SIGNOFF_MODE) $mode
+    set sdc_name ${design_top}_$mode
+    if {[info exists ::env(CORE_PERIOD)]} {
+        set sdc_name ${sdc_name}_[expr {round(1000.0 / $::env(CORE_PERIOD))}]mhz
+    }
     set spef $handoff_dir/$design_top.$corner_name.spef
     if {![file exists $spef]} {
         error "views: $spef is missing, write the $corner_name views first"
@@ -236,9 +240,9 @@ if {[info exists ::env(VIEW_MODE)]} {
     read_spef $spef
     read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
     set_propagated_clock [all_clocks]
-    write_sdc -digits 6 $work_dir/${design_top}_$mode.sdc
+    write_sdc -digits 6 $work_dir/$sdc_name.sdc
 
-    set in [open $work_dir/${design_top}_$mode.sdc]
+    set in [open $work_dir/$sdc_name.sdc]
     set text [read $in]
     close $in
     set line_number 0
@@ -249,8 +253,8 @@ if {[info exists ::env(VIEW_MODE)]} {
             error "views: line $line_number of the $mode constraints reads another file: $line"
         }
     }
-    set out [open $handoff_dir/${design_top}_$mode.sdc w]
-    puts $out "# $design_top, $mode mode, derates of the $corner corner ($corner_name)"
+    set out [open $handoff_dir/$sdc_name.sdc w]
+    puts $out "# $design_top, $mode mode, core_clk [get_property [get_clocks core_clk] period] ns, derates of the $corner corner ($corner_name)"
     puts -nonewline $out $text
     close $out
     exit
@@ -260,9 +264,12 @@ if {[info exists ::env(VIEW_MODE)]} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rc_rules_dir/$rc_rules($corner)
-write_spef $handoff_dir/$design_top.$corner_name.spef
-read_spef $handoff_dir/$design_top.$corner_name.spef
+# Written beforehand by flow/extract.tcl, with the sign-off's extraction
+set spef $handoff_dir/$design_top.$corner_name.spef
+if {![file exists $spef]} {
+    error "views: $spef is missing"
+}
+read_spef $spef
 
 # ------------------------------------------------------------------------------
 # Constraints for the model

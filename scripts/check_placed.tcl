@@ -90,10 +90,9 @@ proc near {value target margin} {
 # Flow settings
 # ------------------------------------------------------------------------------
 
-item [near $start_utilization $target_utilization 1e-6] settings/utilization \
-    "start_utilization $start_utilization (plan $target_utilization)"
-item [near $aspect_ratio $target_aspect 1e-6] settings/aspect \
-    "aspect_ratio $aspect_ratio (plan $target_aspect)"
+set planned_aspect [expr {$core_rows * $row_height / ($core_sites * $site_width)}]
+item [near $planned_aspect $target_aspect $aspect_margin] settings/aspect \
+    [format "core of %d sites by %d rows, aspect %.3f (plan %.2f)" $core_sites $core_rows $planned_aspect $target_aspect]
 item [expr {$signal_layers eq $signal_layers_plan}] settings/signal_layers \
     "signal_layers $signal_layers (plan $signal_layers_plan)"
 item [expr {$clock_layers eq $clock_layers_plan}] settings/clock_layers \

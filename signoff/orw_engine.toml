@@ -6,6 +6,19 @@ include = ["signoff/orw_engine.limits.toml", "signoff/orw_engine_common.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
+# Modes, 80 MHz grade
+# ------------------------------------------------------------------------------
+
+# The functional constraints default to the 12.5 ns core period.
+[[mode]]
+name = "func"
+sdc  = ["constraints/orw_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/orw_engine_shift.sdc"]
+
+# ------------------------------------------------------------------------------
 # Flow outputs
 # ------------------------------------------------------------------------------
 

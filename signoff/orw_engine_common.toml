@@ -1,18 +1,6 @@
 # ==============================================================================
-# orw_engine_common.toml : modes, macros, scan and crossings of every release
+# orw_engine_common.toml : macros, scan and crossings of both grades
 # ==============================================================================
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/orw_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/orw_engine_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # SRAM macros
