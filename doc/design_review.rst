@@ -57,3 +57,49 @@ S4   Prefetch by tile columns misses every new      high     Prefetch point alon
 S5   Terrain half loaded when a core reset hits a   high     A core reset marks the terrain invalid, and    resets_core: core_reset_during_terrain_load
      terrain load                                            the next start reloads it (interface 7.2)
 ==== ============================================== ======== ============================================== ==================================================================
+
+2 Release 2.0
+=============
+
+The plan of release 2.0 (a 90 MHz grade on new base layers, with the
+placement of the units, spare groups, hold repair and scan enable
+constraints of sections 7 to 9 of the specification) was reviewed before the
+floorplan changed, by reading it against the requirements and the targets of
+the release. The review worked the port budgets at 11.111 ns, the
+pass-through crossing, the SRAM half cycle, the one-cycle lookup, grant and
+address, the new regions and spare groups, the constraints and the cycle
+counts. Each row gives the failing case, its severity, the fix, and the run
+or check that covers it.
+
+==== ============================================== ======== ============================================== ==================================================================
+ID   Failing case                                   Severity Fix                                            Covered by
+==== ============================================== ======== ============================================== ==================================================================
+V1   A 16 ns ``scan_en`` budget timed against       high     The flow's bound is 40% of the core period     Run 017: constraint checks of the flow, sign-off ``sdc``,
+     ``core_clk`` at 11.111 ns cannot be met                 (4.444 ns) against ``core_clk``, for the       ``constrained`` and ``exceptions``; ``report-scan-enable``
+     in the flow                                             layout only; sign-off holds ``scan_en`` at 0
+                                                             in ``func`` and signs off the one shift
+                                                             budget (spec 9.3)
+V2   Synthesis at 11.111 ns sees no failing path    medium   None needed: synthesis at 11.111 ns rebuilt    Run 017: 32,986 cells, sign-off setup +0.098 ns at 11.111 ns
+     and returns the same multipliers                        the multipliers, and the routed design met
+                                                             the period
+V3   The spare flop beside the register read path   medium   That group's flop joins ``reg_clk``            Run 018: placement log; ``scan-shift`` (spares off the chains)
+     is clocked by ``core_clk``, while the read
+     registers are on ``reg_clk``
+V4   A new input register in front of the fill      medium   No register is added. The fill queue's data    Equivalence and bench runs on the unchanged RTL
+     queues would lose a beat and break the unmark           registers already take the port, and the plan
+     rule                                                    now says so
+V5   At u = 63.5 the text of 4.3 reads word 0 for   medium   The RTL already reads ui1 / 2 and vi1, clamped  Open: no bench run drives u above 63.0
+     post 64                                                 as in 5.1; spec 4.3 is corrected
+V6   The pass-through input path of 1.1 has 3.2 ns  medium   Cause: two ``dlygate4sd3_1`` of 1.3 ns each    Run 017: per-corner hold repair; sign-off setup at 11.111 ns
+     that the plan does not name                             that 1.0's hold repair put on each
+                                                             ``trk_in`` bit, and a first-stage clock 0.68
+                                                             ns before the mean
+V7   The SRAM read rows omit the 0.4 ns             low      Rows corrected to 5.85 and 5.156 ns            Sign-off ``slack`` at both grades
+     uncertainty
+V8   Slacks at SRAM pins are not marked as          low      Marked (e) in spec 9.1                         Sign-off notes on typical-only views
+     estimates
+V9   The utilization band of 8.1 starts at 46%,     low      Band stated as 44% to 48%, from 209,000 to     ``check-placed``
+     not 44%                                                 427,600 um2, the placed-design check's margin
+V10  A register on the ``pix_ready`` path would     low      No register is added on any path, and every    Bench: ``FIGURE latency_cycles`` 22 and the reset runs
+     make the latency 23                                     cycle figure of interface 6 and 7.2 stays
+==== ============================================== ======== ============================================== ==================================================================

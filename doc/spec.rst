@@ -13,8 +13,9 @@ The engine produces one orthorectified pixel for each cell of a map grid.
 For each cell it interpolates the terrain height bilinearly, projects the
 map point into the descent image with the predicted pose and the pinhole
 intrinsics, and filters the 4 x 4 image neighbourhood of the projected point
-bicubically. The datapath runs on ``core_clk`` at 80 MHz. The register file
-runs on ``reg_clk`` at 25 MHz, asynchronous to it. Ports, registers and
+bicubically. The datapath runs on ``core_clk`` at 80 MHz, the long-life grade
+of the specification, and one layout also serves a 90 MHz grade. The
+register file runs on ``reg_clk`` at 25 MHz, asynchronous to it. Ports, registers and
 transfer rules are in ``doc/interface.rst``. This document fixes the
 internal formats, which the reference model (``model/orw_model.py``)
 computes bit for bit, and the pipeline, memories, clocks and floorplan.
@@ -110,9 +111,9 @@ at column t. The other four banks hold rows 1 and 3 at column
 H0 holds even post rows and H1 odd ones, two horizontally adjacent posts a
 word, the even post in bits [15:0]. Post (x, y) is at word {y / 2 (4 bits),
 x / 2 (5 bits)}. Terrain beat k writes word k of both memories through port 0
-in one cycle. A 2 x 2 neighbourhood needs word (ui / 2) on port 1 and word
-((ui + 1) / 2) on port 0 of each memory, at row vi / 2 of the memory that
-holds row vi and row (vi + 1) / 2 of the other.
+in one cycle. A 2 x 2 neighbourhood needs word ui / 2 on port 1 and word
+ui1 / 2 on port 0 of each memory, at row vi / 2 of the memory that holds
+row vi and row vi1 / 2 of the other, with ui1 and vi1 clamped as in 5.1.
 
 5 Datapath formats
 ==================
@@ -202,10 +203,10 @@ With P[j][k] the tap pixels (row j, column k),
 
 * S_j = sum over k of C_k(phase_x) x P[j][k], and H_j = (S_j + 8) >>> 4 [14 bits],
 * V = sum over j of C_j(phase_y) x H_j,
-* pixel = clamp((V + 2048) >>> 12, 0, 255) in release 1.0, and
-  clamp((V + 2048) >>> 12, 1, 255) in release 1.1 (section 8.6).
+* pixel = clamp((V + 2048) >>> 12, 1, 255).
 
-An invalid cell gives pixel 0.
+An invalid cell gives pixel 0, so 0 marks exactly the invalid cells. Release
+1.0 clamped a valid cell to 0 to 255.
 
 5.7 Phase precision
 -------------------
@@ -331,14 +332,19 @@ and the address arithmetic, and uses windows of two tiles.
 7.1 Clocks
 ----------
 
-The two clocks and their periods in each mode are listed below.
+The two clocks and their periods in each mode and grade are listed below.
+The layout is built at the 90 MHz period and signed off at both.
 
-============ ======= ======= =======
-Clock        func    shift   Source
-============ ======= ======= =======
-``core_clk`` 12.5 ns 40 ns   port
-``reg_clk``  40 ns   40 ns   port
-============ ======= ======= =======
+============ =============== =============== ======= =======
+Clock        func, 80 MHz    func, 90 MHz    shift   Source
+============ =============== =============== ======= =======
+``core_clk`` 12.5 ns         11.111 ns       40 ns   port
+``reg_clk``  40 ns           40 ns           40 ns   port
+============ =============== =============== ======= =======
+
+The constraints take the core period from ``CORE_PERIOD`` and default to
+12.5 ns. Every port budget stays in nanoseconds at both grades, so the
+90 MHz grade takes its 1.389 ns from the logic inside the block.
 
 The clocks are asynchronous. Configuration crosses to the core only at a
 start, as a held holding set qualified by a four-phase handshake whose
@@ -359,8 +365,10 @@ Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has
 ``test_mode`` at 1, both clocks at 40 ns, clock gates open through their test
 enable, reset synchronizers bypassed and SRAM chip selects inactive.
 ``scan_en`` is left free in that mode, with 40% of the test period as its
-input budget against both clocks, so that its fanout to every scan flop is
-timed with the shift and capture paths. There are eight
+input budget against ``core_clk`` alone, so that its fanout to every scan
+flop is timed with the shift and capture paths. Its pins on chain 7 are timed
+from that launch into ``reg_clk``, which in ``shift`` runs at the same 40 ns
+from the tester. There are eight
 mux-D scan chains, chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``.
 No chain crosses clocks, and no chain ends on a synchronizer's first stage.
 
@@ -404,9 +412,14 @@ Die                                2123.8 x 2619.4 um
 
 A core of 1.2:1 at that area would be 2134 x 2561 um. The west column
 (H0 over four banks, with the channels of 8.2) needs 2597.6 um of height,
-so the flow makes the core taller one row at a time at the same area, and
-the ratio becomes 1.235. The die is 5.563 mm2, of which the macros take
-39%.
+so the core was made taller one row at a time at the same area, and the
+ratio became 1.235. The die is 5.563 mm2, of which the macros take 39%.
+
+The outline was fixed at RTL freeze with the netlist of release 1.0, and
+release 2.0 keeps it. The flow now places the core at exactly that size, and
+the starting utilization follows from the netlist of each synthesis. The
+placed-design check holds it within two points of 46%, from 209,000 to
+427,600 um2 of synthesized cells.
 
 8.2 Macros and channels
 -----------------------
@@ -454,10 +467,15 @@ from an edge to the centre is 0.16% (2.9 mV, run 013) against 3%.
 
 A field of spare cells serves a metal-only change after tape-out. It holds
 about 1% of the 37,089 placed cells of the frozen RTL, which is 371, rounded
-up to 24 groups of 16 cells (384). The groups stand on a grid of four
-columns by six rows over the centre column between the terrain SRAMs, kept
-40 um inside its edges, and
-each group takes the free sites nearest its grid point within 60 um. The
+up to 24 groups of 16 cells (384). The groups stand on a grid of four columns by six rows over the centre
+column between the terrain SRAMs, kept 40 um inside its edges. Two grid
+points move to where a late change is most likely and a weak spare driver
+reaches least: the one nearest the output packer to the centre of the
+packer's cells, and the one nearest the register file's read data registers
+to the centre of those registers, both as global placement leaves them.
+The read data registers are on ``reg_clk``, so the flop of that group joins
+``reg_clk`` and every other spare flop ``core_clk``. Each group takes the free
+sites nearest its point within 60 um. The
 contents of a group are listed below.
 
 =============================== ======= =====================================
@@ -484,66 +502,29 @@ beside them. Each is named ``spare_GG_CELL_N``, with ``GG``
 the group (00 to 23, row by row from the south-west) and ``N`` its place in
 the group, so that an ECO script finds them by name.
 
-8.6 Release 1.1 change
-----------------------
+8.6 Placement of the units
+--------------------------
 
-Release 1.1 raises the pixel of a valid cell from 0 to 1 and reads ID as
-0x4F525702 (interface, sections 3.2 and 5.3). It is a metal-only change of
-the routed 1.0 database on the spare cells of section 8.5. The RTL, model and
-testbench changes are held in ``eco/orw_engine_1_1.patch``, which make
-applies to a copy of the sources. The copy is synthesized apart, so that
-equivalence proves the changed layout against the changed RTL, and the 1.0
-sources and database stay as they are.
+In release 1.0 the logic packed the north 60% of the centre column, at 92 to
+100% of the routing resources, with 59 gcells over capacity at global route,
+while the south half held little more than the output packer. The clock
+trunks there held their rule only through reroute rounds at the ECO stage.
 
-The floor is applied where the packer takes the pixel, and not ahead of the
-``f_pixel`` register. The register's inputs come from x1 gates with about
-1 ns of setup slack at the slow corner, and a wire of 200 to 290 um to the
-nearest spare group cost them 1.4 to 2.0 ns (``runs/015_eco1.rst``). The
-packer's inputs have at least 6.9 ns. The cell's validity therefore follows
-the pixel one stage in a spare flop, and bit 0 of the pixel that the packer
-stores becomes
+Global placement is therefore routability-driven. It estimates the routes as
+it spreads and swells the cells of any area whose routes would use more than
+75% of the tracks, so the register file, walker, height and projection logic
+spread apart and southwards. The output packer is held by an inclusive region
+to the south of the centre column, from its pins on the south edge up to the
+pass-through channel, so that the last filter stages are drawn after it. The
+region serves global placement only and is removed before detailed placement,
+as are those of the pass-through stages.
 
-    f_pixel[0] | (f_ok & ~f_pixel[1] & ... & ~f_pixel[7]),
-
-with ``f_ok`` the flop that holds ``stage_ok[4]``. The bits reach the
-packer's 32 bit-0 registers through one buffer, whose input moves to the new
-gate. The identifier changes bits 0 and 1 of the read data register on a read
-of address 0x03. Bit 0 is cleared and bit 1 is set there, from the decode
-of ``reg_addr[3:0] == 3`` and ``reg_addr[7:4] == 0`` and the read access term
-that the 1.0 netlist already holds. The register's own inputs come from x0
-gates, which exceed their capacitance and slew limits with a wire to a spare
-group, so the gates join one level earlier, at the two read-word terms that
-buffers drive (``net4558`` and ``net4559``, each loaded inverted on a read
-access). The gates are listed below, with the group nearest each cone found
-by query.
-
-========================== ============================== ==================================================
-Spare cell                 Output net                     Function
-========================== ============================== ==================================================
-``spare_09_sdfxtp_1_18``   ``u_resampler.f_ok``           ``f_ok``, from ``stage_ok[4]``
-``spare_09_nor2_2_7``      ``eco1_pixel_low12``           ~(bit 1 | bit 2)
-``spare_09_nor2_2_8``      ``eco1_pixel_low34``           ~(bit 3 | bit 4)
-``spare_09_nand2_2_3``     ``eco1_pixel_any1234``         bit 1 | ... | bit 4
-``spare_09_a21oi_2_15``    ``eco1_pixel_low56``           ~(bit 5 | bit 6), both A inputs on bit 5
-``spare_09_inv_2_9``       ``eco1_pixel_bit7_n``          ~bit 7
-``spare_09_nand2_2_4``     ``eco1_pixel_any567``          bit 5 | bit 6 | bit 7
-``spare_09_or2_2_12``      ``eco1_pixel_any``             bit 1 | ... | bit 7
-``spare_09_mux2_2_14``     ``eco1_pixel_bit0``            any ? bit 0 : ``f_ok``
-``spare_21_and2_2_11``     ``eco1_id_address``            ``reg_addr == 0x03``
-``spare_21_nand2_2_3``     ``eco1_id_read_n``             ~(read access to ID)
-``spare_21_inv_2_9``       ``eco1_id_word0_n``            ~``net4558``
-``spare_21_nand2_2_4``     ``eco1_id_word0``              ``net4558`` | (read access to ID), read data bit 0 low
-``spare_21_mux2_2_14``     ``eco1_id_word1``              ``net4559`` & ~(read access to ID), read data bit 1 high
-========================== ============================== ==================================================
-
-The ``f_ok`` flop keeps its scan inputs tied, so it joins no chain, and its
-clock pin has been on ``core_clk`` since the tree was built. The change
-routes only the nets whose pins changed: one for each spare output (14), the
-nets that gain a spare input or lose a moved pin (14), and the tie nets of
-the two groups (6), which is 34. To keep every other wire, the router works
-on a scratch copy of the design in which all other nets are special nets
-with their wires as fixed special wiring, and the changed nets' wires are
-spliced into the edited DEF. No cell is added, removed, moved or resized.
+Two further regions were tried and dropped (run 018). One held the register
+file between H0 and H1 under the north pins, with a site of padding each
+side, and raised the gcells over capacity to over 4,000, all in that band.
+One held the resampler's registers south of the pass-through channel, where
+they gathered on the region's north edge while the logic they drive stayed
+north.
 
 9 Timing
 ========
@@ -551,25 +532,55 @@ spliced into the edited DEF. No cell is added, removed, moved or resized.
 9.1 Budgets
 -----------
 
-The usable time of a core cycle at the slow corner is 12.5 ns less 0.4 ns of
-uncertainty, less the derated clock-to-output and setup of the registers,
-about 11.3 ns, of which the logic sees about 9.5 ns after the derate. The
-paths of the plan are listed below. The worst path of the block, and so the
-bound on every other, has +0.704 ns at sign-off (run 013,
-``runs/013_closure.rst``).
+A core cycle at the slow corner loses 0.4 ns of uncertainty and the derated
+clock-to-output and setup of the registers, about 0.8 ns, so the logic of a
+register-to-register path sees about 11.3 ns at 80 MHz and 9.9 ns at 90 MHz.
+A port path sees the period less the external delay and the uncertainty,
+counted from the mean clock arrival at the registers. The budgets of the
+ports and of the paths of the plan are listed below at both periods, with
+the worst slack of each on the layout of release 1.1 timed at 11.111 ns
+(timer session on the sign-off netlist and parasitics of run 016, mode
+``func``, ss_100C_1v60).
 
-======================================== =========== ========================
-Path                                     Slack (ns)  Plan
-======================================== =========== ========================
-``pix_ready`` to the walker's counters   +0.704      Input at 4.4 ns, one
-                                                     adder level
-T record to SRAM address, lookup and     >= +0.704   One cycle, registered
-grant                                                arbiter inputs
-SRAM read data to window registers       >= +1.533   Half a cycle after the
-                                                     falling edge
-Multipliers in P, R, D and F             >= +0.704   One multiplier a stage
-Pass-through, west to east stage         >= +0.704   Full cycle on met3
-======================================== =========== ========================
+======================================== ======== ======== ============ ====================================
+Path                                     12.5 ns  11.111   1.1 layout   Plan at 90 MHz
+                                                  ns       at 11.111
+======================================== ======== ======== ============ ====================================
+Fill inputs (5.6 ns outside)             6.5      5.111    -0.383       The fill queue's data registers,
+                                                                        which take the port, near the north
+                                                                        pins; no register is added
+Tile request outputs (5.0 ns)            7.1      5.711    +2.561       Registered outputs
+Output stream outputs (4.4 ns)           7.7      6.311    +1.691       Registered outputs
+``pix_ready`` to the walker (4.4 ns)     7.7      6.311    -0.682       Port buffer back to a plain buffer
+                                                                        (9.4); the credit test stays in
+                                                                        the issue cycle
+Pass-through inputs (6.8 ns)             5.3      3.911    -0.203       First stage at the west pins, its
+                                                                        clock not earlier than the mean
+Pass-through outputs (6.8 ns)            5.3      3.911    +1.807       Second stage at the east pins
+Pass-through, first to second stage      12.1     10.711   +5.559       Full cycle, buffered on met3
+Register port (16 ns, 40 ns clock)       23.6     23.6     +13.303      Unchanged
+T record to bank address, lookup and     12.1     10.711   +0.470 (e)   One cycle, registered arbiter
+grant                                                                   inputs
+Bank read data to window registers,      5.85     5.156    +0.838 (e)   Registers in the centre, within
+after the falling edge                                                  reach of all eight banks
+Terrain read data to the H registers     5.85     5.156    +0.956 (e)   Unchanged
+Multipliers in H, P, R, D and F          12.1     10.711   -0.608       Synthesis at 11.111 ns, then
+                                                                        stages balanced in the RTL
+======================================== ======== ======== ============ ====================================
+
+Figures marked (e) end or start at an SRAM and are estimates, because the
+SRAMs have a typical view only.
+
+The worst path of release 1.1 at 11.111 ns misses by 0.682 ns, and 40
+endpoints miss by more than 0.38 ns, nearly all in the multipliers of
+``u_proj``, ``u_resampler`` and ``u_height``. Release 1.1 was synthesized at
+12.5 ns with about 2.6 ns to spare by synthesis's own estimate, which it
+traded for area, so the first step is synthesis at 11.111 ns. Where a path
+still misses at placement because of logic depth, the RTL moves logic
+between the stages of the same unit, so that every cycle count stays as the
+pipeline table of section 3 and the interface document (sections 6 and 7.2)
+give it, because the latency of 22 cycles has no margin. No register is added
+on any path.
 
 9.2 Clock trees
 ---------------
@@ -591,32 +602,43 @@ of ``core_clk`` is 0.26 ns at the slow corner and the SRAM clock pins lie
 9.3 Exceptions
 --------------
 
-The sign-off of run 014 counts 16,888 excepted endpoints of 34,860 timed, at
-ss_100C_1v60 over both modes, each ``set_max_delay`` and its
-``set_false_path -hold`` once apiece. Mode ``func`` gives 1,048 and mode
-``shift`` 15,840, nearly all through the four crossing exceptions of
-``orw_engine_common.sdc``, which bound every path from one clock to the other
-by the period of the capturing clock. They are right for the real crossings,
-the 513 paths from ``reg_clk`` and the 5 from ``core_clk`` that end in
-``u_regs``, and the reset bounds are right for the 1,132 and 551 flops that
-the raw resets reach when ``test_mode`` bypasses the synchronizers.
+Both clocks come from their own ports with no fixed phase, and every path
+between them ends in ``u_regs``. Four crossing exceptions bound each such path
+by the period of ``core_clk`` with no clock latency, and drop its hold check.
+They start from the registers of the launching clock
+(``-from [all_registers -clock ...]``), so that no port launch falls under
+them. The two raw resets are bounded by one period of their own clock, also
+without a hold check, because they assert asynchronously and reach the flops
+directly only when ``test_mode`` bypasses the synchronizers.
 
-In ``shift``, ``scan_en`` has a budget against both clocks, so each of the
-5,720 scan enable pins is also reached from the other clock, and the
-crossing exceptions take that launch too (11,440 of the count). Every pin
-keeps a setup and hold check against its own clock (+18.356 ns and +0.540 ns
-on ``core_clk``, +20.566 ns and +0.488 ns on ``reg_clk``, at ss_100C_1v60),
-but the other-clock launches rest on the 40 ns bound alone, with no clock
-latency and no hold check. In the layout flow, where ``scan_en`` is free on
-``core_clk`` alone, the 1,071 scan enable pins of chain 7 rest on the
-12.5 ns bound, and only the sign-off's ``shift`` mode checks their hold. The
-constraints belong to the frozen 1.0 layout and are not changed by release
-1.1. A later base-layer release will budget ``scan_en`` once, against
-``core_clk``, start the crossing exceptions from each clock's registers
-(``-from [all_registers -clock reg_clk]``) so that no port launch is caught,
-and bound the flow's free ``scan_en`` into ``reg_clk`` by an exception of its
-own. A timer session on the layout of run 014 with such constraints, at
-ss_100C_1v60 only, timed every scan enable pin against a clock (setup at
-least +18.356 ns, hold at least +0.540 ns). The sign-off was not run on them,
-so the count of 5,448 that they should leave is expected, not measured. They
-rest on the tester moving ``scan_en`` with ``core_clk``.
+``scan_en`` has one budget, 40% of the test period against ``core_clk``, in
+mode ``shift``. Its 1,071 pins on chain 7 are timed from that launch into
+``reg_clk``, setup and hold, because in ``shift`` both clocks come from the
+tester at 40 ns. In mode ``func`` the sign-off holds it at 0. The layout flow
+leaves it free in the functional constraints, so that its tree is built and
+repaired, and bounds it there by 40% of the core period against
+``core_clk``. That bound serves the layout alone: the sign-off holds
+``scan_en`` at 0 in ``func``, so the shift budget is the one it is signed off
+against. There its pins on chain 7 get an
+exception of their own, a ``set_max_delay`` of one core period from the port
+to the ``reg_clk`` registers, because the 40 ns ``reg_clk`` of the functional
+constraints has no fixed relation to ``core_clk`` and would give the timer an
+arbitrary edge pair. Their hold check stays.
+
+9.4 Hold repair
+---------------
+
+The flow repairs hold at each corner with that corner's own derates. The
+timer session holds two scenes, each with its own copy of the constraints:
+ss_100C_1v60 with the long-life derates and ff_n40C_1v95 with 5% OCV. Setup
+is repaired on the slow scene, and hold on both. Hold repair adds delay
+cells on the load pins of the branch that misses, so a port or register
+that also drives a long path keeps its driver. In release 1.0 the flow used
+the slow corner's derates at both corners, and hold repair turned the
+``pix_ready`` port buffer into a 1.23 ns ``clkdlybuf4s50_1`` on the stem of
+the worst setup path, for seven ``u_out`` flops that met hold at ff by
+0.124 ns without it.
+
+No path within 0.5 ns of the worst setup slack at 90 MHz may pass through a
+cell that hold repair added or resized. The flow lists the hold-repair cells
+with their count and area, and the report of the worst paths marks them.
