@@ -264,34 +264,39 @@ views: $(HANDOFF_DIR)/.done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The full sign-off run and the project's own checks of the routed design.
-# Every check runs, and the target fails where any of them fails.
+# The full sign-off run of each grade, one after the other, and the project's
+# own checks of the routed design. The layout is the same for both grades, so
+# its checks run once; the views and the hold-repair cells are also checked
+# against the 90 MHz sign-off. Every check runs, and the target fails where
+# any of them fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS := $(DESIGN_TOP) $(DESIGN_TOP)_90
 OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk report-clock-tree report-scan-enable \
-                check-views
+                check-views report-hold-cells
+OWN_CHECKS_90 := check-views VIEWS_GRADE=90mhz VIEWS_SIGNOFF=build/signoff/$(DESIGN_TOP)_90 \
+                 VIEWS_CHECK_DIR=build/views_check_90
 VERIFY_RUNS  := scan-shift four-state
 
 # Check settings: the routed DEF and netlist
 SIGNOFF_SETTINGS := ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 
-# $(call signoff_design,CONFIGURATION,SETTINGS,EXTRA CHECKS)
-define signoff_design
-	echo "== signoff $(1)"; \
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS) $(3); do \
-	  $(MAKE) --no-print-directory $$check $(2) || status=1; \
-	done; \
-	if $(MAKE) --no-print-directory -n $(VERIFY_RUNS) $(2) > /dev/null 2>&1; then \
-	  $(MAKE) --no-print-directory -k $(VERIFY_RUNS) $(2) || status=1; \
-	else \
-	  echo "signoff: FAIL, no targets $(VERIFY_RUNS) in mk/"; status=1; \
-	fi
-endef
-
 signoff: eco views
 	@status=0; \
-	$(call signoff_design,$(DESIGN_TOP),$(SIGNOFF_SETTINGS),); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== signoff $$config"; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_SETTINGS) || status=1; \
+	done; \
+	echo "== views against the 90 MHz sign-off"; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS_90) $(SIGNOFF_SETTINGS) || status=1; \
+	if $(MAKE) --no-print-directory -n $(VERIFY_RUNS) $(SIGNOFF_SETTINGS) > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory -k $(VERIFY_RUNS) $(SIGNOFF_SETTINGS) || status=1; \
+	else \
+	  echo "signoff: FAIL, no targets $(VERIFY_RUNS) in mk/"; status=1; \
+	fi; \
 	exit $$status
 
 clean:

@@ -224,6 +224,39 @@ proc repair_electrical {args} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# Hold is repaired in both scenes. The setup margin keeps hold delay off paths
+# within reach of the worst setup slack. Every cell that the repair adds or
+# resizes is listed for the stage, for the report of hold-repair cells.
+proc repair_hold {stage margin args} {
+    set block [ord::get_db_block]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_guard \
+        -max_utilization $::max_utilization {*}$args
+    set out [open $::report_dir/hold_cells_$stage.txt w]
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $name]} {
+            puts $out "added $name $master"
+            incr added
+        } elseif {[dict get $masters $name] ne $master} {
+            puts $out "resized $name $master"
+            incr resized
+        }
+    }
+    close $out
+    puts "hold repair: $added cells added, $resized resized"
+}
+
+# ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
 

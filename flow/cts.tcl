@@ -53,7 +53,7 @@ run_hook repair_design
 run_hook repair_timing
 repair_electrical {*}$repair_design_args
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization {*}$repair_timing_args
-repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization {*}$repair_timing_args
+repair_hold cts $cts_hold_margin {*}$repair_timing_args
 buffer_bare_inputs
 
 detailed_placement

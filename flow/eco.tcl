@@ -134,7 +134,7 @@ if {$setup < 0 || $hold < 0 || $slews || $caps} {
     global_route -start_incremental
     repair_electrical {*}$repair_design_args
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization {*}$repair_timing_args
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$repair_timing_args
+    repair_hold eco $hold_margin {*}$repair_timing_args
     buffer_bare_inputs
 
     # Only new and resized cells move in legalization.

@@ -202,6 +202,16 @@ stage_region pass_west u_pass.stage1_* \
 stage_region pass_east u_pass.stage2_* \
     [expr {$core_x1 - $passthrough_reach}] $passthrough_y0 $core_x1 $passthrough_y1
 
+# The output packer takes the south of the centre column, from the output
+# pins on the south edge up to the pass-through channel, so that the last
+# stages of the filter spread south from the bank field.
+set centre_x0 [lindex $box(B0) 2]
+set centre_x1 [lindex $box(B4) 0]
+foreach pattern $south_units {
+    stage_region south_[lindex [split $pattern .] 0] $pattern \
+        $centre_x0 $core_y0 $centre_x1 $passthrough_y1
+}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

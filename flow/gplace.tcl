@@ -9,7 +9,10 @@ load_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook gplace
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Routability-driven, so that the dense logic of the north centre column is
+# swelled apart before the wires need more tracks than global route has.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target \
+    -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
 save_stage gplace

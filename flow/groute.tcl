@@ -59,7 +59,7 @@ run_hook repair_timing
 global_route -start_incremental
 repair_electrical {*}$repair_design_args
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization {*}$repair_timing_args
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$repair_timing_args
+repair_hold groute $hold_margin {*}$repair_timing_args
 buffer_bare_inputs
 detailed_placement
 global_route -end_incremental

@@ -104,16 +104,61 @@ proc free_site {taken y x width row_x0 row_x1 site} {
     return ""
 }
 
-set db [ord::get_db]
-set clock_net  [[$block findBTerm core_clk] getNet]
-set spare_count 0
-set tie_count 0
+# Grid points by group
 lassign $spare_grid columns grid_rows
+set points [dict create]
 for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
     for {set column 0} {$column < $columns} {incr column} {
         set group [format %02d [expr {$row_index * $columns + $column}]]
         set gx [expr {$west_edge + ($east_edge - $west_edge) * (2 * $column + 1) / (2 * $columns)}]
         set gy [expr {$south_edge + ($north_edge - $south_edge) * (2 * $row_index + 1) / (2 * $grid_rows)}]
+        dict set points $group [list $gx $gy]
+    }
+}
+
+# The grid point nearest each late-change target moves to the centre of the
+# target's registers, as global placement left them, because a spare's x1 and
+# x2 drivers reach only a short wire in time.
+foreach {target pattern clock} $spare_targets {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} {
+        error "place: no instance matches the spare target $target ($pattern)"
+    }
+    set tx [expr {$sum_x / $count}]
+    set ty [expr {$sum_y / $count}]
+    set nearest ""
+    dict for {group point} $points {
+        lassign $point gx gy
+        set distance [expr {abs($gx - $tx) + abs($gy - $ty)}]
+        if {[info exists moved($group)]} continue
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $group
+            set best $distance
+        }
+    }
+    set moved($nearest) $target
+    set group_clock($nearest) $clock
+    dict set points $nearest [list $tx $ty]
+    puts [format "spare group %s: at the %s, %.1f %.1f um" $nearest $target [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}]]
+}
+
+set db [ord::get_db]
+set default_clock core_clk
+set spare_count 0
+set tie_count 0
+for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set group [format %02d [expr {$row_index * $columns + $column}]]
+        lassign [dict get $points $group] gx gy
 
         # Rows from the grid point northwards, cells left to right from it
         set start 0
@@ -184,7 +229,8 @@ for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
                 if {[$mterm getSigType] in {POWER GROUND}} continue
                 if {[$mterm getIoType] ne "INPUT"} continue
                 if {[$mterm getName] eq "CLK"} {
-                    $iterm connect $clock_net
+                    set clock [expr {[info exists group_clock($group)] ? $group_clock($group) : $default_clock}]
+                    $iterm connect [[$block findBTerm $clock] getNet]
                     continue
                 }
                 $iterm connect [lindex $tie_nets [expr {$input_index % $spare_ties}]]
@@ -222,7 +268,7 @@ repair_electrical {*}$repair_design_args
 set repair_timing_args {}
 run_hook repair_timing
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization {*}$repair_timing_args
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$repair_timing_args
+repair_hold place $hold_margin {*}$repair_timing_args
 buffer_bare_inputs
 
 # ------------------------------------------------------------------------------

@@ -42,6 +42,9 @@ set macro_halo          4.0
 # Pass-through stages lie within this distance of their edge
 set passthrough_reach   200.0
 
+# Units drawn by inclusive regions at global placement
+set south_units         {u_out.*}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -67,9 +70,15 @@ set supply_pin_length   4.0
 # ------------------------------------------------------------------------------
 
 set place_density       0.40
+# Global placement swells cells where the routes would use more than this
+# share of the tracks
+set routability_target  0.75
 set place_seed          1
 set setup_margin        0.0
 set hold_margin         0.05
+# Hold repair takes no setup slack below this, so that no path near the
+# worst setup slack carries a hold-repair cell
+set hold_setup_guard    0.7
 set max_utilization     80
 set port_buffer         sky130_fd_sc_hd__buf_2
 
@@ -79,6 +88,13 @@ set port_buffer         sky130_fd_sc_hd__buf_2
 set spare_grid          {4 6}
 set spare_inset         40.0
 set spare_span          60.0
+
+# Late-change targets: the grid point nearest each moves to the centre of the
+# target's registers, and its spare flop takes their clock
+set spare_targets {
+    packer      u_out.*             core_clk
+    read_path   u_regs.rdata_q*     reg_clk
+}
 set spare_tie_cell      sky130_fd_sc_hd__conb_1
 set spare_ties          3
 set spare_cells {

@@ -194,3 +194,40 @@ report-scan-enable:
 	  grep -E "^SCAN_EN" $(CONS_DIR)/scan_enable/shift.$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hold-repair cells against the worst setup paths at 90 MHz
+# ------------------------------------------------------------------------------
+
+# No path within HOLD_WINDOW of the worst setup slack of the 90 MHz grade may
+# pass a cell that hold repair added or resized. The selftest widens the
+# window over every path, where the check must fail.
+HOLD_SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)_90
+HOLD_WINDOW      ?= 0.5
+HOLD_PERIOD      ?= 11.111
+
+define hold_cells_run
+	CLOCK_NETLIST=$(HOLD_SIGNOFF_OUT)/layout/final.v CLOCK_SPEF=$(HOLD_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	CLOCK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+	CLOCK_SDC=$(CHECK_SDC_DIR)/$(DESIGN_TOP)_func.sdc DESIGN_TOP=$(DESIGN_TOP) CORE_PERIOD=$(HOLD_PERIOD) \
+	SIGNOFF_MODE=func SIGNOFF_CORNER=ss_100C_1v60 SIGNOFF_ROLE=slow \
+	HOLD_CELL_LISTS="$(wildcard $(FLOW_DIR)/reports/hold_cells_*.txt)" HOLD_WINDOW=$(1) \
+	  $(CHECK_STA) scripts/report_hold_cells.tcl > $(2) 2>&1
+endef
+
+.PHONY: report-hold-cells report-hold-cells-selftest
+
+report-hold-cells:
+	@mkdir -p $(CONS_DIR)
+	@status=0; \
+	$(call hold_cells_run,$(HOLD_WINDOW),$(CONS_DIR)/hold_cells.log) || status=1; \
+	grep -E "^(HOLD_CELLS|WINDOW|THROUGH|PASS|FAIL)" $(CONS_DIR)/hold_cells.log | head -40; \
+	grep -q "^PASS" $(CONS_DIR)/hold_cells.log || status=1; \
+	exit $$status
+
+report-hold-cells-selftest:
+	@mkdir -p $(CONS_DIR)/selftest
+	@if $(call hold_cells_run,100,$(CONS_DIR)/selftest/hold_cells_wide.log); then \
+	  echo "report-hold-cells-selftest: a window over every path passed"; exit 1; fi
+	@grep -q "^FAIL" $(CONS_DIR)/selftest/hold_cells_wide.log || { echo "report-hold-cells-selftest: no FAIL line"; exit 1; }
+	@echo "report-hold-cells-selftest: a window over every path fails as it should"

@@ -17,6 +17,10 @@ VIEWS_STA        = sta -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 VIEWS_KIT_SRAMS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
 VIEWS_COMMON_SDC = $(dir $(SDC_FUNC))$(DESIGN_TOP)_common.sdc
 
+# Grade of the functional constraints, against its own sign-off
+VIEWS_GRADE     ?= 80mhz
+VIEWS_FUNC_SDC   = $(DESIGN_TOP)_func_$(VIEWS_GRADE).sdc
+
 # Corners with their derate roles, and two or three ports of each interface
 VIEWS_CHECK_CORNERS = ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
 VIEWS_PORTS = fill_valid fill_data[0] fill_ready treq_ready treq_valid treq_data[3] \
@@ -65,14 +69,15 @@ define views_checks
 	    ports=$$([ $$mode = func ] && echo '$(VIEWS_PORTS)'); \
 	    step timing.$$mode.$$corner env VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(VIEWS_KIT_SRAMS)" \
 	      VIEW_NETLIST=$(1)/$(DESIGN_TOP).v VIEW_SPEF=$(1)/$(DESIGN_TOP).$$corner.spef \
-	      VIEW_SDC=$(1)/$(DESIGN_TOP)_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_ROLE=$$role \
+	      VIEW_SDC=$(1)/$$([ $$mode = func ] && echo $(VIEWS_FUNC_SDC) || echo $(DESIGN_TOP)_$$mode.sdc) \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_ROLE=$$role \
 	      COMMON_SDC=$(VIEWS_COMMON_SDC) SIGNOFF_TSV=$(VIEWS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv \
 	      FIGURES=$(2)/timing.$$mode.$$corner.tsv DESIGN_TOP=$(DESIGN_TOP) CHECK_PORTS="$$ports" \
 	      $(VIEWS_STA) scripts/check_views_timing.tcl; \
 	  done; \
 	  step model.$$corner env MODEL_LIB=$(1)/$(DESIGN_TOP).$$corner.lib \
 	    CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEW_NETLIST=$(1)/$(DESIGN_TOP).v \
-	    VIEW_SDC=$(1)/$(DESIGN_TOP)_func.sdc FLAT_FIGURES=$(2)/timing.func.$$corner.tsv VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(1)/$(VIEWS_FUNC_SDC) FLAT_FIGURES=$(2)/timing.func.$$corner.tsv VIEW_CORNER=$$corner \
 	    DESIGN_TOP=$(DESIGN_TOP) WORK_DIR=$(2)/model.$$corner FIGURES=$(2)/model.$$corner.tsv \
 	    $(VIEWS_STA) scripts/check_views_model.tcl; \
 	done; \
@@ -109,10 +114,10 @@ check-views-selftest:
 	  echo "check-views-selftest: the LEF with a moved pin passed"; exit 1; fi
 	@grep -E '^FAIL  lef/pins/(sides|positions)' $(VIEWS_SELFTEST)/lef.log
 	@test $$(grep -cE '^FAIL  lef/pins/(sides|positions) ' $(VIEWS_SELFTEST)/lef.log) -eq 2
-	{ cat $(VIEWS_HANDOFF)/$(DESIGN_TOP)_func.sdc; echo "source $(SIGNOFF_SDC_DIR)/sdc.tcl"; } \
+	{ cat $(VIEWS_HANDOFF)/$(VIEWS_FUNC_SDC); echo "source $(SIGNOFF_SDC_DIR)/sdc.tcl"; } \
 	  > $(VIEWS_SELFTEST)/sourcing.sdc
 	@for case in sourcing missing_spef; do \
-	  sdc=$(VIEWS_HANDOFF)/$(DESIGN_TOP)_func.sdc; spef=$(VIEWS_HANDOFF)/$(DESIGN_TOP).ss_100C_1v60.spef; \
+	  sdc=$(VIEWS_HANDOFF)/$(VIEWS_FUNC_SDC); spef=$(VIEWS_HANDOFF)/$(DESIGN_TOP).ss_100C_1v60.spef; \
 	  [ $$case = sourcing ] && sdc=$(VIEWS_SELFTEST)/sourcing.sdc; \
 	  [ $$case = missing_spef ] && spef=$(VIEWS_SELFTEST)/none.spef; \
 	  if env VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_KIT_SRAMS)" \
