@@ -153,6 +153,26 @@ $(eval $(call layout_stage,droute,$(FLOW_DIR)/groute.odb))
 $(eval $(call layout_stage,finish,$(FLOW_DIR)/droute.odb))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/finish.odb))
 
+# Antenna faults of the routed design, found by the sign-off's checker, get a
+# repeater at their pins, and the check must then find none.
+ANTENNA_CHECK = openroad -exit -no_init -no_splash -threads $(THREADS) flow/antenna_check.tcl
+
+$(STAMP_DIR)/antenna.sha: FORCE $(FLOW_DIR)/eco.odb
+	$(call stamp,flow/antenna.tcl flow/antenna_check.tcl $(FLOW_DIR)/eco.odb $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD))
+
+$(FLOW_DIR)/antenna.odb: export ANTENNA_PINS = $(REPORT_DIR)/antenna_pins.txt
+$(FLOW_DIR)/antenna.odb: $(STAMP_DIR)/antenna.sha
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	ANTENNA_DEF=$(FLOW_DIR)/eco/$(DESIGN_TOP).def ANTENNA_REPORT=$(REPORT_DIR)/antenna_before.rpt \
+	  $(ANTENNA_CHECK) > $(LOG_DIR)/antenna_before.log 2>&1 || { tail -20 $(LOG_DIR)/antenna_before.log; exit 1; }
+	@grep '^antenna check' $(LOG_DIR)/antenna_before.log
+	$(call run_stage,antenna)
+	ANTENNA_DEF=$(FLOW_DIR)/eco/$(DESIGN_TOP).def ANTENNA_REPORT=$(REPORT_DIR)/antenna_after.rpt \
+	  ANTENNA_PINS=$(REPORT_DIR)/antenna_pins_after.txt \
+	  $(ANTENNA_CHECK) > $(LOG_DIR)/antenna_after.log 2>&1 || { tail -20 $(LOG_DIR)/antenna_after.log; exit 1; }
+	@grep '^antenna check' $(LOG_DIR)/antenna_after.log
+	@test ! -s $(REPORT_DIR)/antenna_pins_after.txt || { echo "antenna: pins still violated, see $(REPORT_DIR)/antenna_after.rpt"; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Checks and pictures
 # ------------------------------------------------------------------------------
@@ -201,7 +221,7 @@ endef
 $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/finish.odb scripts/gds_merge.py
 	$(call gds_merge,$(FINAL_DIR)/$(DESIGN_TOP).def,$@,gds_final)
 
-$(ECO_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/eco.odb scripts/gds_merge.py
+$(ECO_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/antenna.odb scripts/gds_merge.py
 	$(call gds_merge,$(ECO_DIR)/$(DESIGN_TOP).def,$@,gds_eco)
 
 groute: $(REPORT_DIR)/congestion.png
@@ -222,7 +242,7 @@ VIEW_CORNERS    := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 VIEW_MODES      := func:12.5 func:11.111 shift:
 VIEW_MODE_ENTRY := slow:ss_100C_1v60
 EXTRACT_CMD      = openroad -exit -no_init -no_splash -threads $(THREADS)
-VIEW_INPUTS     := $(FLOW_DIR)/eco.odb $(ECO_DIR)/$(DESIGN_TOP).gds flow/views.tcl flow/extract.tcl $(FLOW_COMMON) \
+VIEW_INPUTS     := $(FLOW_DIR)/antenna.odb $(ECO_DIR)/$(DESIGN_TOP).gds flow/views.tcl flow/extract.tcl $(FLOW_COMMON) \
                    $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS)
 
 # $(call write_views,DATABASE,DEF,GDS,FOLDER)
@@ -256,7 +276,7 @@ define write_views
 endef
 
 $(HANDOFF_DIR)/.done: $(VIEW_INPUTS)
-	$(call write_views,$(FLOW_DIR)/eco.odb,$(ECO_DIR)/$(DESIGN_TOP).def,$(ECO_DIR)/$(DESIGN_TOP).gds,$(HANDOFF_DIR))
+	$(call write_views,$(FLOW_DIR)/antenna.odb,$(ECO_DIR)/$(DESIGN_TOP).def,$(ECO_DIR)/$(DESIGN_TOP).gds,$(HANDOFF_DIR))
 
 views: $(HANDOFF_DIR)/.done
 

@@ -135,6 +135,75 @@ proc clock_nets {} {
     return [list $trunks $leaves]
 }
 
+# Trunk nets with wire off the clock layers or under the rule width, away
+# from their own pins, each with the boxes of its bad pieces
+proc stray_trunk_wires {} {
+    set block [ord::get_db_block]
+    set reach [expr {round($::trunk_pin_reach * [$block getDefUnits])}]
+    lassign [regexp -inline -all {\d} $::clock_layers] low high
+    set layers {}
+    for {set level $low} {$level <= $high} {incr level} {
+        lappend layers met$level
+    }
+    set stray {}
+    foreach name $::trunk_net_names {
+        set net  [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+                }
+            }
+        }
+        set rule  [$net getNonDefaultRule]
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set piece [odb::dbWirePathShape]
+        set boxes {}
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            set path_rule [odb::dbWirePath_rule_get $path]
+            while {[$paths getNextShape $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                if {[$shape isVia]} continue
+                set layer [odb::dbWirePathShape_layer_get $piece]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                lassign $box x0 y0 x1 y1
+                set near 0
+                foreach pin $pins {
+                    lassign $pin px0 py0 px1 py1
+                    if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} continue
+                set width [$layer getWidth]
+                if {$path_rule ne "NULL" && [$path_rule getLayerRule $layer] ne "NULL"} {
+                    set width [[$path_rule getLayerRule $layer] getWidth]
+                }
+                if {[$layer getName] ni $layers || ($rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"
+                        && $width < [[$rule getLayerRule $layer] getWidth])} {
+                    lappend boxes $box
+                }
+            }
+        }
+        if {[llength $boxes]} {
+            dict set stray $name $boxes
+        }
+    }
+    return $stray
+}
+
 # Trunks get the double width and spacing rule, leaves the default one. Run
 # again after any step that may add cells to the tree.
 proc apply_trunk_rule {} {
@@ -161,10 +230,13 @@ proc apply_trunk_rule {} {
 # Cells whose npc layer breaks npc.2 against some neighbours keep a site free
 # on each side. Clock buffers and gates keep two, so that trunk wires reach
 # their pins from met3 within a few microns.
-proc set_cell_padding {} {
-    set_placement_padding -masters $::npc_cells -left 1 -right 1
+proc set_cell_padding {{npc 1} {clock ""}} {
+    if {$clock eq ""} {
+        set clock $::clock_cell_padding
+    }
+    set_placement_padding -masters $::npc_cells -left $npc -right $npc
     set clock_cells [get_lib_cells [concat [lmap name $::clock_buffers {string cat */ $name}] */sky130_fd_sc_hd__sdlclkp_*]]
-    set_placement_padding -masters $clock_cells -left $::clock_cell_padding -right $::clock_cell_padding
+    set_placement_padding -masters $clock_cells -left $clock -right $clock
 }
 
 # Rising-edge clock arrival at each SRAM clock pin against the mean of the

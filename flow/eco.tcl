@@ -37,74 +37,6 @@ proc net_signatures {} {
     return $signatures
 }
 
-# Trunk nets with wire off the clock layers or under the rule width, away
-# from their own pins, each with the boxes of its bad pieces
-proc stray_trunk_wires {} {
-    set block [ord::get_db_block]
-    set reach [expr {round($::trunk_pin_reach * [$block getDefUnits])}]
-    lassign [regexp -inline -all {\d} $::clock_layers] low high
-    set layers {}
-    for {set level $low} {$level <= $high} {incr level} {
-        lappend layers met$level
-    }
-    set stray {}
-    foreach name $::trunk_net_names {
-        set net  [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-        }
-        foreach bterm [$net getBTerms] {
-            foreach bpin [$bterm getBPins] {
-                foreach box [$bpin getBoxes] {
-                    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-                }
-            }
-        }
-        set rule  [$net getNonDefaultRule]
-        set paths [odb::dbWirePathItr]
-        set path  [odb::dbWirePath]
-        set piece [odb::dbWirePathShape]
-        set boxes {}
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            set path_rule [odb::dbWirePath_rule_get $path]
-            while {[$paths getNextShape $piece]} {
-                set shape [odb::dbWirePathShape_shape_get $piece]
-                if {[$shape isVia]} continue
-                set layer [odb::dbWirePathShape_layer_get $piece]
-                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                lassign $box x0 y0 x1 y1
-                set near 0
-                foreach pin $pins {
-                    lassign $pin px0 py0 px1 py1
-                    if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
-                        set near 1
-                        break
-                    }
-                }
-                if {$near} continue
-                set width [$layer getWidth]
-                if {$path_rule ne "NULL" && [$path_rule getLayerRule $layer] ne "NULL"} {
-                    set width [[$path_rule getLayerRule $layer] getWidth]
-                }
-                if {[$layer getName] ni $layers || ($rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"
-                        && $width < [[$rule getLayerRule $layer] getWidth])} {
-                    lappend boxes $box
-                }
-            }
-        }
-        if {[llength $boxes]} {
-            dict set stray $name $boxes
-        }
-    }
-    return $stray
-}
 
 extract_corners $eco_dir/spef_before
 lassign [violations] setup hold slews caps
@@ -182,65 +114,23 @@ if {$setup < 0 || $hold < 0 || $slews || $caps} {
 }
 
 # ------------------------------------------------------------------------------
-# Trunk wire repair
+# Trunk wires off the rule
 # ------------------------------------------------------------------------------
 
-# The router can taper a trunk to the default width where it jogs the wrong
-# way on met3 or met4. Each such net is routed again under its own rule, with
-# its tapered places closed by routing obstructions, which stay for the later
-# rounds so that no round returns to an earlier place.
+# The router tapers a trunk to the default width, or reaches a pin by a met2
+# jog, where the north of the centre column is crowded. Rerouting such a net
+# here moved its neighbours, which then tapered in turn (run 018), so each net
+# and its bad places are only listed, and the trunk check reports them.
 apply_trunk_rule
 set stray [stray_trunk_wires]
-puts "eco: [dict size $stray] trunk nets with wire off the rule"
-set rerouted [dict size $stray]
-set obstructions {}
-set margin [expr {round($trunk_block_margin * [$block getDefUnits])}]
-set round 0
-while {[dict size $stray] && $round < $trunk_reroute_rounds} {
-    incr round
-    dict for {name boxes} $stray {
-        set net [$block findNet $name]
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            foreach layer {met3 met4} {
-                lappend obstructions [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
-                    [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-            }
-        }
-        odb::dbWire_destroy [$net getWire]
+puts "eco: [dict size $stray] trunk nets with wire off the rule: [dict keys $stray]"
+set out [open $eco_dir/trunk_nets.txt w]
+dict for {name boxes} $stray {
+    foreach box $boxes {
+        puts $out [list $name {*}$box]
     }
-    detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    if {$violations} {
-        error "eco: $violations routing violations after the trunk reroute, see $report_dir/eco_trunk_drc.rpt"
-    }
-    set stray [stray_trunk_wires]
-    puts "eco: trunk reroute $round leaves [dict size $stray] nets off the rule: [dict keys $stray]"
 }
-foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
-
-# Nets still off the rule keep the double width under a second rule with the
-# default spacing, which lets their jogs land. They miss the double spacing
-# of the trunk rule, and the trunk check reports them.
-set tightened [dict size $stray]
-if {$tightened} {
-    create_ndr -name ${trunk_rule}_tight -width $trunk_width -spacing $trunk_tight_spacing
-    set tight_rule [$block findNonDefaultRule ${trunk_rule}_tight]
-    foreach name [dict keys $stray] {
-        set net [$block findNet $name]
-        $net setNonDefaultRule $tight_rule
-        odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    if {$violations} {
-        error "eco: $violations routing violations after the trunk reroute, see $report_dir/eco_trunk_drc.rpt"
-    }
-    puts "eco: [dict size $stray] trunk nets on the second rule: [dict keys $stray]"
-    puts "eco: trunk nets left off the rule width after the reroute: [dict keys [stray_trunk_wires]]"
-}
+close $out
 
 # ------------------------------------------------------------------------------
 # Save and report
@@ -251,7 +141,7 @@ write_db  $eco_dir/$design_top.odb
 write_def $eco_dir/$design_top.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $eco_dir/$design_top.v
 
-if {$repaired || $rerouted} {
+if {$repaired} {
     extract_corners $eco_dir/spef_after
 }
 lassign [violations] setup hold slews caps

@@ -131,14 +131,8 @@ set trunk_rule          clock_trunk
 set trunk_width         {met3 0.6 met4 0.6}
 set trunk_spacing       {met3 0.6 met4 0.6}
 
-# Trunk nets that the router leaves off the rule more than this far from their
-# pins are routed again in the ECO stage under the same rule, with each bad
-# place closed to them by this margin, for up to this many rounds. Those left
-# get the double width at default spacing.
+# Trunk wire off the rule more than this far from the net's pins is reported
 set trunk_pin_reach      3.0
-set trunk_block_margin   0.3
-set trunk_reroute_rounds 3
-set trunk_tight_spacing  {met3 0.3 met4 0.3}
 set clock_cell_padding  2
 
 set cts_hold_margin     0.10
@@ -154,6 +148,7 @@ set layer_adjustment    {met1 0.40 met2 0.30 met3 0.15 met4 0.20}
 set congestion_rounds   100
 set diode_cell          sky130_fd_sc_hd__diode_2
 set antenna_margin      30
+set antenna_buffer      sky130_fd_sc_hd__buf_4
 
 # ------------------------------------------------------------------------------
 # Detailed route and finish

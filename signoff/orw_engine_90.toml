@@ -29,3 +29,11 @@ sdc  = ["constraints/orw_engine_shift.sdc"]
 synth = "build/flow/synth/orw_engine.v"
 def   = "build/flow/eco/orw_engine.def"
 gds   = "build/flow/eco/orw_engine.gds"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload run gives the activity at the grade's own core period.
+[power]
+workload = "test=workload +period_ns=11.111"
