@@ -284,8 +284,8 @@ views: $(HANDOFF_DIR)/.done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The full sign-off run of each grade, one after the other, and the project's
-# own checks of the routed design. The layout is the same for both grades, so
+# The full sign-off run of each grade, side by side, and the project's own
+# checks of the routed design. The layout is the same for both grades, so
 # its checks run once; the views and the hold-repair cells are also checked
 # against the 90 MHz sign-off. Every check runs, and the target fails where
 # any of them fails.
@@ -301,11 +301,20 @@ VERIFY_RUNS  := scan-shift four-state
 # Check settings: the routed DEF and netlist
 SIGNOFF_SETTINGS := ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 
+SIGNOFF_LOG_DIR := build/signoff_logs
+
 signoff: eco views
 	@status=0; \
+	rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  { signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG_DIR)/$$config.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOG_DIR)/$$config.status; } & \
+	done; \
+	wait; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== signoff $$config"; \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  cat $(SIGNOFF_LOG_DIR)/$$config.log; \
+	  grep -qx 0 $(SIGNOFF_LOG_DIR)/$$config.status || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_SETTINGS) || status=1; \
