@@ -282,18 +282,25 @@ makes 35 requests and the mutant 34. The design's 23rd request,
 taken by a third-class demand in grid row 51, and the mutant never makes
 it.
 
-No case was added for it, because the expected request does not follow
-from the specification alone. Which tiles are resident at that point
-depends on earlier choices among several empty or stale slots, and on a
-third-class pick whose index depends on them. Specification 6.3 fixes the
-index only for the third class, 6.4 allows "an empty or a stale slot", and
-the slot-protocol model of 6.7 admits any victim. About 10,000 generated
-sequences were searched for a difference that holds under every such
-choice, both by requiring single candidates and by counting the tiles in
-use or marked, and none was found. A case expecting the request would pin
-the RTL's choice of the lowest index in every class. If the specification
-is amended to fix that order, the scratch case can become a case of the
-review run.
+Release 2.0 fixes that order in specification 6.3 and 6.4, as the RTL has
+always chosen: the lowest-index slot of the first class that has one. The
+expected request then follows from the specification, and the extra
+testbench ``tests/extra/orw_victim_tb.sv`` (``[[extra_bench]]`` of the
+sign-off) runs the case above with cell (0, 0) at image pixel (30.5, 38.5)
+and the DMA answering after 64 cycles. The case's description gave no
+origin, so it was taken from the geometry that the description implies
+(grid row 51 the first whose windows reach tile row 6, grid row 65 the only
+one that prefetches tile row 7, windows across tile columns 0 and 1 and
+prefetch points in column 2). Of the origins from x 23.5 to 31.5 and y 37.5
+to 39.5, those at x 30.5 and 31.5 give the case, for every y and for DMA
+latencies of 16 to 128 cycles. The bench checks 35 requests with the 23rd
+at ``0x4000_01C2``, 131 beats, no pixel 0 and the end of the frame. On the
+RTL it passes, and on a hand-applied copy of mutant 93 it fails.
+
+.. code-block:: text
+
+   ERROR core cycle 6379 (79744000): 34 requests, expected 35
+   ERROR core cycle 6379 (79744000): request 23 is 0x40000200, expected 0x400001c2 (tile column 2, row 7)
 
 5.7 Row of a bubble at T (110)
 ------------------------------
@@ -318,20 +325,18 @@ design and on mutant 110.
 
 Not run were the gate-level runs, the rest of the sign-off, other draws of
 mutants (``--seed``) and any formal proof of the five equivalence arguments.
-Mutant 93 still survives. No run of the bench reaches a demand eviction of
-the third victim class.
+No run of the main testbench reaches a demand eviction of the third victim
+class. The extra testbench of section 5.6 does, and the sign-off's mutant
+check runs it with the main testbench.
 
-7 Release 1.1
-=============
+7 Pixel range and identifier
+============================
 
-Release 1.1 is verified on the patched copy of the sources that make builds
-in ``build/eco1/src`` (``make eco1-copy``), with the design description
-``build/eco1/design.json``, which passes the copy's case file to every run.
-The patch changes the bench's pixel model and the Python model to the 1.1
-rule, sets ID to 0x4F525702 and adds a twelfth run, ``+test=pixel_range``.
-The run holds ``pix_ready`` low in bursts for its first two frames and at
-random in the third, with gaps and jitter on the DMA, and checks every beat
-against the patched model. Its cases are listed below.
+The pixel rule and the identifier of release 1.1 are part of the RTL, the
+model and the testbench since release 2.0, and the run ``+test=pixel_range``
+is one of the bench's runs. The run holds ``pix_ready`` low in bursts for its
+first two frames and at random in the third, with gaps and jitter on the
+DMA, and checks every beat against the model. Its cases are listed below.
 
 ========================== ===================================================================
 Case                       Setup and check
@@ -364,13 +369,10 @@ Value above 255, gives 255                11
 Other valid cells                         6,617
 ========================================= ==========
 
-On the 1.1 RTL all twelve runs pass in Verilator and in the four-state
-simulator, with the figures of section 3 unchanged. The patched bench run
-on the 1.0 RTL fails ``pixel_range`` with 21 errors, the first of them below,
-and the other eleven runs fail there too, on a pixel 0 where 1 is expected
-or on the ID. A copy of the 1.1 RTL that gives 1 to invalid cells as well
-fails ``pixel_range`` with 1,784 errors, which are the 952, 576 and 256
-invalid cells.
+When the change was made (release 1.1, run 015), the run failed on the 1.0
+RTL with 21 errors, the first of them below, and on a copy of the 1.1 RTL
+that gives 1 to invalid cells as well with 1,784 errors, which are the 952,
+576 and 256 invalid cells.
 
 .. code-block:: text
 
@@ -381,15 +383,9 @@ The counts of the four edge classes are small (8 to 17 cells) and rest on a
 fixed image. A change of the views or of the image order could move them,
 and the run would then fail on a count of 0, not pass.
 
-The 1.0 bench keeps passing on the 1.0 RTL and on the 1.0 netlist in the
-sign-off of 1.0, and the sign-off of 1.1 runs the patched bench on the copy's
-RTL, its netlist and the changed layout's netlist.
-
-The mutants of the patched RTL were drawn and run by the sign-off of the 1.1
-configuration in run 015. The draw is the one of section 4.1, and it leaves
+The mutants of the 2.0 RTL, which equals that of 1.1, are drawn and run by
+each sign-off configuration. The draw is the one of section 4.1, and it leaves
 the same survivors (5, 10, 18 and 26 in the full draw, 90 and 93 in the
-control draw), with 26 of 30 and 18 of 20 caught. No mutant fell in the
-changed lines, so the floor and the identifier rest on ``pixel_range`` and
-on equivalence, not on mutants. Lines are covered at 100% (835 of 835) and
-branches at 99.4% (326 of 328).
-
+control draw). No mutant falls in the lines of the 1.1 change, so the floor
+and the identifier rest on ``pixel_range`` and on equivalence, not on
+mutants.

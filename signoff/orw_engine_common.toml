@@ -77,6 +77,13 @@ reason = "single-bit handshake and status signals, each through a two-flop orw_s
 # Mutants
 # ------------------------------------------------------------------------------
 
+# Victim order of a demand eviction and the prefetch mark that it clears
+# (specification 6.3 and 6.4), in a case that no run of the main testbench
+# reaches: the third victim class, which mutant 93 alone tells apart.
+[[extra_bench]]
+top   = "orw_victim_tb"
+files = ["tests/extra/orw_victim_tb.sv"]
+
 [[mutants.keep]]
 module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 reason = "simulation model of a kit macro, whose read data stays valid 1 ns past the rising edge by a delay"

@@ -1,0 +1,359 @@
+// ==============================================================================
+// orw_victim_tb.sv : victim order and prefetch mark of a demand eviction
+// ==============================================================================
+
+`timescale 1ns/1ps
+
+module orw_victim_tb;
+
+  // ---------------------------------------------------------------------------
+  // Case geometry
+  // ---------------------------------------------------------------------------
+
+  // Depth 2^19 and focal length 256 give 2048 camera units a pixel, so a
+  // step of 6144 is exactly 3.0 pixels a cell and the reciprocal is exact
+  // but for its last bit. The half-pixel origin keeps that bit from moving
+  // any x_int or y_int.
+  //
+  // Cell (0, 0) projects to (30.5, 38.5). Each row of windows straddles tile
+  // columns 0 and 1, and three of the four prefetch points fall in column 2,
+  // which no window reads. Grid row 51 is the first whose windows reach tile
+  // row 6, and grid row 65 is the only row that prefetches tile row 7.
+  localparam int GRID_WIDTH   = 4;
+  localparam int GRID_HEIGHT  = 131;
+  localparam int IMAGE_WIDTH  = 128;
+  localparam int IMAGE_HEIGHT = 2048;
+  localparam int DEPTH        = 524288;
+  localparam int FOCAL        = 256;
+  localparam int CENTRE_X     = 64;
+  localparam int CENTRE_Y     = 1024;
+  localparam int UNITS        = DEPTH / FOCAL;
+  localparam int STEP         = 3 * UNITS;
+  localparam int ORIGIN_X_Q8  = 7808;
+  localparam int ORIGIN_Y_Q8  = 9856;
+  localparam int POSE_AX      = (ORIGIN_X_Q8 - 256 * CENTRE_X) * UNITS / 256;
+  localparam int POSE_AY      = (ORIGIN_Y_Q8 - 256 * CENTRE_Y) * UNITS / 256;
+  localparam int ZMIN         = 4096;
+
+  localparam logic [31:0] PREFETCH_WORD = 32'h41FF_8020;
+  localparam logic [31:0] CTRL_START    = 32'h0000_0003;
+
+  // Expected requests
+  localparam int          REQUEST_TOTAL = 35;
+  localparam int          MARKED_INDEX  = 23;
+  localparam logic [31:0] MARKED_WORD   = 32'h4000_01C2;
+  localparam int          BEAT_TOTAL    = GRID_WIDTH * GRID_HEIGHT / 4;
+
+  // DMA and time limits
+  localparam int     DMA_LATENCY    = 64;
+  localparam int     TILE_BEATS     = 128;
+  localparam int     TERRAIN_BEATS  = 512;
+  localparam longint FRAME_LIMIT_NS = 2_000_000;
+
+  // ---------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // ---------------------------------------------------------------------------
+
+  logic core_clk   = 1'b0;
+  logic reg_clk    = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n  = 1'b1;
+
+  always #6.25 core_clk = ~core_clk;
+  always #20   reg_clk  = ~reg_clk;
+
+  logic          reg_req       = 1'b0;
+  logic          reg_write     = 1'b0;
+  logic [7:0]    reg_addr      = '0;
+  logic [31:0]   reg_wdata     = '0;
+  logic          reg_ack;
+  logic [31:0]   reg_rdata;
+
+  logic          fill_valid    = 1'b0;
+  logic [63:0]   fill_data     = '0;
+  logic          fill_ready;
+  logic          treq_valid;
+  logic [31:0]   treq_data;
+  logic          treq_ready    = 1'b1;
+
+  logic          pix_valid;
+  logic [31:0]   pix_data;
+  logic          pix_ready     = 1'b1;
+
+  logic          trk_in_valid  = 1'b0;
+  logic [127:0]  trk_in_data   = '0;
+  logic          trk_out_valid;
+  logic [127:0]  trk_out_data;
+
+  logic [7:0]    scan_out;
+
+  orw_engine dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .fill_valid    (fill_valid),
+    .fill_data     (fill_data),
+    .fill_ready    (fill_ready),
+    .treq_valid    (treq_valid),
+    .treq_data     (treq_data),
+    .treq_ready    (treq_ready),
+    .pix_valid     (pix_valid),
+    .pix_data      (pix_data),
+    .pix_ready     (pix_ready),
+    .trk_in_valid  (trk_in_valid),
+    .trk_in_data   (trk_in_data),
+    .trk_out_valid (trk_out_valid),
+    .trk_out_data  (trk_out_data),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Failures
+  // ---------------------------------------------------------------------------
+
+  int     errors     = 0;
+  longint core_cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR core cycle %0d (%0t): %s", core_cycle, $time, message);
+  endfunction
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // DMA model
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] request_words [$];
+  longint      request_cycles [$];
+  logic [31:0] owed_words [$];
+  longint      owed_due [$];
+  int          owed_beat = 0;
+
+  // Terrain is flat, and an image pixel is a ramp in x and y.
+  function automatic logic [63:0] beat_data(logic [31:0] word, int beat);
+    logic [63:0] data;
+    int          x;
+    int          y;
+    data = '0;
+    if (!word[31]) begin
+      x = 32 * int'(word[5:0]) + 8 * (beat % 4);
+      y = 32 * int'(word[11:6]) + beat / 4;
+      for (int q = 0; q < 8; q++)
+        data[8 * q +: 8] = 8'(x + q + 2 * y);
+    end
+    return data;
+  endfunction
+
+  function automatic int beats_of(logic [31:0] word);
+    return word[31] ? TERRAIN_BEATS : TILE_BEATS;
+  endfunction
+
+  // The channel is reset with core_rst_n, so nothing is owed after it.
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      owed_words.delete();
+      owed_due.delete();
+      owed_beat  = 0;
+      fill_valid <= 1'b0;
+      fill_data  <= '0;
+    end else begin
+      if (fill_valid && fill_ready) begin
+        owed_beat++;
+        if (owed_beat == beats_of(owed_words[0])) begin
+          void'(owed_words.pop_front());
+          void'(owed_due.pop_front());
+          owed_beat = 0;
+        end
+      end
+
+      if (treq_valid && treq_ready) begin
+        request_words.push_back(treq_data);
+        request_cycles.push_back(core_cycle);
+        owed_words.push_back(treq_data);
+        owed_due.push_back(core_cycle + longint'(DMA_LATENCY));
+      end
+
+      if (!(fill_valid && !fill_ready)) begin
+        if (owed_words.size() > 0 && core_cycle >= owed_due[0]) begin
+          fill_valid <= 1'b1;
+          fill_data  <= beat_data(owed_words[0], owed_beat);
+        end else begin
+          fill_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output stream
+  // ---------------------------------------------------------------------------
+
+  int beats_seen   = 0;
+  int invalid_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && pix_valid && pix_ready) begin
+      beats_seen <= beats_seen + 1;
+      for (int q = 0; q < 4; q++)
+        if (pix_data[8 * q +: 8] == 8'h00 && invalid_seen < 4) begin
+          fail($sformatf("beat %0d gives pixel 0 for cell %0d, every cell is valid", beats_seen, q));
+          invalid_seen++;
+        end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register-port master
+  // ---------------------------------------------------------------------------
+
+  // Port inputs change 1 ns after a reg_clk edge, away from the sampling edge.
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+
+    @(posedge reg_clk);
+    #1;
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #1;
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 16);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack for address 0x%02h", addr));
+    rdata   = reg_rdata;
+    reg_req = 1'b0;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #1;
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 16);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stays high after the access of address 0x%02h", addr));
+  endtask
+
+  task automatic reg_wr(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_rd(input logic [7:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] status;
+  longint      start_time;
+  bit          frame_ended;
+  int          polls;
+
+  initial begin
+    // Both resets fall 1 ns in, ahead of the first clock edge, because the
+    // flops start from random values and take their reset on the edge alone.
+    #1;
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    repeat (10) @(posedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(posedge core_clk);
+    core_rst_n = 1'b1;
+
+    polls = 0;
+    do begin
+      reg_rd(8'h01, status);
+      polls++;
+    end while (status[4] && polls < 32);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS reads 0x%08h after reset, expected 0x00000000", status));
+
+    // Grid, image and terrain mapping, DU 1.0 and DV 0.23 posts a cell
+    reg_wr(8'h04, (32'(GRID_HEIGHT) << 16) | 32'(GRID_WIDTH));
+    reg_wr(8'h05, (32'(IMAGE_HEIGHT) << 16) | 32'(IMAGE_WIDTH));
+    reg_wr(8'h06, 32'h0100_0000);
+    reg_wr(8'h07, 32'h003C_0000);
+
+    // Pose A, U, V and H
+    reg_wr(8'h08, 32'(POSE_AX) & 32'h00FF_FFFF);
+    reg_wr(8'h09, 32'(POSE_AY) & 32'h00FF_FFFF);
+    reg_wr(8'h0A, 32'(DEPTH));
+    reg_wr(8'h0B, 32'(STEP));
+    reg_wr(8'h0C, 32'h0);
+    reg_wr(8'h0D, 32'h0);
+    reg_wr(8'h0E, 32'h0);
+    reg_wr(8'h0F, 32'(STEP));
+    reg_wr(8'h10, 32'h0);
+    reg_wr(8'h11, 32'h0);
+    reg_wr(8'h12, 32'h0);
+    reg_wr(8'h13, 32'h0);
+
+    // Intrinsics, limits and prefetch
+    reg_wr(8'h14, (32'(16 * FOCAL) << 16) | 32'(16 * FOCAL));
+    reg_wr(8'h15, (32'(16 * CENTRE_Y) << 16) | 32'(16 * CENTRE_X));
+    reg_wr(8'h16, 32'(ZMIN));
+    reg_wr(8'h17, 32'h4);
+    reg_wr(8'h18, PREFETCH_WORD);
+
+    reg_wr(8'h00, CTRL_START);
+    start_time = $time;
+
+    frame_ended = 1'b0;
+    while (!frame_ended && $time - start_time < FRAME_LIMIT_NS) begin
+      reg_rd(8'h01, status);
+      frame_ended = !status[0];
+    end
+    if (!frame_ended)
+      fail($sformatf("BUSY still 1 after %0d ns", FRAME_LIMIT_NS));
+    repeat (4) @(posedge core_clk);
+
+    // Requests
+    if (request_words.size() != REQUEST_TOTAL)
+      fail($sformatf("%0d requests, expected %0d", request_words.size(), REQUEST_TOTAL));
+    if (request_words.size() < MARKED_INDEX)
+      fail($sformatf("no request %0d, expected 0x%08h (tile column 2, row 7)", MARKED_INDEX, MARKED_WORD));
+    else if (request_words[MARKED_INDEX - 1] !== MARKED_WORD)
+      fail($sformatf("request %0d is 0x%08h, expected 0x%08h (tile column 2, row 7)",
+                     MARKED_INDEX, request_words[MARKED_INDEX - 1], MARKED_WORD));
+    if (beats_seen != BEAT_TOTAL)
+      fail($sformatf("%0d output beats, expected %0d", beats_seen, BEAT_TOTAL));
+
+    if (errors != 0 || $test$plusargs("requests"))
+      foreach (request_words[n])
+        $display("REQUEST %2d cycle %6d 0x%08h %s column %0d row %0d", n + 1, request_cycles[n],
+                 request_words[n], request_words[n][31] ? "terrain" : "tile",
+                 request_words[n][5:0], request_words[n][11:6]);
+
+    if (errors == 0) begin
+      $display("PASS victim_order");
+      $display("BENCH PASS");
+    end else begin
+      $display("ERROR victim_order failed with %0d errors", errors);
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("victim_order failed");
+    end
+    $finish;
+  end
+
+endmodule
