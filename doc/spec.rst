@@ -250,9 +250,9 @@ every bank's write queue. Each bank has a write queue of two entries, and
 ----------------------------
 
 When a valid cell at T misses, the manager requests each missing tile that
-is neither requested nor filling. The victim slot is, in order of
-preference, an empty slot, a stale resident slot, or any resident slot that
-the cell at T does not use (the lowest index). A resident slot is stale when
+is neither requested nor filling. The victim slot is the lowest-index slot
+of the first class that has one, in the order: empty slots, stale resident
+slots, and any resident slot that the cell at T does not use. A resident slot is stale when
 no cell at T read it in the current or previous grid row, and its tile was
 not marked by prefetch (below) in any grid row j with j + PF_ROWS at or
 above the current row. A prefetched tile therefore survives until the
@@ -267,7 +267,7 @@ For each valid cell that leaves D in a grid row j below
 GRID_HEIGHT - PF_ROWS, the manager looks up the tile that holds the point
 (x_int + PF_DX, y_int + PF_DY). If that point lies inside the image and the
 tile is neither resident, requested nor filling, the tile is requested into
-an empty or a stale slot. Otherwise nothing is requested. Either way the
+the lowest-index empty slot, or else the lowest-index stale slot. Otherwise nothing is requested. Either way the
 slot that holds, or is given, the tile is marked with the cell's grid row. A wrong prediction costs
 only throughput, since a demand miss still fetches what a cell needs.
 
@@ -517,7 +517,12 @@ spread apart and southwards. The output packer is held by an inclusive region
 to the south of the centre column, from its pins on the south edge up to the
 pass-through channel, so that the last filter stages are drawn after it. The
 region serves global placement only and is removed before detailed placement,
-as are those of the pass-through stages.
+as are those of the pass-through stages. The 128 data registers of the fill
+queues take ``fill_data`` straight from the port, and a region holds them
+within 100 um of the fill pins. Left to placement, they stood 600 um from the
+pins, where the input path had under 0.8 ns of setup at 90 MHz and still
+took hold delay, so hold-repair cells sat on paths near the worst setup
+slack (run 019).
 
 Two further regions were tried and dropped (run 018). One held the register
 file between H0 and H1 under the north pins, with a site of padding each

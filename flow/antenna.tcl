@@ -84,7 +84,5 @@ save_stage antenna
 write_db  $eco_dir/$design_top.odb
 write_def $eco_dir/$design_top.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $eco_dir/$design_top.v
-if {[llength $pins]} {
-    extract_corners $eco_dir/spef_after
-}
+extract_corners $eco_dir/spef_after
 report_stage antenna

@@ -263,6 +263,21 @@ set_io_pin_constraint -pin_names [ports trk_out_*] -region right:$trk_span
 
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 1 -min_distance_in_tracks
 
+# The fill queue's data registers take fill_data straight from the port, so
+# they sit under the fill pins. Far from them, as placement left them on its
+# own, the input path had under 0.8 ns of setup at 90 MHz and still needed
+# hold delay.
+set pin_x0 $core_x1
+set pin_x1 $core_x0
+foreach name [ports fill_*] {
+    set pin_box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set pin_x0 [expr {min($pin_x0, [um [$pin_box xMin]])}]
+    set pin_x1 [expr {max($pin_x1, [um [$pin_box xMax]])}]
+}
+stage_region fill_queue u_tiles.u_fill.queue_data* \
+    [expr {$pin_x0 - $fill_queue_reach}] [expr {$core_y1 - $fill_queue_reach}] \
+    [expr {$pin_x1 + $fill_queue_reach}] $core_y1
+
 # ------------------------------------------------------------------------------
 # Save
 # ------------------------------------------------------------------------------

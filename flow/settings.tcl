@@ -42,6 +42,9 @@ set macro_halo          4.0
 # Pass-through stages lie within this distance of their edge
 set passthrough_reach   200.0
 
+# Fill queue data registers lie within this distance of the fill pins
+set fill_queue_reach    100.0
+
 # Units drawn by inclusive regions at global placement
 set south_units         {u_out.*}
 
@@ -78,7 +81,7 @@ set setup_margin        0.0
 set hold_margin         0.05
 # Hold repair takes no setup slack below this, so that no path near the
 # worst setup slack carries a hold-repair cell
-set hold_setup_guard    0.7
+set hold_setup_guard    1.0
 set max_utilization     80
 set port_buffer         sky130_fd_sc_hd__buf_2
 

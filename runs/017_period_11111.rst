@@ -74,12 +74,15 @@ any more.
 4 What stayed open
 ==================
 
-* The worst setup path at 11.111 ns, +0.098 ns, is the recovery path from
-  ``u_core_reset.stage2_q`` through ``hold12963``, a ``dlygate4sd2_1`` that
-  hold repair put on the reset stem for a removal check that had +0.16 ns
-  without it. The flow now keeps hold repair off paths with less than 0.7 ns
-  of setup slack (``hold_setup_guard``), and lists every cell that hold
-  repair adds or resizes.
+* The worst setup path at 11.111 ns at sign-off, +0.099 ns, runs from
+  ``fill_data[61]`` into ``u_tiles.u_fill.queue_data[29]``, and the next
+  nine are fill inputs as well (``runs/README.rst``, section 2). The worst
+  path of the flow's global-route report, +0.314 ns there and +0.931 ns at
+  sign-off, was the recovery path from ``u_core_reset.stage2_q`` through
+  ``hold12963``, a ``dlygate4sd2_1`` that hold repair put on the reset stem
+  for a removal check. The flow now keeps hold repair off paths with less
+  than 0.7 ns of setup slack (``hold_setup_guard``), and lists every cell
+  that hold repair adds or resizes.
 * Global route still had 59 gcell edges over capacity, in the north of the
   centre column, and four trunk nets left detailed route off the rule, two
   of them still off it after the ECO stage's reroute rounds (run 018).
