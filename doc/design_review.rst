@@ -74,31 +74,36 @@ or check that covers it.
 ==== ============================================== ======== ============================================== ==================================================================
 ID   Failing case                                   Severity Fix                                            Covered by
 ==== ============================================== ======== ============================================== ==================================================================
-V1   A 16 ns ``scan_en`` budget timed against       high     The flow's bound is 40% of the core period     Run 017: constraint checks of the flow, sign-off ``sdc``,
-     ``core_clk`` at 11.111 ns cannot be met                 (4.444 ns) against ``core_clk``, for the       ``constrained`` and ``exceptions``; ``report-scan-enable``
+V1   A 16 ns ``scan_en`` budget timed against       high     The flow's bound is 40% of the core period     Runs 017 and 019: constraint checks of the flow, sign-off
+     ``core_clk`` at 11.111 ns cannot be met                 (4.444 ns) against ``core_clk``, for the       ``sdc``, ``constrained`` and ``exceptions``;
+                                                                                                            ``report-scan-enable`` (+18.287 ns, +0.444 ns)
      in the flow                                             layout only; sign-off holds ``scan_en`` at 0
                                                              in ``func`` and signs off the one shift
                                                              budget (spec 9.3)
-V2   Synthesis at 11.111 ns sees no failing path    medium   None needed: synthesis at 11.111 ns rebuilt    Run 017: 32,986 cells, sign-off setup +0.098 ns at 11.111 ns
+V2   Synthesis at 11.111 ns sees no failing path    medium   None needed: synthesis at 11.111 ns rebuilt    Runs 017 and 019: 32,986 cells, sign-off setup +0.099 and
+                                                                                                            +0.236 ns at 11.111 ns
      and returns the same multipliers                        the multipliers, and the routed design met
                                                              the period
-V3   The spare flop beside the register read path   medium   That group's flop joins ``reg_clk``            Run 018: placement log; ``scan-shift`` (spares off the chains)
+V3   The spare flop beside the register read path   medium   That group's flop joins ``reg_clk``            Run 019: group 22's flop on ``reg_clk``; ``check-placed``
+                                                                                                            (0 of 24 spare flops on a chain)
      is clocked by ``core_clk``, while the read
      registers are on ``reg_clk``
-V4   A new input register in front of the fill      medium   No register is added. The fill queue's data    Equivalence and bench runs on the unchanged RTL
-     queues would lose a beat and break the unmark           registers already take the port, and the plan
-     rule                                                    now says so
-V5   At u = 63.5 the text of 4.3 reads word 0 for   medium   The RTL already reads ui1 / 2 and vi1, clamped  Open: no bench run drives u above 63.0
-     post 64                                                 as in 5.1; spec 4.3 is corrected
-V6   The pass-through input path of 1.1 has 3.2 ns  medium   Cause: two ``dlygate4sd3_1`` of 1.3 ns each    Run 017: per-corner hold repair; sign-off setup at 11.111 ns
+V4   A new input register in front of the fill      medium   No register is added. The fill queue's data    Run 019: equivalence and bench on the unchanged RTL; fill
+     queues would lose a beat and break the unmark           registers already take the port, and are       inputs +0.471 ns at 11.111 ns
+     rule                                                    placed under the fill pins (spec 8.6)
+V5   At u = 63.5 the text of 4.3 reads word 0 for   medium   The RTL already reads ui1 / 2 and vi1,         Open: no bench run drives u above 63.0
+     post 64                                                 clamped as in 5.1; spec 4.3 is corrected
+V6   The pass-through input path of 1.1 has 3.2 ns  medium   Cause: two ``dlygate4sd3_1`` of 1.3 ns each    Run 019: ``trk_in`` +0.939 ns at 11.111 ns, and no path
+                                                                                                            within 0.5 ns of the worst through a hold-repair cell
      that the plan does not name                             that 1.0's hold repair put on each
                                                              ``trk_in`` bit, and a first-stage clock 0.68
                                                              ns before the mean
-V7   The SRAM read rows omit the 0.4 ns             low      Rows corrected to 5.85 and 5.156 ns            Sign-off ``slack`` at both grades
+V7   The SRAM read rows omit the 0.4 ns             low      Rows corrected to 5.85 and 5.156 ns            Run 019: sign-off ``slack`` at both grades, bank read
+                                                                                                            +1.007 ns at 11.111 ns
      uncertainty
 V8   Slacks at SRAM pins are not marked as          low      Marked (e) in spec 9.1                         Sign-off notes on typical-only views
      estimates
-V9   The utilization band of 8.1 starts at 46%,     low      Band stated as 44% to 48%, from 209,000 to     ``check-placed``
+V9   The utilization band of 8.1 starts at 46%,     low      Band stated as 44% to 48%, from 209,000 to     Run 019: ``check-placed``, 46.2%
      not 44%                                                 427,600 um2, the placed-design check's margin
 V10  A register on the ``pix_ready`` path would     low      No register is added on any path, and every    Bench: ``FIGURE latency_cycles`` 22 and the reset runs
      make the latency 23                                     cycle figure of interface 6 and 7.2 stays

@@ -30,7 +30,7 @@ against the mean clock arrival at the block's registers.
 ======================== ====== ======== ========= ======= =========================================
 Port                     Dir    Width    Clock     Budget  Function
 ======================== ====== ======== ========= ======= =========================================
-``core_clk``             in     1        --        --      Core clock, 80 MHz
+``core_clk``             in     1        --        --      Core clock, 80 MHz (90 MHz grade: 90 MHz)
 ``core_rst_n``           in     1        async     --      Core reset, active low
 ``reg_clk``              in     1        --        --      Register-port clock, 25 MHz
 ``reg_rst_n``            in     1        async     --      Register-port reset, active low

@@ -543,35 +543,36 @@ register-to-register path sees about 11.3 ns at 80 MHz and 9.9 ns at 90 MHz.
 A port path sees the period less the external delay and the uncertainty,
 counted from the mean clock arrival at the registers. The budgets of the
 ports and of the paths of the plan are listed below at both periods, with
-the worst slack of each on the layout of release 1.1 timed at 11.111 ns
-(timer session on the sign-off netlist and parasitics of run 016, mode
-``func``, ss_100C_1v60).
+the worst slack of each at 11.111 ns on the layout of release 1.1 (run 016)
+and on that of release 2.0 (run 019). Each slack comes from a timer session
+on that run's sign-off netlist and parasitics, mode ``func``,
+ss_100C_1v60.
 
-======================================== ======== ======== ============ ====================================
-Path                                     12.5 ns  11.111   1.1 layout   Plan at 90 MHz
-                                                  ns       at 11.111
-======================================== ======== ======== ============ ====================================
-Fill inputs (5.6 ns outside)             6.5      5.111    -0.383       The fill queue's data registers,
-                                                                        which take the port, near the north
-                                                                        pins; no register is added
-Tile request outputs (5.0 ns)            7.1      5.711    +2.561       Registered outputs
-Output stream outputs (4.4 ns)           7.7      6.311    +1.691       Registered outputs
-``pix_ready`` to the walker (4.4 ns)     7.7      6.311    -0.682       Port buffer back to a plain buffer
-                                                                        (9.4); the credit test stays in
-                                                                        the issue cycle
-Pass-through inputs (6.8 ns)             5.3      3.911    -0.203       First stage at the west pins, its
-                                                                        clock not earlier than the mean
-Pass-through outputs (6.8 ns)            5.3      3.911    +1.807       Second stage at the east pins
-Pass-through, first to second stage      12.1     10.711   +5.559       Full cycle, buffered on met3
-Register port (16 ns, 40 ns clock)       23.6     23.6     +13.303      Unchanged
-T record to bank address, lookup and     12.1     10.711   +0.470 (e)   One cycle, registered arbiter
-grant                                                                   inputs
-Bank read data to window registers,      5.85     5.156    +0.838 (e)   Registers in the centre, within
-after the falling edge                                                  reach of all eight banks
-Terrain read data to the H registers     5.85     5.156    +0.956 (e)   Unchanged
-Multipliers in H, P, R, D and F          12.1     10.711   -0.608       Synthesis at 11.111 ns, then
-                                                                        stages balanced in the RTL
-======================================== ======== ======== ============ ====================================
+======================================== ======= ======= ========== ========== ================================
+Path                                     12.5 ns 11.111  1.1        2.0        Plan at 90 MHz
+                                                 ns      (run 016)  (run 019)
+======================================== ======= ======= ========== ========== ================================
+Fill inputs (5.6 ns outside)             6.5     5.111   -0.383     +0.471     The fill queue's data registers,
+                                                                               which take the port, under the
+                                                                               fill pins; no register is added
+Tile request outputs (5.0 ns)            7.1     5.711   +2.561     +2.966     Registered outputs
+Output stream outputs (4.4 ns)           7.7     6.311   +1.691     +0.990     Registered outputs
+``pix_ready`` to the walker (4.4 ns)     7.7     6.311   -0.682     +0.961     Port buffer back to a plain
+                                                                               buffer (9.4); the credit test
+                                                                               stays in the issue cycle
+Pass-through inputs (6.8 ns)             5.3     3.911   -0.203     +0.939     First stage at the west pins
+Pass-through outputs (6.8 ns)            5.3     3.911   +1.807     +1.752     Second stage at the east pins
+Pass-through, first to second stage      12.1    10.711  +5.559     +5.340     Full cycle, buffered on met3
+Register port (16 ns, 40 ns clock)       23.6    23.6    +13.303    +14.496    Unchanged
+T record to bank address, lookup and     12.1    10.711  +0.470 (e) +1.128 (e) One cycle, registered arbiter
+grant                                                                          inputs
+Bank read data to window registers,      5.85    5.156   +0.838 (e) +1.007 (e) Registers in the centre, within
+after the falling edge                                                         reach of all eight banks
+Terrain read data to the H registers     5.85    5.156   +0.956 (e) +1.150 (e) Unchanged
+Multipliers in H, P, R, D and F          12.1    10.711  -0.608     +0.236     Synthesis at 11.111 ns, then
+                                                                               stages balanced in the RTL
+                                                                               where needed
+======================================== ======= ======= ========== ========== ================================
 
 Figures marked (e) end or start at an SRAM and are estimates, because the
 SRAMs have a typical view only.
@@ -580,7 +581,10 @@ The worst path of release 1.1 at 11.111 ns misses by 0.682 ns, and 40
 endpoints miss by more than 0.38 ns, nearly all in the multipliers of
 ``u_proj``, ``u_resampler`` and ``u_height``. Release 1.1 was synthesized at
 12.5 ns with about 2.6 ns to spare by synthesis's own estimate, which it
-traded for area, so the first step is synthesis at 11.111 ns. Where a path
+traded for area, so the first step was synthesis at 11.111 ns. It was
+enough: no path of release 2.0 misses, and the worst at 11.111 ns is
++0.236 ns, from the shadow registers into the height product of ``u_proj``
+(run 019). No RTL change was needed for the grade. Where a path
 still misses at placement because of logic depth, the RTL moves logic
 between the stages of the same unit, so that every cycle count stays as the
 pipeline table of section 3 and the interface document (sections 6 and 7.2)
@@ -629,6 +633,22 @@ exception of their own, a ``set_max_delay`` of one core period from the port
 to the ``reg_clk`` registers, because the 40 ns ``reg_clk`` of the functional
 constraints has no fixed relation to ``core_clk`` and would give the timer an
 arbitrary edge pair. Their hold check stays.
+
+The sign-off counts 5,448 excepted endpoints at ss_100C_1v60 over both
+modes, each ``set_max_delay`` and its ``set_false_path -hold`` once apiece
+(16,888 in release 1.0, when the exceptions also took port launches). Each
+group is listed below, from the sign-off of run 019.
+
+========================================== ============ ============ ========================================
+Exception (``orw_engine_common.sdc``)      ``func``     ``shift``    Endpoints
+========================================== ============ ============ ========================================
+``reg_clk`` registers to ``core_clk``      513          513          Holding set into the shadow set, start
+                                                                     request synchronizer
+``core_clk`` registers to ``reg_clk``      5            4            Acknowledge and status synchronizers
+``core_rst_n`` bound                       3            1,132        Reset synchronizer in ``func``, every
+                                                                     core flop when ``test_mode`` bypasses it
+``reg_rst_n`` bound                        3            551          The same for the register domain
+========================================== ============ ============ ========================================
 
 9.4 Hold repair
 ---------------

@@ -119,7 +119,33 @@ taken out of the ECO stage, which now only lists the nets, and the layout
 keeps the two nets as detailed route left them. The trunk check fails on
 them, and the item stays open in ``signoff/pending``.
 
-5 Antenna
+5 Sign-off of the placement
+===========================
+
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` then ran on a clean
+clone of commit ``c77a4bc``, in 32 minutes. Both configurations gave SIGNOFF
+PASS with 28 checks passed (the lock check had nothing to compare in that
+folder). The project's checks all passed but two. The trunk check failed as
+section 4 says, and the report of hold-repair cells failed on four fill
+input paths within 0.5 ns of the worst 90 MHz setup slack.
+
+.. code-block:: text
+
+   orw_engine:    period_ns=12.5   setup_slack_ns=1.3021  hold_slack_ns=0.090951 power_mw=135.61
+   orw_engine_90: period_ns=11.111 setup_slack_ns=0.32813 hold_slack_ns=0.090951 power_mw=146.14
+   HOLD_CELLS func/ss_100C_1v60 added 637 (3120.5 um2) resized 50 (464.2 um2)
+   THROUGH hold14783 0.693 fill_data[55] -> u_tiles.u_fill.queue_data[55]$_DFFE_PP_/D
+   THROUGH hold14787 0.709 fill_data[44] -> u_tiles.u_fill.queue_data[44]$_DFFE_PP_/D
+   THROUGH hold14825 0.726 fill_data[12] -> u_tiles.u_fill.queue_data[44]$_DFFE_PP_/D
+   THROUGH input7416 0.728 fill_data[11] -> u_tiles.u_fill.queue_data[43]$_DFFE_PP_/D
+   WINDOW func/ss_100C_1v60 worst 0.328 limit 0.828 endpoints 379 paths 2662 through_hold_cells 4
+   FAIL  hold_cells/func/ss_100C_1v60  4 paths within 0.5 ns of the worst pass a hold-repair cell
+
+The fill queue's data registers stood about 600 um from the fill pins, and
+their input paths needed both hold delay and most of their setup time. Run
+019 holds them under the pins.
+
+6 Antenna
 =========
 
 The sign-off's antenna check failed on the first full sign-off of this

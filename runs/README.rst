@@ -18,7 +18,9 @@ of them short of physical tracks, and area is the standard-cell area. DRC
 is the router's count after detailed route, and the sign-off deck's count
 for runs 007, 009, 011, 012, 013, 014, 015 and 016. Runs 015 and 016 change
 the routed 1.0 database on its spare cells and route only the changed nets,
-so they have no global route of their own and no overflow figure.
+so they have no global route of their own and no overflow figure. From run 017 on,
+the flow times the core clock at 11.111 ns, so its WNS is that of the 90 MHz
+grade. Run 017 ran the sign-off's timing checks only.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
 on the flow scripts while they were written, before their first commit
@@ -48,4 +50,83 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 014 release 1.0          d859035    release    0.469     0.00      0.075     59        0      436,710
 015 release 1.1 change   4ab1c46    signoff    0.468     0.00      0.075     \-        0      436,710
 016 release 1.1          76abeab    release    0.468     0.00      0.075     \-        0      436,710
+017 period 11.111 ns     18db883    signoff    0.161     0.00      0.094     59        \-     433,548
+018 placement            c77a4bc    signoff    0.144     0.00      0.097     7         0      437,401
+019 fill queue           1bdf340    signoff    0.085     0.00      0.103     8         0      433,832
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
+
+2 Worst setup paths at 90 MHz
+=============================
+
+The ten worst setup paths at 11.111 ns after each decisive change are
+listed below, one per endpoint, from a timer session on the run's sign-off
+netlist and parasitics (mode ``func``, ss_100C_1v60, core period 11.111 ns).
+Release 1.1 (run 016) was built at 12.5 ns.
+
+Release 1.1, run 016:
+
+======= ============================================== ==============================================
+Slack   Startpoint                                     Endpoint
+======= ============================================== ==============================================
+-0.682  ``pix_ready``                                  ``u_walker.beat_row[9]``
+-0.608  ``u_resampler.sel_y_f3[7]``                    ``u_resampler.vertical_product[3][13]``
+-0.590  ``u_height.h_height[2]``                       ``u_proj.p1_term_y[31]``
+-0.583  ``u_resampler.sel_y_f3[7]``                    ``u_resampler.vertical_product[3][22]``
+-0.539  ``u_height.h3_top[1]``                         ``u_height.h_height[0]``
+-0.531  ``u_proj.r3_reciprocal[1]``                    ``u_proj.d1_y[30]``
+-0.502  ``u_resampler.sel_y_f3[7]``                    ``u_resampler.vertical_product[3][23]``
+-0.498  ``u_proj.r3_reciprocal[1]``                    ``u_proj.d1_y[36]``
+-0.495  ``u_proj.r3_reciprocal[1]``                    ``u_proj.d1_y[35]``
+-0.493  ``u_resampler.sel_x_f1[4]``                    ``u_resampler.horizontal_product[3][2][16]``
+======= ============================================== ==============================================
+
+Run 017, synthesis and layout at 11.111 ns with the placement of 1.0:
+
+======= ============================================== ==============================================
+Slack   Startpoint                                     Endpoint
+======= ============================================== ==============================================
++0.099  ``fill_data[61]``                              ``u_tiles.u_fill.queue_data[29]``
++0.207  ``fill_valid``                                 ``u_tiles.slot_state[14]``
++0.260  ``fill_valid``                                 ``u_tiles.u_fill.queue_word[2]``
++0.268  ``fill_data[12]``                              ``u_tiles.u_fill.queue_data[12]``
++0.273  ``fill_valid``                                 ``u_tiles.slot_state[12]``
++0.283  ``fill_data[51]``                              ``u_tiles.u_fill.queue_data[19]``
++0.293  ``fill_valid``                                 ``u_tiles.slot_state[10]``
++0.301  ``fill_valid``                                 ``u_tiles.slot_state[4]``
++0.326  ``fill_data[63]``                              ``u_tiles.u_fill.queue_data[31]``
++0.349  ``fill_valid``                                 ``u_tiles.u_fill.queue_slot[2]``
+======= ============================================== ==============================================
+
+Run 018, routability-driven placement:
+
+======= ============================================== ==============================================
+Slack   Startpoint                                     Endpoint
+======= ============================================== ==============================================
++0.328  ``u_resampler.sel_x_f1[5]``                    ``u_resampler.horizontal_product[3][2][11]``
++0.333  ``u_resampler.horizontal_sum[2][1]``           ``u_resampler.vertical_product[1][15]``
++0.335  ``u_resampler.sel_x_f1[3]``                    ``u_resampler.horizontal_product[3][1][11]``
++0.344  ``u_resampler.horizontal_sum[2][1]``           ``u_resampler.vertical_product[1][19]``
++0.346  ``u_resampler.sel_x_f1[0]``                    ``u_resampler.horizontal_product[2][0][14]``
++0.347  ``fill_data[33]``                              ``u_tiles.u_fill.queue_data[33]``
++0.363  ``u_resampler.horizontal_sum[2][1]``           ``u_resampler.vertical_product[1][22]``
++0.364  ``u_resampler.horizontal_sum[2][1]``           ``u_resampler.vertical_product[0][22]``
++0.381  ``fill_data[56]``                              ``u_tiles.u_fill.queue_data[56]``
++0.384  ``u_resampler.horizontal_sum[2][1]``           ``u_resampler.vertical_product[1][14]``
+======= ============================================== ==============================================
+
+Run 019, fill queue registers under the fill pins:
+
+======= ============================================== ==============================================
+Slack   Startpoint                                     Endpoint
+======= ============================================== ==============================================
++0.236  ``u_regs.shadow_q[397]``                       ``u_proj.p1_term_z[20]``
++0.245  ``u_regs.shadow_q[397]``                       ``u_proj.p1_term_z[28]``
++0.273  ``u_resampler.sel_y_f3[7]``                    ``u_resampler.vertical_product[3][19]``
++0.293  ``u_regs.shadow_q[397]``                       ``u_proj.p1_term_z[22]``
++0.296  ``u_regs.shadow_q[411]``                       ``u_proj.p1_term_z[30]``
++0.315  ``u_resampler.sel_y_f3[7]``                    ``u_resampler.vertical_product[3][13]``
++0.316  ``u_regs.shadow_q[413]``                       ``u_proj.p1_term_z[29]``
++0.325  ``u_regs.shadow_q[397]``                       ``u_proj.p1_term_z[23]``
++0.335  ``u_regs.shadow_q[397]``                       ``u_proj.p1_term_z[24]``
++0.337  ``u_regs.shadow_q[397]``                       ``u_proj.p1_term_z[25]``
+======= ============================================== ==============================================
