@@ -25,7 +25,9 @@ layout off once for each grade, with ``signoff/orw_engine.toml`` at 80 MHz and
 ``signoff/orw_engine_90.toml`` at 90 MHz. Each gave SIGNOFF PASS with 29
 checks passed, among them timing, electrical, clocks, power, IR drop, DRC,
 LVS, antennas and equivalence. The other five (frozen, rebuilt, levels,
-faults and record) do not apply to that run. Of the project's own checks of
+faults and record) do not apply to that run. Release 2.0, commit ``4917f06``, rebuilt
+the layout from a clean checkout with the same figures and passed
+``signoff run --release`` at both grades (run 020). Of the project's own checks of
 the run, all passed except the clock trunk check, which fails on four trunk
 nets (section 9). Timing, power
 and IR figures that involve the SRAMs are estimates, because the SRAMs have a

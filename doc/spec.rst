@@ -665,5 +665,11 @@ the worst setup path, for seven ``u_out`` flops that met hold at ff by
 0.124 ns without it.
 
 No path within 0.5 ns of the worst setup slack at 90 MHz may pass through a
-cell that hold repair added or resized. The flow lists the hold-repair cells
-with their count and area, and the report of the worst paths marks them.
+cell that hold repair added or resized. Hold repair in the flow therefore
+takes no setup slack below 1.0 ns, as the flow reads it. The flow reads the
+worst slack 0.15 ns below the sign-off (run 019). The flow lists the cells that
+each hold repair adds or resizes, and ``make report-hold-cells`` times the
+sign-off netlist at 11.111 ns and fails if a path within 0.5 ns of the worst
+passes one. In run 019, 879 cells added and 66 resized remain in the routed
+netlist (4,627 um2 together), and none of the 1,945 paths within the window
+passes one. Release 1.1 held 2,762 cells named by hold repair (12,515 um2).

@@ -118,8 +118,14 @@ The new case adds about 0.4 s to the review run.
 4.1 Runs
 --------
 
-The last mutant run was made on the working tree with the command below,
-into its own folder.
+In release 2.0 the mutant check of both sign-off configurations also runs
+the extra testbench of section 5.6. In run 019 it caught 26 of 30 in the
+full draw and 19 of 20 in the control draw (95%, or 90% by the main
+testbench alone, which is what binds at a release). The survivors are 5,
+10, 18 and 26 in the full draw and 90 in the control draw.
+
+The mutant run of release 1.0, described in the rest of this section, was
+made on the working tree with the command below, into its own folder.
 
 .. code-block:: sh
 
