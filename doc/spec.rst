@@ -603,8 +603,15 @@ non-default rule of 0.6 um width and double spacing on met3 and met4.
 Clock buffers and gates keep two free sites on each side, so that trunks
 reach their pins from met3. Global route holds back 15% of met3 and 20% of
 met4, so that the router has room for the trunks where the trees of the
-register file meet, and the ECO stage routes any trunk that the router
-tapers again under the full rule. In run 013 the register-to-register skew
+register file meet. Once the tree is built, each tree cell on a trunk net is
+mirrored where that turns its input pin toward its driver and its output pin
+toward its loads, so that the input trunk does not have to pass the output
+trunk's via to reach its pin. Where detailed route still narrows a trunk to
+the default width or reaches a pin by a met2 jog, trunk repair tries, for the
+three tree cells of that net nearest the piece, a mirror and shifts of 2, 4
+and 8 sites either way, and routes the cell's nets again; a move stays only
+if the route is clean and fewer pieces are off the rule. The counts before
+and after repair are written to ``build/flow/reports/droute_trunks.rpt``. In run 013 the register-to-register skew
 of ``core_clk`` is 0.26 ns at the slow corner and the SRAM clock pins lie
 0.14 ns before to 0.05 ns after the register mean.
 

@@ -227,6 +227,204 @@ proc apply_trunk_rule {} {
     run_hook trunk_layers
 }
 
+# Mirrors each clock tree cell on a trunk net in x where that turns its input
+# pin toward the driver of its input net and its output pin toward the loads
+# of its output net. The input and output of one buffer lie a micron or two
+# apart; where the input trunk arrives past the output pin, the router meets
+# the input from met2 or tapers it near the output trunk. The footprint stays,
+# so the placement stays legal. Returns the count of mirrored cells.
+proc iterm_x {iterm} {
+    set box [$iterm getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0}
+}
+
+proc orient_trunk_cells {} {
+    set block [ord::get_db_block]
+    set mirror {R0 MY MY R0 MX R180 R180 MX}
+    set flipped 0
+    set seen {}
+    foreach name $::trunk_net_names {
+        set net [$block findNet $name]
+        set driver_x ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver_x [iterm_x $iterm]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        }
+        if {$driver_x eq ""} continue
+        foreach in [$net getITerms] {
+            if {![$in isInputSignal] || ![tree_cell $in]} continue
+            set inst [$in getInst]
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            if {[$inst isFixed] || ![dict exists $mirror [$inst getOrient]]} continue
+            set out ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set out $iterm
+                }
+            }
+            if {$out eq ""} continue
+            set loads {}
+            foreach iterm [[$out getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [iterm_x $iterm]
+                }
+            }
+            if {![llength $loads]} continue
+            set load_x [expr {[tcl::mathop::+ {*}$loads] / double([llength $loads])}]
+            set box [$inst getBBox]
+            set axis [expr {[$box xMin] + [$box xMax]}]
+            set in_x  [iterm_x $in]
+            set out_x [iterm_x $out]
+            set now    [expr {abs($in_x - $driver_x) + abs($out_x - $load_x)}]
+            set turned [expr {abs($axis - $in_x - $driver_x) + abs($axis - $out_x - $load_x)}]
+            if {$turned < $now - [$block getDefUnits]} {
+                set location [$inst getLocation]
+                $inst setOrient [dict get $mirror [$inst getOrient]]
+                $inst setLocation [lindex $location 0] [lindex $location 1]
+                incr flipped
+            }
+        }
+    }
+    puts "clock trunks: $flipped tree cells mirrored to face their driver and loads"
+    return $flipped
+}
+
+# Count of the pieces in a stray_trunk_wires dictionary
+proc stray_pieces {stray} {
+    set count 0
+    dict for {name boxes} $stray {
+        incr count [llength $boxes]
+    }
+    return $count
+}
+
+# The tree cells with a pin on a net, nearest to a box first, at most count
+proc nearest_tree_cells {net box count} {
+    lassign $box x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2.0}]
+    set cy [expr {($y0 + $y1) / 2.0}]
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isFixed]} continue
+        set pin [$iterm getBBox]
+        set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2.0 - $cx) + abs(([$pin yMin] + [$pin yMax]) / 2.0 - $cy)}]
+        lappend found [list $distance $inst]
+    }
+    lmap entry [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $entry 1}
+}
+
+# Moves one cell (mirrors it in x, or shifts it by a count of sites), lets
+# legalization move it alone, and routes its nets anew.
+proc move_tree_cell {inst action} {
+    set block [ord::get_db_block]
+    set site_dbu [expr {round($::site_width * [$block getDefUnits])}]
+    global_route -start_incremental
+    if {$action eq "mirror"} {
+        set mirror {R0 MY MY R0 MX R180 R180 MX}
+        set location [$inst getLocation]
+        $inst setOrient [dict get $mirror [$inst getOrient]]
+        $inst setLocation [lindex $location 0] [lindex $location 1]
+    } else {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $action * $site_dbu}] $y
+        set locked {}
+        foreach other [$block getInsts] {
+            if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+                $other setPlacementStatus LOCKED
+                lappend locked $other
+            }
+        }
+        detailed_placement
+        foreach other $locked {
+            $other setPlacementStatus PLACED
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::report_dir/trunk_repair_drc.rpt -verbose 0
+}
+
+# A trial that the router can take back, wires and all, through the hooks
+# trial_begin and trial_end. Without them a move could not be taken back, so
+# the flow stops.
+proc trial_begin {} {
+    if {![file exists $::env(FLOW_HOOKS)/trial_begin.tcl] || ![file exists $::env(FLOW_HOOKS)/trial_end.tcl]} {
+        error "trunk repair: no trial hooks in $::env(FLOW_HOOKS)"
+    }
+    set ::trial_open 0
+    run_hook trial_begin
+    if {!$::trial_open} {
+        error "trunk repair: the trial_begin hook opened no trial"
+    }
+}
+
+proc trial_end {keep} {
+    set ::trial_keep $keep
+    run_hook trial_end
+    if {$::trial_open} {
+        error "trunk repair: the trial_end hook left the trial open"
+    }
+}
+
+# Trunk repair on the routed design: for each trunk net with wire off the
+# rule, the tree cells of that net nearest to its first bad piece are in turn
+# mirrored or shifted a few sites, and their nets routed anew. A move stays
+# only if the route is clean and the count of bad pieces falls; else it is
+# taken back, wires and all. Returns the dictionary of stray wires left, and
+# sets trunk_repair_log to the moves that stayed.
+proc repair_trunks {rounds} {
+    set block [ord::get_db_block]
+    set stray [stray_trunk_wires]
+    set log {}
+    for {set round 1} {$round <= $rounds && [dict size $stray]} {incr round} {
+        set gained 0
+        foreach name [dict keys $stray] {
+            if {![dict exists $stray $name]} continue
+            set net   [$block findNet $name]
+            set boxes [dict get $stray $name]
+            set kept 0
+            foreach inst [nearest_tree_cells $net [lindex $boxes 0] $::trunk_repair_cells] {
+                foreach action $::trunk_repair_moves {
+                    set before [stray_pieces $stray]
+                    trial_begin
+                    move_tree_cell $inst $action
+                    set now [stray_trunk_wires]
+                    set violations [detailed_route_num_drvs]
+                    if {!$violations && [stray_pieces $now] < $before} {
+                        trial_end 1
+                        lappend log [list $round $name [$inst getName] $action $before [stray_pieces $now]]
+                        puts "trunk repair: round $round, $name: [$inst getName] $action, bad pieces $before to [stray_pieces $now]"
+                        set stray $now
+                        set gained 1
+                        set kept 1
+                        break
+                    }
+                    trial_end 0
+                    puts "trunk repair: round $round, $name: [$inst getName] $action taken back ($violations violations, [stray_pieces $now] bad pieces)"
+                }
+                if {$kept} break
+            }
+        }
+        if {!$gained} break
+    }
+    set ::trunk_repair_log $log
+    return $stray
+}
+
 # Cells whose npc layer breaks npc.2 against some neighbours keep a site free
 # on each side. Clock buffers and gates keep two, so that trunk wires reach
 # their pins from met3 within a few microns.

@@ -57,8 +57,9 @@ repair_hold cts $cts_hold_margin {*}$repair_timing_args
 buffer_bare_inputs
 
 detailed_placement
-check_placement -verbose
 apply_trunk_rule
+orient_trunk_cells
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Save and report

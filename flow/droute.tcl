@@ -29,6 +29,35 @@ if {$antennas} {
     set violations [detailed_route_num_drvs]
     set antennas [check_antennas]
 }
+
+# ------------------------------------------------------------------------------
+# Trunks off the rule
+# ------------------------------------------------------------------------------
+
+# Where trunks of neighbouring tree cells, or a cell's own input and output
+# trunks, meet near the supply straps' via stacks, the router tapers a few
+# pieces to the default width or reaches a pin by a met2 jog. Those counted
+# here are the route's own; trunk repair then moves the cells next to them.
+set dbu   [[ord::get_db_block] getDefUnits]
+set stray [stray_trunk_wires]
+set file  [open $report_dir/droute_trunks.rpt w]
+puts $file "after detailed route: [dict size $stray] trunk nets, [stray_pieces $stray] pieces off the rule"
+dict for {name boxes} $stray {
+    foreach box $boxes {
+        puts $file [format "  %s (%.2f %.2f)-(%.2f %.2f)" $name {*}[lmap value $box {expr {$value / double($dbu)}}]]
+    }
+}
+if {[dict size $stray]} {
+    set stray [repair_trunks $trunk_repair_rounds]
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas]
+    foreach entry $trunk_repair_log {
+        puts $file "  repair [join $entry { }]"
+    }
+}
+puts $file "after trunk repair: [dict size $stray] trunk nets, [stray_pieces $stray] pieces off the rule"
+close $file
+puts "droute: [dict size $stray] trunk nets off the rule after trunk repair"
 check_antennas -report_file $report_dir/droute_antennas.rpt
 puts "detailed route: $violations violations, $antennas antenna violations"
 

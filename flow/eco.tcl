@@ -117,10 +117,10 @@ if {$setup < 0 || $hold < 0 || $slews || $caps} {
 # Trunk wires off the rule
 # ------------------------------------------------------------------------------
 
-# The router tapers a trunk to the default width, or reaches a pin by a met2
-# jog, where the north of the centre column is crowded. Rerouting such a net
-# here moved its neighbours, which then tapered in turn (run 018), so each net
-# and its bad places are only listed, and the trunk check reports them.
+# Trunk repair at detailed route moves the tree cells next to trunk wire off
+# the rule, and the timing repair above routes anew only the nets that it
+# touched. Any trunk net still off the rule is listed here, and the trunk
+# check reports it.
 apply_trunk_rule
 set stray [stray_trunk_wires]
 puts "eco: [dict size $stray] trunk nets with wire off the rule: [dict keys $stray]"

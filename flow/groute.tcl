@@ -78,6 +78,7 @@ puts "antenna violations after repair: $antennas"
 # ------------------------------------------------------------------------------
 
 apply_trunk_rule
+orient_trunk_cells
 estimate_parasitics -global_routing
 save_stage groute
 report_stage groute

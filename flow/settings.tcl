@@ -136,6 +136,13 @@ set trunk_spacing       {met3 0.6 met4 0.6}
 
 # Trunk wire off the rule more than this far from the net's pins is reported
 set trunk_pin_reach      3.0
+
+# Trunk repair after detailed route: the tree cells that it tries for each
+# piece off the rule, nearest first, the moves that it tries on each (a
+# mirror in x, then shifts by so many sites), and the most rounds
+set trunk_repair_cells  3
+set trunk_repair_moves  {mirror 2 -2 4 -4 8 -8}
+set trunk_repair_rounds 3
 set clock_cell_padding  2
 
 set cts_hold_margin     0.10
