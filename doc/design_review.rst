@@ -91,8 +91,11 @@ V3   The spare flop beside the register read path   medium   That group's flop j
 V4   A new input register in front of the fill      medium   No register is added. The fill queue's data    Run 019: equivalence and bench on the unchanged RTL; fill
      queues would lose a beat and break the unmark           registers already take the port, and are       inputs +0.471 ns at 11.111 ns
      rule                                                    placed under the fill pins (spec 8.6)
-V5   At u = 63.5 the text of 4.3 reads word 0 for   medium   The RTL already reads ui1 / 2 and vi1,         Open: no bench run drives u above 63.0
-     post 64                                                 clamped as in 5.1; spec 4.3 is corrected
+V5   At u = 63.5 the text of 4.3 reads word 0 for   medium   The RTL already reads ui1 / 2 and vi1,         Bench run ``borders``, case ``posts_clamped`` (u to 63.74 and
+     post 64                                                 clamped as in 5.1; spec 4.3 is corrected       v to 31.77 posts, then clamped); extra testbench
+                                                                                                            ``orw_terrain_edge_tb`` (1,408 pixels against the model, u
+                                                                                                            above 63.0 in 1,104 cells); both fail with ui1 or vi1
+                                                                                                            unclamped in a scratch copy of the RTL
 V6   The pass-through input path of 1.1 has 3.2 ns  medium   Cause: two ``dlygate4sd3_1`` of 1.3 ns each    Run 019: ``trk_in`` +0.939 ns at 11.111 ns, and no path
                                                                                                             within 0.5 ns of the worst through a hold-repair cell
      that the plan does not name                             that 1.0's hold repair put on each

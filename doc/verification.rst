@@ -90,6 +90,32 @@ out of credits at the end of every grid row. The windows span four tile
 columns and pass from tile row 1 to tile row 5, and no tile may be fetched
 twice.
 
+Two extra testbenches in ``tests/extra/`` drive the same ports, and the
+sign-off runs them for its coverage and mutant checks but not at a
+release. ``orw_victim_tb.sv`` runs the victim order of section 5.6.
+``orw_terrain_edge_tb.sv`` drives terrain positions at and beyond the last
+post column and row (specification 4.3 and 5.1) in three frames, with
+``pix_ready`` held low for random stretches of 1 to 41 cycles. It compares
+all 1,408 pixels with vectors that ``tests/extra/gen_terrain_edge.py`` writes
+from the Python model into ``tests/extra/orw_terrain_edge.hex``. The terrain
+heights of posts 62, 63 and 0, and of rows 30, 31 and 0, differ by thousands
+of units, so a wrong neighbour word moves the projected point by several
+pixels. The frames are listed below.
+
+===============  =======  ===============================================  ====================================
+Frame            Grid     u above 63.0 posts                               v above 31.0 posts
+===============  =======  ===============================================  ====================================
+``sweep``        32 x 24  63.145 to 63.895, then 64.145 to 67.895          31.043 to 31.980, then 32.168 and
+                          (clamped), in steps of 0.25                      32.355
+``last_cell``    32 x 16  63.031 to 63.969 in steps of 1/32                31.0625 to 31.9375
+``far_beyond``   16 x 8   63.996, then 67.992 to 123.938                   31.172 to 31.953, then 32.344 to
+                                                                           33.516
+===============  =======  ===============================================  ====================================
+
+With ``ui1`` or ``vi1`` left unclamped in a scratch copy of the RTL, this
+testbench failed with 598 and 717 pixel errors, and the ``posts_clamped``
+case of the borders run with 20 and 60.
+
 3 Figures
 =========
 

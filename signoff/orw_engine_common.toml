@@ -83,6 +83,15 @@ reason = "single-bit handshake and status signals, each through a two-flop orw_s
 [[extra_bench]]
 top   = "orw_victim_tb"
 files = ["tests/extra/orw_victim_tb.sv"]
+inc   = ["tests/extra"]
+
+# Terrain positions above post 63.0 and row 31.0, where the neighbour posts
+# clamp (specification 4.3 and 5.1), checked pixel by pixel against the
+# reference model from vectors that tests/extra/gen_terrain_edge.py writes.
+[[extra_bench]]
+top   = "orw_terrain_edge_tb"
+files = ["tests/extra/orw_terrain_edge_tb.sv"]
+inc   = ["tests/extra"]
 
 [[mutants.keep]]
 module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
