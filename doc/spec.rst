@@ -584,7 +584,8 @@ endpoints miss by more than 0.38 ns, nearly all in the multipliers of
 traded for area, so the first step was synthesis at 11.111 ns. It was
 enough: no path of release 2.0 misses, and the worst at 11.111 ns is
 +0.236 ns, from the shadow registers into the height product of ``u_proj``
-(run 019). No RTL change was needed for the grade. Where a path
+(run 019). On the layout of run 021 the same path is the worst, at
++0.201 ns. No RTL change was needed for the grade. Where a path
 still misses at placement because of logic depth, the RTL moves logic
 between the stages of the same unit, so that every cycle count stays as the
 pipeline table of section 3 and the interface document (sections 6 and 7.2)
@@ -679,4 +680,7 @@ each hold repair adds or resizes, and ``make report-hold-cells`` times the
 sign-off netlist at 11.111 ns and fails if a path within 0.5 ns of the worst
 passes one. In run 019, 879 cells added and 66 resized remain in the routed
 netlist (4,627 um2 together), and none of the 1,945 paths within the window
-passes one. Release 1.1 held 2,762 cells named by hold repair (12,515 um2).
+passes one. In run 021, after the trunk cells were mirrored and the
+trunk repair, 1,163 cells added and 70 resized remain (5,774 um2 together),
+and none of the 2,177 paths within the window passes one. Release 1.1 held
+2,762 cells named by hold repair (12,515 um2).
