@@ -18,28 +18,29 @@ the long-life grade of the specification, and 90 MHz (11.111 ns). Ports,
 registers and transfer rules are in ``doc/interface.rst``.
 
 Every figure in this datasheet comes from the routed layout of sign-off run
-019 (sources of commit ``1bdf340``) or from a query on that run's sign-off
+021 (sources of commit ``9d01d39``) or from a query on that run's sign-off
 netlist, SPEF and constraints, unless the text names another source. Where a
-figure depends on the period, it is given for both grades. Run 019 signed the
+figure depends on the period, it is given for both grades. Run 021 signed the
 layout off once for each grade, with ``signoff/orw_engine.toml`` at 80 MHz and
-``signoff/orw_engine_90.toml`` at 90 MHz. Each gave SIGNOFF PASS with 29
+``signoff/orw_engine_90.toml`` at 90 MHz. Each gave SIGNOFF PASS with 30
 checks passed, among them timing, electrical, clocks, power, IR drop, DRC,
-LVS, antennas and equivalence. The other five (frozen, rebuilt, levels,
-faults and record) do not apply to that run. Release 2.0, commit ``4917f06``, rebuilt
-the layout from a clean checkout with the same figures and passed
-``signoff run --release`` at both grades (run 020). Of the project's own checks of
-the run, all passed except the clock trunk check, which fails on four trunk
-nets (section 9). Timing, power
-and IR figures that involve the SRAMs are estimates, because the SRAMs have a
-typical view only.
+LVS, antennas, equivalence and the record check against the figures of run
+019. The other four (frozen, rebuilt, levels and faults) do not apply to
+that run. Every project check of the run passed as well, the clock trunk
+check among them (section 9). Release 2.0 was first released as commit
+``4917f06``, whose release run (run 020) rebuilt the layout of run 019 from
+a clean checkout with the same figures and passed ``signoff run --release``
+at both grades. No release has been made from the sources of run 021.
+Timing, power and IR figures that involve the SRAMs are estimates, because
+the SRAMs have a typical view only.
 
 The main figures of the layout are listed below.
 
 ================================== ====================================
-Figure                             Run 019
+Figure                             Run 021
 ================================== ====================================
 Logic cells                        32,966, buffers and ties aside
-Standard cells                     42,533, fill and taps aside
+Standard cells                     42,822, fill and taps aside
 Registers                          5,721 (4,650 on ``core_clk``, 1,071
                                    on ``reg_clk``)
 SRAM macros                        10
@@ -87,7 +88,7 @@ their seven ``set_timing_derate`` lines.
 
 ``make check-views`` compares the views with the sign-off (GDS in KLayout,
 LEF and netlists against the DEF, SPEF capacitance, flat and model timing).
-On the views of run 019 it gave 256 passed and 0 failed against the 80 MHz
+On the views of run 021 it gave 256 passed and 0 failed against the 80 MHz
 sign-off (``build/views_check``), and the same against the 90 MHz sign-off
 with ``orw_engine_func_90mhz.sdc`` (``build/views_check_90``).
 
@@ -97,7 +98,7 @@ with ``orw_engine_func_90mhz.sdc`` (``build/views_check_90``).
 The die is 2123.82 x 2619.36 um (5.563 mm2) with its origin at (0, 0). The
 core is 2103.58 x 2597.60 um with its origin at (10.12, 10.88). Signal pins sit
 on all four edges, met2 on the north and south edges and met3 on the west
-and east edges. The pins below were read from the DEF of run 019, and the
+and east edges. The pins below were read from the DEF of run 021, and the
 abstract's pin shapes equal them. Positions are pin centres in um along the
 edge. Bits of a bus are not in index order along the edge, so the position
 of each bit must be taken from ``orw_engine.lef``.
@@ -170,8 +171,8 @@ passes two register stages with no reset, the first near the west pins and
 the second near the east pins (section 5).
 
 The block uses met1 to met4 for signals and met1, met4 and met5 for the
-supply grid. In run 019 the signal wire was 1,026 mm on met1, 928 mm on met2,
-587 mm on met3, 449 mm on met4 and none on met5, and the sign-off found no
+supply grid. In run 021 the signal wire was 1,029 mm on met1, 920 mm on met2,
+582 mm on met3, 458 mm on met4 and none on met5, and the sign-off found no
 signal net above met4 and no supply net above met5.
 
 The abstract (``orw_engine.lef`` as ``make views`` writes it) obstructs
@@ -208,22 +209,22 @@ connected to ``VPWR`` and ``VGND`` inside the block. The chip must connect
 its grid to the strap ends on both edges.
 
 The sign-off of each grade took the static IR drop with ideal supplies at
-all 382 strap ends, at 1.80 V, with the power of section 8 (134.6 mW at 80
-MHz and 145.0 mW at 90 MHz, about 75 mA and 81 mA). The SRAMs count with the
+all 382 strap ends, at 1.80 V, with the power of section 8 (134.3 mW at 80
+MHz and 144.7 mW at 90 MHz, about 75 mA and 80 mA). The SRAMs count with the
 power that their Liberty views give plus 5 mW each from the sign-off limits.
-The results of run 019 are listed below, against a limit of 3% per rail. The
+The results of run 021 are listed below, against a limit of 3% per rail. The
 average is the one that the IR report gives. The
 figures are estimates, because the SRAM power is.
 
 ======== ======== ============ ============ =========== ================================
 Net      Grade    Worst drop   Average      Share       Worst place (um)
 ======== ======== ============ ============ =========== ================================
-``VPWR`` 80 MHz   2.91 mV      1.78 mV      0.162%      ``clkbuf_2_2_0_core_clk`` at
+``VPWR`` 80 MHz   2.89 mV      1.77 mV      0.161%      ``clkbuf_2_2_0_core_clk`` at
                                                         (1090.66, 1536.80)
-``VPWR`` 90 MHz   3.22 mV      1.95 mV      0.179%      The same
-``VGND`` 80 MHz   2.89 mV      1.72 mV      0.160%      ``clkbuf_2_2_0_core_clk`` at
+``VPWR`` 90 MHz   3.20 mV      1.94 mV      0.178%      The same
+``VGND`` 80 MHz   2.87 mV      1.71 mV      0.159%      ``clkbuf_2_2_0_core_clk`` at
                                                         (1090.66, 1539.52)
-``VGND`` 90 MHz   3.19 mV      1.88 mV      0.177%      The same
+``VGND`` 90 MHz   3.17 mV      1.87 mV      0.176%      The same
 ======== ======== ============ ============ =========== ================================
 
 The figures hold for a chip grid that feeds the strap ends on both edges
@@ -237,11 +238,11 @@ trees. The clocks are asynchronous. The block synchronizes every crossing
 itself, so the chip's constraints need no exception between its ports beyond
 those in the block's SDC. Every input, the clocks included, is timed as
 driven by a ``sky130_fd_sc_hd__buf_2``. At the slow corner the clock pins
-load that driver with 21.0 fF (``core_clk``) and 11.4 fF (``reg_clk``), and
-their rising transitions are 0.174 ns and 0.106 ns (path reports of the
+load that driver with 19.9 fF (``core_clk``) and 11.4 fF (``reg_clk``), and
+their rising transitions are 0.166 ns and 0.105 ns (path reports of the
 sign-off, ``timing/func/ss_100C_1v60/setup.rpt``).
 
-The clock figures below come from the clock-tree reports of run 019
+The clock figures below come from the clock-tree reports of run 021
 (``build/cons/clock_tree``). They do not depend on the period, so they hold
 for both grades, and mode ``shift`` gave the same figures as ``func`` at
 every corner, because the tree is the same. Insertion delay runs from the
@@ -260,18 +261,18 @@ against the mean register arrival. All times are in ns.
 Clock        Corner         Least   Most    Mean register  Register  SRAM offset
                                                            skew
 ============ ============== ======= ======= ============== ========= ==============
-``core_clk`` ss_100C_1v60   4.00    5.14    4.51           0.24      -0.14 to +0.23
-``core_clk`` tt_025C_1v80   2.22    2.66    2.40           0.14      -0.06 to +0.13
-``core_clk`` ff_n40C_1v95   1.47    1.77    1.60           0.10      -0.05 to +0.08
-``reg_clk``  ss_100C_1v60   2.21    2.69    2.45           0.06      none
-``reg_clk``  tt_025C_1v80   1.21    1.39    1.30           0.05      none
-``reg_clk``  ff_n40C_1v95   0.81    0.93    0.87           0.04      none
+``core_clk`` ss_100C_1v60   3.93    5.11    4.48           0.29      -0.18 to +0.24
+``core_clk`` tt_025C_1v80   2.17    2.64    2.38           0.16      -0.10 to +0.13
+``core_clk`` ff_n40C_1v95   1.45    1.76    1.59           0.11      -0.07 to +0.09
+``reg_clk``  ss_100C_1v60   2.20    2.68    2.44           0.07      none
+``reg_clk``  tt_025C_1v80   1.20    1.38    1.29           0.05      none
+``reg_clk``  ff_n40C_1v95   0.80    0.93    0.86           0.04      none
 ============ ============== ======= ======= ============== ========= ==============
 
 The most ``core_clk`` delay at every corner is at ``clk1`` of bank 4
 (``u_tiles.g_bank[4].u_bank.u_macro``), which is also the latest SRAM clock
-pin at ss. The least is at ``clk1`` of bank 1 at ss and at the register
-``u_height.h1_e[7]`` at tt and ff. Early and late arrival of one
+pin at ss. The least is at ``clk1`` of the terrain memory
+``u_height.u_h0.u_macro`` at every corner. Early and late arrival of one
 ``core_clk`` register differ by up to 0.78 ns at ss because of the long-life
 derates. The worst transition in the trees is 0.328 ns at ss
 (``clkbuf_5_3_0_core_clk/A``, ``build/cons/clock_slew``), against the
@@ -312,51 +313,54 @@ period, against the clock of the logic behind it, and ``scan_en`` against
 
 The register that each input reaches first, or that each output leaves from,
 is listed below with its slack at each grade. The figures come from a timing
-query (``find_timing_paths`` in OpenSTA) on the sign-off netlist, SPEF and
-``func`` constraints of run 019 at ss_100C_1v60 with the slow grade, once
-with ``CORE_PERIOD`` at 12.5 ns and once at 11.111 ns. Locations are cell
-centres from the DEF of the run. For each port the worst path was taken, so
-an input that reaches many registers is given by the one at the end of its
-worst path. The worst path of every port ends at the same register at both
-grades. For a bus the table gives the register array, the range of its cell
-centres and the worst slack of all its bits. Where the sign-off's reports
-list the same path at 80 MHz, the query agrees with them within 2 ps.
+query (``find_timing_paths`` in OpenSTA) on the sign-off netlist and
+ss_100C_1v60 SPEF of run 021 (``build/signoff/orw_engine/layout/final.v`` and
+``parasitics/ss_100C_1v60.spef``, which the 90 MHz sign-off shares but for
+the date in the SPEF header), with the ``func`` constraints and the slow
+corner's derates, once with ``CORE_PERIOD`` at 12.5 ns and once at 11.111 ns.
+Locations are cell centres from the DEF of the run. For each port the worst
+path was taken, so an input that reaches many registers is given by the one
+at the end of its worst path. The worst path of every port ends at the
+same register at both grades. For a bus the table gives the register array,
+the range of its cell centres and the worst slack of all its bits. Where the
+sign-off's reports list the same path at 80 MHz, the query agrees with them
+within 2 ps.
 
 ======================= === ============================= ============ ==================== ======== ========
 Ports                   Dir Register                      Unit         Location (um)        Slack 80 Slack 90
                                                                                             MHz (ns) MHz (ns)
 ======================= === ============================= ============ ==================== ======== ========
-``fill_valid``          in  ``u_fill.queue_word[0]``      ``u_tiles``  (1292.8, 1780.2)     1.860    0.471
-``fill_data[63:0]``     in  ``u_fill.queue_data[*]``      ``u_tiles``  x 733.9 to 1053.2,   2.437    1.048
+``fill_valid``          in  ``u_fill.fill_ready``         ``u_tiles``  (1096.0, 1948.9)     1.843    0.454
+``fill_data[63:0]``     in  ``u_fill.queue_data[*]``      ``u_tiles``  x 733.9 to 1053.2,   2.365    0.976
                                                                        y 2509.2 to 2590.8
-``fill_ready``          out ``u_fill.fill_ready``         ``u_tiles``  (1096.0, 1948.9)     4.368    2.979
-``treq_ready``          in  ``u_fill.fill_ready``         ``u_tiles``  (1096.0, 1948.9)     1.975    0.586
+``fill_ready``          out ``u_fill.fill_ready``         ``u_tiles``  (1096.0, 1948.9)     4.502    3.113
+``treq_ready``          in  ``u_fill.fill_ready``         ``u_tiles``  (1096.0, 1948.9)     2.087    0.698
 ``treq_valid``          out ``u_request.treq_valid``      ``u_tiles``  (1274.7, 1973.4)     4.510    3.121
-``treq_data[31:0]``     out ``u_request.treq_data[*]``    ``u_tiles``  x 1255.1 to 1446.0,  4.355    2.966
+``treq_data[31:0]``     out ``u_request.treq_data[*]``    ``u_tiles``  x 1255.1 to 1446.0,  4.367    2.978
                                                                        y 1921.7 to 2604.4
-``pix_ready``           in  ``credits[5]``                ``u_walker`` (1298.4, 1870.0)     2.350    0.961
-``pix_valid``           out ``beats_held[1]``             ``u_out``    (1394.5, 1127.4)     3.970    2.581
-``pix_data[31:0]``      out ``read_index[*]``             ``u_out``    x 1284.3 to 1286.8,  2.379    0.990
+``pix_ready``           in  ``beat_row[4]``               ``u_walker`` (1426.7, 1927.1)     2.555    1.166
+``pix_valid``           out ``beats_held[1]``             ``u_out``    (1394.5, 1127.4)     3.926    2.537
+``pix_data[31:0]``      out ``read_index[*]``             ``u_out``    x 1284.3 to 1286.8,  2.309    0.920
                                                                        y 1122.0 to 1124.7
-``trk_in_valid``        in  ``stage1_valid``              ``u_pass``   (147.9, 1116.6)      2.837    1.448
-``trk_in_data[127:0]``  in  ``stage1_data[*]``            ``u_pass``   x 18.6 to 205.6,     2.328    0.939
+``trk_in_valid``        in  ``stage1_valid``              ``u_pass``   (147.9, 1116.6)      2.885    1.496
+``trk_in_data[127:0]``  in  ``stage1_data[*]``            ``u_pass``   x 18.6 to 205.6,     2.346    0.957
                                                                        y 1007.8 to 1122.0
-``trk_out_valid``       out ``stage2_valid``              ``u_pass``   (1947.4, 1119.3)     3.656    2.267
-``trk_out_data[127:0]`` out ``stage2_data[*]``            ``u_pass``   x 1919.8 to 2103.3,  3.141    1.752
+``trk_out_valid``       out ``stage2_valid``              ``u_pass``   (1947.4, 1119.3)     3.521    2.132
+``trk_out_data[127:0]`` out ``stage2_data[*]``            ``u_pass``   x 1919.8 to 2103.3,  3.153    1.764
                                                                        y 1010.5 to 1119.3
-``reg_req``             in  ``rdata_q[22]``               ``u_regs``   (1193.0, 2239.9)     15.682   15.682
-``reg_write``           in  ``rdata_q[22]``               ``u_regs``   (1193.0, 2239.9)     15.795   15.795
-``reg_addr[7:0]``       in  ``rdata_q[*]``                ``u_regs``   x 1186.6 to 1193.0,  14.496   14.496
-                                                                       y 2220.9 to 2239.9
-``reg_wdata[31:0]``     in  ``current[*]`` (30 bits),     ``u_regs``   x 1104.7 to 1369.2,  17.967   17.967
+``reg_req``             in  ``rdata_q[22]``               ``u_regs``   (1193.0, 2239.9)     15.786   15.786
+``reg_write``           in  ``rdata_q[22]``               ``u_regs``   (1193.0, 2239.9)     15.830   15.830
+``reg_addr[7:0]``       in  ``rdata_q[*]``                ``u_regs``   x 1179.7 to 1201.3,  14.496   14.496
+                                                                       y 2112.1 to 2239.9
+``reg_wdata[31:0]``     in  ``current[*]`` (30 bits),     ``u_regs``   x 1104.7 to 1369.2,  17.918   17.918
                             ``refused_q``, the clock gate              y 1935.3 to 2506.5
                             ``u_holding_gate``
-``reg_ack``             out ``ack_q``                     ``u_regs``   (1189.8, 2536.4)     21.930   21.930
-``reg_rdata[31:0]``     out ``rdata_q[*]``                ``u_regs``   x 1136.4 to 1230.7,  20.847   20.847
+``reg_ack``             out ``ack_q``                     ``u_regs``   (1189.8, 2536.4)     21.911   21.911
+``reg_rdata[31:0]``     out ``rdata_q[*]``                ``u_regs``   x 1136.4 to 1230.7,  20.835   20.835
                                                                        y 2101.2 to 2528.2
 ======================= === ============================= ============ ==================== ======== ========
 
-``fill_valid`` into ``u_tiles.u_fill.queue_word[0]`` is the worst port path
+``fill_valid`` into ``u_tiles.u_fill.fill_ready`` is the worst port path
 at both grades. The 128 data registers of the fill queues take
 ``fill_data`` straight from the port and are held near the fill pins by a
 placement region, so their centres lie 29 to 110 um from the north edge.
@@ -426,7 +430,7 @@ SRAM chip selects          In use                            Held inactive
 
 The chains are listed below. Chains 0 to 6 run on ``core_clk`` and chain 7
 on ``reg_clk``, and no chain crosses clocks. The lengths were counted on the
-sign-off netlist of run 019 by following each ``scan_in`` through the flops'
+sign-off netlist of run 021 by following each ``scan_in`` through the flops'
 scan inputs and outputs and the buffers and inverters between them, and they
 agree with the stitch log and the placed-design check. Together the chains
 hold all 5,721 registers of the block, the validity flop of the pixel floor
@@ -453,18 +457,19 @@ Chain 7 sets the length of a load, 1,071 shift cycles or 42.84 us.
 458 nets. It has one input budget, 16.0 ns against ``core_clk``. Its 1,071
 pins on chain 7 are timed from that launch into ``reg_clk``, setup and hold,
 because in ``shift`` both clocks come from the tester at 40 ns. The figures
-of run 019 (``build/cons/scan_enable``) are listed below, the worst over all
+of run 021 (``build/cons/scan_enable``) are listed below, the worst over all
 pins. The data transition limit is 1.0 ns.
 
 ============== ============ ========== ============ =====================================================
 Corner         Setup (ns)   Hold (ns)  Slew (ns)    Worst pins
 ============== ============ ========== ============ =====================================================
-ss_100C_1v60   +18.287      +0.444     0.547        Setup ``u_pass.stage1_data[103]``, hold
+ss_100C_1v60   +18.431      +0.438     0.536        Setup ``u_regs.current[61]``, hold
                                                     ``u_proj.u_fold.operand_pose[3]``, slew
-                                                    ``u_proj.u_fold.folded[2][13]``
-tt_025C_1v80   +20.908      +0.422     0.330        Setup ``u_regs.current[61]``, hold
-                                                    ``u_regs.shadow_q[457]``, slew as at ss
-ff_n40C_1v95   +21.802      +0.269     0.273        As at tt
+                                                    ``u_walker.e[13]``
+tt_025C_1v80   +20.891      +0.436     0.324        Setup and slew as at ss, hold
+                                                    ``u_regs.shadow_q[95]``
+ff_n40C_1v95   +21.790      +0.281     0.268        Setup and slew as at ss, hold
+                                                    ``u_regs.shadow_q[457]``
 ============== ============ ========== ============ =====================================================
 
 In mode ``func`` the sign-off holds ``scan_en`` at 0, and both functional SDC
@@ -479,25 +484,25 @@ activity came from a zero-delay simulation of the netlist running the
 descent sequence of ``doc/interface.rst`` section 6.3 at the grade's own
 period: 90,389 ``core_clk`` cycles in 1.130 ms at 12.5 ns, and 1.005 ms at
 the 11.112 ns that the testbench runs for the 90 MHz grade. Glitch power is
-left out. The results of run 019 are listed below.
+left out. The results of run 021 are listed below.
 
 ================================== ========== ========== ====================================
 Part                               80 MHz     90 MHz     Note
                                    (mW)       (mW)
 ================================== ========== ========== ====================================
-Clock trees                        11.7       13.1
-Registers                          15.6       17.5
-Combinational logic                24.2       27.2
+Clock trees                        11.6       13.0
+Registers                          15.6       17.4
+Combinational logic                23.9       26.9
 SRAMs                              83.2       87.4       Estimate, 33.2 and 37.4 mW from
                                                          their Liberty views and 5 mW each
                                                          from the sign-off limits
-Total                              134.6      145.0      Estimate, 152.1 uJ and 145.7 uJ
+Total                              134.3      144.7      Estimate, 151.8 uJ and 145.4 uJ
                                                          over the run
 ================================== ========== ========== ====================================
 
-Of the 84.6 mW (80 MHz) and 95.0 mW (90 MHz) that the Liberty views give,
-57.1 and 64.1 mW are internal, 27.4 and 30.8 mW switching, and 0.11 mW
-leakage at both. At 1.80 V the totals are about 75 mA and 81 mA. Power at
+Of the 84.3 mW (80 MHz) and 94.7 mW (90 MHz) that the Liberty views give,
+57.0 and 64.0 mW are internal, 27.2 and 30.6 mW switching, and 0.11 mW
+leakage at both. At 1.80 V the totals are about 75 mA and 80 mA. Power at
 ss_100C_1v60 and ff_n40C_1v95 was not computed, and no figure is given for
 them.
 
@@ -517,77 +522,87 @@ ff_n40C_1v95   1.05 / 0.95  1.05 / 0.95  1.10 / 0.90
 ============== ============ ============ ===========================
 
 Setup and hold close under these derates in both modes, at every corner and
-at both grades. The worst slacks of run 019 are listed below, in ns. Hold
+at both grades. The worst slacks of run 021 are listed below, in ns. Hold
 and mode ``shift`` do not depend on the core period, so their figures are
-the same at both grades. The worst setup path at ss in mode ``func``, at
-both grades, runs from ``u_regs.shadow_q[397]`` to
-``u_proj.p1_term_z[20]``.
+the same at both grades. At 90 MHz the worst setup path at ss in mode
+``func`` runs from ``u_regs.shadow_q[405]`` to ``u_proj.p1_term_z[20]``. At
+80 MHz it runs from read port 1 of bank 4
+(``u_tiles.g_bank[4].u_bank.u_macro``, launched on the falling edge) to
+``u_resampler.window[0][21]``, so that figure is an estimate, and the path
+from ``u_regs.shadow_q[405]`` follows at +1.590 ns.
 
 ====== ============== ============= ============= ==========
 Mode   Corner         Setup 80 MHz  Setup 90 MHz  Hold
 ====== ============== ============= ============= ==========
-func   ss_100C_1v60   +1.625        +0.236        +0.298
-func   tt_025C_1v80   +3.683        +2.685        +0.207
-func   ff_n40C_1v95   +4.399        +3.132        +0.092
-shift  ss_100C_1v60   +14.496       +14.496       +0.298
-shift  tt_025C_1v80   +17.433       +17.433       +0.207
-shift  ff_n40C_1v95   +18.149       +18.149       +0.092
+func   ss_100C_1v60   +1.543        +0.201        +0.297
+func   tt_025C_1v80   +3.603        +2.694        +0.189
+func   ff_n40C_1v95   +4.341        +3.138        +0.089
+shift  ss_100C_1v60   +14.496       +14.496       +0.297
+shift  tt_025C_1v80   +17.353       +17.353       +0.189
+shift  ff_n40C_1v95   +18.091       +18.091       +0.089
 ====== ============== ============= ============= ==========
 
 Hold was repaired at each corner with that corner's own derates. Repair
-added 879 cells (4,166.5 um2) and resized 66, and none of them lies on a
-path within 0.5 ns of the worst setup slack at 90 MHz (1,945 paths to 248
+added 1,163 cells (5,298.8 um2) and resized 70, and none of them lies on a
+path within 0.5 ns of the worst setup slack at 90 MHz (2,177 paths to 231
 endpoints, ``build/cons/hold_cells.log``).
 
 The grade also asks for every clock trunk net, from each root up to the
 inputs of the last buffer level, to be routed on met3 and met4 at double
-the default width and spacing (0.6 um and 0.6 um). In run 019 every trunk
-net carries this rule (``clock_trunk``), but the rule is not fully met. The
-project's clock trunk check on the routed DEF fails
-(``build/cons/check_clock_trunk.log``), because four trunk nets keep nine
-pieces of wire off the rule. Its result is listed below.
+the default width and spacing (0.6 um and 0.6 um). In run 021 all 269 trunk
+nets carry this rule (``clock_trunk``), and the project's clock trunk check
+on the routed DEF passes (``build/cons/check_clock_trunk.log``). Its result
+is listed below.
 
 ============================== ==============================================
-Item                           Run 019
+Item                           Run 021
 ============================== ==============================================
 Trunk nets checked             269 (618 leaf nets aside)
 Carrying ``clock_trunk``       269
-Nets with wire off the rule    4
-Segments checked               5,758, over 79.1 mm of wire
-Pin-access stubs left out      2,532
-Items off the rule             9
+Nets with wire off the rule    0
+Segments checked               5,618, over 77.9 mm of wire
+Pin-access stubs left out      2,503
+Items off the rule             0
 Unrouted                       0
-Check                          FAIL
+Check                          PASS
 ============================== ==============================================
 
 A stub is a wire that lies wholly within 3 um of one of the net's own pins.
 Each trunk net leaves the pins of its buffers on met1 and met2 at the default
 width before it reaches met3 and met4, so the stubs are not held to the
-rule. The nine pieces lie beside clock-cell pins, just beyond that reach,
-where detailed route narrowed the wire or jogged on met2 to reach the pin.
-They are listed below.
+rule.
+
+Once the tree is built, each tree cell on a trunk net is mirrored where that
+turns its input pin toward its driver and its output pin toward its loads
+(366 cells at the tree stage and 1 after global route). Detailed route then
+left 2 trunk nets with 4 pieces off the rule, and trunk repair mended both
+by mirroring one clock buffer of each, after which no trunk net was off the
+rule (``build/flow/reports/droute_trunks.rpt``). The two nets are listed
+below.
 
 ============================ ====== ======================================= ===========================
-Net                          Pieces Fault                                   Place (um)
+Net                          Pieces Place (um)                              Buffer mirrored
 ============================ ====== ======================================= ===========================
-``clknet_7_3_0_core_clk``    5      0.3 um wide, three on met4 and two on   x 1451.4 to 1456.1,
-                                    met3                                    y 1721.3 to 1725.7
-``clknet_0__00262_``         2      0.3 um wide on met3                     (1134.8, 1697.7)
-``clknet_0__00268_``         1      0.3 um wide on met3, 3.75 um long       (915.1, 2325.9)
-``clknet_3_1_0_core_clk``    1      3.74 um long on met2                    (1175.1, 574.4)
+``clknet_leaf_4_core_clk``   2      x 1148.16 to 1148.54,                   ``clkbuf_leaf_4_core_clk``
+                                    y 1683.87 to 1684.60
+``clknet_2_2__f__00266_``    2      x 1283.86 to 1284.24,                   ``clkbuf_leaf_11__00266_``
+                                    y 1917.79 to 1918.52
 ============================ ====== ======================================= ===========================
 
-The ECO stage lists these nets and no longer routes them again, because in
-run 018 each round of rerouting moved the tapers to other trunks
-(``runs/018_placement.rst``). The item stays open in ``signoff/pending``. The sign-off's own routing check holds
-nets with a non-default rule to the LEF's spacing, not to the rule's, so it
-passes them, and the double spacing is verified by the trunk check alone.
+The ECO stage lists any trunk net still off the rule, and in run 021 it
+listed none. The trunk check reads the non-default rule of each piece, its
+width and the rule's spacing, and does not measure the drawn distance from a
+trunk to its neighbouring wires. The router writes any piece where it could
+not keep the rule's spacing as a taper at the default width, which the check
+counts as narrower than the rule. The sign-off's own routing check holds
+nets with a non-default rule to the LEF's spacing, not to the rule's, so the
+double spacing is not measured on the drawn layout by either check.
 
 10 Spare cells
 ==============
 
 A field of 384 spare cells in 24 groups of 16, with 72 tie cells, serves a
-metal-only change after tape-out. In release 2.0 every spare cell and every
+metal-only change after tape-out. In run 021 every spare cell and every
 tie cell is free. The contents of each group are listed below, with the
 index N that each cell carries in its name.
 
@@ -624,7 +639,7 @@ likely, as ``build/flow/logs/place.log`` records. Group 07 stands at the
 centre of the output packer's cells, and group 22 at the centre of the
 register file's read data registers. The flop of group 22 is on a leaf net of the ``reg_clk`` tree,
 and the other 23 spare flops are on leaf nets of the ``core_clk`` tree. The
-extents of the groups in the DEF of run 019 are listed below, in um.
+extents of the groups in the DEF of run 021 are listed below, in um.
 
 ======= ====================== ====================== ===============================
 Group   x                      y                      Note
@@ -648,7 +663,7 @@ Group   x                      y                      Note
 16      828.46 to 887.34       1939.36 to 1944.80
 17      984.86 to 1039.60      1936.64 to 1944.80
 18      1139.42 to 1195.54     1936.64 to 1944.80
-19      1292.14 to 1345.04     1936.64 to 1944.80
+19      1291.68 to 1345.04     1936.64 to 1944.80
 20      829.84 to 885.04       2360.96 to 2366.40
 21      984.86 to 1038.68      2358.24 to 2366.40
 22      1179.90 to 1233.72     2290.24 to 2298.40     At the read data registers,
@@ -669,7 +684,7 @@ terrain in any case.
 ===================================
 
 The hand-off views are written by ``make views`` from the database after the
-ECO and antenna stages, before the sign-off runs. In run 019 the antenna
+ECO and antenna stages, before the sign-off runs. In run 021 the antenna
 stage found no failing pin and added no repeater. Layout, abstract and
 netlists carry no parasitics. The SPEF of each corner is extracted the way
 the sign-off extracts it. ``openroad`` reads the routed DEF with the cell and
@@ -698,52 +713,55 @@ View                            Source                                  Reason
 =============================== ======================================= ==========================================
 
 Release 1.0 took the SPEF from the router's own extraction, which gave 5.6%
-more capacitance than the sign-off's at ss_100C_1v60. In run 019 both SPEF
-sets hold the same 44,584 nets by the same names, and the hand-off files
+more capacitance than the sign-off's at ss_100C_1v60. In run 021 both SPEF
+sets hold the same 44,867 nets by the same names, and the hand-off files
 equal the sign-off's line for line but for the date in the header. The total
 capacitance of each is listed below.
 
 ============== ================= ================= =========
 Corner         Hand-off (pF)     Sign-off (pF)     Ratio
 ============== ================= ================= =========
-ss_100C_1v60   522.89            522.89            1.000
-tt_025C_1v80   479.56            479.56            1.000
-ff_n40C_1v95   433.08            433.08            1.000
+ss_100C_1v60   521.90            521.90            1.000
+tt_025C_1v80   478.52            478.52            1.000
+ff_n40C_1v95   432.33            432.33            1.000
 ============== ================= ================= =========
 
-The reference pin of the ``core_clk`` budgets in the hand-off SDC is the one
-that the sign-off picks at ss_100C_1v60 (``u_proj.d1_y[11]``). That of the
-``reg_clk`` budgets differs (``u_regs.holding_q[307]`` against
-``u_regs.holding_q[316]``), and the port slacks at ss agree within 0.3 ps.
-The sign-off picks its reference pins again at each corner, while the
-hand-off SDC keeps those of ss, so the port slacks of the views differ from
-the sign-off's by up to 23 ps at tt and 27 ps at ff, at either grade. The
-worst slacks of the views against the sign-off, as ``make check-views`` gave
-them for run 019 with each corner's own derates, are listed below.
+The reference pins of the hand-off SDC differ from those that the sign-off
+picks at ss_100C_1v60, ``u_walker.e[93]`` against ``u_walker.e_row[90]``
+for the ``core_clk`` budgets and ``u_regs.holding_q[78]`` against
+``u_regs.holding_q[380]`` for the ``reg_clk`` budgets, and the port slacks at
+ss agree within 0.2 ps. The sign-off picks its reference pins again at each
+corner, while the hand-off SDC keeps those of ss, so the port slacks of the
+views differ from the sign-off's by up to 18 ps at tt and 22 ps at ff, at
+either grade. The worst slacks of the views against the sign-off, as
+``make check-views`` gave them for run 021 with each corner's own derates,
+are listed below.
 
 =========================================== ======== =========== =========== ==========
 Figure (mode ``func``)                      Grade    Views (ns)  Sign-off    Difference
 =========================================== ======== =========== =========== ==========
-Worst setup slack, ss_100C_1v60             80 MHz   +1.625      +1.625      0.000
-Worst hold slack, ss_100C_1v60              80 MHz   +0.298      +0.298      0.000
-Worst setup slack, ff_n40C_1v95             80 MHz   +4.399      +4.399      0.000
-Worst hold slack, ff_n40C_1v95              80 MHz   +0.092      +0.092      0.000
-Worst setup slack, ss_100C_1v60             90 MHz   +0.236      +0.236      0.000
-Worst hold slack, ss_100C_1v60              90 MHz   +0.298      +0.298      0.000
-Worst setup slack, ff_n40C_1v95             90 MHz   +3.159      +3.132      +0.027
-Worst hold slack, ff_n40C_1v95              90 MHz   +0.092      +0.092      0.000
+Worst setup slack, ss_100C_1v60             80 MHz   +1.543      +1.543      0.000
+Worst hold slack, ss_100C_1v60              80 MHz   +0.297      +0.297      0.000
+Worst setup slack, ff_n40C_1v95             80 MHz   +4.341      +4.341      0.000
+Worst hold slack, ff_n40C_1v95              80 MHz   +0.088      +0.089      -0.001
+Worst setup slack, ss_100C_1v60             90 MHz   +0.201      +0.201      0.000
+Worst hold slack, ss_100C_1v60              90 MHz   +0.297      +0.297      0.000
+Worst setup slack, ff_n40C_1v95             90 MHz   +3.160      +3.138      +0.022
+Worst hold slack, ff_n40C_1v95              90 MHz   +0.088      +0.089      -0.001
 =========================================== ======== =========== =========== ==========
 
 At 90 MHz the worst setup path at tt and ff is a pass-through input
-(``trk_in_data[25]`` into ``u_pass.stage1_data[25]`` at ff), whose budget
-counts from the reference pin of ss, so the views are 27 ps optimistic for
-setup at ff (23 ps at tt). At 80 MHz the worst paths are internal and agree
-exactly. With the slow corner's derates that the SDC files carry, the views
-read lower than the sign-off at tt and ff (at ff_n40C_1v95 and 80 MHz, setup
-+4.217 ns and hold +0.008 ns), which is why section 1 asks a chip team to
-replace those lines. Each Liberty model reproduces the
-flat timing of its own SPEF within 11 ps at every port checked. A chip team
+(``trk_in_data[25]`` into ``u_pass.stage1_data[25]``), whose budget counts
+from the reference pin of ss, so the views are 22 ps optimistic for setup at
+ff (18 ps at tt). At 80 MHz the worst setup paths are internal and agree
+exactly. The worst hold path at tt and ff runs from ``reg_req`` into
+``u_regs.ack_q`` at both grades, and the views read it up to 1 ps lower
+than the sign-off. With the slow corner's derates that the SDC files carry,
+the views read lower than the sign-off at tt and ff (at ff_n40C_1v95 and 80
+MHz, setup +4.157 ns and hold +0.019 ns), which is why section 1 asks a chip
+team to replace those lines. Each Liberty model reproduces the flat timing
+of its own SPEF within 10.3 ps at every port checked. A chip team
 that times the block flat should read the hand-off SPEF with the hand-off
 SDC of its grade, so that its figures agree with the models. The sign-off's
-own SPEF of run 019 is written with the sign-off output of each grade
+own SPEF of run 021 is written with the sign-off output of each grade
 (``parasitics/CORNER.spef``).

@@ -544,7 +544,7 @@ A port path sees the period less the external delay and the uncertainty,
 counted from the mean clock arrival at the registers. The budgets of the
 ports and of the paths of the plan are listed below at both periods, with
 the worst slack of each at 11.111 ns on the layout of release 1.1 (run 016)
-and on that of release 2.0 (run 019). Each slack comes from a timer session
+and on the first layout of release 2.0 (run 019). Each slack comes from a timer session
 on that run's sign-off netlist and parasitics, mode ``func``,
 ss_100C_1v60.
 
