@@ -30,7 +30,9 @@ that run. Every project check of the run passed as well, the clock trunk
 check among them (section 9). Release 2.0 was first released as commit
 ``4917f06``, whose release run (run 020) rebuilt the layout of run 019 from
 a clean checkout with the same figures and passed ``signoff run --release``
-at both grades. No release has been made from the sources of run 021.
+at both grades. Release 2.0 was then made again as commit ``5ee1ffd``
+(run 022), which rebuilt the layout of run 021 from a clean checkout with the
+same figures and passed ``signoff run --release`` at both grades.
 Timing, power and IR figures that involve the SRAMs are estimates, because
 the SRAMs have a typical view only.
 

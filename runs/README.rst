@@ -16,7 +16,7 @@ extracted parasitics from detailed route on. Sign-off's own slacks are in
 the records. Overflow counts the gcells above the adjusted capacity, none
 of them short of physical tracks, and area is the standard-cell area. DRC
 is the router's count after detailed route, and the sign-off deck's count
-for runs 007, 009, 011 to 016 and 018 to 021. Runs 015 and 016 change
+for runs 007, 009, 011 to 016 and 018 to 022. Runs 015 and 016 change
 the routed 1.0 database on its spare cells and route only the changed nets,
 so they have no global route of their own and no overflow figure. From run 017 on,
 the flow times the core clock at 11.111 ns, so its WNS is that of the 90 MHz
@@ -55,6 +55,7 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 019 fill queue           1bdf340    signoff    0.085     0.00      0.103     8         0      433,832
 020 release 2.0          4917f06    release    0.085     0.00      0.103     8         0      433,832
 021 trunk cells           9d01d39    signoff    0.002     0.00      0.111     8         0      431,055
+022 release 2.0          5ee1ffd    release    0.002     0.00      0.111     8         0      431,055
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
