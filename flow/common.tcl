@@ -560,14 +560,22 @@ proc buffer_bare_inputs {} {
 # Extraction
 # ------------------------------------------------------------------------------
 
-# Each timing corner takes the kit's rules of its own RC corner. The files are
-# kept for the stages and views that read them.
+set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+
+# Each timing corner takes the kit's rules of its own RC corner. The stages
+# time on the sign-off's extraction, run on a DEF of the database, because the
+# router's own extractor read 5.3% more capacitance at ss on release 2.0 and
+# put the ten worst setup paths 0.17 to 0.25 ns below sign-off (run 024). The
+# files are kept for the stages and views that read them.
 proc extract_corners {dir {corners {slow fast}}} {
     file mkdir $dir
+    set def $dir/$::design_top.def
+    write_def $def
     foreach corner $corners {
-        extract_parasitics -ext_model_file $::rc_rules_dir/$::rc_rules($corner)
-        write_spef $dir/$::design_top.$corner.spef
+        exec env VIEW_DEF=$def VIEW_CORNER=$corner VIEW_SPEF=$dir/$::design_top.$corner.spef \
+            {*}$::extract_command -threads $::env(THREADS) $::extract_script > $dir/extract_$corner.log 2>@1
     }
+    file delete $def
     foreach corner $corners {
         read_spef -corner $corner $dir/$::design_top.$corner.spef
     }

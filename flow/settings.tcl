@@ -172,5 +172,8 @@ set rc_rules(slow)      rules.openrcx.sky130A.max.calibre
 set rc_rules(typical)   rules.openrcx.sky130A.nom.calibre
 set rc_rules(fast)      rules.openrcx.sky130A.min.calibre
 
-# Ohms per cut (mcon, via, via2, via3, via4) for the hand-off extraction
+# Ohms per cut (mcon, via, via2, via3, via4) for the sign-off's extraction
 set cut_resistance      {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# Command that runs the sign-off's extraction for the stages' own timing
+set extract_command     {openroad -exit -no_init -no_splash}
