@@ -137,22 +137,28 @@ check-clock-trunk:
 	grep -E "^(PASS|FAIL)|^  |rror" $(CONS_DIR)/check_clock_trunk.log; \
 	exit $$status
 
-# Two copies of the routed DEF: one with the non-default rule taken off every
-# net, so that the trunks read at the default width, and one whose trunk rule
-# keeps the double width at the default spacing. The check must fail on both.
+# Three copies of the routed DEF: one with the non-default rule taken off
+# every net, so that the trunks read at the default width, one whose trunk
+# rule keeps the double width at the default spacing, and one with a met4
+# trunk segment moved to 0.3 um from a supply strap. The check must fail on
+# all three, and name the moved segment.
 check-clock-trunk-selftest:
 	@mkdir -p $(CONS_DIR)/selftest
 	sed -e 's/ + NONDEFAULTRULE [^ ;]*//' $(ROUTED_DEF) > $(CONS_DIR)/selftest/routed_broken.def
 	sed -e '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/s/ SPACING 600/ SPACING 300/' $(ROUTED_DEF) \
 	  > $(CONS_DIR)/selftest/routed_tight.def
-	@for kind in broken tight; do \
+	python3 scripts/move_trunk_segment.py --def $(ROUTED_DEF) --out $(CONS_DIR)/selftest/routed_close.def \
+	  --expect $(CONS_DIR)/selftest/routed_close.expect
+	@for kind in broken tight close; do \
 	  ! diff -q $(ROUTED_DEF) $(CONS_DIR)/selftest/routed_$$kind.def > /dev/null || exit 1; \
 	  if $(CHECK_LEFS) ROUTED_DEF=$(CONS_DIR)/selftest/routed_$$kind.def \
 	      $(CHECK_PNR) scripts/check_clock_trunk.tcl > $(CONS_DIR)/selftest/check_clock_trunk_$$kind.log 2>&1; then \
 	    echo "check-clock-trunk-selftest: the $$kind DEF passed"; exit 1; fi; \
 	  grep -E "^FAIL" $(CONS_DIR)/selftest/check_clock_trunk_$$kind.log || exit 1; \
 	done
-	@echo "check-clock-trunk-selftest: the broken and tight DEFs fail as they should"
+	@grep -F -f $(CONS_DIR)/selftest/routed_close.expect $(CONS_DIR)/selftest/check_clock_trunk_close.log \
+	  || { echo "check-clock-trunk-selftest: the moved segment is not named"; exit 1; }
+	@echo "check-clock-trunk-selftest: the broken, tight and close DEFs fail as they should"
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew, every mode and corner
