@@ -616,6 +616,17 @@ and after repair are written to ``build/flow/reports/droute_trunks.rpt``. In run
 of ``core_clk`` is 0.26 ns at the slow corner and the SRAM clock pins lie
 0.14 ns before to 0.05 ns after the register mean.
 
+The trunk check reads the routed DEF and finds the trunk nets by walking
+each tree from its clock port. Wire within 3 um of a net's own pins is left
+out, because trunks reach their buffer pins through met1 and met2. Every
+other piece must lie on met3 or met4 at 0.6 um width under a rule of 0.6 um
+spacing. The check also measures the drawn distance from each such segment
+to the nearest shape of another net on the same layer, which may be a wire,
+via or patch, a supply strap with its fill and vias, or a pin. It fails
+where that distance is under twice the layer spacing of the technology LEF.
+In run 025 the least distance is 0.600 um on both layers. Macro obstructions
+are not measured.
+
 9.3 Exceptions
 --------------
 
