@@ -1,0 +1,172 @@
+.. ==========================================================================
+.. power.rst : workload power and the SRAM port clocks
+.. ==========================================================================
+
+=========================================
+orw_engine power
+=========================================
+
+1 Workload power of release 2.0
+===============================
+
+The sign-off computes power at tt_025C_1v80 in mode ``func`` from the
+activity of the testbench's workload (four descent starts, 90,101 cycles
+from the first request to the last beat) on the routed netlist, and adds
+5 mW for each SRAM. The Liberty part of that figure is split by kind below,
+from the instance table of the sign-off runs of release 2.0 (run 022).
+
+=============================  ===========  ===========
+Kind                           80 MHz (mW)  90 MHz (mW)
+=============================  ===========  ===========
+SRAM views                     33.2         37.4
+Combinational logic            23.5         26.5
+Registers                      15.7         17.6
+Clock tree                     11.5         13.0
+Hold-repair cells              0.3          0.3
+Clock gates (15)               0.1          0.1
+Liberty total                  84.3         94.7
+SRAM adder, 10 x 5 mW          50.0         50.0
+Sign-off figure                134.3        144.7
+=============================  ===========  ===========
+
+The registers' share by unit at 80 MHz is given in the next table. The
+table by unit and kind, with the combinational logic traced to the units it
+feeds, the clock pins of the registers apart from their data, and the
+figures at ss_100C_1v60 and ff_n40C_1v95, is in run 023.
+
+==============  ==============  ================
+Unit            Registers (mW)  SRAM views (mW)
+==============  ==============  ================
+u_resampler     3.49            \-
+u_tiles         2.96            24.26
+u_proj          2.77            \-
+u_height        2.14            8.98
+u_pass          1.34            \-
+u_out           1.20            \-
+u_walker        0.91            \-
+u_regs          0.68            \-
+==============  ==============  ================
+
+2 SRAM power
+============
+
+The SRAM views charge a fixed energy on each edge of each port's clock,
+with every value of the chip select and write enable alike: 9.39 pJ an
+edge on a port of a 1 KB bank and 13.81 pJ on a port of a 2 KB terrain
+memory. At 80 MHz a port therefore costs 1.50 mW and 2.21 mW whether it is
+selected or not, and the SRAMs are the largest single kind in the table.
+Only a port clock that does not toggle saves any of it.
+
+The workload selects the ports most of the time, and most of those reads
+return the word that the same port read last. The counts below come from
+the RTL run of the workload (90,390 cycles from reset to the end of the
+run, of which 90,101 lie between the first request and the last beat), with
+a probe bound to the two wrappers. A repeat is a read of the word that the
+port read last, with no write to the memory in between, and is given as a
+share of the port's reads.
+
+==================  ===============  ===============  =======================
+Port                Selected         Writes           Repeated reads
+==================  ===============  ===============  =======================
+H0/H1 port 0        74,240 (82.1%)   512              62,400 (84.6%)
+H0/H1 port 1        73,728 (81.6%)   \-               63,168 (85.7%)
+Bank 0 port 0       88,087 (97.5%)   14,336           42,691 (57.9%)
+Bank 0 port 1       83,735 (92.6%)   \-               49,386 (59.0%)
+==================  ===============  ===============  =======================
+
+The terrain ports repeat because the grid walk advances the terrain
+position by a fraction of a post each cell, so a post pair serves many
+cells. The bank ports repeat because consecutive windows overlap, and a
+bank holds every eighth column of a window, so its word changes about once
+in two cells.
+
+3 SRAM port clocks
+==================
+
+Each SRAM port gets its own ``orw_clock_gate`` in the wrapper. A port's
+clock runs only in a cycle in which the port must read a new word or write.
+The chip selects, write enables and addresses are those of release 2.0, so
+every read or write that reaches a macro is one that 2.0 makes. A macro's
+read data is valid for one cycle only, so a read that is left out takes its
+data from a register that was loaded when the earlier read returned, never
+from the stopped port.
+
+The terrain memories are read at whole post positions. All four ports keep
+their clocks stopped when the cell's post position (``ui`` and ``vi``)
+equals that of the read returning in the same cycle, or that of the posts
+in the capture register ``captured_posts``, which now loads only when a
+read returns. The clocks follow ``w_cell`` rather than the read itself,
+which needs ``advance``, so a stalled cell may clock the ports without a
+read. Such an edge returns nothing and changes no register.
+
+Each bank port has a word-held flag and an 8-bit word register. A read sets
+the flag, and the word register loads when the read returns. A write to
+the bank, a change of the slot table and test mode clear both flags of the
+bank. A port keeps its clock stopped when its flag is set and the window
+tiles, their crossing flags and the bank's row and column sums equal those
+of the last warp cycle. The tiles and the slot table select the slot, and
+the sums give the rest of the address, so equal inputs give the address of
+the held word. The comparison uses these inputs rather than the address
+itself, so that no gate enable waits for the tile lookup or the bank grant.
+
+=================  ===============================================  ===========================================
+Memory             Clock enable of a port                           Compared with the last read
+=================  ===============================================  ===========================================
+H0, H1 port 0      ``w_cell`` and a new post position, or           post column and row (``ui``, ``vi``)
+                   ``terrain_write``
+H0, H1 port 1      ``w_cell`` and a new post position               the same
+Bank port 0        ``fill_request``, or ``warp_request`` and not    window tiles, crossing flags, lower row
+                   held                                             sum, column sum
+Bank port 1        ``warp_request`` and not held                    the same, with the upper row sum
+=================  ===============================================  ===========================================
+
+The RTL run of the workload gives the port clock edges below, against
+90,390 edges of each port in release 2.0.
+
+=================  ===============  ===============
+Memory             Port 0 edges     Port 1 edges
+=================  ===============  ===============
+H0, H1 (each)      25,310 (28.0%)   24,798 (27.4%)
+Banks (mean)       60,454 (66.9%)   37,243 (41.2%)
+=================  ===============  ===============
+
+The Liberty energy of the edges left out is 6.4 mW at 80 MHz in the two
+terrain memories and 11.0 mW in the eight banks, 17.4 mW in all. The gates,
+flags, comparators and word registers add 20 clock gates and about 320
+registers, which take back part of it. The measured figures are in
+section 5.
+
+4 Levers not taken
+==================
+
+The other levers were weighed against the table in section 1:
+
+- Clock gates on the resampler, tile manager, packer and pass-through
+  registers. The workload keeps the pipeline busy in 82% of its cycles, so
+  gates on the valid bits would stop these clocks in at most 18% of them,
+  about 1 to 2 mW of the 27 mW of registers and tree. They would also add
+  gated branches to the tree at 90 MHz. They are not needed for the goal.
+- Operand isolation. The multipliers of the height, projection and
+  resampler stages sit behind registers that hold their operands while
+  their stage waits, so idle cycles switch little.
+- Hold-repair cells. They draw 0.3 mW, so their count is a matter of area
+  and routing, not of power. Their classes are counted in run 023.
+- The clock tree. Its 11.5 mW feed 5,800 registers whose clock pins are not
+  changed here. The trunk rule and the clock-pin slew limit stay as they
+  are.
+
+5 Results
+=========
+
+Measured figures follow in this section.
+
+6 Design review
+===============
+
+The change was taken through the cases of the design review before its
+RTL was committed: a gate enable on the one-cycle tile lookup, grant and
+address path at 11.111 ns, backpressure from ``pix_ready`` in each cycle
+of a beat, a frame start, each reset alone and in mid-traffic with a gate
+closed, scan shift and capture with every gate open, the SRAM data that
+return after the falling edge, and the pass-through bus under a gate. The
+findings and the tests that cover them are in the design review, section 3.
