@@ -5,6 +5,7 @@
     "rtl/orw_sync.sv",
     "rtl/orw_reset_sync.sv",
     "rtl/orw_clock_gate.sv",
+    "rtl/orw_sram_clocks.sv",
     "rtl/orw_sram_1024x8.sv",
     "rtl/orw_sram_512x32.sv",
     "rtl/orw_regs.sv",

@@ -115,6 +115,11 @@ in one cycle. A 2 x 2 neighbourhood needs word ui / 2 on port 1 and word
 ui1 / 2 on port 0 of each memory, at row vi / 2 of the memory that holds
 row vi and row vi1 / 2 of the other, with ui1 and vi1 clamped as in 5.1.
 
+The four terrain ports stop their clocks for a cell at the post position
+(ui, vi) of the read that returns in the same cycle, or of the posts in the
+capture register, which loads only when a read returns. Terrain writes and
+test mode clear the held position.
+
 5 Datapath formats
 ==================
 
@@ -371,6 +376,9 @@ from that launch into ``reg_clk``, which in ``shift`` runs at the same 40 ns
 from the tester. There are eight
 mux-D scan chains, chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``.
 No chain crosses clocks, and no chain ends on a synchronizer's first stage.
+A core reset must follow scan test before function resumes, because a scan
+leaves arbitrary values in every pipeline register, the valid bits and the
+SRAM word registers and flags included.
 
 7.4 Long-life grade
 -------------------

@@ -71,30 +71,78 @@ module orw_height_interp (
   assign even_row = vi[0] ? vi1[4:1] : vi[4:1];
   assign odd_row  = vi[0] ? vi[4:1]  : vi1[4:1];
 
+  // Repeated posts
+  // A read at the post position of the read that returns in this cycle, or
+  // of the posts in the capture register, leaves the memory clocks stopped
+  // and takes its posts from that register in the next cycle. The macros'
+  // read data is valid for one cycle only, so nothing is read from a stopped
+  // port. The clocks follow w_cell rather than read, to keep advance off the
+  // gate enables.
+  logic       posts_same;
+  logic       memory_clock_enable;
+  logic       clocked;
+  logic       returned;
+  logic       arrived;
+  logic       posts_held;
+  logic [5:0] pending_ui;
+  logic [4:0] pending_vi;
+  logic [5:0] held_ui;
+  logic [4:0] held_vi;
+
+  assign arrived             = returned & clocked;
+  assign posts_same          = arrived ? (ui == pending_ui) & (vi == pending_vi)
+                                       : posts_held & (ui == held_ui) & (vi == held_vi);
+  assign memory_clock_enable = w_cell & ~posts_same;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      returned   <= 1'b0;
+      clocked    <= 1'b0;
+      posts_held <= 1'b0;
+    end else begin
+      returned   <= read;
+      clocked    <= memory_clock_enable;
+      posts_held <= ~(terrain_write | test_mode) & (posts_held | arrived);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pending_ui <= ui;
+    pending_vi <= vi;
+    if (arrived) begin
+      held_ui <= pending_ui;
+      held_vi <= pending_vi;
+    end
+  end
+
   orw_sram_512x32 u_h0 (
-    .clk          (core_clk),
-    .test_mode    (test_mode),
-    .port0_enable (read | terrain_write),
-    .port0_write  (terrain_write),
-    .port0_addr   (terrain_write ? terrain_address : {even_row, ui1[5:1]}),
-    .port0_wdata  (terrain_data[31:0]),
-    .port0_rdata  (even_right),
-    .port1_enable (read),
-    .port1_addr   ({even_row, ui[5:1]}),
-    .port1_rdata  (even_left)
+    .clk                (core_clk),
+    .test_mode          (test_mode),
+    .port0_clock_enable (memory_clock_enable | terrain_write),
+    .port0_enable       (read | terrain_write),
+    .port0_write        (terrain_write),
+    .port0_addr         (terrain_write ? terrain_address : {even_row, ui1[5:1]}),
+    .port0_wdata        (terrain_data[31:0]),
+    .port0_rdata        (even_right),
+    .port1_clock_enable (memory_clock_enable),
+    .port1_enable       (read),
+    .port1_addr         ({even_row, ui[5:1]}),
+    .port1_rdata        (even_left)
   );
 
   orw_sram_512x32 u_h1 (
-    .clk          (core_clk),
-    .test_mode    (test_mode),
-    .port0_enable (read | terrain_write),
-    .port0_write  (terrain_write),
-    .port0_addr   (terrain_write ? terrain_address : {odd_row, ui1[5:1]}),
-    .port0_wdata  (terrain_data[63:32]),
-    .port0_rdata  (odd_right),
-    .port1_enable (read),
-    .port1_addr   ({odd_row, ui[5:1]}),
-    .port1_rdata  (odd_left)
+    .clk                (core_clk),
+    .test_mode          (test_mode),
+    .port0_clock_enable (memory_clock_enable | terrain_write),
+    .port0_enable       (read | terrain_write),
+    .port0_write        (terrain_write),
+    .port0_addr         (terrain_write ? terrain_address : {odd_row, ui1[5:1]}),
+    .port0_wdata        (terrain_data[63:32]),
+    .port0_rdata        (odd_right),
+    .port1_clock_enable (memory_clock_enable),
+    .port1_enable       (read),
+    .port1_addr         ({odd_row, ui[5:1]}),
+    .port1_rdata        (odd_left)
   );
 
   // ----------------------------------------------------------------------------
@@ -150,7 +198,6 @@ module orw_height_interp (
   logic [63:0] read_posts;
   logic [63:0] captured_posts;
   logic [63:0] posts;
-  logic        returned;
 
   assign left_top     = h1_vi_odd  ? odd_left  : even_left;
   assign right_top    = h1_vi_odd  ? odd_right : even_right;
@@ -163,20 +210,14 @@ module orw_height_interp (
   assign read_posts[63:48] = h1_ui1_odd ? right_bottom[31:16] : right_bottom[15:0];
 
   // The capture register runs on the ungated clock and takes the posts in the
-  // cycle they return. A stage H1 held by a stall reads them from here.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      returned <= 1'b0;
-    else
-      returned <= read;
-  end
-
+  // cycle they return. A stage H1 held by a stall, and a read at repeated
+  // posts, take them from here.
   always_ff @(posedge core_clk) begin
-    if (returned)
+    if (arrived)
       captured_posts <= read_posts;
   end
 
-  assign posts = returned ? read_posts : captured_posts;
+  assign posts = arrived ? read_posts : captured_posts;
 
   // ----------------------------------------------------------------------------
   // Stage H2
