@@ -93,6 +93,14 @@ H0, H1      ``sky130_sram_2kbyte_1rw1r_32x512_8`` Terrain patch, 64 x 32 posts
 
 In mode ``shift`` (``test_mode`` at 1) every chip select is held inactive.
 
+Each port has its own clock gate in the wrapper (``u_port0_gate`` and
+``u_port1_gate``), open in test mode. A port's clock runs only in a cycle
+in which the port writes or reads a word other than the one it read last.
+Read data is valid for one cycle only, so a read that is left out takes its
+word from a register loaded when the earlier read returned. Sections 4.2 and
+4.3 give the rule of each memory, and the power document gives the
+savings.
+
 4.2 Image banks
 ---------------
 
@@ -104,6 +112,11 @@ every bank. Banks (ox + 4oy + t) mod 8, t = 0 to 3, hold window rows 0 and 2
 at column t. The other four banks hold rows 1 and 3 at column
 (b - ox - 4(oy + 1)) mod 8. Port 1 reads rows 0 and 1, and port 0 reads rows
 2 and 3 (the warp's second read) or writes fill data.
+
+A bank port stops its clock for a warp read when its last read had the same
+window tiles, crossing flags and bank row and column sums, with no slot-table
+change and no write to the bank since. The word then comes from the port's
+8-bit word register.
 
 4.3 Terrain memories
 --------------------

@@ -224,6 +224,27 @@ module orw_tile_manager #(
 
   assign window_rotation = {t_ox[2] ^ t_oy[0], t_ox[1:0]};
 
+  // Repeated words
+  // A bank address follows from the window's tiles, the slot table and the
+  // bank's row and column sums. A port whose last read had the same tiles and
+  // sums, with no table change or bank write since, keeps its clock stopped,
+  // and the word comes from a register that took it when it returned. The
+  // macros' read data is valid for one cycle only, so nothing is read from a
+  // stopped port.
+  logic        table_change;
+  logic        tiles_same;
+  logic [13:0] last_tiles;
+  logic [13:0] window_tiles;
+
+  assign table_change = frame_new | issue | first_beat | fill_done;
+  assign window_tiles = {t_ox[10:5], t_oy[10:5], column_cross, row_cross};
+  assign tiles_same   = window_tiles == last_tiles;
+
+  always_ff @(posedge core_clk) begin
+    if (warp_request)
+      last_tiles <= window_tiles;
+  end
+
   // Bank b holds window column (b - ox - 4 oy) mod 8 of rows 0 and 2 when
   // that is below 4, else column - 4 of rows 1 and 3. Port 1 reads the upper
   // row and port 0 the lower one.
@@ -262,6 +283,55 @@ module orw_tile_manager #(
     assign warp_address1 = {slot1, row_sum1[4:0], column_sum[4:3]};
     assign warp_address0 = {slot0, row_sum0[4:0], column_sum[4:3]};
 
+    // Repeated words
+    logic [1:0] word_held;
+    logic [1:0] clocked;
+    logic [5:0] last_row_sum1;
+    logic [5:0] last_row_sum0;
+    logic [5:3] last_column_sum;
+    logic       column_same;
+    logic       port0_clock_enable;
+    logic       port1_clock_enable;
+    logic [7:0] macro_rdata0;
+    logic [7:0] macro_rdata1;
+    logic [7:0] held_word0;
+    logic [7:0] held_word1;
+
+    assign column_same        = tiles_same & (column_sum == last_column_sum);
+    assign port0_clock_enable = fill_request
+                              | (warp_request & ~(word_held[0] & column_same & (row_sum0 == last_row_sum0)));
+    assign port1_clock_enable = warp_request & ~(word_held[1] & column_same & (row_sum1 == last_row_sum1));
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        word_held <= '0;
+        clocked   <= '0;
+      end else begin
+        clocked <= {port1_clock_enable, port0_clock_enable & grant[1]};
+        if (table_change | grant[0] | test_mode) begin
+          word_held <= '0;
+        end else begin
+          word_held[0] <= (word_held[0] & ~port0_clock_enable) | (port0_clock_enable & grant[1]);
+          word_held[1] <= word_held[1] | port1_clock_enable;
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (warp_request) begin
+        last_row_sum1   <= row_sum1;
+        last_row_sum0   <= row_sum0;
+        last_column_sum <= column_sum;
+      end
+      if (clocked[0])
+        held_word0 <= macro_rdata0;
+      if (clocked[1])
+        held_word1 <= macro_rdata1;
+    end
+
+    assign bank_rdata0[8*bank +: 8] = clocked[0] ? macro_rdata0 : held_word0;
+    assign bank_rdata1[8*bank +: 8] = clocked[1] ? macro_rdata1 : held_word1;
+
     orw_bank_arbiter u_arbiter (
       .clk     (core_clk),
       .rst_n   (core_rst_n),
@@ -276,16 +346,18 @@ module orw_tile_manager #(
     assign port0_addr       = grant[0] ? write_address : warp_address0;
 
     orw_sram_1024x8 u_bank (
-      .clk          (core_clk),
-      .test_mode    (test_mode),
-      .port0_enable (port0_enable),
-      .port0_write  (grant[0]),
-      .port0_addr   (port0_addr),
-      .port0_wdata  (write_data[8*bank +: 8]),
-      .port0_rdata  (bank_rdata0[8*bank +: 8]),
-      .port1_enable (warp_request),
-      .port1_addr   (warp_address1),
-      .port1_rdata  (bank_rdata1[8*bank +: 8])
+      .clk                (core_clk),
+      .test_mode          (test_mode),
+      .port0_clock_enable (port0_clock_enable),
+      .port0_enable       (port0_enable),
+      .port0_write        (grant[0]),
+      .port0_addr         (port0_addr),
+      .port0_wdata        (write_data[8*bank +: 8]),
+      .port0_rdata        (macro_rdata0),
+      .port1_clock_enable (port1_clock_enable),
+      .port1_enable       (warp_request),
+      .port1_addr         (warp_address1),
+      .port1_rdata        (macro_rdata1)
     );
   end
 
