@@ -26,3 +26,13 @@ sdc  = ["constraints/orw_engine_shift.sdc"]
 synth = "build/flow/synth/orw_engine.v"
 def   = "build/flow/eco/orw_engine.def"
 gds   = "build/flow/eco/orw_engine.gds"
+
+# ------------------------------------------------------------------------------
+# Power goal
+# ------------------------------------------------------------------------------
+
+# The Liberty part of the workload power at least 10% below release 2.0's
+# 84.3 mW, plus the 50 mW that the limits add for the SRAMs.
+[[goal]]
+figure = "power_mw"
+max    = 125.9

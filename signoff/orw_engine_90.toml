@@ -37,3 +37,9 @@ gds   = "build/flow/eco/orw_engine.gds"
 # The workload run gives the activity at the grade's own core period.
 [power]
 workload = "test=workload +period_ns=11.111"
+
+# The Liberty part at least 10% below release 2.0's 94.7 mW, plus the 50 mW
+# that the limits add for the SRAMs.
+[[goal]]
+figure = "power_mw"
+max    = 135.2
