@@ -1,0 +1,87 @@
+# ==============================================================================
+# strict.mk : bench runs on strict SRAM models, and the extra benches
+# ==============================================================================
+
+STRICT_DIR    ?= build/strict
+STRICT_MODELS := $(wildcard tests/strict/*.v tests/strict/*.sv)
+STRICT_TESTS  ?= workload resident random review resets_core resets_both borders
+STRICT_RTL    ?= $(SIM_RTL)
+EXTRA_DIR     ?= build/extra
+EXTRA_CONFIG  := signoff/orw_engine_common.toml
+
+.PHONY: sim-strict sim-strict-selftest sim-extra
+
+# ------------------------------------------------------------------------------
+# Extra testbenches
+# ------------------------------------------------------------------------------
+
+# Each [[extra_bench]] of the sign-off configuration, as TOP:FILES:FOLDERS
+# with commas between the files and between the include folders.
+# EXTRA_TOPS=name keeps the benches of those tops alone.
+EXTRA_TOPS    ?=
+EXTRA_BENCHES  = $(shell python3 -c 'import sys, tomllib; \
+  benches = tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []); \
+  print(" ".join(":".join((bench["top"], ",".join(bench["files"]), ",".join(bench.get("inc", [])))) \
+                 for bench in benches if not sys.argv[2:] or bench["top"] in sys.argv[2:]))' \
+  $(EXTRA_CONFIG) $(EXTRA_TOPS))
+
+# The sim target builds and runs each of them in place of the main bench,
+# named after its top. An extra bench reads no plusargs, and includes its
+# shared file, which the build then also waits on. The clock that the strict
+# models compare with is the bench's own core_clk.
+ifneq ($(filter tests/extra/%,$(SIM_BENCH)),)
+$(SIM_PROGRAM): $(wildcard tests/extra/*.svh)
+endif
+
+# $(call extra_runs,FOLDER,MODELS,RTL) in a recipe that sets status. Finding
+# no bench fails, as does a configuration that cannot be read.
+define extra_runs
+	[ -n "$(EXTRA_BENCHES)" ] || { echo "no extra bench in $(EXTRA_CONFIG) for '$(EXTRA_TOPS)'"; status=1; }; \
+	for bench in $(EXTRA_BENCHES); do \
+	  top=$${bench%%:*}; rest=$${bench#*:}; files=$${rest%%:*}; folders=$${rest#*:}; \
+	  includes=$$(echo $$folders | tr ',' '\n' | sed '/^$$/d; s/^/-I/' | tr '\n' ' '); \
+	  $(MAKE) --no-print-directory sim SIM_DIR=$(1)/$$top SIM_MODELS="$(2)" SIM_RTL="$(3)" \
+	    SIM_BENCH_TOP=$$top SIM_BENCH="$$(echo $$files | tr ',' ' ')" TEST=$$top \
+	    VERILATOR="$(VERILATOR) $$includes -DSTRICT_CORE_CLK=$$top.core_clk" || status=1; \
+	done
+endef
+
+sim-extra:
+	@status=0; \
+	$(call extra_runs,$(EXTRA_DIR),$(SIM_MODELS),$(SIM_RTL)); \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Strict read data
+# ------------------------------------------------------------------------------
+
+# The chosen runs of the main bench and every extra bench, with the strict
+# SRAM models in place of the bench's own. TEST=resets_both also runs its
+# entry from a random start state.
+sim-strict:
+	@status=0; \
+	for test in $(STRICT_TESTS); do \
+	  $(MAKE) --no-print-directory sim SIM_DIR=$(STRICT_DIR)/bench SIM_MODELS="$(STRICT_MODELS)" \
+	    SIM_RTL="$(STRICT_RTL)" TEST=$$test || status=1; \
+	done; \
+	$(call extra_runs,$(STRICT_DIR),$(STRICT_MODELS),$(STRICT_RTL)); \
+	exit $$status
+
+# A generated copy of the RTL takes the bank words and terrain posts straight
+# from the macros, also after a stopped port clock. The strict runs must fail
+# on it with pixel errors of the bench, not on a build fault.
+STRICT_SELFTEST_DIR = $(STRICT_DIR)/selftest
+STRICT_BROKEN       = rtl/orw_tile_manager.sv rtl/orw_height_interp.sv
+STRICT_BROKEN_RTL   = $(foreach file,$(SIM_RTL),$(if $(filter $(STRICT_BROKEN),$(file)),$(STRICT_SELFTEST_DIR)/rtl/$(notdir $(file)),$(file)))
+
+sim-strict-selftest:
+	@rm -rf $(STRICT_SELFTEST_DIR)
+	python3 tests/strict/gen_stopped_port_rtl.py $(STRICT_SELFTEST_DIR)/rtl
+	@if $(MAKE) --no-print-directory sim-strict STRICT_DIR=$(STRICT_SELFTEST_DIR) \
+	    STRICT_RTL="$(STRICT_BROKEN_RTL)"; then \
+	  echo "sim-strict-selftest: the copy that reads stopped ports passed"; exit 1; fi
+	@test -x $(STRICT_SELFTEST_DIR)/bench/obj/V$(SIM_BENCH_TOP) \
+	  || { echo "sim-strict-selftest: the bench was not built, see $(STRICT_SELFTEST_DIR)/bench/build.log"; exit 1; }
+	@grep -h -m 1 '^ERROR core cycle' $(STRICT_SELFTEST_DIR)/bench/*.log \
+	  || { echo "sim-strict-selftest: no run of the bench printed an error"; exit 1; }
+	@echo "sim-strict-selftest: the copy that reads stopped ports fails as it should"
