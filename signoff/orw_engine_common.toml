@@ -93,6 +93,17 @@ top   = "orw_terrain_edge_tb"
 files = ["tests/extra/orw_terrain_edge_tb.sv"]
 inc   = ["tests/extra"]
 
+# SRAM port clocks: pix_ready dropped in each cycle of a beat and for over
+# 10,000 cycles, idle between starts with and without a terrain load, kept
+# tiles whose first window is the last one of the frame before, each reset
+# in mid-frame, and test mode left through a core reset (specification 3 and
+# 4, interface 5.3 and 7). Every pixel is checked against vectors that
+# tests/extra/gen_port_clock.py writes from the reference model.
+[[extra_bench]]
+top   = "orw_port_clock_tb"
+files = ["tests/extra/orw_port_clock_tb.sv"]
+inc   = ["tests/extra"]
+
 [[mutants.keep]]
 module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 reason = "simulation model of a kit macro, whose read data stays valid 1 ns past the rising edge by a delay"

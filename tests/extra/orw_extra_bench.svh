@@ -36,6 +36,10 @@
 
   logic          trk_out_valid;
   logic [127:0]  trk_out_data;
+
+  logic          test_mode     = 1'b0;
+  logic          scan_en       = 1'b0;
+  logic [7:0]    scan_in       = '0;
   logic [7:0]    scan_out;
 
   orw_engine dut (
@@ -62,9 +66,9 @@
     .trk_in_data   (trk_in_data),
     .trk_out_valid (trk_out_valid),
     .trk_out_data  (trk_out_data),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (8'h00),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
