@@ -421,3 +421,164 @@ the same survivors (5, 10, 18 and 26 in the full draw, 90 and 93 in the
 control draw). No mutant falls in the lines of the 1.1 change, so the floor
 and the identifier rest on ``pixel_range`` and on equivalence, not on
 mutants.
+
+8 SRAM port clocks
+==================
+
+8.1 Strict read data
+--------------------
+
+Each SRAM port has its own clock gate, and a port's clock stays stopped
+when it would read the word that it read last. The macro's read data is
+valid for one cycle only, but the bench's SRAM models keep their read data
+while their clock is stopped, so ``make sim`` passes a design that reads a
+stopped port. ``make sim-strict`` (``mk/strict.mk``) therefore runs the main
+testbench and every extra testbench on strict models of the two macros in
+``tests/strict/``. They are derived from the bench's models, and their read
+data turns to a pseudo-random word 1 ns after every rising edge of
+``core_clk`` at which the port's own clock does not rise. They find that
+edge through a hierarchical reference to the testbench's ``core_clk``. The
+main testbench runs ``workload``, ``resident``, ``random``, ``review``,
+``resets_core``, ``resets_both`` (also from a random start state, as in
+``design.json``) and ``borders``.
+
+``make sim-strict-selftest`` writes a copy of the tile manager and the height
+unit with ``tests/strict/gen_stopped_port_rtl.py``, in which the bank words
+and the terrain posts come straight from the macros, also after a stopped
+port clock. It passes only when the strict runs fail on that copy with the
+bench's own pixel errors. ``make sim-extra`` runs the extra testbenches of
+the sign-off configuration in Verilator on the bench's models.
+
+The results on the RTL with the port clock gates are listed below, from
+``make sim``, ``make sim-extra``, ``make sim-strict`` and
+``make sim-strict-selftest`` (folders ``build/sim``, ``build/extra``,
+``build/strict`` and ``build/strict/selftest``).
+
+==================================  =================  =================  =========================
+Run                                 Bench models       Strict models      Strict, copy that reads
+                                                                          stopped ports
+==================================  =================  =================  =========================
+Main testbench, 12 runs             all pass           \-                 \-
+Main testbench, the 8 runs above    all pass           all pass           all 8 fail
+``orw_victim_tb``                   pass               pass               pass
+``orw_terrain_edge_tb``             pass               pass               fail
+``orw_port_clock_tb``               pass               pass               fail (7,540 pixel errors)
+==================================  =================  =================  =========================
+
+With the strict models the workload run gives the same figures as with the
+bench's models (sustained 0.8183, 90,101 cycles), as do the resident run
+(1.0000, latency 22 cycles). The strict models draw their undefined words
+from a generator of their own, so the bench's random stimulus is not moved.
+The victim testbench checks tile requests and not pixels, so it passes on
+the broken copy. On that copy, every run also passes with the bench's
+models, which is the case the strict run exists for. The first error of
+the workload run is the following.
+
+.. code-block:: text
+
+   ERROR core cycle 1368 (17106000): frame 0 (descent 1) cell (1,0): pixel 0x23, expected 0x2a
+
+An earlier draft of the change, which took its data from stopped ports and
+relied on the models holding it, was applied to a scratch copy of the RTL
+of the previous commit and run the same way. It fails all eight strict
+runs of the main testbench and ``orw_port_clock_tb`` (8,369 pixel errors),
+and passes ``orw_port_clock_tb`` on the bench's models.
+
+8.2 Port clock testbench
+------------------------
+
+``tests/extra/orw_port_clock_tb.sv`` drives the block through its ports
+alone, shares ``orw_extra_bench.svh`` with the other extra testbenches, and
+is an ``[[extra_bench]]`` of the sign-off, so its coverage and mutant checks
+run it. It checks every output beat against vectors that
+``tests/extra/gen_port_clock.py`` writes from the reference model into
+``tests/extra/orw_port_clock.hex``. Every frame is a 32 x 24 grid on a
+96 x 96 image, with three terrains and two noise images, and every cell is
+valid. The DMA answers after 64 cycles and holds back one beat in eight.
+Most frames are chained: the first cell has exactly the pose and terrain
+position of the last cell of the frame before, so the same posts and, on
+the same terrain, the same window, tiles and phases. Across all frames, 168
+to 720 of the 767 cells after the first read the same terrain words as the
+cell before, and 394 to 590 read the same words of bank 0. The frames are
+listed below.
+
+=====================  ==============================================  ======================================
+Frame                  Start                                           ``pix_ready`` and event
+=====================  ==============================================  ======================================
+``first_load``         Terrain 0, image 0                              Random drops of 1 to 40 cycles
+``beat_phases``        Kept tiles, written while the frame before      Dropped 0 to 3 cycles after a beat at
+                       runs, chained                                   full rate, for 1 to 23 cycles
+``long_stall``         Kept tiles, chained                             Low for 10,500 cycles at beat 96
+``idle_kept``          3,000 idle cycles, kept tiles, no terrain       High
+                       load, chained
+``idle_terrain``       3,000 idle cycles, kept tiles, terrain 1        Random drops
+                       loaded, chained (same posts, new heights)
+``new_image``          2,500 idle cycles, image 1, chained             Phase sweep
+``core_reset``         Kept tiles, chained                             Low for 3,000 cycles from beat 80, a
+                                                                       320 ns core reset 1,000 cycles in
+``after_core_reset``   No LOAD_TERRAIN, terrain 2 loaded all the same  Phase sweep
+                       (interface 7.2), image 0
+``reg_reset``          Kept tiles, chained                             320 ns register-port reset at beat 96
+``both_resets``        Kept tiles, chained                             Low for 2,000 cycles from beat 100,
+                                                                       both resets 666 cycles in
+``after_both_resets``  No LOAD_TERRAIN, terrain 0 loaded, image 1      Random drops
+``test_mode``          Kept tiles, chained                             Low from beat 60, ``test_mode`` for
+                                                                       600 cycles with ``scan_en`` toggling
+                                                                       and random ``scan_in``, then a core
+                                                                       reset
+``after_test_mode``    Terrain 1 loaded, image 0                       Phase sweep
+=====================  ==============================================  ======================================
+
+The frames with a core reset are abandoned, and their beats up to the reset
+are checked. The bench also checks the terrain requests of each frame, the
+hold of a valid beat, and ``pix_valid``, ``treq_valid`` and ``fill_ready``
+at 0 in core reset, and it fails if any of the four drop offsets was made
+fewer than six times. In ``make sim-extra`` and ``make sim-strict`` it
+prints the line below (47,225 core cycles, 0.3 s of simulation).
+
+.. code-block:: text
+
+   PASS port_clock: 13 frames, 3 abandoned, 8648 pixels checked, drops at offsets 0 to 3: 33 33 32 32, longest pix_ready low 10500 cycles, 47225 core cycles
+
+Scratch copies of the RTL, each with one change, were run on this testbench
+and on the whole main testbench (folders ``build/scratch/final_NAME`` and
+``build/scratch/NAME/sim``). The results are listed below.
+
+========================================  ====================  ====================  ==================
+Copy                                      Port clock bench,     Port clock bench,     Main testbench,
+                                          bench models          strict models         bench models
+========================================  ====================  ====================  ==================
+Posts and bank words straight from the    pass                  fail, 7,540 errors    12 of 12 pass
+macros (the selftest's copy)
+Terrain posts kept past a terrain write   fail, 4 errors        fail, 4 errors        12 of 12 pass
+Bank word kept past a bank write          pass                  pass                  12 of 12 pass
+Bank word kept past a frame start         pass                  pass                  12 of 12 pass
+========================================  ====================  ====================  ==================
+
+The copy that keeps its posts past a terrain write fails in the frame
+``idle_terrain``, whose first four cells take the posts of the old terrain.
+No run of the main testbench starts a terrain load at the post position of
+the last read, so it passes.
+
+.. code-block:: text
+
+   ERROR core cycle 23163 (289544000): frame 4 cell (0,0): pixel 0xff, model 0xfd
+
+The two bank copies pass every run. A lookup never hits a slot under fill,
+and in both copies a slot change and the first and last beat of a fill
+still clear the held word, so the word that such a copy keeps appears to be
+the word still in the bank. No port sequence was found that tells them
+apart, and no proof was made that none exists.
+
+8.3 Not covered
+---------------
+
+The sign-off was not run with the new testbench, so its coverage and
+mutant figures are not known yet. The strict models serve the RTL runs
+alone, because their reference to ``core_clk`` assumes that a port clock
+rises in the same time step as ``core_clk``. No netlist and no four-state
+run was made with them. The RTL has no scan chains, so the test mode case
+checks only that a core reset brings the block back, and scan shift and
+capture with every gate open rest on the netlist's scan-shift run. The
+timing of the gate enables at 11.111 ns is a matter for the sign-off's
+timing checks and was not looked at here.
