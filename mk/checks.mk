@@ -200,14 +200,16 @@ report-scan-enable:
 # ------------------------------------------------------------------------------
 
 # No path within HOLD_WINDOW of the worst setup slack of the 90 MHz grade may
-# pass a cell that hold repair added or resized. The selftest widens the
-# window over every path, where the check must fail.
+# pass a cell that hold repair added or resized, and every hold-repair cell
+# must reach the end of a path, which gives its class. The selftest widens the
+# window over every path, and leaves one hold-repair cell's output open in a
+# copy of the netlist. The check must fail on both.
 HOLD_SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)_90
 HOLD_WINDOW      ?= 0.5
 HOLD_PERIOD      ?= 11.111
 
 define hold_cells_run
-	CLOCK_NETLIST=$(HOLD_SIGNOFF_OUT)/layout/final.v CLOCK_SPEF=$(HOLD_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	CLOCK_NETLIST=$(or $(3),$(HOLD_SIGNOFF_OUT)/layout/final.v) CLOCK_SPEF=$(HOLD_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	CLOCK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
 	CLOCK_SDC=$(CHECK_SDC_DIR)/$(DESIGN_TOP)_func.sdc DESIGN_TOP=$(DESIGN_TOP) CORE_PERIOD=$(HOLD_PERIOD) \
 	SIGNOFF_MODE=func SIGNOFF_CORNER=ss_100C_1v60 SIGNOFF_ROLE=slow \
@@ -221,7 +223,7 @@ report-hold-cells:
 	@mkdir -p $(CONS_DIR)
 	@status=0; \
 	$(call hold_cells_run,$(HOLD_WINDOW),$(CONS_DIR)/hold_cells.log) || status=1; \
-	grep -E "^(HOLD_CELLS|WINDOW|THROUGH|PASS|FAIL)" $(CONS_DIR)/hold_cells.log | head -40; \
+	grep -E "^(HOLD_CELLS|HOLD_CLASS|HOLD_SEVERAL|WINDOW|THROUGH|PASS|FAIL)" $(CONS_DIR)/hold_cells.log | head -60; \
 	grep -q "^PASS" $(CONS_DIR)/hold_cells.log || status=1; \
 	exit $$status
 
@@ -230,4 +232,12 @@ report-hold-cells-selftest:
 	@if $(call hold_cells_run,100,$(CONS_DIR)/selftest/hold_cells_wide.log); then \
 	  echo "report-hold-cells-selftest: a window over every path passed"; exit 1; fi
 	@grep -q "^FAIL" $(CONS_DIR)/selftest/hold_cells_wide.log || { echo "report-hold-cells-selftest: no FAIL line"; exit 1; }
-	@echo "report-hold-cells-selftest: a window over every path fails as it should"
+	awk '!done && /^ *sky130_fd_sc_hd__[a-z0-9_]+ hold[0-9]+ \(/ { inside = 1 } \
+	     inside && /\.X\(/ { sub(/\.X\([^)]*\)/, ".X(hold_selftest_open)"); inside = 0; done = 1 } \
+	     { print }' $(HOLD_SIGNOFF_OUT)/layout/final.v > $(CONS_DIR)/selftest/hold_open.v
+	@grep -q hold_selftest_open $(CONS_DIR)/selftest/hold_open.v
+	@if $(call hold_cells_run,$(HOLD_WINDOW),$(CONS_DIR)/selftest/hold_cells_open.log,$(CONS_DIR)/selftest/hold_open.v); then \
+	  echo "report-hold-cells-selftest: a hold-repair cell with an open output passed"; exit 1; fi
+	@grep -E "^FAIL  hold_cells/.* reach no path end" $(CONS_DIR)/selftest/hold_cells_open.log \
+	  || { echo "report-hold-cells-selftest: no FAIL line for the open cell"; exit 1; }
+	@echo "report-hold-cells-selftest: a window over every path and an open hold-repair cell fail as they should"
