@@ -83,3 +83,5 @@ equiv-selftest: $(EQUIV_NETLIST)
 	@test "$$(cat $(EQUIV_DIR)/selftest/run/exit)" = 1 \
 	  || { echo "equiv-selftest: the changed netlist gave exit $$(cat $(EQUIV_DIR)/selftest/run/exit), not 1"; exit 1; }
 	@echo "equiv-selftest: the changed netlist fails as it should"
+
+include tools/equiv_mutants.mk
