@@ -93,6 +93,15 @@ top   = "orw_terrain_edge_tb"
 files = ["tests/extra/orw_terrain_edge_tb.sv"]
 inc   = ["tests/extra"]
 
+# Terrain beats taken in mode shift, which must leave the terrain memories as
+# they were, since every chip select is then inactive (specification 4.1 and
+# 7.3). The same frame runs before and after, and once more with the changed
+# rows written in mode func to show that the frame reads them.
+[[extra_bench]]
+top   = "orw_shift_terrain_tb"
+files = ["tests/extra/orw_shift_terrain_tb.sv"]
+inc   = ["tests/extra"]
+
 [[mutants.keep]]
 module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 reason = "simulation model of a kit macro, whose read data stays valid 1 ns past the rising edge by a delay"

@@ -11,11 +11,7 @@ module orw_terrain_edge_tb;
   // ---------------------------------------------------------------------------
 
   localparam string       DATA_FILE     = "tests/extra/orw_terrain_edge.hex";
-  localparam int          DATA_WORDS    = 4096;
   localparam logic [63:0] END_MARK      = 64'h0000_0000_454E_4400;
-  localparam int          TERRAIN_BEATS = 512;
-  localparam int          TILE_BEATS    = 128;
-  localparam int          FRAME_WORDS   = 21;
 
   // Q8.8 terrain positions of the last post column and row
   localparam int U_LAST = 63 * 256;
@@ -28,20 +24,12 @@ module orw_terrain_edge_tb;
   localparam int     REPORT_LIMIT   = 24;
 
   // ---------------------------------------------------------------------------
-  // Ports, failures and register master
+  // Ports, DMA channel, register master and resets
   // ---------------------------------------------------------------------------
 
   `include "orw_extra_bench.svh"
 
-  // ---------------------------------------------------------------------------
-  // Vector file
-  // ---------------------------------------------------------------------------
-
-  logic [63:0] data [0:DATA_WORDS-1];
-  int          image_width;
-  int          image_height;
-  int          image_base;
-  int          frames_base;
+  `include "orw_extra_vectors.svh"
 
   // Frame blocks in the file, or 0 where its layout is broken
   function automatic int frames_in_data();
@@ -76,62 +64,17 @@ module orw_terrain_edge_tb;
   // DMA model
   // ---------------------------------------------------------------------------
 
-  logic [31:0] owed_words [$];
-  longint      owed_due [$];
-  int          owed_beat = 0;
-
   function automatic logic [63:0] beat_data(logic [31:0] word, int beat);
-    int y;
-    int column_word;
-    if (word[31])
-      return data[1 + beat];
-    y           = 32 * int'(word[11:6]) + beat / 4;
-    column_word = 4 * int'(word[5:0]) + beat % 4;
-    if (y >= image_height || 8 * column_word >= image_width)
-      return '0;
-    return data[image_base + y * (image_width / 8) + column_word];
+    return vector_beat(word, beat);
   endfunction
 
-  function automatic int beats_of(logic [31:0] word);
-    return word[31] ? TERRAIN_BEATS : TILE_BEATS;
-  endfunction
-
-  // The channel is reset with core_rst_n, so nothing is owed after it.
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      owed_words.delete();
-      owed_due.delete();
-      owed_beat  = 0;
-      fill_valid <= 1'b0;
-      fill_data  <= '0;
-    end else begin
-      if (fill_valid && fill_ready) begin
-        owed_beat++;
-        if (owed_beat == beats_of(owed_words[0])) begin
-          void'(owed_words.pop_front());
-          void'(owed_due.pop_front());
-          owed_beat = 0;
-        end
-      end
-
-      if (treq_valid && treq_ready) begin
-        if (treq_data[31] && treq_data !== 32'h8000_0000)
-          fail($sformatf("terrain request 0x%08h, expected 0x80000000", treq_data));
-        if (!treq_data[31] && (32 * int'(treq_data[5:0]) >= image_width
-                               || 32 * int'(treq_data[11:6]) >= image_height))
-          fail($sformatf("tile request 0x%08h lies outside the image", treq_data));
-        owed_words.push_back(treq_data);
-        owed_due.push_back(core_cycle + longint'(DMA_LATENCY));
-      end
-
-      if (!(fill_valid && !fill_ready)) begin
-        if (owed_words.size() > 0 && core_cycle >= owed_due[0]) begin
-          fill_valid <= 1'b1;
-          fill_data  <= beat_data(owed_words[0], owed_beat);
-        end else begin
-          fill_valid <= 1'b0;
-        end
-      end
+  always @(posedge core_clk) begin
+    if (core_rst_n && treq_valid && treq_ready) begin
+      if (treq_data[31] && treq_data !== 32'h8000_0000)
+        fail($sformatf("terrain request 0x%08h, expected 0x80000000", treq_data));
+      if (!treq_data[31] && (32 * int'(treq_data[5:0]) >= image_width
+                             || 32 * int'(treq_data[11:6]) >= image_height))
+        fail($sformatf("tile request 0x%08h lies outside the image", treq_data));
     end
   end
 
@@ -221,9 +164,6 @@ module orw_terrain_edge_tb;
 
   task automatic run_frame(inout int at);
     logic [31:0] ctrl;
-    logic [31:0] status;
-    longint      start_time;
-    bit          frame_ended;
 
     ctrl = data[at][31:0];
     for (int n = 0; n < FRAME_WORDS; n++)
@@ -241,17 +181,7 @@ module orw_terrain_edge_tb;
       fail($sformatf("frame %0d holds %0d beats, its grid gives %0d", frame_number, frame_beats,
                      frame_width * int'(data[at + 1][25:16]) / 4));
 
-    reg_wr(8'h00, ctrl);
-    start_time = $time;
-
-    frame_ended = 1'b0;
-    while (!frame_ended && $time - start_time < FRAME_LIMIT_NS) begin
-      reg_rd(8'h01, status);
-      frame_ended = !status[0];
-    end
-    if (!frame_ended)
-      fail($sformatf("frame %0d: BUSY still 1 after %0d ns", frame_number, FRAME_LIMIT_NS));
-    repeat (4) @(posedge core_clk);
+    start_frame(ctrl, $sformatf("frame %0d: ", frame_number));
     if (beats_seen != frame_beats)
       fail($sformatf("frame %0d: %0d output beats, expected %0d", frame_number, beats_seen,
                      frame_beats));
@@ -263,49 +193,20 @@ module orw_terrain_edge_tb;
   // Sequence
   // ---------------------------------------------------------------------------
 
-  initial begin
-    #(RUN_LIMIT_NS);
-    fail($sformatf("run still going after %0d ns", RUN_LIMIT_NS));
-    $display("BENCH FAIL (%0d errors)", errors);
-    $error("terrain_edge timed out");
-    $finish;
-  end
+  initial
+    watch_run(RUN_LIMIT_NS, "terrain_edge");
 
-  logic [31:0] status;
-  int          polls;
   int          frame_count;
   int          at;
   string       summary;
 
   initial begin
-    for (int n = 0; n < DATA_WORDS; n++)
-      data[n] = 'x;
-    $readmemh(DATA_FILE, data);
-    image_width  = int'(data[0][15:0]);
-    image_height = int'(data[0][31:16]);
-    image_base   = 1 + TERRAIN_BEATS;
-    frames_base  = image_base + image_width * image_height / 8;
+    read_vectors();
     frame_count  = frames_in_data();
     if (frame_count == 0)
       fail($sformatf("%s unreadable or cut short", DATA_FILE));
 
-    // Both resets fall 1 ns in, ahead of the first clock edge, because the
-    // flops start from random values and take their reset on the edge alone.
-    #1;
-    core_rst_n = 1'b0;
-    reg_rst_n  = 1'b0;
-    repeat (10) @(posedge reg_clk);
-    reg_rst_n = 1'b1;
-    @(posedge core_clk);
-    core_rst_n = 1'b1;
-
-    polls = 0;
-    do begin
-      reg_rd(8'h01, status);
-      polls++;
-    end while (status[4] && polls < 32);
-    if (status !== 32'h0)
-      fail($sformatf("STATUS reads 0x%08h after reset, expected 0x00000000", status));
+    reset_both();
 
     at = frames_base + 1;
     for (frame_number = 1; frame_number <= frame_count; frame_number++)
@@ -320,15 +221,7 @@ module orw_terrain_edge_tb;
                $sformatf("u above 63.0 in %0d cells (%0d below 64.0), ", u_between + u_beyond, u_between),
                $sformatf("v above 31.0 in %0d cells (%0d below 32.0), ", v_between + v_beyond, v_between),
                $sformatf("%0d cells above both, %0d core cycles", corner_cells, core_cycle)};
-    if (errors == 0) begin
-      $display("PASS terrain_edge: %s", summary);
-      $display("BENCH PASS");
-    end else begin
-      $display("ERROR terrain_edge failed with %0d errors: %s", errors, summary);
-      $display("BENCH FAIL (%0d errors)", errors);
-      $error("terrain_edge failed");
-    end
-    $finish;
+    finish_bench("terrain_edge", summary);
   end
 
 endmodule

@@ -46,13 +46,11 @@ module orw_victim_tb;
 
   // DMA and time limits
   localparam int     DMA_LATENCY    = 64;
-  localparam int     TILE_BEATS     = 128;
-  localparam int     TERRAIN_BEATS  = 512;
   localparam longint FRAME_LIMIT_NS = 2_000_000;
   localparam int     REPORT_LIMIT   = 64;
 
   // ---------------------------------------------------------------------------
-  // Ports, failures and register master
+  // Ports, DMA channel, register master and resets
   // ---------------------------------------------------------------------------
 
   `include "orw_extra_bench.svh"
@@ -60,12 +58,6 @@ module orw_victim_tb;
   // ---------------------------------------------------------------------------
   // DMA model
   // ---------------------------------------------------------------------------
-
-  logic [31:0] request_words [$];
-  longint      request_cycles [$];
-  logic [31:0] owed_words [$];
-  longint      owed_due [$];
-  int          owed_beat = 0;
 
   // Terrain is flat, and an image pixel is a ramp in x and y.
   function automatic logic [63:0] beat_data(logic [31:0] word, int beat);
@@ -81,46 +73,6 @@ module orw_victim_tb;
     end
     return data;
   endfunction
-
-  function automatic int beats_of(logic [31:0] word);
-    return word[31] ? TERRAIN_BEATS : TILE_BEATS;
-  endfunction
-
-  // The channel is reset with core_rst_n, so nothing is owed after it.
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      owed_words.delete();
-      owed_due.delete();
-      owed_beat  = 0;
-      fill_valid <= 1'b0;
-      fill_data  <= '0;
-    end else begin
-      if (fill_valid && fill_ready) begin
-        owed_beat++;
-        if (owed_beat == beats_of(owed_words[0])) begin
-          void'(owed_words.pop_front());
-          void'(owed_due.pop_front());
-          owed_beat = 0;
-        end
-      end
-
-      if (treq_valid && treq_ready) begin
-        request_words.push_back(treq_data);
-        request_cycles.push_back(core_cycle);
-        owed_words.push_back(treq_data);
-        owed_due.push_back(core_cycle + longint'(DMA_LATENCY));
-      end
-
-      if (!(fill_valid && !fill_ready)) begin
-        if (owed_words.size() > 0 && core_cycle >= owed_due[0]) begin
-          fill_valid <= 1'b1;
-          fill_data  <= beat_data(owed_words[0], owed_beat);
-        end else begin
-          fill_valid <= 1'b0;
-        end
-      end
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Output stream
@@ -144,29 +96,8 @@ module orw_victim_tb;
   // Sequence
   // ---------------------------------------------------------------------------
 
-  logic [31:0] status;
-  longint      start_time;
-  bit          frame_ended;
-  int          polls;
-
   initial begin
-    // Both resets fall 1 ns in, ahead of the first clock edge, because the
-    // flops start from random values and take their reset on the edge alone.
-    #1;
-    core_rst_n = 1'b0;
-    reg_rst_n  = 1'b0;
-    repeat (10) @(posedge reg_clk);
-    reg_rst_n = 1'b1;
-    @(posedge core_clk);
-    core_rst_n = 1'b1;
-
-    polls = 0;
-    do begin
-      reg_rd(8'h01, status);
-      polls++;
-    end while (status[4] && polls < 32);
-    if (status !== 32'h0)
-      fail($sformatf("STATUS reads 0x%08h after reset, expected 0x00000000", status));
+    reset_both();
 
     // Grid, image and terrain mapping, DU 1.0 and DV 0.23 posts a cell
     reg_wr(8'h04, (32'(GRID_HEIGHT) << 16) | 32'(GRID_WIDTH));
@@ -195,17 +126,7 @@ module orw_victim_tb;
     reg_wr(8'h17, 32'h4);
     reg_wr(8'h18, PREFETCH_WORD);
 
-    reg_wr(8'h00, CTRL_START);
-    start_time = $time;
-
-    frame_ended = 1'b0;
-    while (!frame_ended && $time - start_time < FRAME_LIMIT_NS) begin
-      reg_rd(8'h01, status);
-      frame_ended = !status[0];
-    end
-    if (!frame_ended)
-      fail($sformatf("BUSY still 1 after %0d ns", FRAME_LIMIT_NS));
-    repeat (4) @(posedge core_clk);
+    start_frame(CTRL_START, "");
 
     // Requests
     if (request_words.size() != REQUEST_TOTAL)
@@ -224,15 +145,7 @@ module orw_victim_tb;
                  request_words[n], request_words[n][31] ? "terrain" : "tile",
                  request_words[n][5:0], request_words[n][11:6]);
 
-    if (errors == 0) begin
-      $display("PASS victim_order");
-      $display("BENCH PASS");
-    end else begin
-      $display("ERROR victim_order failed with %0d errors", errors);
-      $display("BENCH FAIL (%0d errors)", errors);
-      $error("victim_order failed");
-    end
-    $finish;
+    finish_bench("victim_order", "");
   end
 
 endmodule
