@@ -150,6 +150,16 @@ full draw and 19 of 20 in the control draw (95%, or 90% by the main
 testbench alone, which is what binds at a release). The survivors are 5,
 10, 18 and 26 in the full draw and 90 in the control draw.
 
+The extra testbench of section 5.4 was then added, and the mutant check of
+``signoff/orw_engine.toml`` was run again on the release 2.0 RTL with
+``signoff run signoff/orw_engine.toml --only mutants --out build/so_mutants``.
+It passed with 27 of 30 caught in the full draw (90%) and 19 of 20 in the
+control draw (95%). The main testbench alone catches 86.7% and 90.0%. The
+draw is unchanged, mutant 18 is now caught by the new testbench, and the
+survivors are 5, 10 and 26 in the full draw and 90 in the control draw. The
+mutant check of ``signoff/orw_engine_90.toml`` was not run again. It reads
+the same extra testbenches.
+
 The mutant run of release 1.0, described in the rest of this section, was
 made on the working tree with the command below, into its own folder.
 
@@ -204,20 +214,23 @@ run.
 Every survivor of the previous full run is listed below with its outcome.
 Each argument assumes function mode, with ``test_mode`` held at 0.
 Interface 2 and the integration notes make it static, and the sign-off
-holds it at 0 for the inserted scan.
+holds it at 0 for the inserted scan. The equivalence proofs of section 5.8
+hold ``test_mode`` and ``scan_en`` at 0 as well, so a proof would cover
+function mode only. None of them ended PROVED.
 
 ===== ======================= ============================================ =====================================
 No.   Module, line            Change                                       Outcome
 ===== ======================= ============================================ =====================================
-5     orw_engine, 288         ``~t_cell`` stuck at 1 in ``pipe_empty``     Equivalent (5.2)
-10    orw_grid_walker, 122    ``frame_active`` decodes LOAD in place of    Equivalent (5.3)
-                              FRAME_START
-18    orw_sram_512x32, 21     Port 0 chip select of ``u_height.u_h1``      Equivalent with ``test_mode`` at 0
-                              stuck active                                 (5.4)
-26    orw_tile_request, 197   ``treq_slot[2]`` cleared at a terrain        Equivalent (5.5)
-                              request
-90    orw_out_pack, 84        ``out_empty`` reduced to                     Equivalent (5.2)
-                              ``!resampler_busy``
+5     orw_engine, 288         ``~t_cell`` stuck at 1 in ``pipe_empty``     Argued equivalent, not proved (5.2,
+                                                                           5.8)
+10    orw_grid_walker, 122    ``frame_active`` decodes LOAD in place of    Argued equivalent, not proved (5.3,
+                              FRAME_START                                  5.8)
+18    orw_sram_512x32, 21     Port 0 chip select of ``u_height.u_h1``      Caught, extra testbench
+                              stuck active                                 ``orw_shift_terrain_tb`` (5.4)
+26    orw_tile_request, 197   ``treq_slot[2]`` cleared at a terrain        Argued equivalent, not proved (5.5,
+                              request                                      5.8)
+90    orw_out_pack, 84        ``out_empty`` reduced to                     Argued equivalent, not proved (5.2,
+                              ``!resampler_busy``                          5.8)
 93    orw_tile_manager, 401   A demand into slot 2 keeps the slot's        Survives, distinguishable only
                               prefetch mark                                through open victim choices (5.6)
 110   orw_tile_manager, 364   ``usage_row`` also takes the row of a        Caught, review
@@ -226,8 +239,9 @@ No.   Module, line            Change                                       Outco
 
 The invariants used in 5.2 to 5.5 were also put as monitors into a copy
 of the RTL (``build/h_mut/rtl_inv``). None fired in any of the eleven
-runs. That supports the arguments but proves nothing beyond those runs, and
-the sign-off's own proofs stopped at eight frames without an answer.
+runs. That supports the arguments but proves nothing beyond those runs. The
+sign-off's own proofs stopped at eight frames without an answer, and the
+equivalence checker found no answer within its budget (section 5.8).
 
 5.2 Frame end terms (5 and 90)
 ------------------------------
@@ -249,6 +263,13 @@ The assumption on ``test_mode`` matters here. With ``test_mode`` at 1 the
 clock gates are open, so the stages load on every edge even while T stalls,
 and the cells that reach the output no longer match the beats counted.
 
+Neither mutant is proved. The equivalence checker reports that it found no
+relation between the registers of mutant and design (section 5.8). The
+dropped terms are redundant only in reachable states, so a proof needs an
+invariant of the design itself, that no cell is at H or T and ``lane`` is 0
+while ``beats_done`` is 1, which the checker did not find on its own. Both
+mutants stay argued and not proved.
+
 5.3 Frame activity (10)
 -----------------------
 
@@ -261,6 +282,11 @@ issues only in WALK and the previous frame ended with ``tiles_idle``, which
 needs the candidate and prefetch registers empty. The flags and marks
 therefore hold 0 whether they are cleared or kept, and no register takes
 another value.
+
+The mutant is not proved. The proof needs the invariant that the row-use
+flags and prefetch marks are 0 in LOAD and FRAME_START, which the
+equivalence checker did not find (section 5.8). The mutant stays argued and
+not proved.
 
 5.4 Terrain chip select (18)
 ----------------------------
@@ -276,13 +302,30 @@ macro concerns writes alone.
 
 With ``test_mode`` at 1 the change is real. Port 0 of H1 is selected in
 shift mode, against specification 4.1 and 7.3, and a terrain beat in flight
-would be written. No port sequence within the interface shows it. The RTL
-has no scan path (``scan_out`` is tied to 0), the block's function with
-``test_mode`` at 1 is not defined, ``test_mode`` may not change during
-function, and after a core reset the terrain is always loaded again before
-it is used. The shift-mode chip selects can only be checked on the netlist
-with its scan chains, not by this testbench, which may not reach inside
-``dut``.
+is written. The equivalence checker cannot prove the mutant even with
+``test_mode`` at 0, because it compares the macros at their pins and sees
+the extra read as a difference at ``csb0`` of ``u_height.u_h1.u_macro``
+(section 5.8).
+
+The extra testbench ``tests/extra/orw_shift_terrain_tb.sv``
+(``[[extra_bench]]`` of the sign-off) catches the mutant in shift mode. It
+runs the first frame of the terrain-edge vectors three times, with the grid
+moved onto post rows 12 to 17. The first run loads the patch. The second
+loads it again, but terrain beats 192 to 287, which hold those rows, come
+inverted while ``test_mode`` is 1, from 16 beats before them to 16 beats
+after (``scan_en`` stays 0). The third loads the inverted rows in function
+mode. The second frame must give exactly the pixels of the first, because
+no chip select may be active in shift mode, and the third must differ, so
+that the frame is seen to read those rows. The testbench leaves function
+mode during a terrain load, which the integration rules forbid in use. It
+judges only the contents of the terrain memories, through the frame that
+follows. On the RTL it passes with the line below, and on mutant 18 the
+sign-off's run of section 4.1 fails it with the line after it.
+
+.. code-block:: text
+
+   PASS shift_terrain: 192 beats a frame, 96 beats of rows 12 to 17 in mode shift, 759 pixels read them
+   ERROR core cycle 6478 (80981000): 706 pixels change after terrain beats in mode shift, expected none
 
 5.5 Slot of a terrain request (26)
 ----------------------------------
@@ -295,6 +338,12 @@ is pushed only after the issue that made it, which loads all three bits of
 because both a new issue and a terrain request need ``treq_valid`` at 0.
 ``treq_data`` itself is not changed. Interface 5.1 gives it no slot field,
 bits [29:12] are 0, and a terrain request is ``0x8000_0000`` in both.
+
+The mutant is not proved. ``treq_slot[2]`` differs between mutant and design
+after every terrain request, and equivalence rests on the relation that the
+two agree whenever the head of the order queue is an image order. The
+equivalence checker did not find that relation (section 5.8), so the mutant
+stays argued and not proved.
 
 5.6 Prefetch mark of slot 2 (93)
 --------------------------------
@@ -347,6 +396,62 @@ class, tiles that the same row still needs. The review case
 fetches eleven tiles twice where the specification's stale rule allows no
 second fetch.
 
+5.8 Equivalence proofs
+----------------------
+
+Each survivor was given to the equivalence checker with the command below,
+which takes the mutant numbers and the sign-off's mutants folder, so that it
+serves a later draw as well. It runs the synthesis tool and the equivalence
+checker of the tool notes.
+
+.. code-block:: sh
+
+   make -j2 mutant-proofs MUTANTS="5 10 18 26 90" MUTANTS_DIR=/var/cache/orw_rel2/signoff/orw_engine/mutants
+
+A mutant is built from the sign-off's mutated design (``mutated.v`` of the
+mutants folder) with its select fixed on, and the unmutated design is the
+same file with every select off. The mutant is synthesized with every
+register kept under its name, and its netlist is proved twice: against the
+mutant itself, which shows that synthesis kept the change, and against the
+unmutated design, which is the claim. Both proofs start from the two resets
+and hold ``test_mode`` and ``scan_en`` at 0, so a pass would cover function
+mode only. Each start of the netlist from reset must act as a start of the
+design, and the macros are compared at their pins. The budget is 600 s a
+proof. The target prints one line for each mutant and fails unless every
+one is PROVED.
+
+The RTL was not taken as the reference, because its registers are named
+otherwise than those of the mutated design. A first trial against it left
+4,774 registers unpaired and ended undecided (``build/try``).
+
+The results are listed below, from ``build/verify/mutant_proofs/mNUMBER``.
+Every netlist was proved equal to its mutant (exit 0).
+
+====== ============ ================================================================
+No.    Result       Verdict line of the proof against the design
+====== ============ ================================================================
+5      UNDECIDED    ``INCONCLUSIVE (exit 2): budget-exhausted the search for a
+                    relation used up its share at 529 s; no-proof no relation
+                    between the registers was found``
+10     UNDECIDED    The same, at 517 s
+18     NOT PROVED   ``NOT-EQUIVALENT (exit 1)``, at pin ``csb0`` of the 2 KB macro
+26     UNDECIDED    The same as 5, at 528 s
+90     UNDECIDED    The same as 5, at 530 s
+====== ============ ================================================================
+
+An undecided proof is not evidence of equivalence. The checker also left
+mutants 1 and 2 undecided in trials of 300 s (``build/try``), and mutant 12
+in a first self-test run of 600 s, although the testbench catches all three.
+It reaches neither the invariants of 5.2, 5.3 and 5.5 nor differences that
+need a long run of inputs. Mutant 18 fails at the macro pin, and the
+testbench of 5.4 settles it.
+
+``make mutant-proofs-selftest`` runs the same steps on mutant 17, which holds
+``trk_out_valid`` at 1 and which the testbench catches. Its netlist is proved
+equal to the mutant, the proof against the design ends
+``NOT-EQUIVALENT (exit 1)`` at ``trk_out_valid``, and ``mutant-proofs`` fails
+on it, as it should (``build/verify/mutant_selftest``).
+
 6 Scope
 =======
 
@@ -356,10 +461,13 @@ The review run was also run in the project's four-state simulator, on the
 design and on mutant 110.
 
 Not run were the gate-level runs, the rest of the sign-off, other draws of
-mutants (``--seed``) and any formal proof of the five equivalence arguments.
+mutants (``--seed``) and the mutant check of the 90 MHz configuration after
+the testbench of section 5.4 was added. The equivalence proofs of mutants 5,
+10, 26 and 90 were run and not decided, so their arguments stay unproved.
 No run of the main testbench reaches a demand eviction of the third victim
-class. The extra testbench of section 5.6 does, and the sign-off's mutant
-check runs it with the main testbench.
+class or shift mode. The extra testbenches of sections 5.4 and 5.6 do, and
+the sign-off's mutant check runs them with the main testbench, but not at a
+release.
 
 7 Pixel range and identifier
 ============================
