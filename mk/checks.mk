@@ -37,7 +37,8 @@ CHECK_CORNERS    = ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
 CHECK_MODES      = func shift
 
 .PHONY: report-clock-tree check-early check-placed check-placed-selftest check-clock-slew \
-        check-clock-slew-selftest check-clock-trunk check-clock-trunk-selftest report-scan-enable
+        check-clock-slew-selftest check-clock-trunk check-clock-trunk-selftest report-scan-enable \
+        report-scan-enable-selftest
 
 # ------------------------------------------------------------------------------
 # Constraints before routing
@@ -176,7 +177,7 @@ report-clock-tree:
 	    SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner SIGNOFF_ROLE=$$role \
 	      $(CHECK_STA) scripts/report_clock_tree.tcl > $(CONS_DIR)/clock_tree/$$mode.$$corner.log 2>&1 \
 	      || { status=1; echo "FAIL  clock_tree/$$mode/$$corner  see $(CONS_DIR)/clock_tree/$$mode.$$corner.log"; }; \
-	    grep -E "^(CLOCK|REGS|SRAM)" $(CONS_DIR)/clock_tree/$$mode.$$corner.log || status=1; \
+	    grep -E "^(CLOCK|REGS|SRAM|GATE)" $(CONS_DIR)/clock_tree/$$mode.$$corner.log || status=1; \
 	    grep -q "^REGS" $(CONS_DIR)/clock_tree/$$mode.$$corner.log || status=1; \
 	  done; \
 	done; \
@@ -197,9 +198,23 @@ report-scan-enable:
 	  SIGNOFF_MODE=shift SIGNOFF_CORNER=$$corner SIGNOFF_ROLE=$$role \
 	    $(CHECK_STA) scripts/report_scan_enable.tcl > $(CONS_DIR)/scan_enable/shift.$$corner.log 2>&1 \
 	    || { status=1; echo "FAIL  scan_enable/shift/$$corner  see $(CONS_DIR)/scan_enable/shift.$$corner.log"; }; \
-	  grep -E "^SCAN_EN" $(CONS_DIR)/scan_enable/shift.$$corner.log || status=1; \
+	  grep -E "^(SCAN_EN|TEST_EN)" $(CONS_DIR)/scan_enable/shift.$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# With the test port named as scan_en, no clock gate opens by it, and the
+# report must fail.
+report-scan-enable-selftest:
+	@mkdir -p $(CONS_DIR)/selftest
+	@entry=$(firstword $(CHECK_CORNERS)); corner=$${entry%%:*}; role=$${entry##*:}; \
+	if CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  CLOCK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+	  CLOCK_SDC=$(CHECK_SDC_DIR)/$(DESIGN_TOP)_shift.sdc DESIGN_TOP=$(DESIGN_TOP) TEST_ENABLE_PORT=scan_en \
+	  SIGNOFF_MODE=shift SIGNOFF_CORNER=$$corner SIGNOFF_ROLE=$$role \
+	    $(CHECK_STA) scripts/report_scan_enable.tcl > $(CONS_DIR)/selftest/scan_enable.log 2>&1; then \
+	  echo "report-scan-enable-selftest: gates on the wrong test port passed"; exit 1; fi; \
+	grep "not opened by scan_en" $(CONS_DIR)/selftest/scan_enable.log || exit 1
+	@echo "report-scan-enable-selftest: gates on the wrong test port fail as they should"
 
 # ------------------------------------------------------------------------------
 # Hold-repair cells against the worst setup paths at 90 MHz

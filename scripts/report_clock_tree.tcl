@@ -105,3 +105,42 @@ foreach clock_object [all_clocks] {
                   $clock $::env(SIGNOFF_MODE) $::env(SIGNOFF_CORNER) $name $mid $early $late [expr {$mid - $mean}]]
     }
 }
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Each gate's output arrival against the register mean of its clock, and the
+# setup slack of its enable, which the latch checks at the gate's own clock.
+set gates [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
+if {![llength $gates]} {
+    error "report_clock_tree: no clock gate at $corner_label"
+}
+foreach gate [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $gates] {
+    set name [get_full_name $gate]
+    set output [get_pins $name/GCLK]
+    set clocks [get_property $output clocks]
+    if {[llength $clocks] != 1} {
+        error "report_clock_tree: gate $name carries [llength $clocks] clocks at $corner_label"
+    }
+    set early [get_property $output arrival_min_rise]
+    set late  [get_property $output arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "report_clock_tree: no arrival at $name at $corner_label"
+    }
+
+    # In shift mode the test enable holds every gate open, so no enable path
+    # need be timed there.
+    set paths [find_timing_paths -to [get_pins $name/GATE] -path_delay max -group_path_count 1]
+    if {[llength $paths]} {
+        set slack [format %+7.3f [get_property [lindex $paths 0] slack]]
+    } elseif {$::env(SIGNOFF_MODE) eq "shift"} {
+        set slack "  open"
+    } else {
+        error "report_clock_tree: enable of $name not timed at $corner_label"
+    }
+    set fanout [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    puts [format "GATE   %-8s %-6s %-14s %-52s fanout %3d  arrival %5.2f  enable setup %s ns" \
+              [get_name [lindex $clocks 0]] $::env(SIGNOFF_MODE) $::env(SIGNOFF_CORNER) $name $fanout \
+              [expr {($early + $late) / 2.0}] $slack]
+}

@@ -92,3 +92,37 @@ puts [format "SCAN_EN  %-6s %-14s %5d flops over %3d nets  setup %+6.3f ns at %s
           $setup_slack $setup_end $hold_slack $hold_end \
           $worst_slew $worst_pin]
 report_checks -from $port -path_delay max -fields {slew cap fanout} -digits 3
+
+# ------------------------------------------------------------------------------
+# Clock gate test enables
+# ------------------------------------------------------------------------------
+
+# Every clock gate must open in test mode, so its test enable must come from
+# the test port through buffers and an even number of inverters.
+set test_port [expr {[info exists ::env(TEST_ENABLE_PORT)] ? $::env(TEST_ENABLE_PORT) : "test_mode"}]
+set gates [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"]
+if {![llength $gates]} {
+    error "report_scan_enable: no clock gate at $label"
+}
+set off_port {}
+foreach gate $gates {
+    set pin [get_pins [get_full_name $gate]/SCE]
+    set inverted 0
+    for {set hops 0} {$hops < 32} {incr hops} {
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver eq ""} break
+        set inst [get_cells -of_objects $driver]
+        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlymetal|inv|clkinv)} [get_property $inst ref_name] -> kind]} break
+        set inverted [expr {$inverted ^ [string match *inv $kind]}]
+        set pin [get_pins [get_full_name $inst]/A]
+    }
+    if {$inverted || [get_full_name [get_nets -of_objects $pin]] ne $test_port} {
+        lappend off_port [get_full_name $gate]
+    }
+}
+puts [format "TEST_EN  %-6s %-14s %3d clock gates, %3d with the test enable on %s" \
+          $::env(SIGNOFF_MODE) $::env(SIGNOFF_CORNER) [llength $gates] \
+          [expr {[llength $gates] - [llength $off_port]}] $test_port]
+if {[llength $off_port]} {
+    error "report_scan_enable: [llength $off_port] clock gates not opened by $test_port, first [lindex $off_port 0]"
+}
