@@ -16,6 +16,7 @@ module orw_shift_terrain_tb;
   localparam string  DATA_FILE      = "tests/extra/orw_terrain_edge.hex";
 
   `include "orw_extra_bench.svh"
+  `include "orw_extra_dma.svh"
   `include "orw_extra_vectors.svh"
 
   // ---------------------------------------------------------------------------

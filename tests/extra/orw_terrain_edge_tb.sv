@@ -28,6 +28,7 @@ module orw_terrain_edge_tb;
   // ---------------------------------------------------------------------------
 
   `include "orw_extra_bench.svh"
+  `include "orw_extra_dma.svh"
 
   `include "orw_extra_vectors.svh"
 
