@@ -26,9 +26,8 @@ EXTRA_BENCHES  = $(shell python3 -c 'import sys, tomllib; \
   $(EXTRA_CONFIG) $(EXTRA_TOPS))
 
 # The sim target builds and runs each of them in place of the main bench,
-# named after its top. An extra bench reads no plusargs, and includes its
-# shared file, which the build then also waits on. The clock that the strict
-# models compare with is the bench's own core_clk.
+# named after its top. An extra bench reads no plusargs but +period_ns, and
+# includes its shared file, which the build then also waits on.
 ifneq ($(filter tests/extra/%,$(SIM_BENCH)),)
 $(SIM_PROGRAM): $(wildcard tests/extra/*.svh)
 endif
@@ -42,7 +41,7 @@ define extra_runs
 	  includes=$$(echo $$folders | tr ',' '\n' | sed '/^$$/d; s/^/-I/' | tr '\n' ' '); \
 	  $(MAKE) --no-print-directory sim SIM_DIR=$(1)/$$top SIM_MODELS="$(2)" SIM_RTL="$(3)" \
 	    SIM_BENCH_TOP=$$top SIM_BENCH="$$(echo $$files | tr ',' ' ')" TEST=$$top \
-	    VERILATOR="$(VERILATOR) $$includes -DSTRICT_CORE_CLK=$$top.core_clk" || status=1; \
+	    VERILATOR="$(VERILATOR) $$includes" || status=1; \
 	done
 endef
 

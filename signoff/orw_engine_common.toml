@@ -7,7 +7,9 @@
 # ------------------------------------------------------------------------------
 
 # Run-time views that the flow makes with scripts/make_macro_views.py and lays
-# out with. The Liberty holds the address and mask pins to 0.15 ns in place of
+# out with. The simulation models are the strict ones of tests/strict, whose
+# read data lasts one core clock period, as the macros' own does, so that a
+# read from a stopped port fails a run. The Liberty holds the address and mask pins to 0.15 ns in place of
 # 0.04 ns, the edge of its tables that no cell meets at the slow corner, so the
 # sign-off checks those 212 pins against 0.15 ns. The LEF gives each input pin
 # a gate area for antenna repair.
@@ -15,13 +17,13 @@
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 lib   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+model = ["tests/strict/orw_strict_sram.sv", "tests/strict/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+model = ["tests/strict/orw_strict_sram.sv", "tests/strict/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -115,8 +117,12 @@ inc   = ["tests/extra"]
 
 [[mutants.keep]]
 module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-reason = "simulation model of a kit macro, whose read data stays valid 1 ns past the rising edge by a delay"
+reason = "simulation model of a kit macro, a wrapper of orw_strict_sram"
 
 [[mutants.keep]]
 module = "sky130_sram_2kbyte_1rw1r_32x512_8"
-reason = "simulation model of a kit macro, whose read data stays valid 1 ns past the rising edge by a delay"
+reason = "simulation model of a kit macro, a wrapper of orw_strict_sram"
+
+[[mutants.keep]]
+module = "orw_strict_sram"
+reason = "simulation model of both kit macros, whose read data lasts one core clock period by a delay"

@@ -2,15 +2,13 @@
 // orw_strict_sram.sv : 1rw1r SRAM model with one-cycle read data
 // ==============================================================================
 
+`timescale 1ns/1ps
+
 // Derived from the bench's macro models in tb/models, with the same edges
 // and write masks. Those models hold their read data while a port's clock is
 // stopped, where the macro's read data is valid for one cycle only. This one
-// makes it undefined 1 ns after every core_clk edge on which the port's own
-// clock does not rise.
-
-`ifndef STRICT_CORE_CLK
-`define STRICT_CORE_CLK orw_tb.core_clk
-`endif
+// makes it undefined one core clock period and 1 ns after the edge that read
+// it, where the port's own clock has not risen again.
 
 module orw_strict_sram #(
   parameter int WIDTH        = 8,
@@ -42,7 +40,6 @@ module orw_strict_sram #(
 
   realtime port0_rise = -1.0;
   realtime port1_rise = -1.0;
-  realtime core_rise  = -1.0;
 
   // Undefined data is a pseudo-random word rather than X, because a two-state
   // build turns X into a fixed value that a later check could take as valid.
@@ -108,16 +105,37 @@ module orw_strict_sram #(
   // Stopped port clocks
   // ---------------------------------------------------------------------------
 
-  // The reference to the bench's clock is for simulation alone. A bench with
-  // another top names its clock through STRICT_CORE_CLK.
-  always begin
-    @(posedge `STRICT_CORE_CLK);
-    core_rise = $realtime;
-    #1;
-    if (port0_rise < core_rise)
-      dout0 <= undefined();
-    if (port1_rise < core_rise)
-      dout1 <= undefined();
+  // Read data lasts one core clock period from its edge, plus the 1 ns hold
+  // of the bench's models, unless the port's clock rises again. The period is
+  // the bench's own +period_ns, which every run is given, so the model needs
+  // no reference to the bench's clock.
+  realtime period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $fatal(1, "orw_strict_sram: no +period_ns for the read data lifetime");
+  end
+
+  always @(posedge clk0) begin
+    automatic realtime rise = $realtime;
+    fork
+      begin
+        #(period_ns + 1.0);
+        if (port0_rise == rise)
+          dout0 <= undefined();
+      end
+    join_none
+  end
+
+  always @(posedge clk1) begin
+    automatic realtime rise = $realtime;
+    fork
+      begin
+        #(period_ns + 1.0);
+        if (port1_rise == rise)
+          dout1 <= undefined();
+      end
+    join_none
   end
 
 endmodule
