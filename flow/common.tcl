@@ -320,8 +320,9 @@ proc nearest_tree_cells {net box count} {
     lmap entry [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $entry 1}
 }
 
-# Moves one cell (mirrors it in x, or shifts it by a count of sites), lets
-# legalization move it alone, and routes its nets anew.
+# Moves one cell (mirrors it in x, shifts it by a count of sites, or moves it
+# a row up or down), lets legalization move it alone, and routes its nets
+# anew.
 proc move_tree_cell {inst action} {
     set block [ord::get_db_block]
     set site_dbu [expr {round($::site_width * [$block getDefUnits])}]
@@ -333,7 +334,14 @@ proc move_tree_cell {inst action} {
         $inst setLocation [lindex $location 0] [lindex $location 1]
     } else {
         lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $action * $site_dbu}] $y
+        if {$action in {up down}} {
+            set row_dbu [expr {round($::row_height * [$block getDefUnits])}]
+            set flip {R0 MX MX R0 MY R180 R180 MY}
+            $inst setOrient [dict get $flip [$inst getOrient]]
+            $inst setLocation $x [expr {$action eq "up" ? $y + $row_dbu : $y - $row_dbu}]
+        } else {
+            $inst setLocation [expr {$x + $action * $site_dbu}] $y
+        }
         set locked {}
         foreach other [$block getInsts] {
             if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {

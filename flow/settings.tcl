@@ -139,9 +139,10 @@ set trunk_pin_reach      3.0
 
 # Trunk repair after detailed route: the tree cells that it tries for each
 # piece off the rule, nearest first, the moves that it tries on each (a
-# mirror in x, then shifts by so many sites), and the most rounds
+# mirror in x, shifts by so many sites, and a row up or down), and the most
+# rounds
 set trunk_repair_cells  3
-set trunk_repair_moves  {mirror 2 -2 4 -4 8 -8}
+set trunk_repair_moves  {mirror 2 -2 4 -4 8 -8 16 -16 32 -32 up down}
 set trunk_repair_rounds 3
 set clock_cell_padding  2
 
