@@ -117,12 +117,8 @@ inc   = ["tests/extra"]
 
 [[mutants.keep]]
 module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-reason = "simulation model of a kit macro, a wrapper of orw_strict_sram"
+reason = "simulation model of a kit macro, a wrapper of orw_strict_sram, whose read data lasts one core clock period by a delay"
 
 [[mutants.keep]]
 module = "sky130_sram_2kbyte_1rw1r_32x512_8"
-reason = "simulation model of a kit macro, a wrapper of orw_strict_sram"
-
-[[mutants.keep]]
-module = "orw_strict_sram"
-reason = "simulation model of both kit macros, whose read data lasts one core clock period by a delay"
+reason = "simulation model of a kit macro, a wrapper of orw_strict_sram, whose read data lasts one core clock period by a delay"
