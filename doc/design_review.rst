@@ -111,3 +111,64 @@ V9   The utilization band of 8.1 starts at 46%,     low      Band stated as 44% 
 V10  A register on the ``pix_ready`` path would     low      No register is added on any path, and every    Bench: ``FIGURE latency_cycles`` 22 and the reset runs
      make the latency 23                                     cycle figure of interface 6 and 7.2 stays
 ==== ============================================== ======== ============================================== ==================================================================
+
+3 Release 2.1
+=============
+
+The plan of release 2.1 (clock gates on the SRAM ports, in the power
+document) was reviewed against the requirements before its RTL was
+committed, by reading the plan and a draft of the change. The review worked
+a gate enable on the one-cycle lookup, grant and address path at 11.111 ns,
+backpressure from ``pix_ready`` in each cycle of a beat, a frame start, each
+reset alone and in mid-traffic with a gate closed, scan shift and capture
+with every gate open, the SRAM data that return after the falling edge, and
+the pass-through bus under a gate. The draft took a repeated word from the
+stopped macro, which P1 rejected, so the committed RTL keeps each word in a
+register. Each row gives the failing case, its severity, the fix, and the
+run or test that covers it. The ``orw_port_clock_tb`` cases and the strict
+runs are described in the verification notes, section 8.
+
+==== ============================================== ======== ============================================== ==================================================================
+ID   Failing case                                   Severity Fix                                            Covered by
+==== ============================================== ======== ============================================== ==================================================================
+P1   The macro's read data is valid for one cycle   high     No data is read from a stopped port. Terrain   ``make sim-strict``: the main bench and the four extra benches
+     only, so a word taken from a stopped port is            posts come from ``captured_posts``, which      pass on strict SRAM models whose read data ends one period
+     undefined on the real macro, while the bench's          loads only when a read returns, and each bank  after its edge, and all fail on a generated copy that reads
+     models keep it                                          port has an 8-bit word register                stopped ports; the sign-off simulates with the same models
+P2   A held word must last through long stalls and  high     The word registers hold it for any time        ``orw_port_clock_tb``: ``pix_ready`` dropped at each of the
+     idles                                                   (follows from P1)                              four cycles of a beat and for 10,500 cycles, idles between
+                                                                                                            starts with and without a terrain load, a kept-tile start
+                                                                                                            whose first window is the last of the frame before
+P3   A gate enable on the lookup, grant and         medium   Enables come from registers, the row and       ``report-clock-tree`` GATE lines: every enable timed at the
+     address path misses setup at the gate at                column sums and a 14-bit tile compare, never   gate at every corner; sign-off ``slack`` at 11.111 ns
+     11.111 ns                                               from the lookup or the grant
+P4   The gates delay the macro clocks, and hold or  medium   The macro clock pins stay sinks of the         Sign-off ``slack`` at ss, tt and ff in both grades;
+     the read-data half cycle suffer                         register tree behind their gates               ``report-clock-tree`` SRAM offsets
+P5   A gate placed far from its macro breaks the    medium   None needed where the placer keeps the gate    ``check-clock-slew`` at every corner and mode, sign-off
+     0.5 ns clock-pin slew                                   beside its macro pin                           ``clocks`` and ``electrical``
+P6   In capture the flags clear, so the enables     medium   Flags still clear in test mode. A core reset   ``orw_port_clock_tb``: test mode with ``scan_en`` toggling,
+     are not testable, and after scan the flags              must follow scan test (spec 7.3). The enables  then a core reset and a full frame checked pixel by pixel;
+     and word registers hold scan data                       of the 20 gates stay untestable in capture,    scan-shift run of the netlist
+                                                             as are those of the 15 gates of 2.0
+P7   Flag updates load ``read`` and thus            low      The terrain flag is set from ``returned`` and  Sign-off ``slack`` on the H0 and H1 chip selects
+     ``advance``                                             a registered copy of the enable, with no new
+                                                             load on ``read``
+P8   Power figures rest on typical-only SRAM views  low      Figures marked as estimates; the table now     Power document, section 2; the workload at other scales was not
+     and one workload; the activity table mixed              gives shares of reads and both cycle counts    run
+     shares
+P9   Mutants that force an enable on or take a      low      The strict models catch a word taken from a    Sign-off ``mutants`` on the strict models (verification notes,
+     word from the macro are equivalent on the               stopped port; an enable forced on only costs   section 6)
+     bench's models                                          power and stays a survivor
+P10  Each reset alone and in mid-traffic with a     low      Holds: ``word_held`` and ``posts_held`` clear  ``orw_port_clock_tb``: ``core_rst_n`` in a long stall, then a
+     gate closed, and the first cycle after it               on ``core_rst_n``, all enables are 0 in        new start with its terrain load; ``reg_rst_n`` alone; both
+                                                             reset, and the first read runs its clock
+P11  A frame start with the same tiles as the       low      Holds: a frame start, an issue, a first beat   ``orw_port_clock_tb`` chained frames; a copy that keeps a bank
+     frame before                                            and a finished fill clear the bank flags, and  word past a frame start or a bank write passes every bench, so
+                                                             a terrain write clears the terrain flag        those two clears are not shown necessary (listed open)
+P12  Fill writes racing warp reads in one bank      low      Holds: a write to a bank clears both flags of  Workload and ``orw_port_clock_tb``, whose DMA holds back one
+                                                             that bank, and no port reads a word that the   beat in eight
+                                                             other writes in that cycle
+P13  The pass-through bus, latency and throughput   low      Holds: ``orw_passthrough`` is untouched, and   Bench runs ``passthrough`` (2 cycles), ``resident`` (1.0000,
+     under a gate                                            no enable feeds a valid bit, a grant or        latency 22) and ``workload`` (0.8183)
+                                                             ``advance``
+==== ============================================== ======== ============================================== ==================================================================

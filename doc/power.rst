@@ -158,7 +158,53 @@ The other levers were weighed against the table in section 1:
 5 Results
 =========
 
-Measured figures follow in this section.
+Each SRAM change was measured by the sign-off's power check on a layout of
+its own RTL, built by the flow with 4 threads, against the layout of the RTL
+before it (run 026). The release layout, built with 8 threads, gives the
+figures of the last two columns.
+
+==============================  ============  ============  ============  ============
+Layout                          80 MHz (mW)   Saving        90 MHz (mW)   Saving
+==============================  ============  ============  ============  ============
+Release 2.0 (run 022)           134.32        \-            144.68        \-
+Flow timed on the sign-off's    134.27        0.05          144.63        0.05
+extraction, 2.0 RTL
+Terrain port clocks             126.82        7.45          136.25        8.38
+Bank port clocks                116.58        10.24         124.72        11.53
+Release 2.1 layout, strict      117.73        \-            126.01        \-
+SRAM models (run 026)
+==============================  ============  ============  ============  ============
+
+The release layout's figure is 1.15 and 1.29 mW above the 4-thread layout of
+the same RTL, because the sign-off now simulates the SRAMs with read data
+that lasts one core clock period, and the read-data nets of idle ports then
+switch once more. The sign-off's figures of release 2.0 and of the release
+2.1 layout are split by kind below. The SRAM part is the Liberty views' own,
+without the 50 mW that the limits add.
+
+===========================  ==========  ==========  ==========  ==========
+Kind                         2.0, 80     2.1, 80     2.0, 90     2.1, 90
+                             MHz (mW)    MHz (mW)    MHz (mW)    MHz (mW)
+===========================  ==========  ==========  ==========  ==========
+Clock trees                  11.63       12.71       13.02       14.24
+Registers                    15.56       17.07       17.42       19.11
+Combinational logic          23.89       22.24       26.86       25.01
+SRAM views                   33.24       15.71       37.38       17.65
+Liberty total                84.32       67.73       94.68       76.01
+Sign-off figure              134.32      117.73      144.68      126.01
+Goal                         \-          125.9       \-          135.2
+===========================  ==========  ==========  ==========  ==========
+
+The Liberty part falls by 16.6 mW (19.7%) at 80 MHz and by 18.7 mW (19.7%)
+at 90 MHz, against the goal of 10%. The SRAMs save 17.5 and 19.7 mW. The
+320 new registers and 20 clock gates add 2.6 and 2.9 mW to the registers
+and the trees, and the combinational logic draws 1.7 and 1.9 mW less. The
+split of that last figure by unit was not made. All 20 SRAM
+clock pins are now behind a gate. The 3,070 registers behind a gate are
+unchanged, which is 53.7% of the 5,721 functional registers of 2.0 and
+50.8% of the 6,039 of 2.1 (``scripts/report_gated_registers.py`` on the
+routed netlists). The SRAM figures are estimates, because the SRAMs have a
+typical view only, and they rest on the one workload of the testbench.
 
 6 Design review
 ===============

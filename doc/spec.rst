@@ -630,8 +630,9 @@ mirrored where that turns its input pin toward its driver and its output pin
 toward its loads, so that the input trunk does not have to pass the output
 trunk's via to reach its pin. Where detailed route still narrows a trunk to
 the default width or reaches a pin by a met2 jog, trunk repair tries, for the
-three tree cells of that net nearest the piece, a mirror and shifts of 2, 4
-and 8 sites either way, and routes the cell's nets again; a move stays only
+three tree cells of that net nearest the piece, a mirror, shifts of 2, 4,
+8, 16 and 32 sites either way and a move of one row up or down, and routes
+the cell's nets again; a move stays only
 if the route is clean and fewer pieces are off the rule. The counts before
 and after repair are written to ``build/flow/reports/droute_trunks.rpt``. In run 013 the register-to-register skew
 of ``core_clk`` is 0.26 ns at the slow corner and the SRAM clock pins lie
@@ -645,7 +646,8 @@ spacing. The check also measures the drawn distance from each such segment
 to the nearest shape of another net on the same layer, which may be a wire,
 via or patch, a supply strap with its fill and vias, or a pin. It fails
 where that distance is under twice the layer spacing of the technology LEF.
-In run 025 the least distance is 0.600 um on both layers. Macro obstructions
+In run 025 (release 2.0) and run 026 (release 2.1) the least distance is
+0.600 um on both layers. Macro obstructions
 are not measured.
 
 9.3 Exceptions
@@ -707,12 +709,16 @@ the worst setup path, for seven ``u_out`` flops that met hold at ff by
 No path within 0.5 ns of the worst setup slack at 90 MHz may pass through a
 cell that hold repair added or resized. Hold repair in the flow therefore
 takes no setup slack below 1.0 ns, as the flow reads it. The flow reads the
-worst slack 0.15 ns below the sign-off (run 019). The flow lists the cells that
+worst slack 0.15 ns below the sign-off (run 019), and, since run 024
+times its stages on the sign-off's extraction, within 3 ps of it. The flow lists the cells that
 each hold repair adds or resizes, and ``make report-hold-cells`` times the
 sign-off netlist at 11.111 ns and fails if a path within 0.5 ns of the worst
 passes one. In run 019, 879 cells added and 66 resized remain in the routed
 netlist (4,627 um2 together), and none of the 1,945 paths within the window
 passes one. In run 021, after the trunk cells were mirrored and the
 trunk repair, 1,163 cells added and 70 resized remain (5,774 um2 together),
-and none of the 2,177 paths within the window passes one. Release 1.1 held
-2,762 cells named by hold repair (12,515 um2).
+and none of the 2,177 paths within the window passes one. In run 026
+(release 2.1), 1,496 cells added and 93 resized remain (7,310 um2
+together), none added by the ECO stage, and none of the 697 paths within
+the window passes one. Release 1.1 held 2,762 cells named by hold repair
+(12,515 um2).

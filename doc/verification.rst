@@ -160,6 +160,24 @@ survivors are 5, 10 and 26 in the full draw and 90 in the control draw. The
 mutant check of ``signoff/orw_engine_90.toml`` was not run again. It reads
 the same extra testbenches.
 
+Release 2.1 changes the RTL of the SRAM wrappers, the height unit and the
+tile manager, and the sign-off draws its mutants again from the changed
+expressions. In the release 2.1 build (run 026) it caught 27 of 30 in the
+full draw and 18 of 20 in the control draw, 26 of 30 and 17 of 20 by the
+main testbench alone, with the SRAMs simulated on the strict models of
+section 8. The survivors are 5, 10 and 26 in the full draw, as before, and
+91 and 92 in the control draw. Mutant 92 is the earlier 90
+(``rtl/orw_out_pack.sv:89``) under a new number. Mutant 6, new in this
+draw, holds ``u_tiles.g_bank[5].clocked[0]`` at 1, so that bank's lower
+word is taken from the macro after a skipped read. The bench's own SRAM
+models keep their read data while the clock is stopped, so no run told it
+apart on them (first build of 2.1). On the strict models the main testbench
+fails it in the workload, random and review runs. Mutant 91 holds the clock
+enable of bank 4's port 1 at 1. The port then reads the word again in every
+warp cycle, and the word returned is the one that the register would have
+given, so only the power changes. It is argued equivalent, not proved: the
+sign-off's proof cuts the macros out, so their read data is free there.
+
 The mutant run of release 1.0, described in the rest of this section, was
 made on the working tree with the command below, into its own folder.
 
@@ -401,12 +419,13 @@ second fetch.
 
 Each survivor was given to the equivalence checker with the command below,
 which takes the mutant numbers and the sign-off's mutants folder, so that it
-serves a later draw as well. It runs the synthesis tool and the equivalence
+serves a later draw as well. ``RELEASE_2_0`` is the build folder of the
+release 2.0 run (run 022). It runs the synthesis tool and the equivalence
 checker of the tool notes.
 
 .. code-block:: sh
 
-   make -j2 mutant-proofs MUTANTS="5 10 18 26 90" MUTANTS_DIR=/var/cache/orw_rel2/signoff/orw_engine/mutants
+   make -j2 mutant-proofs MUTANTS="5 10 18 26 90" MUTANTS_DIR=RELEASE_2_0/signoff/orw_engine/mutants
 
 A mutant is built from the sign-off's mutated design (``mutated.v`` of the
 mutants folder) with its select fixed on, and the unmutated design is the
@@ -428,13 +447,11 @@ The results are listed below, from ``build/verify/mutant_proofs/mNUMBER``.
 Every netlist was proved equal to its mutant (exit 0).
 
 ====== ============ ================================================================
-No.    Result       Verdict line of the proof against the design
+No.    Result       Outcome of the proof against the design
 ====== ============ ================================================================
-5      UNDECIDED    ``INCONCLUSIVE (exit 2): budget-exhausted the search for a
-                    relation used up its share at 529 s; no-proof no relation
-                    between the registers was found``
+5      UNDECIDED    No relation between the registers found in the budget (529 s)
 10     UNDECIDED    The same, at 517 s
-18     NOT PROVED   ``NOT-EQUIVALENT (exit 1)``, at pin ``csb0`` of the 2 KB macro
+18     NOT PROVED   A difference at pin ``csb0`` of the 2 KB macro
 26     UNDECIDED    The same as 5, at 528 s
 90     UNDECIDED    The same as 5, at 530 s
 ====== ============ ================================================================
@@ -448,8 +465,8 @@ testbench of 5.4 settles it.
 
 ``make mutant-proofs-selftest`` runs the same steps on mutant 17, which holds
 ``trk_out_valid`` at 1 and which the testbench catches. Its netlist is proved
-equal to the mutant, the proof against the design ends
-``NOT-EQUIVALENT (exit 1)`` at ``trk_out_valid``, and ``mutant-proofs`` fails
+equal to the mutant, the proof against the design finds a difference at
+``trk_out_valid``, and ``mutant-proofs`` fails
 on it, as it should (``build/verify/mutant_selftest``).
 
 6 Scope
@@ -543,10 +560,13 @@ while their clock is stopped, so ``make sim`` passes a design that reads a
 stopped port. ``make sim-strict`` (``mk/strict.mk``) therefore runs the main
 testbench and every extra testbench on strict models of the two macros in
 ``tests/strict/``. They are derived from the bench's models, and their read
-data turns to a pseudo-random word 1 ns after every rising edge of
-``core_clk`` at which the port's own clock does not rise. They find that
-edge through a hierarchical reference to the testbench's ``core_clk``. The
-main testbench runs ``workload``, ``resident``, ``random``, ``review``,
+data turns to a pseudo-random word one core clock period and 1 ns after the
+edge that read it, unless the port's own clock has risen again. The period
+is the run's own ``+period_ns``, so the models need no reference to the
+bench's clock and serve the extra benches and the netlist runs as well. The
+sign-off's ``[[macro]]`` entries name the same models, so its bench, gate
+simulation, coverage and mutant checks run on them too. The main testbench
+runs ``workload``, ``resident``, ``random``, ``review``,
 ``resets_core``, ``resets_both`` (also from a random start state, as in
 ``design.json``) and ``borders``.
 
@@ -681,12 +701,10 @@ apart, and no proof was made that none exists.
 8.3 Not covered
 ---------------
 
-The sign-off was not run with the new testbench, so its coverage and
-mutant figures are not known yet. The strict models serve the RTL runs
-alone, because their reference to ``core_clk`` assumes that a port clock
-rises in the same time step as ``core_clk``. No netlist and no four-state
-run was made with them. The RTL has no scan chains, so the test mode case
-checks only that a core reset brings the block back, and scan shift and
-capture with every gate open rest on the netlist's scan-shift run. The
-timing of the gate enables at 11.111 ns is a matter for the sign-off's
-timing checks and was not looked at here.
+The RTL has no scan chains, so the test mode case checks only that a core
+reset brings the block back, and scan shift and capture with every gate
+open rest on the netlist's scan-shift run. Copies of the RTL that keep a
+bank word past a bank write or past a frame start pass every bench, so
+those two clears of the word-held flags are not shown to be needed by any
+test. The timing of the gate enables is judged by the sign-off's timing
+checks and listed by ``make report-clock-tree``.

@@ -16,11 +16,14 @@ extracted parasitics from detailed route on. Sign-off's own slacks are in
 the records. Overflow counts the gcells above the adjusted capacity, none
 of them short of physical tracks, and area is the standard-cell area. DRC
 is the router's count after detailed route, and the sign-off deck's count
-for runs 007, 009, 011 to 016 and 018 to 022. Runs 015 and 016 change
+for runs 007, 009, 011 to 016, 018 to 022 and 026. Runs 015 and 016 change
 the routed 1.0 database on its spare cells and route only the changed nets,
 so they have no global route of their own and no overflow figure. From run 017 on,
 the flow times the core clock at 11.111 ns, so its WNS is that of the 90 MHz
-grade. Run 017 ran the sign-off's timing checks only.
+grade. Run 017 ran the sign-off's timing checks only. Runs 023 and 025
+read the release 2.0 build (run 022) and changed no layout, so they have no
+figures of their own. From run 024 on, the flow times its stages on the
+sign-off's extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
 on the flow scripts while they were written, before their first commit
@@ -56,6 +59,10 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 020 release 2.0          4917f06    release    0.085     0.00      0.103     8         0      433,832
 021 trunk cells           9d01d39    signoff    0.002     0.00      0.111     8         0      431,055
 022 release 2.0          5ee1ffd    release    0.002     0.00      0.111     8         0      431,055
+023 power baseline       148dd24    analysis   \-        \-        \-        \-        \-     \-
+024 timing correlation   7816469    antenna    0.199     0.00      0.099     8         0      429,793
+025 trunk spacing        a4f1f60    analysis   \-        \-        \-        \-        \-     \-
+026 SRAM port clocks     999c1ff    signoff    0.327     0.00      0.082     19        0      456,811
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
