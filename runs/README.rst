@@ -157,3 +157,20 @@ Slack   Startpoint                                     Endpoint
 +0.280  ``u_proj.r3_reciprocal[1]``                    ``u_proj.d1_y[35]``
 +0.280  ``u_regs.shadow_q[405]``                       ``u_proj.p1_term_z[24]``
 ======= ============================================== ==============================================
+
+Run 026, SRAM port clocks (the layout of release 2.1):
+
+======= ============================================== ==============================================
+Slack   Startpoint                                     Endpoint
+======= ============================================== ==============================================
++0.327  ``u_regs.shadow_q[8]``                         ``u_tiles.u_request.prefetch_valid``
++0.479  ``u_proj.r3_reciprocal[3]``                    ``u_proj.d1_x[26]``
++0.479  ``u_resampler.sel_x_f1[6]``                    ``u_resampler.horizontal_product[2][3][17]``
++0.496  ``u_regs.shadow_q[417]``                       ``u_proj.p1_term_z[30]``
++0.509  ``u_proj.r3_reciprocal[3]``                    ``u_proj.d1_x[31]``
++0.521  ``u_proj.r3_reciprocal[3]``                    ``u_proj.d1_x[24]``
++0.529  ``u_regs.shadow_q[417]``                       ``u_proj.p1_term_z[29]``
++0.553  ``u_proj.r3_reciprocal[3]``                    ``u_proj.d1_x[28]``
++0.569  ``u_resampler.sel_x_f1[0]``                    ``u_resampler.horizontal_product[0][0][10]``
++0.570  ``u_resampler.sel_x_f1[6]``                    ``u_resampler.horizontal_product[2][3][15]``
+======= ============================================== ==============================================
