@@ -28,17 +28,16 @@ on the period, it is given for both grades. The build signed the layout off
 once for each grade, with ``signoff/orw_engine.toml`` at 80 MHz and
 ``signoff/orw_engine_90.toml`` at 90 MHz. Each grade passed 28 checks, among
 them timing, electrical, clocks, power, IR drop, DRC, LVS, antennas and
-equivalence, and failed two, so neither grade is signed off by this build.
-The mutant check failed on a configuration entry for a module that the
-design does not contain, the strict SRAM simulation model, and that entry
-was removed afterwards (commit ``2edc246``). Its draws caught 26 of 30
-mutants with the design's own testbench alone and 17 of 20 in the control
-draw. The record check failed because the figures file still held those of
-release 2.0, and it is renewed before the release. The other four checks
-(frozen, rebuilt, levels and faults) do not apply to the build. Every
-project check of the build passed, the clock trunk check among them
-(section 9). The release run will be run 027, which rebuilds this layout
-from a clean checkout and is checked to give the same figures. Release 2.0
+equivalence, and failed two: the mutant check, on a configuration entry for
+a module that the design does not contain (the strict SRAM simulation
+model, removed at commit ``2edc246``), and the record check, whose figures
+file still held those of release 2.0 and was then renewed from this build.
+Every project check of the build passed, the clock trunk check among them
+(section 9). Release 2.1 is commit ``6a8b66d`` (run 027), which rebuilt
+this layout from a clean checkout into the same routed DEF, gave SIGNOFF
+PASS at both grades with 30 checks each from ``make signoff``, every
+project check a pass, and SIGNOFF PASS from ``signoff run --release`` at
+both grades. Release 2.0
 (commit ``5ee1ffd``, run 022, the layout of run 021) is quoted beside
 2.1 where a figure changed. Timing, power and IR figures that involve the
 SRAMs are estimates, because the SRAMs have a typical view only.

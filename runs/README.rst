@@ -16,7 +16,7 @@ extracted parasitics from detailed route on. Sign-off's own slacks are in
 the records. Overflow counts the gcells above the adjusted capacity, none
 of them short of physical tracks, and area is the standard-cell area. DRC
 is the router's count after detailed route, and the sign-off deck's count
-for runs 007, 009, 011 to 016, 018 to 022 and 026. Runs 015 and 016 change
+for runs 007, 009, 011 to 016, 018 to 022, 026 and 027. Runs 015 and 016 change
 the routed 1.0 database on its spare cells and route only the changed nets,
 so they have no global route of their own and no overflow figure. From run 017 on,
 the flow times the core clock at 11.111 ns, so its WNS is that of the 90 MHz
@@ -63,6 +63,7 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 024 timing correlation   7816469    antenna    0.199     0.00      0.099     8         0      429,793
 025 trunk spacing        a4f1f60    analysis   \-        \-        \-        \-        \-     \-
 026 SRAM port clocks     999c1ff    signoff    0.327     0.00      0.082     19        0      456,811
+027 release 2.1          6a8b66d    release    0.327     0.00      0.082     19        0      456,811
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
