@@ -473,6 +473,15 @@ edge and ``trk_out`` on the east edge, both at the height of the widened
 channel. The first pass-through stage is placed near the west pins and the
 second near the east pins, so the crossing has a full cycle.
 
+Every pin is placed from a pin plan, a file of one line for each port that
+gives its edge, layer and centre, which ``scripts/pin_plan.py`` writes and
+the floorplan applies. The pin placer is not run, so no pin moves when the
+netlist changes. The plan of the 46% outline holds each pin where release
+2.1 placed it, which aligns 58 of the 128 pass-through data bits (west and
+east pin at one height). The plan of the compact outline (8.7) aligns every
+pass-through bit. The placed-design check fails on any pin that is not at
+its planned place.
+
 8.4 Power grid
 --------------
 
@@ -551,6 +560,138 @@ side, and raised the gcells over capacity to over 4,000, all in that band.
 One held the resampler's registers south of the pass-through channel, where
 they gathered on the region's north edge while the logic they drive stayed
 north.
+
+8.7 Compact outline
+-------------------
+
+The compact derivative carries the same netlist, ports, pin sides, clocks
+and limits as the 46% outline on a die at least 20% smaller, at most
+4,450,000 um2, and taller than wide between 1.1:1 and 1.3:1. Its layout
+comes from the same stage scripts. The settings that differ between the
+two outlines are kept together in ``flow/outlines.tcl``.
+
+The height of the outline is set by a column of one terrain SRAM over four
+banks, 2,202.4 um of macros, plus the channels that their pin rows and the
+pass-through bus need. The ratio limit of 1.3 then sets the least width,
+and the area limit the greatest. The outline that results is listed below.
+
+================================== =======================================
+Quantity                           Value
+================================== =======================================
+Core, width x height               1829.9 x 2380.0 um (3,978 sites, 875 rows)
+Die                                1850.1 x 2401.8 um
+Die area                           4,443,532 um2, 20.1% below 5,563,049
+Aspect, height over width          1.298
+Starting utilization               57.7% (318,068 um2 of cells)
+Centre column between the banks    879.7 um (1,193 um in the 46% outline)
+Centre column between H0 and H1    424.1 um (737 um)
+================================== =======================================
+
+A layout of a different kind was considered first, with the banks in
+columns of four and the terrain SRAMs in the centre column. It lowers the
+column to about 1,950 um, but it puts two macros between the north pins
+and the logic, and parts the bank field from the resampler. It is kept as
+the second floorplan to try.
+
+8.7.1 Macros and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand as in the 46% outline: B0 to B3 on the west edge and B4 to
+B7 on the east edge, H0 and H1 above them, 20 um from the core edge, with
+the west column mirrored so that every port-0 side faces the centre. Each
+SRAM brings its data and low address pins out on met4 along its bottom edge
+(port 0) and its top edge (port 1), and its other address, select and clock
+pins out on met3 along its sides. The channels between stacked macros
+therefore carry the pin rows of the macro above and the macro below into
+the centre column, and the port-1 side pins, which face the core edge, come
+round through the edge channel into the channel above or below.
+
+The width of each channel comes from the wires that cross it against the
+tracks that run along it. A channel holds no cells, so the met1 rails take
+two tracks in each row of eight and global route holds back 10% of met1 in
+the channels (40% elsewhere) and 15% of met3. That leaves 3.24 horizontal
+tracks for each um of channel. met2 and met4 run across the channel and
+serve the pin stubs and the turns. Each top edge stays 1.0 um above a
+multiple of the 6.9 um gcell, as in the 46% outline. The channels of the
+west column are listed below. The east column is its mirror image.
+
+=============== ===== ==================================================== ====== ====== =====
+Channel         Width Wires that cross it                                  Wires  Tracks Use
+                (um)                                                                     
+=============== ===== ==================================================== ====== ====== =====
+North of H0     16.3  H0 port 1 (32 data, 2 address, clock)                35     52     67%
+H0 to B0        38.9  H0 port 0 (64 data, 2 address, 4 mask), H0 port 1    85     125    68%
+                      address (2), B0 port 1 (8 data, 3 address, select,
+                      clock)
+B0 to B1        15.8  B0 port 0 (16 data, 3 address, mask), B0 port-1      40     51     78%
+                      side address (7), B1 port 1 (13)
+B1 to B2        71.0  As above, and the pass-through bus (128 data, valid) 169    230    74%
+B2 to B3        15.8  As B0 to B1                                          40     51     78%
+South of B3     19.8  B3 port 0 (20) and B3 port-1 side address (7)        27     64     42%
+Edge channel    20.0  Port-1 side pins of two banks, pass-through pins     about  47     about
+                      beyond the channel's height, along the column        26     (met2  55%
+                                                                                  met4)
+=============== ===== ==================================================== ====== ====== =====
+
+The 46% outline gives the same channels 65 to 126 um. The narrowest are the
+bank-to-bank channels at 78%, which is where global route must show no
+overflow before detailed routing starts. Soft blockages keep global
+placement out of every channel and the edge channel, except at the
+pass-through channel, as in the 46% outline.
+
+8.7.2 Pins
+~~~~~~~~~~
+
+The pin plan puts the 129 pass-through pins of each side on met3 at the
+0.68 um track pitch, west and east pin of each bit at one height. They span
+87.7 um, centred on the 71.0 um pass-through channel, so the outer pins
+turn into the channel within the edge channel. The 197 north pins lie on
+met2 between H0 and H1 in the order fill, test, register, tile request,
+every second track, with 40 um kept free beside each terrain SRAM for its
+side pins. The 34 output pins lie on met2 at the south edge, centred.
+
+8.7.3 Units
+~~~~~~~~~~~
+
+The units keep their order along the data flow, with less distance between
+them than in the 46% outline. The register file, walker and height
+interpolation sit under the north pins between H0 and H1 and just south of
+them, beside the terrain SRAMs whose read data they capture. Projection
+follows south of them in the centre, and the tile manager's lookup and
+bank arbiters sit in the middle of the centre column, level with B0 to B2,
+from where the farthest bank pin row (port 0 of B3 and B7) lies about
+1,700 um away along the routes, against about 1,900 um in the 46% outline. The resampler's window registers take the
+read data of all eight banks around the height of the pass-through channel,
+and the output packer is held to the south of the centre column by the same
+region as in the 46% outline. The pass-through stages sit in the
+pass-through channel within 200 um of their pins, and the fill queue's data
+registers within 100 um of the fill pins.
+
+8.7.4 Power grid, clocks, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid has the pitches and widths of 8.4. The met5 straps are fed at
+the west and east edges and reach the centre in 925 um (1,062 um), so the
+static drop is expected to stay below that of the 46% outline although the
+same power flows in a smaller core.
+
+The clock trees, their targets and the trunk rule of 9.2 are unchanged. The
+trunks stay in the centre column, and only the SRAM clock pins are reached
+through channels: each port-0 clock pin from the centre column, and each
+bank's port-1 clock pin, which faces the core edge, from the edge channel
+through the channel above it. That leaf wire is the longest clock wire, and
+it must keep the 0.5 ns clock-pin limit at the farthest macro (B3 and B7).
+
+The spare cells keep the 24 groups of 8.5 on a grid of four by six over the
+centre column, which is 880 um wide here, so the groups stand about 200 um
+apart east to west and 390 um apart north to south.
+
+Scan chains are stitched by location after global placement as before, and
+ordered again once the clock trees are built, so that each hop from one
+scan flop to the next stays on one leaf of the tree wherever the chain
+allows. Hops between leaves are where shift mode needs hold repair, and
+that order is new in the compact layout. The 46% layout keeps the order of
+release 2.1.
 
 9 Timing
 ========
