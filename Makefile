@@ -36,17 +36,34 @@ SRAM_MASTERS        := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 # ------------------------------------------------------------------------------
-# Build folders
+# Outline and build folders
 # ------------------------------------------------------------------------------
 
-export FLOW_DIR   := build/flow
-export SYNTH_DIR  := $(FLOW_DIR)/synth
-export VIEW_DIR   := $(FLOW_DIR)/views
+# The 46% outline builds in build/ and the compact derivative in
+# build/compact/. Both take the one synthesized netlist and macro views of
+# build/flow, and their settings differ only in flow/outlines.tcl.
+export OUTLINE ?= standard
+ifeq ($(OUTLINE),standard)
+BUILD_DIR     := build
+SIGNOFF_NAME  := $(DESIGN_TOP)
+else
+BUILD_DIR     := build/$(OUTLINE)
+SIGNOFF_NAME  := $(DESIGN_TOP)_$(OUTLINE)
+endif
+OUTLINES      := standard compact
+PIN_PLAN      := flow/pins/$(OUTLINE).pins
+
+SHARED_DIR        := build/flow
+export FLOW_DIR   := $(BUILD_DIR)/flow
+export SYNTH_DIR  := $(SHARED_DIR)/synth
+export VIEW_DIR   := $(SHARED_DIR)/views
 export FLOW_HOOKS
 export THREADS
 LOG_DIR           := $(FLOW_DIR)/logs
 STAMP_DIR         := $(FLOW_DIR)/stamps
 REPORT_DIR        := $(FLOW_DIR)/reports
+SHARED_STAMP_DIR  := $(SHARED_DIR)/stamps
+SHARED_LOG_DIR    := $(SHARED_DIR)/logs
 
 export SRAM_LIBS  := $(foreach m,$(SRAM_MASTERS),$(VIEW_DIR)/$(m)_TT_1p8V_25C.lib)
 export SRAM_LEFS  := $(foreach m,$(SRAM_MASTERS),$(VIEW_DIR)/$(m).lef)
@@ -74,12 +91,12 @@ FLOW_ENV     = CORE_PERIOD=$(FLOW_PERIOD)
 # redone for new content and never for a new date.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$(OUTLINE).new
+	@cmp -s $@.$(OUTLINE).new $@ || mv $@.$(OUTLINE).new $@
+	@rm -f $@.$(OUTLINE).new
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/outlines.tcl flow/adjustments.tcl tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # Stage runner: one router session per stage, logged.
 define run_stage
@@ -101,10 +118,10 @@ all: eco views
 # Macro views
 # ------------------------------------------------------------------------------
 
-$(STAMP_DIR)/views.sha: FORCE
+$(SHARED_STAMP_DIR)/views.sha: FORCE
 	$(call stamp,scripts/make_macro_views.py $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef $(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib))
 
-$(VIEW_DIR)/.done: $(STAMP_DIR)/views.sha
+$(VIEW_DIR)/.done: $(SHARED_STAMP_DIR)/views.sha
 	python3 scripts/make_macro_views.py --out $(VIEW_DIR) --kit $(SRAM_DIR)
 	@touch $@
 
@@ -114,15 +131,15 @@ macro-views: $(VIEW_DIR)/.done
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(STAMP_DIR)/synth.sha: FORCE $(VIEW_DIR)/.done
+$(SHARED_STAMP_DIR)/synth.sha: FORCE $(VIEW_DIR)/.done
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS) tools/tools.mk,$(DESIGN_TOP) $(LIB_SLOW) $(DONT_USE_CELLS) $(FLOW_PERIOD))
 
-$(NETLIST): $(STAMP_DIR)/synth.sha $(VIEW_DIR)/.done
-	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+$(NETLIST): $(SHARED_STAMP_DIR)/synth.sha $(VIEW_DIR)/.done
+	@mkdir -p $(SYNTH_DIR) $(SHARED_LOG_DIR)
 	@echo "== synth"
-	$(FLOW_ENV) $(SYNTH_CMD) > $(LOG_DIR)/synth.log 2>&1 || { tail -30 $(LOG_DIR)/synth.log; exit 1; }
-	@mkdir -p $(REPORT_DIR)
-	$(SYNTH_SUMMARY) $(LOG_DIR)/synth.log | tee $(REPORT_DIR)/synth_summary.rpt
+	$(FLOW_ENV) $(SYNTH_CMD) > $(SHARED_LOG_DIR)/synth.log 2>&1 || { tail -30 $(SHARED_LOG_DIR)/synth.log; exit 1; }
+	@mkdir -p $(SHARED_DIR)/reports
+	$(SYNTH_SUMMARY) $(SHARED_LOG_DIR)/synth.log | tee $(SHARED_DIR)/reports/synth_summary.rpt
 
 synth: $(NETLIST)
 
@@ -133,7 +150,7 @@ synth: $(NETLIST)
 # A layout stage: its script, the checkpoint before it, and the common inputs
 define layout_stage
 $(STAMP_DIR)/$(1).sha: FORCE $(2)
-	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD))
+	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS) $(3),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD) $(OUTLINE))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	$$(call run_stage,$(1))
@@ -141,7 +158,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 $(1): $(FLOW_DIR)/$(1).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,floorplan,$(NETLIST),$(PIN_PLAN)))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan,$(FLOW_DIR)/pdn.odb))
 $(eval $(call layout_stage,gplace,$(FLOW_DIR)/scan.odb))
@@ -158,7 +175,7 @@ $(eval $(call layout_stage,eco,$(FLOW_DIR)/finish.odb))
 ANTENNA_CHECK = openroad -exit -no_init -no_splash -threads $(THREADS) flow/antenna_check.tcl
 
 $(STAMP_DIR)/antenna.sha: FORCE $(FLOW_DIR)/eco.odb
-	$(call stamp,flow/antenna.tcl flow/antenna_check.tcl $(FLOW_DIR)/eco.odb $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD))
+	$(call stamp,flow/antenna.tcl flow/antenna_check.tcl $(FLOW_DIR)/eco.odb $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD) $(OUTLINE))
 
 $(FLOW_DIR)/antenna.odb: export ANTENNA_PINS = $(REPORT_DIR)/antenna_pins.txt
 $(FLOW_DIR)/antenna.odb: $(STAMP_DIR)/antenna.sha
@@ -172,6 +189,28 @@ $(FLOW_DIR)/antenna.odb: $(STAMP_DIR)/antenna.sha
 	  $(ANTENNA_CHECK) > $(LOG_DIR)/antenna_after.log 2>&1 || { tail -20 $(LOG_DIR)/antenna_after.log; exit 1; }
 	@grep '^antenna check' $(LOG_DIR)/antenna_after.log
 	@test ! -s $(REPORT_DIR)/antenna_pins_after.txt || { echo "antenna: pins still violated, see $(REPORT_DIR)/antenna_after.rpt"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Pin plans
+# ------------------------------------------------------------------------------
+
+# A new outline's plan is written from its macro field, which the floorplan
+# leaves when PIN_PLAN_DEF is set. The plan of the 46% outline is a copy of
+# the pins of release 2.1, from the floorplan DEF of that release given as
+# PIN_PLAN_SOURCE.
+.PHONY: pin-plan
+pin-plan: $(NETLIST)
+	@mkdir -p $(FLOW_DIR) $(LOG_DIR)
+ifeq ($(OUTLINE),standard)
+	@test -n "$(PIN_PLAN_SOURCE)" || { echo "pin-plan: give PIN_PLAN_SOURCE, the floorplan DEF of release 2.1"; exit 1; }
+	python3 scripts/pin_plan.py --outline $(OUTLINE) --def $(PIN_PLAN_SOURCE) --copy \
+	  --command "--copy of the floorplan DEF of release 2.1 (tag v2.1)" --out $(PIN_PLAN)
+else
+	PIN_PLAN_DEF=$(FLOW_DIR)/macro_field.def $(FLOW_ENV) $(PNR_CMD) flow/floorplan.tcl > $(LOG_DIR)/pin_plan.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/pin_plan.log; exit 1; }
+	python3 scripts/pin_plan.py --outline $(OUTLINE) --def $(FLOW_DIR)/macro_field.def --lef $(SRAM_LEFS) \
+	  --command "--outline $(OUTLINE) from the macro field of flow/floorplan.tcl" --out $(PIN_PLAN)
+endif
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -237,7 +276,7 @@ eco: finish $(ECO_DIR)/$(DESIGN_TOP).gds
 # extractor, which the models and the constraints are then built on. The
 # functional constraints are written for each grade. The folder holds the
 # views alone and is written anew.
-HANDOFF_DIR     := build/handoff
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
 VIEW_CORNERS    := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 VIEW_MODES      := func:12.5 func:11.111 shift:
 VIEW_MODE_ENTRY := slow:ss_100C_1v60
@@ -284,27 +323,57 @@ views: $(HANDOFF_DIR)/.done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The full sign-off run of each grade, side by side, and the project's own
-# checks of the routed design. The layout is the same for both grades, so
-# its checks run once; the views and the hold-repair cells are also checked
-# against the 90 MHz sign-off. Every check runs, and the target fails where
-# any of them fails.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := $(DESIGN_TOP) $(DESIGN_TOP)_90
+# Both layouts are built from the one netlist, and then the full sign-off of
+# each outline at each grade runs, four side by side. The project's own checks
+# follow for each layout, which serves both grades, so they run once for each
+# outline. The views and the hold-repair cells are also checked against the
+# 90 MHz sign-off. Every check runs, and the target fails where any fails.
+SIGNOFF_JOBS     ?= 3
+SIGNOFF_ARGS     ?=
+SIGNOFF_OUTLINES ?= $(OUTLINES)
+signoff_names     = $(if $(filter standard,$(1)),$(DESIGN_TOP),$(DESIGN_TOP)_$(1))
+SIGNOFF_CONFIGS  := $(foreach o,$(SIGNOFF_OUTLINES),$(call signoff_names,$(o)) $(call signoff_names,$(o))_90)
 OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk report-clock-tree report-scan-enable \
                 check-views report-hold-cells
-OWN_CHECKS_90 := check-views VIEWS_GRADE=90mhz VIEWS_SIGNOFF=build/signoff/$(DESIGN_TOP)_90 \
-                 VIEWS_CHECK_DIR=build/views_check_90
-VERIFY_RUNS  := scan-shift four-state
+OWN_CHECKS_90 := check-views VIEWS_GRADE=90mhz VIEWS_SIGNOFF=build/signoff/$(SIGNOFF_NAME)_90 \
+                 VIEWS_CHECK_DIR=$(BUILD_DIR)/views_check_90
+
+# The four-state reset run reads the RTL alone, so it runs with the 46% outline.
+VERIFY_RUNS  := scan-shift $(if $(filter standard,$(OUTLINE)),four-state)
 
 # Check settings: the routed DEF and netlist
 SIGNOFF_SETTINGS := ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 
 SIGNOFF_LOG_DIR := build/signoff_logs
 
-signoff: eco views
+.PHONY: layouts outline-checks
+
+layouts:
+	@$(MAKE) --no-print-directory OUTLINE=standard synth macro-views
 	@status=0; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	  echo "== layout of the $$outline outline"; \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline eco views || status=1; \
+	done; \
+	exit $$status
+
+outline-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_SETTINGS) || status=1; \
+	done; \
+	echo "== views against the 90 MHz sign-off"; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS_90) $(SIGNOFF_SETTINGS) || status=1; \
+	if $(MAKE) --no-print-directory -n $(VERIFY_RUNS) $(SIGNOFF_SETTINGS) > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory -k $(VERIFY_RUNS) $(SIGNOFF_SETTINGS) || status=1; \
+	else \
+	  echo "signoff: FAIL, no targets $(VERIFY_RUNS) in mk/"; status=1; \
+	fi; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory layouts || status=1; \
 	rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  { signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG_DIR)/$$config.log 2>&1; \
@@ -316,16 +385,10 @@ signoff: eco views
 	  cat $(SIGNOFF_LOG_DIR)/$$config.log; \
 	  grep -qx 0 $(SIGNOFF_LOG_DIR)/$$config.status || status=1; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(SIGNOFF_SETTINGS) || status=1; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	  echo "== checks of the $$outline outline"; \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline outline-checks || status=1; \
 	done; \
-	echo "== views against the 90 MHz sign-off"; \
-	$(MAKE) --no-print-directory $(OWN_CHECKS_90) $(SIGNOFF_SETTINGS) || status=1; \
-	if $(MAKE) --no-print-directory -n $(VERIFY_RUNS) $(SIGNOFF_SETTINGS) > /dev/null 2>&1; then \
-	  $(MAKE) --no-print-directory -k $(VERIFY_RUNS) $(SIGNOFF_SETTINGS) || status=1; \
-	else \
-	  echo "signoff: FAIL, no targets $(VERIFY_RUNS) in mk/"; status=1; \
-	fi; \
 	exit $$status
 
 clean:

@@ -578,13 +578,13 @@ and the area limit the greatest. The outline that results is listed below.
 ================================== =======================================
 Quantity                           Value
 ================================== =======================================
-Core, width x height               1829.9 x 2380.0 um (3,978 sites, 875 rows)
-Die                                1850.1 x 2401.8 um
-Die area                           4,443,532 um2, 20.1% below 5,563,049
-Aspect, height over width          1.298
-Starting utilization               57.7% (318,068 um2 of cells)
-Centre column between the banks    879.7 um (1,193 um in the 46% outline)
-Centre column between H0 and H1    424.1 um (737 um)
+Core, width x height               1830.8 x 2380.0 um (3,980 sites, 875 rows)
+Die                                1851.0 x 2401.8 um
+Die area                           4,445,754 um2, 20.1% below 5,563,049
+Aspect, height over width          1.298 (core 1.300)
+Starting utilization               58.2% (340,040 um2 of cells, release 2.1)
+Centre column between the banks    880.2 um (1,193 um in the 46% outline)
+Centre column between H0 and H1    424.6 um (737 um)
 ================================== =======================================
 
 A layout of a different kind was considered first, with the banks in

@@ -56,12 +56,11 @@ if {[lsort [array names macro]] ne {B0 B1 B2 B3 B4 B5 B6 B7 H0 H1}} {
 
 # Top edges of a column's macros, from the north edge down. Each top edge is
 # snapped down to the router's cell grid plus the offset.
-set channel_above {north_channel bank_channel bank_channel passthrough_channel bank_channel}
 proc column_tops {core_top members} {
     set tops {}
     set top $core_top
-    foreach member $members channel $::channel_above {
-        set top [expr {$top - [set ::$channel]}]
+    foreach member $members channel $::column_channels {
+        set top [expr {$top - $channel}]
         set top [expr {[snap_down [expr {$top - $::top_edge_offset}] $::gcell_pitch] + $::top_edge_offset}]
         lappend tops $top
         set top [expr {$top - [um [[$::macro($member) getMaster] getHeight]]}]
@@ -169,8 +168,8 @@ foreach {first last} {H0 B3 H1 B7} {
     } else {
         set edge [list $x1 $core_x1]
     }
-    soft_blockage [lindex $edge 0] $core_y0 [lindex $edge 1] $passthrough_y0
-    soft_blockage [lindex $edge 0] $passthrough_y1 [lindex $edge 1] $core_y1
+    soft_blockage [lindex $edge 0] $core_y0 [lindex $edge 1] [expr {$passthrough_y0 - $passthrough_extension}]
+    soft_blockage [lindex $edge 0] [expr {$passthrough_y1 + $passthrough_extension}] [lindex $edge 1] $core_y1
 }
 
 # ------------------------------------------------------------------------------
@@ -198,9 +197,11 @@ proc stage_region {name pattern x0 y0 x1 y1} {
 }
 
 stage_region pass_west u_pass.stage1_* \
-    $core_x0 $passthrough_y0 [expr {$core_x0 + $passthrough_reach}] $passthrough_y1
+    $core_x0 [expr {$passthrough_y0 - $passthrough_extension}] \
+    [expr {$core_x0 + $passthrough_reach}] [expr {$passthrough_y1 + $passthrough_extension}]
 stage_region pass_east u_pass.stage2_* \
-    [expr {$core_x1 - $passthrough_reach}] $passthrough_y0 $core_x1 $passthrough_y1
+    [expr {$core_x1 - $passthrough_reach}] [expr {$passthrough_y0 - $passthrough_extension}] \
+    $core_x1 [expr {$passthrough_y1 + $passthrough_extension}]
 
 # The output packer takes the south of the centre column, from the output
 # pins on the south edge up to the pass-through channel, so that the last
@@ -216,52 +217,40 @@ foreach pattern $south_units {
 # Pins
 # ------------------------------------------------------------------------------
 
-proc ports {args} {
-    set names {}
-    foreach pattern $args {
-        foreach bterm [$::block getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-            }
-        }
+# A first run for a new outline stops here and leaves the macro field for the
+# pin plan's generator.
+if {[info exists ::env(PIN_PLAN_DEF)]} {
+    write_def $::env(PIN_PLAN_DEF)
+    exit
+}
+
+# Every pin comes from the outline's pin plan, so none moves with the netlist.
+if {![file readable $pin_plan]} {
+    error "floorplan: no pin plan $pin_plan"
+}
+set tech [[ord::get_db] getTech]
+set plan [open $pin_plan]
+set planned 0
+while {[gets $plan line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line name side layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+        error "floorplan: pin plan line '$line' names no port or layer"
     }
-    if {![llength $names]} {
-        error "floorplan: no port matches $args"
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    incr planned
+}
+close $plan
+foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]]} {
+        error "floorplan: port [$bterm getName] has no place in $pin_plan"
     }
-    return $names
 }
-
-# North edge, between the terrain SRAMs, west to east
-set north_groups [list \
-    fill [ports fill_*] \
-    test [ports core_clk core_rst_n test_mode scan_*] \
-    reg  [ports reg_*] \
-    treq [ports treq_*]]
-set north_x0 [expr {[lindex $box(H0) 2] + $bank_channel}]
-set north_x1 [expr {[lindex $box(H1) 0] - $bank_channel}]
-set north_count 0
-foreach {group names} $north_groups {
-    incr north_count [llength $names]
-}
-set x $north_x0
-foreach {group names} $north_groups {
-    set span [expr {($north_x1 - $north_x0) * [llength $names] / double($north_count)}]
-    set_io_pin_constraint -pin_names $names -region [format "top:%.2f-%.2f" $x [expr {$x + $span}]]
-    set x [expr {$x + $span}]
-}
-
-# South edge, centred
-set pix [ports pix_*]
-set centre [expr {($core_x0 + $core_x1) / 2}]
-set_io_pin_constraint -pin_names $pix -region [format "bottom:%.2f-%.2f" [expr {$centre - 150}] [expr {$centre + 150}]]
-
-# West and east edges, at the height of the widened channel
-set margin [expr {0.1 * ($passthrough_y1 - $passthrough_y0)}]
-set trk_span [format "%.2f-%.2f" [expr {$passthrough_y0 + $margin}] [expr {$passthrough_y1 - $margin}]]
-set_io_pin_constraint -pin_names [ports trk_in_*] -region left:$trk_span
-set_io_pin_constraint -pin_names [ports trk_out_*] -region right:$trk_span
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 1 -min_distance_in_tracks
+puts "pins: $planned placed from [file tail $pin_plan]"
 
 # The fill queue's data registers take fill_data straight from the port, so
 # they sit under the fill pins. Far from them, as placement left them on its
@@ -269,8 +258,9 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 1
 # hold delay.
 set pin_x0 $core_x1
 set pin_x1 $core_x0
-foreach name [ports fill_*] {
-    set pin_box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+foreach bterm [$block getBTerms] {
+    if {![string match fill_* [$bterm getName]]} continue
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set pin_x0 [expr {min($pin_x0, [um [$pin_box xMin]])}]
     set pin_x1 [expr {max($pin_x1, [um [$pin_box xMax]])}]
 }

@@ -17,9 +17,8 @@ apply_trunk_rule
 
 # Set here and not before placement, because the placer reads them too and
 # inflates the cells by them.
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file dirname [info script]]/adjustments.tcl
+set_routing_adjustments
 
 # ------------------------------------------------------------------------------
 # Global route

@@ -14,7 +14,7 @@ set dbu   [$block getDefUnits]
 # ------------------------------------------------------------------------------
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $row_halo
 
 # ------------------------------------------------------------------------------
 # Supply connections

@@ -23,20 +23,10 @@ set ground_net      VGND
 
 set core_margin         10.0
 
-# Core of 2103.58 x 2597.60 um, fixed at RTL freeze (46% starting utilization
-# with the netlist of release 1.0)
-set core_sites          4573
-set core_rows           955
-
 # Macro field, in um. The top edge of each SRAM lies this far above a
 # multiple of the router's 6.9 um cell, where SRAM pin rows routed best.
 set gcell_pitch         6.9
 set top_edge_offset     1.0
-set edge_channel        20.0
-set north_channel       40.0
-set bank_channel        60.0
-set passthrough_channel 120.0
-set south_channel_min   30.0
 set macro_halo          4.0
 
 # Pass-through stages lie within this distance of their edge
@@ -178,3 +168,9 @@ set cut_resistance      {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # Command that runs the sign-off's extraction for the stages' own timing
 set extract_command     {openroad -exit -no_init -no_splash}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+source [file dirname [info script]]/outlines.tcl

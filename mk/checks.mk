@@ -18,10 +18,10 @@ SRAM_LIBS       ?= $(FLOW_DIR)/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_2
 NETLIST         ?= $(FLOW_DIR)/synth/$(DESIGN_TOP).v
 CELL_LIB_DIR    ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
-CONS_DIR         = build/cons
+CONS_DIR         = $(BUILD_DIR)/cons
 CHECK_SDC_DIR   ?= constraints
-SIGNOFF_CONFIG   = signoff/$(DESIGN_TOP).toml
-SIGNOFF_OUT     ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_CONFIG   = signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT     ?= build/signoff/$(SIGNOFF_NAME)
 PLACED_DEF      ?= $(FLOW_DIR)/place.def
 ROUTED_DEF      ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
 FINAL_NETLIST   ?= $(SIGNOFF_OUT)/layout/final.v
@@ -61,13 +61,15 @@ check-placed:
 	exit $$status
 
 # A copy of the placed DEF with bank B2 mirrored, so that it faces away from
-# the centre, and core_rst_n moved to the south edge. The check must fail on
-# both.
+# the centre, core_rst_n moved to the south edge, and trk_in_data[5] moved one
+# track north along its edge. The check must fail on all three.
 check-placed-selftest:
 	@mkdir -p $(CONS_DIR)/selftest
 	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
 	     pins && /^ *- core_rst_n / { moved = 1 } \
 	     moved && /\+ PLACED/ { sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " 242 )"); moved = 0 } \
+	     pins && /^ *- trk_in_data\[5\] / { shifted = 1 } \
+	     shifted && /\+ PLACED/ { sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " " ($$5 + 680) " )"); shifted = 0 } \
 	     /^ *- u_tiles\.g_bank\\\[2\\\]\.u_bank\.u_macro / { \
 	       if (!sub(/ FN ;/, " N ;") && !sub(/ N ;/, " FN ;") && !sub(/ FS ;/, " S ;")) sub(/ S ;/, " FS ;") } \
 	     { print }' $(PLACED_DEF) > $(CONS_DIR)/selftest/placed_broken.def
@@ -75,8 +77,9 @@ check-placed-selftest:
 	@if $(CHECK_LEFS) NETLIST=$(NETLIST) PLACED_DEF=$(CONS_DIR)/selftest/placed_broken.def \
 	    $(CHECK_PNR) scripts/check_placed.tcl > $(CONS_DIR)/selftest/check_placed.log 2>&1; then \
 	  echo "check-placed-selftest: the broken DEF passed"; exit 1; fi
-	@grep -E "^FAIL  (macros/orientation|pins/sides)" $(CONS_DIR)/selftest/check_placed.log
-	@test $$(grep -cE "^FAIL  (macros/orientation|pins/sides)" $(CONS_DIR)/selftest/check_placed.log) -eq 2
+	@grep -E "^FAIL  (macros/orientation|pins/sides|pins/plan)" $(CONS_DIR)/selftest/check_placed.log
+	@test $$(grep -cE "^FAIL  (macros/orientation|pins/sides|pins/plan)" $(CONS_DIR)/selftest/check_placed.log) -eq 3
+	@grep -qE "^FAIL  pins/plan .*trk_in_data\[5\]" $(CONS_DIR)/selftest/check_placed.log
 	@echo "check-placed-selftest: the broken DEF fails as it should"
 
 # ------------------------------------------------------------------------------
@@ -225,7 +228,7 @@ report-scan-enable-selftest:
 # must reach the end of a path, which gives its class. The selftest widens the
 # window over every path, and leaves one hold-repair cell's output open in a
 # copy of the netlist. The check must fail on both.
-HOLD_SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)_90
+HOLD_SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)_90
 HOLD_WINDOW      ?= 0.5
 HOLD_PERIOD      ?= 11.111
 

@@ -4,9 +4,9 @@
 
 CI_DIR          ?= build/verify/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-CI_EARLY_INPUT  ?= $(FLOW_DIR)/stitch.def
 CI_SUB_MAKE      = $(MAKE) --no-print-directory
-CI_STEPS         = signoff flow equiv early placed four-state scan-shift tables
+CI_STEPS         = signoff flow equiv early placed flow-compact equiv-compact early-compact \
+                   placed-compact four-state scan-shift tables
 
 .PHONY: ci
 
@@ -15,7 +15,9 @@ CI_STEPS         = signoff flow equiv early placed four-state scan-shift tables
 # takes, and reads nothing that the flow writes, so it runs beside the other
 # steps. Its results go to a folder of their own, so that a whole sign-off
 # run in build/signoff is kept. The placement check needs the detailed
-# placement, which the place stage adds to the CI flow in seconds.
+# placement, which the place stage adds to the CI flow in seconds. The flow,
+# its equivalence, the early sign-off and the placement check run on both
+# outlines.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@step() { \
@@ -28,10 +30,14 @@ ci:
 	step signoff signoff run signoff/$(DESIGN_TOP).toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/signoff -j $(THREADS) \
 	  > /dev/null & \
 	signoff_job=$$!; \
-	step flow       $(CI_SUB_MAKE) ci-flow; \
-	step equiv      $(CI_SUB_MAKE) equiv; \
-	step early      $(CI_SUB_MAKE) check-early EARLY_INPUT=$(CI_EARLY_INPUT); \
-	step placed     $(CI_SUB_MAKE) place check-placed; \
+	for outline in $(OUTLINES); do \
+	  suffix=$$([ $$outline = standard ] || echo -$$outline); \
+	  flow_dir=build/$$([ $$outline = standard ] || echo $$outline/)flow; \
+	  step flow$$suffix   $(CI_SUB_MAKE) OUTLINE=$$outline ci-flow; \
+	  step equiv$$suffix  $(CI_SUB_MAKE) OUTLINE=$$outline equiv; \
+	  step early$$suffix  $(CI_SUB_MAKE) OUTLINE=$$outline check-early EARLY_INPUT=$$flow_dir/stitch.def; \
+	  step placed$$suffix $(CI_SUB_MAKE) OUTLINE=$$outline place check-placed; \
+	done; \
 	step four-state $(CI_SUB_MAKE) four-state; \
 	step scan-shift $(CI_SUB_MAKE) scan-shift; \
 	step tables     python3 model/gen_tables.py --check rtl/orw_tables_pkg.sv; \

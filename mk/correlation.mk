@@ -9,8 +9,8 @@
 CORRELATION_FLOW    ?= $(FLOW_DIR)
 CORRELATION_STAGE   ?= antenna
 CORRELATION_SPEF    ?= $(CORRELATION_FLOW)/eco/spef_after
-CORRELATION_SIGNOFF ?= build/signoff/$(DESIGN_TOP)_90/timing/func/ss_100C_1v60
-CORRELATION_DIR     ?= build/correlation
+CORRELATION_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)_90/timing/func/ss_100C_1v60
+CORRELATION_DIR     ?= $(BUILD_DIR)/correlation
 CORRELATION_THREADS ?= 4
 
 # A folder here has the flow's extraction run anew on the stage's database,

@@ -8,8 +8,8 @@
 
 DESIGN_TOP     ?= orw_engine
 CELL_LIB_DIR   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-POWER_RUNS     ?= build/signoff/$(DESIGN_TOP) build/signoff/$(DESIGN_TOP)_90
-POWER_DIR      ?= build/power
+POWER_RUNS     ?= build/signoff/$(SIGNOFF_NAME) build/signoff/$(SIGNOFF_NAME)_90
+POWER_DIR      ?= $(BUILD_DIR)/power
 POWER_CORNERS  ?= tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
 POWER_CHECK    ?= tt_025C_1v80
 POWER_IR       ?= $(POWER_CHECK) highest

@@ -2,7 +2,7 @@
 # verify.mk : scan shift, four-state reset and equivalence runs
 # ==============================================================================
 
-VERIFY_DIR         ?= build/verify
+VERIFY_DIR         ?= $(BUILD_DIR)/verify
 NETLIST_DIR         = $(VERIFY_DIR)/netlist
 KIT_CELL_MODELS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                       $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v

@@ -7,8 +7,8 @@
 # ------------------------------------------------------------------------------
 
 VIEWS_HANDOFF   ?= $(HANDOFF_DIR)
-VIEWS_CHECK_DIR ?= build/views_check
-VIEWS_SIGNOFF   ?= build/signoff/$(DESIGN_TOP)
+VIEWS_CHECK_DIR ?= $(BUILD_DIR)/views_check
+VIEWS_SIGNOFF   ?= build/signoff/$(SIGNOFF_NAME)
 VIEWS_DEF       ?= $(ECO_DIR)/$(DESIGN_TOP).def
 VIEWS_THREADS   ?= 4
 VIEWS_PYTHON    ?= $(or $(PYTHON_EXE),python3)

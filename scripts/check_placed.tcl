@@ -6,10 +6,7 @@
 # Targets
 # ------------------------------------------------------------------------------
 
-set target_utilization  0.46
 set utilization_margin  0.02
-set target_aspect       1.2
-set aspect_margin       0.05
 set signal_layers_plan  met1-met4
 set clock_layers_plan   met3-met4
 set grid_layers_plan    {met1 met4 met5}
@@ -90,9 +87,9 @@ proc near {value target margin} {
 # Flow settings
 # ------------------------------------------------------------------------------
 
-set planned_aspect [expr {$core_rows * $row_height / ($core_sites * $site_width)}]
-item [near $planned_aspect $target_aspect $aspect_margin] settings/aspect \
-    [format "core of %d sites by %d rows, aspect %.3f (plan %.2f)" $core_sites $core_rows $planned_aspect $target_aspect]
+set settings_aspect [expr {$core_rows * $row_height / ($core_sites * $site_width)}]
+item [near $settings_aspect $planned_aspect $aspect_margin] settings/aspect \
+    [format "%s outline, core of %d sites by %d rows, aspect %.3f (plan %.2f)" $outline $core_sites $core_rows $settings_aspect $planned_aspect]
 item [expr {$signal_layers eq $signal_layers_plan}] settings/signal_layers \
     "signal_layers $signal_layers (plan $signal_layers_plan)"
 item [expr {$clock_layers eq $clock_layers_plan}] settings/clock_layers \
@@ -139,19 +136,19 @@ set core_area   [expr {$core_width * $core_height}]
 item [expr {![llength $unknown]}] netlist/cells \
     "[llength [lsort -unique $unknown]] cell types of the netlist have no LEF [lrange [lsort -unique $unknown] 0 4]"
 set utilization [expr {$core_area > 0 ? ($cell_area + $macro_area) / $core_area : 0}]
-item [near $utilization $target_utilization $utilization_margin] utilization \
+item [near $utilization $planned_utilization $utilization_margin] utilization \
     [format "%.1f%% = (cells %.0f + macros %.0f um2) / core %.0f um2 (plan %.0f +- %.0f)" \
         [expr {100 * $utilization}] $cell_area $macro_area $core_area \
-        [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}]]
+        [expr {100 * $planned_utilization}] [expr {100 * $utilization_margin}]]
 
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
 set aspect [expr {$core_width > 0 ? $core_height / $core_width : 0}]
-item [expr {[near $aspect $target_aspect $aspect_margin] && $core_height > $core_width}] aspect \
+item [expr {[near $aspect $planned_aspect $aspect_margin] && $core_height > $core_width}] aspect \
     [format "core %.1f x %.1f um, height over width %.3f (plan %.2f +- %.2f, taller than wide)" \
-        $core_width $core_height $aspect $target_aspect $aspect_margin]
+        $core_width $core_height $aspect $planned_aspect $aspect_margin]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -334,7 +331,7 @@ foreach bterm [$block getBTerms] {
         lappend wrong "$name on $side, not $wanted"
     } elseif {$side in {west east}} {
         lassign $channel($side) low high
-        if {$y < $low || $y > $high} {
+        if {$y < $low - $passthrough_overhang || $y > $high + $passthrough_overhang} {
             lappend wrong [format "%s at y %.1f, outside the channel %.1f-%.1f" $name $y $low $high]
         }
     }
@@ -346,6 +343,52 @@ foreach bterm [$block getBTerms] {
 }
 item [expr {![llength $wrong]}] pins/sides \
     "$signal_pins signal pins, [llength $wrong] misplaced [join [lrange $wrong 0 3] {, }]"
+
+# Every pin stands on its rectangle of the outline's pin plan.
+set plan_file [open $pin_plan]
+set off_plan {}
+set planned {}
+while {[gets $plan_file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line name side layer x0 y0 x1 y1
+    lappend planned $name
+    set bterm [$block findBTerm $name]
+    set found {}
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {$found ne [list [list $layer $x0 $y0 $x1 $y1]]} {
+        lappend off_plan "$name at [join $found {, }]"
+    }
+}
+close $plan_file
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $planned} {
+        lappend off_plan "[$bterm getName] not in the plan"
+    }
+}
+item [expr {![llength $off_plan]}] pins/plan \
+    "[llength $planned] pins in [file tail $pin_plan], [llength $off_plan] off it [join [lrange $off_plan 0 2] {; }]"
+
+# Pass-through bits whose west and east pins stand at one height
+set aligned 0
+set bits 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regsub {^trk_in_} $name trk_out_ partner]} continue
+    set east [$block findBTerm $partner]
+    if {$east eq "NULL"} continue
+    incr bits
+    if {[lindex [pin_side $bterm] 1] == [lindex [pin_side $east] 1]} {
+        incr aligned
+    }
+}
+item [expr {$bits > 0}] pins/aligned "$aligned of $bits pass-through pins level with their partner"
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -30,11 +30,11 @@ set hidden {
 # is routed again with the flow's layers and adjustments. Gcells under 60% use
 # are left dark.
 if {$kind eq "congestion"} {
-    source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+    set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
+    source $flow_dir/settings.tcl
+    source $flow_dir/adjustments.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    foreach {layer adjustment} $layer_adjustment {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
+    set_routing_adjustments
     global_route -allow_congestion -congestion_iterations $congestion_rounds
     gui::set_heatmap Routing DisplayMin 60
     gui::set_heatmap Routing ShowLegend 1
