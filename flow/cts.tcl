@@ -33,6 +33,13 @@ set_dont_touch $spare_flops
 
 apply_trunk_rule
 
+# Scan chains ordered again now that each flop's leaf is known, because a
+# shift hop between two leaves needs hold repair for their skew.
+if {$scan_order_by_leaf} {
+    source [file dirname [info script]]/scan_order.tcl
+    order_scan_chains_by_leaf
+}
+
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
