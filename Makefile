@@ -96,7 +96,8 @@ define stamp
 	@rm -f $@.$(OUTLINE).new
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/outlines.tcl flow/adjustments.tcl tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/outlines.tcl flow/adjustments.tcl flow/scan_order.tcl \
+               tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # Stage runner: one router session per stage, logged.
 define run_stage

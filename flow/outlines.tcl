@@ -37,6 +37,8 @@ switch -- $outline {
         set passthrough_overhang 0.0
 
         set channel_adjustment  {}
+
+        # Scan chains keep the order of stitching, as in release 2.1
         set scan_order_by_leaf  0
     }
     compact {
@@ -66,6 +68,8 @@ switch -- $outline {
 
         # Global route keeps back less met1 over the cell-free macro channels
         set channel_adjustment  {met1 0.10}
+
+        # Scan chains ordered again by clock-tree leaf once the tree is built
         set scan_order_by_leaf  1
     }
     default {

@@ -138,9 +138,6 @@ set clock_cell_padding  2
 
 set cts_hold_margin     0.10
 
-# Scan chains ordered again by clock-tree leaf once the tree is built
-set scan_order_by_leaf  1
-
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
