@@ -232,21 +232,22 @@ run.
 Every survivor of the previous full run is listed below with its outcome.
 Each argument assumes function mode, with ``test_mode`` held at 0.
 Interface 2 and the integration notes make it static, and the sign-off
-holds it at 0 for the inserted scan. The equivalence proofs of section 5.8
-hold ``test_mode`` and ``scan_en`` at 0 as well, so a proof would cover
-function mode only. None of them ended PROVED.
+holds it at 0 for the inserted scan. The proofs of section 5.8 hold
+``test_mode`` and ``scan_en`` at 0 as well, so they cover function mode
+only. The equivalence checker's proofs ended undecided, and the induction
+proofs of run 028 prove mutants 5, 10 and 26 equivalent.
 
 ===== ======================= ============================================ =====================================
 No.   Module, line            Change                                       Outcome
 ===== ======================= ============================================ =====================================
-5     orw_engine, 288         ``~t_cell`` stuck at 1 in ``pipe_empty``     Argued equivalent, not proved (5.2,
-                                                                           5.8)
-10    orw_grid_walker, 122    ``frame_active`` decodes LOAD in place of    Argued equivalent, not proved (5.3,
-                              FRAME_START                                  5.8)
+5     orw_engine, 288         ``~t_cell`` stuck at 1 in ``pipe_empty``     Proved equivalent in function mode
+                                                                           (5.2, 5.8)
+10    orw_grid_walker, 122    ``frame_active`` decodes LOAD in place of    Proved equivalent in function mode
+                              FRAME_START                                  (5.3, 5.8)
 18    orw_sram_512x32, 21     Port 0 chip select of ``u_height.u_h1``      Caught, extra testbench
                               stuck active                                 ``orw_shift_terrain_tb`` (5.4)
-26    orw_tile_request, 197   ``treq_slot[2]`` cleared at a terrain        Argued equivalent, not proved (5.5,
-                              request                                      5.8)
+26    orw_tile_request, 197   ``treq_slot[2]`` cleared at a terrain        Proved equivalent in function mode
+                              request                                      (5.5, 5.8)
 90    orw_out_pack, 84        ``out_empty`` reduced to                     Argued equivalent, not proved (5.2,
                               ``!resampler_busy``                          5.8)
 93    orw_tile_manager, 401   A demand into slot 2 keeps the slot's        Survives, distinguishable only
@@ -259,7 +260,9 @@ The invariants used in 5.2 to 5.5 were also put as monitors into a copy
 of the RTL (``build/h_mut/rtl_inv``). None fired in any of the eleven
 runs. That supports the arguments but proves nothing beyond those runs. The
 sign-off's own proofs stopped at eight frames without an answer, and the
-equivalence checker found no answer within its budget (section 5.8).
+equivalence checker found no answer within its budget. Run 028 proves the
+invariants of 5.2, 5.3 and 5.5 by induction, together with mutants 5, 10
+and 26 (section 5.8).
 
 5.2 Frame end terms (5 and 90)
 ------------------------------
@@ -281,12 +284,14 @@ The assumption on ``test_mode`` matters here. With ``test_mode`` at 1 the
 clock gates are open, so the stages load on every edge even while T stalls,
 and the cells that reach the output no longer match the beats counted.
 
-Neither mutant is proved. The equivalence checker reports that it found no
-relation between the registers of mutant and design (section 5.8). The
-dropped terms are redundant only in reachable states, so a proof needs an
-invariant of the design itself, that no cell is at H or T and ``lane`` is 0
-while ``beats_done`` is 1, which the checker did not find on its own. Both
-mutants stay argued and not proved.
+The equivalence checker found no relation between the registers of mutant
+and design, because the dropped terms are redundant only in reachable
+states. Run 028 proves mutant 5 equivalent in function mode (section 5.8).
+Its invariants count the cells between the walker and the beats taken, so
+that no stage from H1 to F holds a cell and ``lane`` is 0 while
+``beats_done`` is 1 in DRAIN. Mutant 90 of the release 2.0 draw, 92 in the
+release 2.1 draw, was not given to that proof and stays argued and not
+proved.
 
 5.3 Frame activity (10)
 -----------------------
@@ -301,10 +306,11 @@ needs the candidate and prefetch registers empty. The flags and marks
 therefore hold 0 whether they are cleared or kept, and no register takes
 another value.
 
-The mutant is not proved. The proof needs the invariant that the row-use
-flags and prefetch marks are 0 in LOAD and FRAME_START, which the
-equivalence checker did not find (section 5.8). The mutant stays argued and
-not proved.
+The equivalence checker did not find the invariant that the row-use flags
+and prefetch marks are 0 in LOAD and FRAME_START. Run 028 proves that
+invariant, together with the empty stages and tile request between frames
+on which it rests, and proves the mutant equivalent in function mode
+(section 5.8).
 
 5.4 Terrain chip select (18)
 ----------------------------
@@ -357,11 +363,13 @@ because both a new issue and a terrain request need ``treq_valid`` at 0.
 ``treq_data`` itself is not changed. Interface 5.1 gives it no slot field,
 bits [29:12] are 0, and a terrain request is ``0x8000_0000`` in both.
 
-The mutant is not proved. ``treq_slot[2]`` differs between mutant and design
-after every terrain request, and equivalence rests on the relation that the
-two agree whenever the head of the order queue is an image order. The
-equivalence checker did not find that relation (section 5.8), so the mutant
-stays argued and not proved.
+``treq_slot[2]`` differs between mutant and design after a terrain request,
+and equivalence rests on the relation that the two agree wherever an image
+order is held. The equivalence checker did not find that relation. Run 028
+gives ``treq_slot`` and the slot fields of the order queue a copy in each
+design, proves that the copies agree in the request and in every queue
+entry that holds an image order, and proves the mutant equivalent in
+function mode (section 5.8).
 
 5.6 Prefetch mark of slot 2 (93)
 --------------------------------
@@ -469,6 +477,43 @@ equal to the mutant, the proof against the design finds a difference at
 ``trk_out_valid``, and ``mutant-proofs`` fails
 on it, as it should (``build/verify/mutant_selftest``).
 
+Mutants 5, 10 and 26 were then proved with another method in run 028, with
+the command below. Open tools stand in for the equivalence checker at this
+step, because the checker was seen to fail at it.
+
+.. code-block:: sh
+
+   make -j3 mutant-pdr MUTANT_PDR="5 10 26" MUTANT_PDR_MUTANTS=RELEASE_2_1/signoff/orw_engine/mutants
+
+Each mutant is applied to a copy of the RTL at the site that the sign-off's
+table names, and the design and the mutant form a miter on one clock, in
+which each clock has a free edge in every step and both resets are asserted
+in the first. The registers outside the mutant's fan-out are shared by both
+copies, and each shared register that the fan-out reaches must take the same
+next value in both. The SRAM read data is a free input shared by both
+copies, and every access of a macro in the fan-out must agree, though none
+lies in the fan-out of these three. The invariants of sections 5.2, 5.3 and
+5.5 are written as lemmas and checked in every step with the rest, so the
+proof shows them and assumes none. The proof tries k-induction and then
+property-directed reachability, with a budget of 1,800 s a mutant, and
+``make mutant-pdr`` fails unless every mutant is PROVED. The results are
+listed below, from ``build/verify/mutant_pdr``.
+
+====== ========== ============================================================
+No.    Result     Proof
+====== ========== ============================================================
+5      PROVED     k-induction of length 1 with 24 lemmas, 11 s (57 s in all)
+10     PROVED     k-induction of length 1 with 26 lemmas, 13 s (62 s in all)
+26     PROVED     k-induction of length 1 with 9 lemmas on slots copied in
+                  each design, 7 s (54 s in all)
+====== ========== ============================================================
+
+The proofs cover function mode on the RTL. The edits of the RTL follow the
+sign-off's table and were not proved equal to the sign-off's mutated design.
+``make mutant-pdr-selftest`` runs mutant 9, which the register run of the
+testbench catches. The proof finds it DIFFERENT, with a trace that writes
+the pose term at 0x12 and reads 0x1A, and ``mutant-pdr`` fails on it.
+
 6 Scope
 =======
 
@@ -480,7 +525,9 @@ design and on mutant 110.
 Not run were the gate-level runs, the rest of the sign-off, other draws of
 mutants (``--seed``) and the mutant check of the 90 MHz configuration after
 the testbench of section 5.4 was added. The equivalence proofs of mutants 5,
-10, 26 and 90 were run and not decided, so their arguments stay unproved.
+10, 26 and 90 were run and not decided. The induction proofs of run 028
+prove 5, 10 and 26 in function mode, and the argument for 90 stays
+unproved.
 No run of the main testbench reaches a demand eviction of the third victim
 class or shift mode. The extra testbenches of sections 5.4 and 5.6 do, and
 the sign-off's mutant check runs them with the main testbench, but not at a

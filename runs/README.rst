@@ -22,7 +22,8 @@ so they have no global route of their own and no overflow figure. From run 017 o
 the flow times the core clock at 11.111 ns, so its WNS is that of the 90 MHz
 grade. Run 017 ran the sign-off's timing checks only. Runs 023 and 025
 read the release 2.0 build (run 022) and changed no layout, so they have no
-figures of their own. From run 024 on, the flow times its stages on the
+figures of their own. Run 028 proves mutants on the RTL and has no layout
+figures. From run 024 on, the flow times its stages on the
 sign-off's extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
@@ -64,6 +65,7 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 025 trunk spacing        a4f1f60    analysis   \-        \-        \-        \-        \-     \-
 026 SRAM port clocks     999c1ff    signoff    0.327     0.00      0.082     19        0      456,811
 027 release 2.1          6a8b66d    release    0.327     0.00      0.082     19        0      456,811
+028 mutant proofs        2126d3e    analysis   \-        \-        \-        \-        \-     \-
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
