@@ -199,6 +199,9 @@ $(FLOW_DIR)/antenna.odb: $(STAMP_DIR)/antenna.sha
 # leaves when PIN_PLAN_DEF is set. The plan of the 46% outline is a copy of
 # the pins of release 2.1, from the floorplan DEF of that release given as
 # PIN_PLAN_SOURCE.
+PIN_KEEP_OUT ?= 10
+PIN_SPACING  ?= 4
+
 .PHONY: pin-plan
 pin-plan: $(NETLIST)
 	@mkdir -p $(FLOW_DIR) $(LOG_DIR)
@@ -210,7 +213,9 @@ else
 	PIN_PLAN_DEF=$(FLOW_DIR)/macro_field.def $(FLOW_ENV) $(PNR_CMD) flow/floorplan.tcl > $(LOG_DIR)/pin_plan.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/pin_plan.log; exit 1; }
 	python3 scripts/pin_plan.py --outline $(OUTLINE) --def $(FLOW_DIR)/macro_field.def --lef $(SRAM_LEFS) \
-	  --command "--outline $(OUTLINE) from the macro field of flow/floorplan.tcl" --out $(PIN_PLAN)
+	  --keep-out $(PIN_KEEP_OUT) --spacing $(PIN_SPACING) \
+	  --command "--outline $(OUTLINE) --keep-out $(PIN_KEEP_OUT) --spacing $(PIN_SPACING) from the macro field of flow/floorplan.tcl" \
+	  --out $(PIN_PLAN)
 endif
 
 # ------------------------------------------------------------------------------

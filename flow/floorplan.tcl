@@ -54,12 +54,13 @@ if {[lsort [array names macro]] ne {B0 B1 B2 B3 B4 B5 B6 B7 H0 H1}} {
     error "floorplan: expected banks B0..B7 and terrain H0, H1"
 }
 
-# Top edges of a column's macros, from the north edge down. Each top edge is
-# snapped down to the router's cell grid plus the offset.
-proc column_tops {core_top members} {
+# Top edges of a column's macros, from the north edge down, each with the
+# channel above it. Each top edge is snapped down to the router's cell grid
+# plus the offset.
+proc column_tops {core_top members channels} {
     set tops {}
     set top $core_top
-    foreach member $members channel $::column_channels {
+    foreach member $members channel $channels {
         set top [expr {$top - $channel}]
         set top [expr {[snap_down [expr {$top - $::top_edge_offset}] $::gcell_pitch] + $::top_edge_offset}]
         lappend tops $top
@@ -77,7 +78,7 @@ set margin_y  [snap_up $core_margin $row_height]
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set core_top    [expr {$margin_y + $core_height}]
-if {[lindex [column_tops $core_top {H0 B0 B1 B2 B3}] 1] - $margin_y < $south_channel_min} {
+if {[lindex [column_tops $core_top [dict get $macro_columns west] $column_channels] 1] - $margin_y < $south_channel_min} {
     error "floorplan: the west column does not fit the fixed core height"
 }
 set die_width   [expr {$core_width + 2 * $margin_x}]
@@ -105,13 +106,10 @@ puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, asp
 # Port 0 (address, clock, select, write enable) lies on the LEF's west edge
 # and port 1 on its east edge. Each column faces its port 0 to the centre, so
 # the west column is mirrored and paired macros face each other.
-set columns {
-    west MY {H0 B0 B1 B2 B3}
-    east R0 {H1 B4 B5 B6 B7}
-}
+set columns [list west MY [dict get $macro_columns west] east R0 [dict get $macro_columns east]]
 
 foreach {side orient members} $columns {
-    lassign [column_tops $core_y1 $members] tops bottom
+    lassign [column_tops $core_y1 $members $column_channels] tops bottom
     foreach member $members top $tops {
         set inst $macro($member)
         set master [$inst getMaster]
@@ -132,6 +130,35 @@ foreach {side orient members} $columns {
     }
 }
 
+# A stack of macros in the centre column, anchored at the north or the south
+# edge, each with the channel on the side of that edge and its own
+# orientation. Top edges stay on the cell grid plus the offset.
+if {[llength $centre_stack]} {
+    set members $centre_stack
+    if {$centre_anchor eq "south"} {
+        set members [lreverse $centre_stack]
+    }
+    set edge [expr {$centre_anchor eq "south" ? $core_y0 : $core_y1}]
+    foreach member $members channel $centre_channels {
+        set inst $macro($member)
+        set master [$inst getMaster]
+        set width  [um [$master getWidth]]
+        set height [um [$master getHeight]]
+        if {$centre_anchor eq "south"} {
+            set top [expr {[snap_up [expr {$edge + $channel + $height - $top_edge_offset}] $gcell_pitch] + $top_edge_offset}]
+            set edge $top
+        } else {
+            set top [expr {[snap_down [expr {$edge - $channel - $top_edge_offset}] $gcell_pitch] + $top_edge_offset}]
+            set edge [expr {$top - $height}]
+        }
+        set x [snap_down [expr {($core_x0 + $core_x1 - $width) / 2}] $site_width $core_x0]
+        set y [expr {$top - $height}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $centre_orients $member] -exact
+        $inst setPlacementStatus FIRM
+        set box($member) [list $x $y [expr {$x + $width}] $top]
+    }
+}
+
 # Widened channel between the second and third bank of each column
 set passthrough_y0 [lindex $box(B2) 3]
 set passthrough_y1 [lindex $box(B1) 1]
@@ -142,34 +169,46 @@ puts [format "pass-through channel: y %.2f to %.2f" $passthrough_y0 $passthrough
 # ------------------------------------------------------------------------------
 
 # Soft blockages keep global placement out of the channels between stacked
-# SRAMs, whose mouths otherwise fill with logic and overflow in routing.
+# SRAMs, whose mouths otherwise fill with logic and overflow in routing. The
+# pass-through channel stays open for the stages.
 proc soft_blockage {x0 y0 x1 y1} {
     set blockage [odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
     $blockage setSoft
 }
 
-foreach {upper lower} {H0 B0 B0 B1 B2 B3
-                       H1 B4 B4 B5 B6 B7} {
-    lassign $box($lower) x0 - x1 y0
-    set y1 [lindex $box($upper) 1]
-    soft_blockage $x0 $y0 $x1 $y1
+set stacks [list [dict get $macro_columns west] [dict get $macro_columns east]]
+if {[llength $centre_stack]} {
+    lappend stacks $centre_stack
+}
+foreach members $stacks {
+    foreach upper [lrange $members 0 end-1] lower [lrange $members 1 end] {
+        if {"$upper $lower" in {"B1 B2" "B5 B6"}} continue
+        lassign $box($lower) x0 - x1 y0
+        set y1 [lindex $box($upper) 1]
+        soft_blockage [expr {max($x0, [lindex $box($upper) 0])}] $y0 [expr {min($x1, [lindex $box($upper) 2])}] $y1
+    }
 }
 
 # The strips north and south of each column and its outer edge channel carry
 # only wires. The edge channel stays open at the pass-through channel, where
-# the first and second stages sit.
-foreach {first last} {H0 B3 H1 B7} {
-    lassign $box($first) x0 - x1 y1
+# the first and second stages sit. North of a centre stack, only wires run.
+foreach side {west east} {
+    set members [dict get $macro_columns $side]
+    lassign $box([lindex $members 0]) x0 - x1 y1
     soft_blockage $x0 $y1 $x1 $core_y1
-    lassign $box($last) x0 y0 x1
+    lassign $box([lindex $members end]) x0 y0 x1
     soft_blockage $x0 $core_y0 $x1 $y0
-    if {$x0 - $core_x0 < $core_x1 - $x1} {
+    if {$side eq "west"} {
         set edge [list $core_x0 $x0]
     } else {
         set edge [list $x1 $core_x1]
     }
     soft_blockage [lindex $edge 0] $core_y0 [lindex $edge 1] [expr {$passthrough_y0 - $passthrough_extension}]
     soft_blockage [lindex $edge 0] [expr {$passthrough_y1 + $passthrough_extension}] [lindex $edge 1] $core_y1
+}
+if {[llength $centre_stack] && $centre_anchor eq "north"} {
+    lassign $box([lindex $centre_stack 0]) x0 - x1 y1
+    soft_blockage $x0 $y1 $x1 $core_y1
 }
 
 # ------------------------------------------------------------------------------
@@ -204,13 +243,15 @@ stage_region pass_east u_pass.stage2_* \
     $core_x1 [expr {$passthrough_y1 + $passthrough_extension}]
 
 # The output packer takes the south of the centre column, from the output
-# pins on the south edge up to the pass-through channel, so that the last
-# stages of the filter spread south from the bank field.
+# pins on the south edge up to the pass-through channel or to the outline's
+# reach, so that the last stages of the filter spread south from the bank
+# field. Global placement keeps every other cell out of the region.
 set centre_x0 [lindex $box(B0) 2]
 set centre_x1 [lindex $box(B4) 0]
+set south_y1 [expr {$south_unit_reach eq "" ? $passthrough_y1 : $core_y0 + $south_unit_reach}]
 foreach pattern $south_units {
     stage_region south_[lindex [split $pattern .] 0] $pattern \
-        $centre_x0 $core_y0 $centre_x1 $passthrough_y1
+        $centre_x0 $core_y0 $centre_x1 $south_y1
 }
 
 # ------------------------------------------------------------------------------

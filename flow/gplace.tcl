@@ -12,7 +12,7 @@ run_hook gplace
 # Routability-driven, so that the dense logic of the north centre column is
 # swelled apart before the wires need more tracks than global route has.
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target \
-    -density $place_density -random_seed $place_seed
+    -density $place_density -random_seed $place_seed {*}$place_options
 
 estimate_parasitics -placement
 save_stage gplace

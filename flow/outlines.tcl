@@ -16,10 +16,16 @@ switch -- $outline {
         set core_sites          4573
         set core_rows           955
 
-        # Channels of a macro column from the north: above the terrain SRAM,
-        # terrain to first bank, between banks, the pass-through channel
-        # between the second and third bank, and between banks
+        # Macro columns from the north, each macro with the channel above it:
+        # above the terrain SRAM, terrain to first bank, between banks, the
+        # pass-through channel between the second and third bank, and between
+        # banks
+        set macro_columns       {west {H0 B0 B1 B2 B3} east {H1 B4 B5 B6 B7}}
         set column_channels     {40.0 60.0 60.0 120.0 60.0}
+        set centre_stack        {}
+        set centre_anchor       north
+        set centre_channels     {}
+        set centre_orients      {}
         set south_channel_min   30.0
         set edge_channel        20.0
 
@@ -27,6 +33,14 @@ switch -- $outline {
         # stages stay within the pass-through channel
         set row_halo            4.0
         set passthrough_extension 0.0
+
+        # The output packer's region reaches up to the pass-through channel
+        set south_unit_reach    {}
+
+        # Global placement swells cells where the routes would use more than
+        # this share of the tracks
+        set routability_target  0.75
+        set place_options       {}
 
         set planned_utilization 0.46
         set planned_aspect      1.2
@@ -42,32 +56,42 @@ switch -- $outline {
         set scan_order_by_leaf  0
     }
     compact {
-        # Core of 1830.80 x 2380.00 um, die of 4,445,754 um2 (specification 8.7)
-        set core_sites          3980
-        set core_rows           875
+        # Core of 1972.94 x 2208.64 um, die of 4,445,589 um2 (specification 8.7)
+        set core_sites          4289
+        set core_rows           812
 
-        set column_channels     {15.0 38.0 15.0 70.0 15.0}
-        set south_channel_min   15.0
-        set edge_channel        30.0
+        # Bank columns of four with the channels of the 46% outline, and the
+        # terrain SRAMs stacked in the centre column above a band for the
+        # output packer on the south edge, with the channels from that edge.
+        # H0 is turned so that its port-0 pin row faces the logic to the
+        # north, and H1 so that its port-0 side pins face the east corridor,
+        # while those of H0 face the west one.
+        set macro_columns       {west {B0 B1 B2 B3} east {B4 B5 B6 B7}}
+        set column_channels     {40.0 60.0 120.0 60.0}
+        set centre_stack        {H0 H1}
+        set centre_anchor       south
+        set centre_channels     {150.0 60.0}
+        set centre_orients      {H0 MX H1 MY}
+        set south_channel_min   30.0
+        set edge_channel        20.0
+        set row_halo            4.0
+        set passthrough_extension 0.0
 
-        # No rows in the channels between and beside stacked macros, so that
-        # they hold no cells, rails or strap vias and every met1 and met3
-        # track runs through. The pass-through stages sit in the edge channel
-        # within this distance above and below the pass-through channel.
-        set row_halo            36.0
-        set passthrough_extension 150.0
+        # The output packer's region keeps this close to the south edge, since
+        # it keeps every other cell out
+        set south_unit_reach    150.0
+
+        set routability_target  0.75
+        set place_options       {}
 
         set planned_utilization 0.582
         set planned_aspect      1.2
         set aspect_margin       0.1
 
-        # The pass-through pins span 87.7 um on the met3 pitch, more than the
-        # channel, and the outer ones turn into it within the edge channel.
         set pin_plan            pins/compact.pins
-        set passthrough_overhang 10.0
+        set passthrough_overhang 0.0
 
-        # Global route keeps back less met1 over the cell-free macro channels
-        set channel_adjustment  {met1 0.10}
+        set channel_adjustment  {}
 
         # Scan chains ordered again by clock-tree leaf once the tree is built
         set scan_order_by_leaf  1

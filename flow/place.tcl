@@ -53,6 +53,20 @@ set east_edge [expr {$east_edge - $inset}]
 set south_edge [expr {[$core yMin] + $inset}]
 set north_edge [expr {[$core yMax] - $inset}]
 
+# Macros that stand over the centre column bound the field from the side of
+# the edge that they are nearer.
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $centre || [$box xMax] <= $centre} continue
+    if {[$box yMin] > $middle} {
+        set north_edge [expr {min($north_edge, [$box yMin] - $inset)}]
+    } else {
+        set south_edge [expr {max($south_edge, [$box yMax] + $inset)}]
+    }
+}
+
 # Occupied spans by row: fixed cells, macros and hard blockages
 set taken [dict create]
 foreach inst [$block getInsts] {

@@ -63,9 +63,6 @@ set supply_pin_length   4.0
 # ------------------------------------------------------------------------------
 
 set place_density       0.40
-# Global placement swells cells where the routes would use more than this
-# share of the tracks
-set routability_target  0.75
 set place_seed          1
 set setup_margin        0.0
 set hold_margin         0.05

@@ -20,9 +20,6 @@ set pin_sides {
     east  {trk_out_*}
 }
 
-# Columns from north to south, and the pairs that face each other
-set west_column {H0 B0 B1 B2 B3}
-set east_column {H1 B4 B5 B6 B7}
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -44,6 +41,10 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
     set settings_file $::env(FLOW_SETTINGS)
 }
 source $settings_file
+
+# Columns from north to south, and the pairs that face each other
+set west_column [dict get $macro_columns west]
+set east_column [dict get $macro_columns east]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -172,7 +173,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set macro_box($key) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-set expected [lsort [concat $west_column $east_column]]
+set expected [lsort [concat $west_column $east_column $centre_stack]]
 set found [lsort $macro_names]
 item [expr {$found eq $expected}] macros/present "found [join $found { }]"
 if {$found ne $expected} {
@@ -212,8 +213,19 @@ foreach west $west_column east $east_column {
         lappend misplaced "$west and $east not level"
     }
 }
+set previous ""
+foreach key $centre_stack {
+    lassign $macro_box($key) x0 y0 x1 y1
+    if {abs(($x0 + $x1) / 2 - $centre_x) > 1.0} {
+        lappend misplaced "$key not centred"
+    }
+    if {$previous ne "" && $y1 > [lindex $macro_box($previous) 1]} {
+        lappend misplaced "$key not south of $previous"
+    }
+    set previous $key
+}
 item [expr {![llength $misplaced]}] macros/columns \
-    "B0..B3 west and B4..B7 east, north to south, H0 and H1 on top, pairs level: [llength $misplaced] misses [join $misplaced {, }]"
+    "[join $west_column {, }] west, [join $east_column {, }] east, [join $centre_stack {, }] centred, north to south, pairs level: [llength $misplaced] misses [join $misplaced {, }]"
 
 # Channels between stacked SRAMs. The one between the second and third bank
 # carries the pass-through bus and must be the widest.
@@ -221,13 +233,17 @@ set channel_text {}
 set widened 1
 foreach column [list $west_column $east_column] {
     set gaps {}
+    set passthrough 0
     foreach upper [lrange $column 0 end-1] lower [lrange $column 1 end] {
         set gap [expr {[lindex $macro_box($upper) 1] - [lindex $macro_box($lower) 3]}]
-        lappend gaps $gap
+        if {"$upper $lower" in {"B1 B2" "B5 B6"}} {
+            set passthrough $gap
+        } else {
+            lappend gaps $gap
+        }
         lappend channel_text [format "%s-%s %.1f" $upper $lower $gap]
     }
-    set passthrough [lindex $gaps 2]
-    foreach gap [lreplace $gaps 2 2] {
+    foreach gap $gaps {
         if {$gap >= $passthrough} {
             set widened 0
         }
@@ -246,6 +262,13 @@ foreach key $found {
     lassign $macro_box($key) x0 y0 x1 y1
     set middle [expr {($x0 + $x1) / 2}]
     set facing [expr {$pin_x > $middle ? "east" : "west"}]
+    if {$key in $centre_stack} {
+        set planned [dict get $centre_orients $key]
+        if {[$inst getOrient] ne $planned} {
+            lappend turned "$key [$inst getOrient], not $planned"
+        }
+        continue
+    }
     set wanted [expr {$key in $west_column ? "east" : "west"}]
     if {$facing ne $wanted} {
         lappend turned "$key [$inst getOrient] faces $facing"

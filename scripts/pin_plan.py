@@ -153,19 +153,28 @@ def compact_plan(text, lefs, keep_out, spacing):
     box = macros(text, lefs)
     plan = {}
 
-    # North, between the terrain SRAMs, with room kept beside each for its side pins
-    north = [name for group in NORTH_GROUPS for name in matching(names, group)]
-    low = box["H0"][2] + keep_out
-    high = box["H1"][0] - keep_out
+    # North, between the terrain SRAMs with room kept beside each for its side
+    # pins, or, where the terrain SRAMs stand in the centre, in the two
+    # corridors beside them: fill and test west, register and tile request east
     step = spacing * VERTICAL["pitch"]
-    if (len(north) - 1) * step > high - low:
-        sys.exit("pin_plan: %d north pins do not fit %d DEF units" % (len(north), high - low))
-    plan.update(row_of_pins(north, (low + high) // 2, step, VERTICAL,
-                            lambda x: vertical_pin(x, "north", die)))
+    centre = (die[0] + die[2]) // 2
+    if box["H0"][0] < centre < box["H0"][2] and box["H0"][1] > (die[1] + die[3]) // 2:
+        spans = [(NORTH_GROUPS[:2], box["B0"][2] + keep_out, box["H0"][0] - keep_out),
+                 (NORTH_GROUPS[2:], box["H0"][2] + keep_out, box["B4"][0] - keep_out)]
+    elif box["H0"][0] < centre < box["H0"][2]:
+        spans = [(NORTH_GROUPS, box["B0"][2] + keep_out, box["B4"][0] - keep_out)]
+    else:
+        spans = [(NORTH_GROUPS, box["H0"][2] + keep_out, box["H1"][0] - keep_out)]
+    for groups, low, high in spans:
+        north = [name for group in groups for name in matching(names, group)]
+        if (len(north) - 1) * step > high - low:
+            sys.exit("pin_plan: %d north pins do not fit %d DEF units" % (len(north), high - low))
+        plan.update(row_of_pins(north, (low + high) // 2, step, VERTICAL,
+                                lambda x: vertical_pin(x, "north", die)))
 
     # South, centred
     south = matching(names, ["pix_*"])
-    plan.update(row_of_pins(south, (die[0] + die[2]) // 2, step, VERTICAL,
+    plan.update(row_of_pins(south, centre, step, VERTICAL,
                             lambda x: vertical_pin(x, "south", die)))
 
     # West and east, one track apart, each bit at one height on both sides
