@@ -159,9 +159,10 @@ if {[llength $centre_stack]} {
     }
 }
 
-# Widened channel between the second and third bank of each column
-set passthrough_y0 [lindex $box(B2) 3]
-set passthrough_y1 [lindex $box(B1) 1]
+# Widened channel of the pass-through bus in each column
+lassign [dict get $passthrough_pairs west] upper lower
+set passthrough_y0 [lindex $box($lower) 3]
+set passthrough_y1 [lindex $box($upper) 1]
 puts [format "pass-through channel: y %.2f to %.2f" $passthrough_y0 $passthrough_y1]
 
 # ------------------------------------------------------------------------------
@@ -182,7 +183,7 @@ if {[llength $centre_stack]} {
 }
 foreach members $stacks {
     foreach upper [lrange $members 0 end-1] lower [lrange $members 1 end] {
-        if {"$upper $lower" in {"B1 B2" "B5 B6"}} continue
+        if {[list $upper $lower] in [dict values $passthrough_pairs]} continue
         lassign $box($lower) x0 - x1 y0
         set y1 [lindex $box($upper) 1]
         soft_blockage [expr {max($x0, [lindex $box($upper) 0])}] $y0 [expr {min($x1, [lindex $box($upper) 2])}] $y1

@@ -22,6 +22,7 @@ switch -- $outline {
         # banks
         set macro_columns       {west {H0 B0 B1 B2 B3} east {H1 B4 B5 B6 B7}}
         set column_channels     {40.0 60.0 60.0 120.0 60.0}
+        set passthrough_pairs   {west {B1 B2} east {B5 B6}}
         set centre_stack        {}
         set centre_anchor       north
         set centre_channels     {}
@@ -67,7 +68,8 @@ switch -- $outline {
         # north, and H1 so that its port-0 side pins face the east corridor,
         # while those of H0 face the west one.
         set macro_columns       {west {B0 B1 B2 B3} east {B4 B5 B6 B7}}
-        set column_channels     {40.0 60.0 120.0 60.0}
+        set column_channels     {40.0 120.0 60.0 60.0}
+        set passthrough_pairs   {west {B0 B1} east {B4 B5}}
         set centre_stack        {H0 H1}
         set centre_anchor       south
         set centre_channels     {150.0 60.0}

@@ -227,8 +227,8 @@ foreach key $centre_stack {
 item [expr {![llength $misplaced]}] macros/columns \
     "[join $west_column {, }] west, [join $east_column {, }] east, [join $centre_stack {, }] centred, north to south, pairs level: [llength $misplaced] misses [join $misplaced {, }]"
 
-# Channels between stacked SRAMs. The one between the second and third bank
-# carries the pass-through bus and must be the widest.
+# Channels between stacked SRAMs. The one that carries the pass-through bus
+# must be the widest.
 set channel_text {}
 set widened 1
 foreach column [list $west_column $east_column] {
@@ -236,7 +236,7 @@ foreach column [list $west_column $east_column] {
     set passthrough 0
     foreach upper [lrange $column 0 end-1] lower [lrange $column 1 end] {
         set gap [expr {[lindex $macro_box($upper) 1] - [lindex $macro_box($lower) 3]}]
-        if {"$upper $lower" in {"B1 B2" "B5 B6"}} {
+        if {[list $upper $lower] in [dict values $passthrough_pairs]} {
             set passthrough $gap
         } else {
             lappend gaps $gap
@@ -249,7 +249,7 @@ foreach column [list $west_column $east_column] {
         }
     }
 }
-item $widened macros/channels "widest between the second and third bank: [join $channel_text {, }] um"
+item $widened macros/channels "widest at the pass-through bus: [join $channel_text {, }] um"
 
 # Orientation: port 0 (clk0 and the address pins on the LEF's west edge)
 # faces the centre of the die in both columns, so paired banks face each other.
@@ -336,8 +336,10 @@ proc wanted_side {name} {
 }
 
 # The pass-through pins stand at the height of the widened channel.
-set channel(west) [list [lindex $macro_box(B2) 3] [lindex $macro_box(B1) 1]]
-set channel(east) [list [lindex $macro_box(B6) 3] [lindex $macro_box(B5) 1]]
+foreach side {west east} {
+    lassign [dict get $passthrough_pairs $side] upper lower
+    set channel($side) [list [lindex $macro_box($lower) 3] [lindex $macro_box($upper) 1]]
+}
 
 set wrong {}
 set signal_pins 0

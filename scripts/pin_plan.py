@@ -178,7 +178,11 @@ def compact_plan(text, lefs, keep_out, spacing):
                             lambda x: vertical_pin(x, "south", die)))
 
     # West and east, one track apart, each bit at one height on both sides
-    centre = (box["B2"][3] + box["B1"][1]) // 2
+    gaps = []
+    for upper, lower in (("B0", "B1"), ("B1", "B2"), ("B2", "B3")):
+        gaps.append((box[upper][1] - box[lower][3], upper, lower))
+    width, upper, lower = max(gaps)
+    centre = (box[lower][3] + box[upper][1]) // 2
     for edge, prefix in (("west", "trk_in_"), ("east", "trk_out_")):
         bus = matching(names, [prefix + "*"])
         plan.update(row_of_pins(bus, centre, HORIZONTAL["pitch"], HORIZONTAL,
