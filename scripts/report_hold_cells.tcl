@@ -82,7 +82,7 @@ proc endpoints {inst} {
     while {[llength $pending]} {
         set pending [lassign $pending pin]
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
+        if {$net in {"" NULL} || [dict exists $seen [get_full_name $net]]} continue
         dict set seen [get_full_name $net] 1
         foreach port [get_ports -quiet -of_objects $net] {
             if {[get_property $port direction] eq "output"} {
@@ -105,7 +105,7 @@ proc endpoints {inst} {
 # the scan input port
 proc launcher {pin} {
     set net [get_nets -quiet -of_objects $pin]
-    while {$net ne ""} {
+    while {$net ni {"" NULL}} {
         if {[llength [get_ports -quiet -of_objects $net -filter "direction == input"]]} {
             return port
         }
