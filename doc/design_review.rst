@@ -172,3 +172,63 @@ P13  The pass-through bus, latency and throughput   low      Holds: ``orw_passth
      under a gate                                            no enable feeds a valid bit, a grant or        latency 22) and ``workload`` (0.8183)
                                                              ``advance``
 ==== ============================================== ======== ============================================== ==================================================================
+
+4 Release 3.0, compact outline
+==============================
+
+The floorplan plan of the compact outline (specification 8.7 as first
+written, a column of H0 over four banks at 1850.1 x 2401.8 um) was reviewed
+against the requirements before the first compact layout, by reading the
+plan, the SRAM LEFs and the routed layout, reports and sign-off timing of
+release 2.1. No compact layout existed then. The review worked the channel
+track counts, the lookup, grant and address path at 11.111 ns, the
+pass-through budget, the transition limit at the SRAM inputs, the clock-pin
+slew and the trunk rule, hold at the fast corner, the static drop, and the
+scan chains and scan enable. Findings C1, C2 and C12 led to the second and
+third floorplans, and the specification now gives the third. Each row gives
+the case, its severity, the fix, and the run or check that covers it.
+
+==== ============================================== ======== ============================================== ==================================================================
+ID   Failing case                                   Severity Fix                                            Covered by
+==== ============================================== ======== ============================================== ==================================================================
+C1   Strap vias on every rail block about half the  high     A first layout took the rows out of the        Run 029: global route stopped with 45 gcell edges short of tracks
+     met3 tracks in a channel, so the 15.8 um bank           channels (no rails, no vias) and still failed; and 624 tracks over in the 15.8 um channel. Run 031: the
+     channels of the plan give 41 tracks for 40              the terrain SRAMs left the columns, whose      third floorplan, with bank channels of 64.1 and 126.2 um
+     wires, not 51                                           bank channels are now those of the 46% outline
+C2   The channels are not free of cells: every      high     Channels keep their rows and the counts of     Run 029 (30 nets of edge-channel cells crossing one bank channel);
+     SRAM input has a driver within 16 um, and the           8.7.1 take the 46% outline's channels, which   sign-off ``electrical`` of both compact configurations (run 033)
+     port-1 clock gates and pass-through stages sit          route clean with cells in them
+     there
+C3   H0's port-1 address is split over three        medium   Pin counts of 8.7.1 taken from the LEFs, pin   Specification 8.7.1
+     edges, so the counts were 5 wires short in one          by pin
+     channel and overstated in another
+C4   Die area and aspect within 0.2% and 0.002 of   medium   The third floorplan is 1993.2 x 2230.4 um,     Placed-design check items ``aspect`` and ``settings/aspect`` on
+     their limits, no room to widen a channel, and           aspect 1.119, and every channel is at least    the compact outline (CI and run 033); sign-off goal on the die
+     a core ratio of 1.3006                                  as wide as in the 46% outline                  area
+C5   Tile lookup, grant and SRAM address in one     low      Holds (+1.08 ns in release 2.1 at the          Sign-off ``slack`` of ``orw_engine_compact_90`` (run 033)
+     cycle at 11.111 ns with the new distances               farthest bank)
+C6   Pass-through budget, and 12 pins at each end   medium   The third floorplan's pass-through channel is  Sign-off ``slack`` at 90 MHz; placed-design check ``pins/sides``
+     beside the banks in a 71 um channel                     126.2 um, and every pin lies within it         and ``pins/plan`` (run 033)
+C7   0.15 ns transition at the SRAM address and     medium   Drivers may sit in the channels, as C2         Sign-off ``electrical`` (212 pins) of both compact configurations
+     mask pins, which holds in 2.1 only through                                                             (run 033)
+     drivers within 16 um
+C8   Trunks leave the centre column (8.75 mm of     medium   Specification 8.7.4 says where trunks run;     ``check-clock-trunk`` and ``check-clock-slew`` on the compact
+     trunk outside it in 2.1); a 0.6/0.6 um trunk            the trunk rule and repair are unchanged        layout (run 033)
+     takes a row's usable met3
+C9   Hold at ff_n40C_1v95 with shorter wires and    medium   Hold repair at both corners as before, and     Sign-off ``slack`` (hold at every corner) and ``report-hold-cells``
+     stages packed in a narrower channel                     hold cells kept off paths near the worst setup on the compact layout (run 033)
+C10  Static IR drop over a denser core              low      Holds; the specification's figure of the 46%   Sign-off ``ir`` of both compact configurations (run 033)
+                                                             outline now names run 026
+C11  The scan order by clock-tree leaf is untried   medium   The order is checked in the tree stage, which  Run 032 (hop and hold-cell counts before and after the order);
+                                                             stops on a chain that lost or gained a flop,   ``scan-shift`` on the routed compact netlist; the equivalence run
+                                                             changed clock or ends on a synchronizer        of CI on the placed compact netlist
+C12  Congestion between H0 and H1 in a 424 um       high     The terrain SRAMs stand in the centre column   Runs 030 (terrain at the north: 1,757 gcells over) and 031
+     north band, where 2.1 already leaves its                on the south edge, so the whole 1,022 um       (terrain at the south: 83 gcells over)
+     overflow                                                between the banks is open to the north
+C13  Short rows beside the macros, and the          low      The specification says 20 um inside the core   Sign-off ``drc`` of the compact layout (run 033)
+     specification's "flush with the core edge"              edge; the edge channel is 20 um, as in 2.1
+C14  The spare grid meets H0 and H1 in the plan's   medium   A macro over the centre column bounds the      Place stage log (24 groups placed) and ``check-placed`` item
+     narrow north band                                       spare field on its side                        ``scan/spares`` (run 033)
+C15  The centre column is 1.5 times as dense        medium   Routability-driven placement as before; the    Runs 031 and 032 (global route over the adjusted capacity)
+                                                             third floorplan gives the logic 1.49 mm2
+==== ============================================== ======== ============================================== ==================================================================

@@ -446,8 +446,8 @@ placed-design check holds it within two points of 46%, from 209,000 to
 -----------------------
 
 The banks stand in two columns, B0 to B3 on the west edge and B4 to B7 on
-the east edge, north to south, each flush with the core edge so that no
-short row is left without taps. H0 and H1 sit in the north-west and
+the east edge, north to south, each 20 um inside the core edge, where the
+rows beside them are wide enough for taps. H0 and H1 sit in the north-west and
 north-east corners. Each macro is turned so that its port-0 pins face the
 centre column. The channels are listed below.
 
@@ -490,7 +490,8 @@ running north to south, and met5 straps of 1.6 um every 27.2 um running east
 to west, which cross the macros to reach their met4 supply pins. VPWR and
 VGND are brought out as pins at the met5 strap ends on the west and east
 edges, where the chip grid joins. With 5 mW for each SRAM the static drop
-from an edge to the centre is 0.16% (2.9 mV, run 013) against 3%.
+from an edge to the centre is 0.16% at 80 MHz and 0.18% at 90 MHz (2.9 and
+3.2 mV, run 026) against 3%.
 
 8.5 Spare cells
 ---------------
@@ -567,131 +568,132 @@ north.
 The compact derivative carries the same netlist, ports, pin sides, clocks
 and limits as the 46% outline on a die at least 20% smaller, at most
 4,450,000 um2, and taller than wide between 1.1:1 and 1.3:1. Its layout
-comes from the same stage scripts. The settings that differ between the
+comes from the same stage scripts, and the settings that differ between the
 two outlines are kept together in ``flow/outlines.tcl``.
 
-The height of the outline is set by a column of one terrain SRAM over four
-banks, 2,202.4 um of macros, plus the channels that their pin rows and the
-pass-through bus need. The ratio limit of 1.3 then sets the least width,
-and the area limit the greatest. The outline that results is listed below.
+A column of one terrain SRAM over four banks, as in the 46% outline, is
+2,202.4 um of macros. Within the ratio limit of 1.3 the area limit leaves
+at most 2,405 um of die height, so the channels of that column would share
+about 180 um. Tried first (run 029), that gave 15.8 um between banks,
+where the pin rows of two banks, the strap vias on every rail and the nets
+between the edge channel and the centre needed twice the tracks, and global
+route stopped with 45 gcell edges short of tracks. The terrain SRAMs
+therefore leave the columns. The banks stand in columns of four with the
+channels of the 46% outline, and H0 and H1 stand in the centre column. The
+outline that results is listed below.
 
 ================================== =======================================
 Quantity                           Value
 ================================== =======================================
-Core, width x height               1830.8 x 2380.0 um (3,980 sites, 875 rows)
-Die                                1851.0 x 2401.8 um
-Die area                           4,445,754 um2, 20.1% below 5,563,049
-Aspect, height over width          1.298 (core 1.300)
+Core, width x height               1972.9 x 2208.6 um (4,289 sites, 812 rows)
+Die                                1993.2 x 2230.4 um
+Die area                           4,445,589 um2, 20.1% below 5,563,049
+Aspect, height over width          1.119 (core 1.119)
 Starting utilization               58.2% (340,040 um2 of cells, release 2.1)
-Centre column between the banks    880.2 um (1,193 um in the 46% outline)
-Centre column between H0 and H1    424.6 um (737 um)
+Centre column between the banks    1,021.8 um (1,193 um in the 46% outline)
+Corridors beside H0 and H1         169.4 um each
 ================================== =======================================
 
-A layout of a different kind was considered first, with the banks in
-columns of four and the terrain SRAMs in the centre column. It lowers the
-column to about 1,950 um, but it puts two macros between the north pins
-and the logic, and parts the bank field from the resampler. It is kept as
-the second floorplan to try.
+The die is as wide as the ratio limit allows, because every um of width
+widens the two corridors beside the terrain SRAMs, which carry their pin
+rows.
 
 8.7.1 Macros and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros stand as in the 46% outline: B0 to B3 on the west edge and B4 to
-B7 on the east edge, H0 and H1 above them, 20 um from the core edge, with
-the west column mirrored so that every port-0 side faces the centre. Each
-SRAM brings its data and low address pins out on met4 along its bottom edge
-(port 0) and its top edge (port 1), and its other address, select and clock
-pins out on met3 along its sides. The channels between stacked macros
-therefore carry the pin rows of the macro above and the macro below into
-the centre column, and the port-1 side pins, which face the core edge, come
-round through the edge channel into the channel above or below.
+B0 to B3 stand on the west edge and B4 to B7 on the east edge, north to
+south, 20 um inside the core edge, with the west column mirrored so that
+every port-0 side faces the centre, as in the 46% outline. H1 stands on a
+153 um band above the south edge in the middle of the centre column, and H0
+above it. H0 is turned upside down (FS), so that its port-0 pin row, which
+carries 70 of its pins, faces the logic to the north. H1 is mirrored (FN),
+so that its port-0 side pins face the east corridor while those of H0 face
+the west one.
 
-The width of each channel comes from the wires that cross it against the
-tracks that run along it. A channel holds no cells, so the met1 rails take
-two tracks in each row of eight and global route holds back 10% of met1 in
-the channels (40% elsewhere) and 15% of met3. That leaves 3.24 horizontal
-tracks for each um of channel. met2 and met4 run across the channel and
-serve the pin stubs and the turns. Each top edge stays 1.0 um above a
-multiple of the 6.9 um gcell, as in the 46% outline. The channels of the
-west column are listed below. The east column is its mirror image.
+Each SRAM brings its data and low address pins out on met4 along its bottom
+edge (port 0) and its top edge (port 1), and its other address, select and
+clock pins out on met3 along its sides. The channels are listed below,
+with the pins that each must take into the centre column or a corridor.
+The counts are taken from the LEFs, and the widths of the bank channels
+are those of the 46% outline, whose channels hold cells (drivers of the
+SRAM inputs, port clock gates and repeaters) and route clean.
 
-=============== ===== ==================================================== ====== ====== =====
-Channel         Width Wires that cross it                                  Wires  Tracks Use
-                (um)                                                                     
-=============== ===== ==================================================== ====== ====== =====
-North of H0     16.3  H0 port 1 (32 data, 2 address, clock)                35     52     67%
-H0 to B0        38.9  H0 port 0 (64 data, 2 address, 4 mask), H0 port 1    85     125    68%
-                      address (2), B0 port 1 (8 data, 3 address, select,
-                      clock)
-B0 to B1        15.8  B0 port 0 (16 data, 3 address, mask), B0 port-1      40     51     78%
-                      side address (7), B1 port 1 (13)
-B1 to B2        71.0  As above, and the pass-through bus (128 data, valid) 169    230    74%
-B2 to B3        15.8  As B0 to B1                                          40     51     78%
-South of B3     19.8  B3 port 0 (20) and B3 port-1 side address (7)        27     64     42%
-Edge channel    20.0  Port-1 side pins of two banks, pass-through pins     about  47     about
-                      beyond the channel's height, along the column        26     (met2  55%
-                                                                                  met4)
-=============== ===== ==================================================== ====== ====== =====
+=================== ====== ====================================================== =====
+Channel             Width  Pins that it takes                                     Pins
+                    (um)
+=================== ====== ====================================================== =====
+North of B0, B4     45.0   Port 1 of the bank (8 data, 3 address)                 11
+B0 to B1, B4 to B5  126.2  Port 0 of the upper bank (20), port 1 of the lower     31
+                           bank (11), and the pass-through bus (129)              + 129
+B1 to B2, B5 to B6  64.1   Port 0 of the upper bank, port 1 of the lower bank     31
+B2 to B3, B6 to B7  64.1   As above                                               31
+South of B3, B7     123.3  Port 0 of the bank                                     20
+Edge channels       20.0   Port-1 side pins of the banks (address, select,        9 a
+                           clock), to the channels above and below                bank
+H0 to H1            66.5   Port 1 of H0 and of H1 (32 data, 2 address, clock)     70
+South of H1         153.2  Port 0 of H1 (64 data, 2 address, 4 mask, 2 port-1    72
+                           address), the output packer and the output pins
+Corridors           169.4  Side pins of H0 and H1, and the pins of the two rows   about
+                           above, north to the logic                              170
+=================== ====== ====================================================== =====
 
-The 46% outline gives the same channels 65 to 126 um. The narrowest are the
-bank-to-bank channels at 78%, which is where global route must show no
-overflow before detailed routing starts. Soft blockages keep global
-placement out of every channel and the edge channel, except at the
-pass-through channel, as in the 46% outline.
+The pass-through channel lies between the first and second bank, 538 um
+above the top of H0. Between the second and third bank its mouths met the
+corridors' mouths, and global route left 900 gcells over the adjusted
+capacity there (run 031). Soft blockages keep global placement out of the
+bank channels, the strips north and south of each column and the edge
+channels, as in the 46% outline. The pass-through channel and the
+corridors stay open.
 
 8.7.2 Pins
 ~~~~~~~~~~
 
 The pin plan puts the 129 pass-through pins of each side on met3 at the
-0.68 um track pitch, west and east pin of each bit at one height. They span
-87.7 um, centred on the 71.0 um pass-through channel, so the outer pins
-turn into the channel within the edge channel. The 197 north pins lie on
-met2 between H0 and H1 in the order fill, test, register, tile request,
-every second track, with 40 um kept free beside each terrain SRAM for its
-side pins. The 34 output pins lie on met2 at the south edge, centred.
+0.68 um track pitch, west and east pin of each bit at one height, centred
+on the pass-through channel. The 197 north pins lie on met2 in the middle
+of the north edge, every fourth track, in the order fill, test, register,
+tile request, so that they span 362 um. The 34 output pins lie on met2 at
+the south edge, centred under H1, from where the band south of H1 takes
+them to the packer.
 
 8.7.3 Units
 ~~~~~~~~~~~
 
-The units keep their order along the data flow, with less distance between
-them than in the 46% outline. The register file, walker and height
-interpolation sit under the north pins between H0 and H1 and just south of
-them, beside the terrain SRAMs whose read data they capture. Projection
-follows south of them in the centre, and the tile manager's lookup and
-bank arbiters sit in the middle of the centre column, level with B0 to B2,
-from where the farthest bank pin row (port 0 of B3 and B7) lies about
-1,700 um away along the routes, against about 1,900 um in the 46% outline. The resampler's window registers take the
-read data of all eight banks around the height of the pass-through channel,
-and the output packer is held to the south of the centre column by the same
-region as in the 46% outline. The pass-through stages sit in the
-pass-through channel within 200 um of their pins, and the fill queue's data
-registers within 100 um of the fill pins.
+The units keep their order along the data flow. The register file, fill
+queues, walker and tile-request logic sit under the north pins, projection
+and the tile manager in the middle of the centre column, and the resampler
+between the bank columns, which it reaches within about 500 um on either
+side. The height interpolation sits above H0 and in the corridors, beside
+the terrain pins. The output packer is held by its region to the band south
+of H1, which keeps every other cell out. That region reaches only 150 um
+above the south edge here, because in the 46% outline it reaches up to the
+pass-through channel and so keeps the logic out of the south half of the
+centre column. The pass-through stages sit in the pass-through channel
+within 200 um of their pins, and the fill queue's data registers within 100
+um of the fill pins.
 
 8.7.4 Power grid, clocks, spares and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The power grid has the pitches and widths of 8.4. The met5 straps are fed at
-the west and east edges and reach the centre in 925 um (1,062 um), so the
-static drop is expected to stay below that of the 46% outline although the
-same power flows in a smaller core.
+The power grid has the pitches and widths of 8.4. The met5 straps are fed
+at the west and east edges, cross the terrain SRAMs as they cross the
+banks, and reach the middle of the die in 997 um (1,062 um in the 46%
+outline).
 
-The clock trees, their targets and the trunk rule of 9.2 are unchanged. The
-trunks stay in the centre column, and only the SRAM clock pins are reached
-through channels: each port-0 clock pin from the centre column, and each
-bank's port-1 clock pin, which faces the core edge, from the edge channel
-through the channel above it. That leaf wire is the longest clock wire, and
-it must keep the 0.5 ns clock-pin limit at the farthest macro (B3 and B7).
+The clock trees, their targets and the trunk rule of 9.2 are unchanged.
+Trunks leave the centre column where they reach the port-1 clock gates in
+the edge channels and the gates beside H0 and H1 in the corridors, as they
+do in the 46% outline.
 
-The spare cells keep the 24 groups of 8.5 on a grid of four by six over the
-centre column, which is 880 um wide here, so the groups stand about 200 um
-apart east to west and 390 um apart north to south.
+The spare cells keep the 24 groups of 8.5 on a grid of four by six between
+the bank columns, bounded to the south by H0, since a macro that stands
+over the centre column bounds the field on its side.
 
 Scan chains are stitched by location after global placement as before, and
 ordered again once the clock trees are built, so that each hop from one
 scan flop to the next stays on one leaf of the tree wherever the chain
-allows. Hops between leaves are where shift mode needs hold repair, and
-that order is new in the compact layout. The 46% layout keeps the order of
-release 2.1.
+allows. Hops between leaves are where shift mode needs hold repair. The 46%
+layout keeps the order of release 2.1.
 
 9 Timing
 ========
