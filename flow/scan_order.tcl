@@ -362,6 +362,58 @@ proc drop_unloaded {name} {
 # Check
 # ------------------------------------------------------------------------------
 
+# The driver of every input pin but the scan data pins and the inputs of the
+# scan_out port buffers, by instance and pin name, so that a new order is
+# seen to leave the function alone.
+proc functional_drivers {} {
+    set drivers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set scan_only 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach bterm [[$iterm getNet] getBTerms] {
+                    if {[string match scan_out* [$bterm getName]]} {
+                        set scan_only 1
+                    }
+                }
+            }
+        }
+        if {$scan_only} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+            set net [$iterm getNet]
+            set source ""
+            if {$net ne "NULL"} {
+                set port [lindex [$net getBTerms] 0]
+                if {$port ne ""} {
+                    set source [$port getName]
+                } else {
+                    set output [driver $net]
+                    if {$output ne ""} {
+                        set source "[[$output getInst] getName]/[[$output getMTerm] getName]"
+                    }
+                }
+            }
+            dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $source
+        }
+    }
+    return $drivers
+}
+
+proc check_functional_drivers {before} {
+    set after [functional_drivers]
+    set changed {}
+    dict for {pin source} $after {
+        if {![dict exists $before $pin] || [dict get $before $pin] ne $source} {
+            lappend changed $pin
+        }
+    }
+    if {[llength $changed]} {
+        error "scan order: [llength $changed] functional input pins changed driver, such as [lrange $changed 0 4]"
+    }
+    puts "scan order: [dict size $after] functional input pins keep their drivers"
+}
+
 # The chains as connected now against their flops before (chain number to
 # list of flops) and as planned. Each chain must hold the planned flops, as
 # many as before and all on its clock of before, with falling-edge flops
@@ -470,6 +522,7 @@ proc order_scan_chains_by_leaf {} {
     }
 
     # Only scan pins whose predecessor changed are moved
+    set functional [functional_drivers]
     set moved 0
     set changed_nets {}
     for {set k 0} {$k < $chains} {incr k} {
@@ -486,10 +539,18 @@ proc order_scan_chains_by_leaf {} {
             set previous $inst
             set source_net [[$inst findITerm Q] getNet]
         }
+        # The port's own buffer takes the new last flop. The pin that leads
+        # to it on the old last flop's output may be a repeater that also
+        # drives logic, so it stays.
         if {[lindex $after($k) end] ne [lindex $before($k) end]} {
-            lappend changed_nets [[$scan_out_entry($k) getNet] getName]
-            $scan_out_entry($k) disconnect
-            $scan_out_entry($k) connect $source_net
+            set port_driver [driver [[$block findBTerm "scan_out\[$k\]"] getNet]]
+            if {$port_driver eq "" || ![regexp {__buf_} [[[$port_driver getInst] getMaster] getName]]} {
+                error "scan order: scan_out\[$k\] is not driven by a buffer"
+            }
+            set port_input [[$port_driver getInst] findITerm A]
+            lappend changed_nets [[$port_input getNet] getName]
+            $port_input disconnect
+            $port_input connect $source_net
             incr moved
         }
     }
@@ -500,4 +561,5 @@ proc order_scan_chains_by_leaf {} {
     puts "scan order: $moved scan pins moved, $removed buffers and inverters without load removed"
 
     check_scan_chains [array get before] [array get after]
+    check_functional_drivers $functional
 }
