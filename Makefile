@@ -176,20 +176,44 @@ $(eval $(call layout_stage,eco,$(FLOW_DIR)/finish.odb))
 ANTENNA_CHECK = openroad -exit -no_init -no_splash -threads $(THREADS) flow/antenna_check.tcl
 
 $(STAMP_DIR)/antenna.sha: FORCE $(FLOW_DIR)/eco.odb
-	$(call stamp,flow/antenna.tcl flow/antenna_check.tcl $(FLOW_DIR)/eco.odb $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD) $(OUTLINE))
+	$(call stamp,flow/antenna.tcl flow/antenna_check.tcl flow/extract.tcl scripts/spef_opens.py $(FLOW_DIR)/eco.odb $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD) $(OUTLINE))
 
-$(FLOW_DIR)/antenna.odb: export ANTENNA_PINS = $(REPORT_DIR)/antenna_pins.txt
+# Load pins that the wiring, as the sign-off's extractor reads it, leaves
+# apart from their driver get a repeater in the same stage. Since routing a
+# net again can move its neighbours, the checks and the stage repeat, from
+# the last database, until both checks find nothing, three rounds at most.
+ANTENNA_ROUNDS ?= 3
+
+define antenna_checks
+	ANTENNA_DEF=$(FLOW_DIR)/eco/$(DESIGN_TOP).def ANTENNA_REPORT=$(REPORT_DIR)/antenna_$(1).rpt \
+	  ANTENNA_PINS=$(REPORT_DIR)/antenna_pins_$(1).txt \
+	  $(ANTENNA_CHECK) > $(LOG_DIR)/antenna_$(1).log 2>&1 || { tail -20 $(LOG_DIR)/antenna_$(1).log; exit 1; }; \
+	grep '^antenna check' $(LOG_DIR)/antenna_$(1).log; \
+	VIEW_DEF=$(FLOW_DIR)/eco/$(DESIGN_TOP).def VIEW_CORNER=slow VIEW_SPEF=$(REPORT_DIR)/open_pins_$(1).spef \
+	  $(EXTRACT_CMD) flow/extract.tcl > $(LOG_DIR)/open_pins_$(1).log 2>&1 || { tail -20 $(LOG_DIR)/open_pins_$(1).log; exit 1; }; \
+	python3 scripts/spef_opens.py $(REPORT_DIR)/open_pins_$(1).spef --out $(REPORT_DIR)/open_pins_$(1).txt || exit 1; \
+	rm -f $(REPORT_DIR)/open_pins_$(1).spef
+endef
+
 $(FLOW_DIR)/antenna.odb: $(STAMP_DIR)/antenna.sha
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
-	ANTENNA_DEF=$(FLOW_DIR)/eco/$(DESIGN_TOP).def ANTENNA_REPORT=$(REPORT_DIR)/antenna_before.rpt \
-	  $(ANTENNA_CHECK) > $(LOG_DIR)/antenna_before.log 2>&1 || { tail -20 $(LOG_DIR)/antenna_before.log; exit 1; }
-	@grep '^antenna check' $(LOG_DIR)/antenna_before.log
-	$(call run_stage,antenna)
-	ANTENNA_DEF=$(FLOW_DIR)/eco/$(DESIGN_TOP).def ANTENNA_REPORT=$(REPORT_DIR)/antenna_after.rpt \
-	  ANTENNA_PINS=$(REPORT_DIR)/antenna_pins_after.txt \
-	  $(ANTENNA_CHECK) > $(LOG_DIR)/antenna_after.log 2>&1 || { tail -20 $(LOG_DIR)/antenna_after.log; exit 1; }
-	@grep '^antenna check' $(LOG_DIR)/antenna_after.log
-	@test ! -s $(REPORT_DIR)/antenna_pins_after.txt || { echo "antenna: pins still violated, see $(REPORT_DIR)/antenna_after.rpt"; exit 1; }
+	@from=eco; \
+	for round in $$(seq 1 $$(( $(ANTENNA_ROUNDS) + 1 ))); do \
+	  $(call antenna_checks,round$$round); \
+	  if [ $$round -gt 1 ] && [ ! -s $(REPORT_DIR)/antenna_pins_round$$round.txt ] \
+	     && [ ! -s $(REPORT_DIR)/open_pins_round$$round.txt ]; then \
+	    echo "antenna: clean after $$(( round - 1 )) rounds"; exit 0; \
+	  fi; \
+	  if [ $$round -gt $(ANTENNA_ROUNDS) ]; then \
+	    echo "antenna: pins or nets still failing after $(ANTENNA_ROUNDS) rounds, see $(REPORT_DIR)"; exit 1; \
+	  fi; \
+	  echo "== antenna round $$round"; \
+	  ANTENNA_FROM=$$from ANTENNA_PINS=$(REPORT_DIR)/antenna_pins_round$$round.txt \
+	    OPEN_PINS=$(REPORT_DIR)/open_pins_round$$round.txt \
+	    $(FLOW_ENV) $(PNR_CMD) flow/antenna.tcl > $(LOG_DIR)/antenna_round$$round.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/antenna_round$$round.log; echo "stage antenna failed"; exit 1; }; \
+	  from=antenna; \
+	done
 
 # ------------------------------------------------------------------------------
 # Pin plans

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 
 set clock_tree_built 1
-load_stage eco
+load_stage [expr {[info exists ::env(ANTENNA_FROM)] ? $::env(ANTENNA_FROM) : "eco"}]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_cell_padding
@@ -14,6 +14,13 @@ set eco_dir $out_dir/eco
 
 set in [open $::env(ANTENNA_PINS)]
 set pins [split [string trim [read $in]] \n]
+close $in
+
+# A load pin that the sign-off's extractor leaves apart from its driver gets
+# a repeater as well, and its net is routed anew. The router's own check
+# passes such a net.
+set in [open $::env(OPEN_PINS)]
+lappend pins {*}[split [string trim [read $in]] \n]
 close $in
 
 # A diode cannot lift the side-area limit of met3 far enough for a wire of a
