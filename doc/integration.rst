@@ -20,6 +20,10 @@ keeps the ports and limits of 2.0 and gives each SRAM port its own clock
 gate, which stops the port's clock in a cycle in which it would read its
 last word again (specification, sections 4.1 to 4.3).
 
+Release 3.0 keeps that layout for the 46% outline and adds a compact
+derivative of the same block on a die of 1993.2 x 2230.4 um. Sections 1 to
+12 give the 46% outline, and section 13 the compact derivative.
+
 Every figure in this datasheet comes from the routed layout of the release
 2.1 build (run 026, sources of commit ``999c1ff``, whose layout the release
 commit keeps) or from a query on that build's sign-off netlist, SPEF and
@@ -111,8 +115,13 @@ The die is 2123.82 x 2619.36 um (5.563 mm2) with its origin at (0, 0). The
 core is 2103.58 x 2597.60 um with its origin at (10.12, 10.88). Signal pins sit
 on all four edges, met2 on the north and south edges and met3 on the west
 and east edges. The pins below were read from the DEF of run 026, and the
-abstract's pin shapes equal them. The flow places the pins, and their
-positions differ from those of release 2.0. Positions are pin centres in um
+abstract's pin shapes equal them. From release 3.0 the floorplan places
+every pin from the pin plan ``flow/pins/standard.pins``, which
+``scripts/pin_plan.py`` wrote from the floorplan of release 2.1 and which
+holds each pin where 2.1 placed it, so no pin moves when the netlist
+changes. 58 of the 128 pass-through data bits stand at one height on both
+edges, and ``trk_in_valid`` and ``trk_out_valid`` do not. The positions
+differ from those of release 2.0. Positions are pin centres in um
 along the edge. Bits of a bus are not in index order along the edge, so the
 position of each bit must be taken from ``orw_engine.lef``.
 
@@ -927,3 +936,80 @@ within 8.6 ps at every port checked. A chip team that times the block flat
 should read the hand-off SPEF with the hand-off SDC of its grade, so that its
 figures agree with the models. The sign-off's own SPEF of run 026 is written
 with the sign-off output of each grade (``parasitics/CORNER.spef``).
+
+13 Compact derivative
+=====================
+
+The compact derivative of release 3.0 is the same block, with the same
+netlist, ports, pin sides, registers, clocks, port budgets, resets, test
+modes and limits, on a smaller die. Its hand-off views are those of the
+46% outline, built in ``build/compact/handoff/`` by the same rules: GDS,
+routed netlist with and without power pins, LEF, Liberty and SPEF for each
+corner, and SDC for each mode and grade. The figures of this section come
+from the compact build of run 032 (sources of commit ``6a36fa9``), its
+sign-off runs (``orw_engine_compact`` and ``orw_engine_compact_90``) and the
+project's power and IR scripts on them.
+
+13.1 Outline and pins
+---------------------
+
+The die is 1993.18 x 2230.40 um (4.446 mm2) with its origin at (0, 0), and
+the core 1972.94 x 2208.64 um with its origin at (10.12, 10.88). The macros
+stand as the specification's section 8.7 gives, with H0 and H1 in the
+centre column on the south edge. Every pin is placed from the pin plan
+``flow/pins/compact.pins``, written by ``scripts/pin_plan.py`` from the
+compact floorplan, and the placed-design check holds each pin to it. The
+pins are listed below by edge.
+
+======== ============================================= ===================== ==========================
+Edge     Pins, in order along the edge                 Span (um)             Layer, pitch
+======== ============================================= ===================== ==========================
+North    ``fill_data[63:0]``, ``fill_ready``,          815.8 to 1176.5       met2, 1.84 um
+         ``fill_valid``, the clock, reset, scan and
+         test ports, the register port, the tile
+         request port, each bus from bit 0
+South    ``pix_data[31:0]``, ``pix_ready``,            966.2 to 1027.0       met2, 1.84 um
+         ``pix_valid``
+West     ``trk_in_data[127:0]`` from the south, then   1620.8 to 1707.8      met3, 0.68 um
+         ``trk_in_valid``
+East     ``trk_out_data[127:0]`` and ``trk_out_valid``  1620.8 to 1707.8      met3, 0.68 um
+         at the heights of their west partners
+======== ============================================= ===================== ==========================
+
+Each pass-through bit enters on the west edge and leaves on the east edge
+at one height, all 128 bits and the valid bit. The exact place of each pin
+is in ``orw_engine.lef`` of the compact views and in the pin plan.
+
+13.2 Power and static IR drop
+-----------------------------
+
+The workload power of the compact layout at each corner is listed below, as
+``make power`` gives it from each grade's sign-off activity, with the 5 mW
+that the limits add for each SRAM.
+
+================ =============== ================ ================
+Corner           Supply          80 MHz (mW)      90 MHz (mW)
+================ =============== ================ ================
+tt_025C_1v80     1.80 V          117.69           125.97
+ss_100C_1v60     1.60 V          107.87           114.92
+ff_n40C_1v95     1.95 V          124.01           133.06
+================ =============== ================ ================
+
+The static IR drop with the supplies at the met5 strap ends on the west
+and east edges is listed below, from ``make power-ir``. The sign-off's own
+figure at tt_025C_1v80 is 3.17 mV (80 MHz) and 3.50 mV (90 MHz).
+
+================ ======================== ========================
+Corner           80 MHz                   90 MHz
+================ ======================== ========================
+tt_025C_1v80     3.17 mV, 0.176%          3.50 mV, 0.194%
+ff_n40C_1v95     3.20 mV, 0.164%          3.54 mV, 0.181%
+================ ======================== ========================
+
+13.3 Timing
+-----------
+
+The worst slacks of the compact layout at sign-off are +1.451 ns of setup
+at 80 MHz and +0.540 ns at 90 MHz (ss_100C_1v60), and +0.079 ns of hold at
+ff_n40C_1v95. Its views were checked against both of its sign-offs as in
+section 12, with 256 items passed for each grade.

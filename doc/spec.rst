@@ -631,8 +631,8 @@ South of B3, B7     123.3  Port 0 of the bank                                   
 Edge channels       20.0   Port-1 side pins of the banks (address, select,        9 a
                            clock), to the channels above and below                bank
 H0 to H1            66.5   Port 1 of H0 and of H1 (32 data, 2 address, clock)     70
-South of H1         153.2  Port 0 of H1 (64 data, 2 address, 4 mask, 2 port-1    72
-                           address), the output packer and the output pins
+South of H1         153.2  Port 0 of H1 (64 data, 2 address, 4 mask) and 2        72
+                           port-1 address pins, the packer and output pins
 Corridors           169.4  Side pins of H0 and H1, and the pins of the two rows   about
                            above, north to the logic                              170
 =================== ====== ====================================================== =====

@@ -14,30 +14,31 @@ H0 over H1 in the middle of the centre column at the south edge, so that
 the north pins, the register file and the fill queues have the whole width
 between the bank columns. H0 is turned upside down, so that its port-0 row
 of 70 pins faces the logic to the north. Each variant below ran synthesis
-to global route on the sources of the commit given, with the change given.
+to global route on the sources of the commit given, with the change given
+(A and B with the outline settings they name in place of the commit's).
 Overflow counts the gcells over the adjusted capacity; none was short of
 tracks unless the table says so. Setup is the flow's worst slack at the
 slow corner at 11.111 ns after global route.
 
-==  ===========================================================  =======  ========  ==========
-    Variant                                                      Commit   Overflow  Setup (ns)
-==  ===========================================================  =======  ========  ==========
-A   Die 1949.9 x 2279.4 um, H1 40 um above the south edge,       b56e0e6  331       +0.468
-    pass-through channel between the second and third bank       (edited)
-B   A on a die of 1993.2 x 2230.4 um (aspect 1.119), corridors   b56e0e6  1,005     +0.544
-    of 169 um in place of 148                                    (edited)
-C   B with a 153 um band south of H1 for the output packer and   b56e0e6  900       +0.546
+==  ===========================================================  =======  =========  ==========
+    Variant                                                      Commit   Overflow   Setup (ns)
+==  ===========================================================  =======  =========  ==========
+A   Die 1949.9 x 2279.4 um, H1 40 um above the south edge,       b56e0e6  331        +0.468
+    pass-through channel between the second and third bank
+B   A on a die of 1993.2 x 2230.4 um (aspect 1.119), so          b56e0e6  1,005      +0.544
+    corridors of 169 um in place of 148
+C   B with a 153 um band south of H1 for the output packer and   b56e0e6  900        +0.546
     H1 mirrored, so that its port-0 side pins face east
-D   C, routes aimed at 65% of the tracks (4 threads)             b56e0e6  1,437     +0.441
-E   C, cells padded one site each side (4 threads)               b56e0e6  1,645,    \-
+D   C, routes aimed at 65% of the tracks (4 threads)             b56e0e6  1,437      +0.441
+E   C, cells padded one site each side (4 threads)               b56e0e6  1,645,     \-
                                                                           61 short
-F   C, cells swell 1.5 times as steeply (4 threads)              b56e0e6  1,751,    \-
+F   C, cells swell 1.5 times as steeply (4 threads)              b56e0e6  1,751,     \-
                                                                           305 short
-G   C, placement seed 2 (4 threads)                              b56e0e6  1,642     -0.168
-H   C with the pass-through channel between the first and        cd44530  83        +0.568
+G   C, placement seed 2 (4 threads)                              b56e0e6  1,642      -0.168
+H   C with the pass-through channel between the first and        cd44530  83         +0.568
     second bank
-I   H, placement seed 2                                          cd44530  1,026     +0.384
-==  ===========================================================  =======  ========  ==========
+I   H, placement seed 2                                          cd44530  1,026      +0.384
+==  ===========================================================  =======  =========  ==========
 
 2 Findings
 ==========

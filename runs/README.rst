@@ -23,7 +23,9 @@ the flow times the core clock at 11.111 ns, so its WNS is that of the 90 MHz
 grade. Run 017 ran the sign-off's timing checks only. Runs 023 and 025
 read the release 2.0 build (run 022) and changed no layout, so they have no
 figures of their own. Run 028 proves mutants on the RTL and has no layout
-figures. From run 024 on, the flow times its stages on the
+figures. Runs 029 to 032 are of the compact outline: 029 stopped at global
+route with 45 gcell edges short of tracks, and 030 ran on ``b56e0e6`` with
+the terrain SRAMs anchored at the north, not committed in that form. From run 024 on, the flow times its stages on the
 sign-off's extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
@@ -66,6 +68,10 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 026 SRAM port clocks     999c1ff    signoff    0.327     0.00      0.082     19        0      456,811
 027 release 2.1          6a8b66d    release    0.327     0.00      0.082     19        0      456,811
 028 mutant proofs        2126d3e    analysis   \-        \-        \-        \-        \-     \-
+029 compact, column      cb3b26f    groute     \-        \-        \-        860       \-     \-
+030 compact, terrain N   b56e0e6*   groute     \-        \-        \-        1,757     \-     \-
+031 compact, terrain S   cd44530    groute     0.568     0.00      0.112     83        \-     472,921
+032 compact layout       6a36fa9    signoff    0.540     0.00      0.079     87        0      461,620
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz

@@ -39,6 +39,46 @@ orw_engine_90,setup_slack_ns,0.326827
 orw_engine_90,synth_cells,33960
 orw_engine_90,timed_endpoints,36832
 orw_engine_90,wire_length_um,3.05977e+06
+orw_engine_compact,bench_cycles,90101
+orw_engine_compact,bench_descent_end_ns,1.12963e+06
+orw_engine_compact,bench_descent_start_ns,2668
+orw_engine_compact,bench_latency_cycles,22
+orw_engine_compact,bench_passthrough_cycles,2
+orw_engine_compact,bench_resident_cells_per_cycle,1
+orw_engine_compact,bench_sustained_cells_per_cycle,0.8183
+orw_engine_compact,cell_area_um2,461624
+orw_engine_compact,core_area_um2,4.35751e+06
+orw_engine_compact,die_area_um2,4.44559e+06
+orw_engine_compact,excepted_endpoints,5516
+orw_engine_compact,exceptions,11
+orw_engine_compact,hold_slack_ns,0.078679
+orw_engine_compact,max_delays_ns,52.5
+orw_engine_compact,period_ns,12.5
+orw_engine_compact,power_mw,117.69
+orw_engine_compact,setup_slack_ns,1.45082
+orw_engine_compact,synth_cells,33960
+orw_engine_compact,timed_endpoints,36832
+orw_engine_compact,wire_length_um,3.02887e+06
+orw_engine_compact_90,bench_cycles,90101
+orw_engine_compact_90,bench_descent_end_ns,1.12963e+06
+orw_engine_compact_90,bench_descent_start_ns,2668
+orw_engine_compact_90,bench_latency_cycles,22
+orw_engine_compact_90,bench_passthrough_cycles,2
+orw_engine_compact_90,bench_resident_cells_per_cycle,1
+orw_engine_compact_90,bench_sustained_cells_per_cycle,0.8183
+orw_engine_compact_90,cell_area_um2,461624
+orw_engine_compact_90,core_area_um2,4.35751e+06
+orw_engine_compact_90,die_area_um2,4.44559e+06
+orw_engine_compact_90,excepted_endpoints,5516
+orw_engine_compact_90,exceptions,11
+orw_engine_compact_90,hold_slack_ns,0.078679
+orw_engine_compact_90,max_delays_ns,51.111
+orw_engine_compact_90,period_ns,11.111
+orw_engine_compact_90,power_mw,125.971
+orw_engine_compact_90,setup_slack_ns,0.540376
+orw_engine_compact_90,synth_cells,33960
+orw_engine_compact_90,timed_endpoints,36832
+orw_engine_compact_90,wire_length_um,3.02887e+06
 orw_engine_eco1,bench_cycles,90101
 orw_engine_eco1,bench_descent_end_ns,1.12963e+06
 orw_engine_eco1,bench_descent_start_ns,2668
