@@ -354,12 +354,16 @@ views: $(HANDOFF_DIR)/.done
 # ------------------------------------------------------------------------------
 
 # Both layouts are built from the one netlist, and then the full sign-off of
-# each outline at each grade runs, four side by side. The project's own checks
+# each outline at each grade runs, two side by side. The project's own checks
 # follow for each layout, which serves both grades, so they run once for each
 # outline. The views and the hold-repair cells are also checked against the
 # 90 MHz sign-off. Every check runs, and the target fails where any fails.
 SIGNOFF_JOBS     ?= 3
 SIGNOFF_ARGS     ?=
+
+# Four runs at once ran out of the 48 GB of the build machine in their
+# routing checks (run 033), so at most two run side by side.
+SIGNOFF_AT_ONCE  ?= 2
 SIGNOFF_OUTLINES ?= $(OUTLINES)
 signoff_names     = $(if $(filter standard,$(1)),$(DESIGN_TOP),$(DESIGN_TOP)_$(1))
 SIGNOFF_CONFIGS  := $(foreach o,$(SIGNOFF_OUTLINES),$(call signoff_names,$(o)) $(call signoff_names,$(o))_90)
@@ -405,9 +409,12 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layouts || status=1; \
 	rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR); \
+	running=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  { signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG_DIR)/$$config.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOG_DIR)/$$config.status; } & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(SIGNOFF_AT_ONCE) ]; then wait -n; running=$$((running - 1)); fi; \
 	done; \
 	wait; \
 	for config in $(SIGNOFF_CONFIGS); do \
