@@ -59,6 +59,7 @@ export SYNTH_DIR  := $(SHARED_DIR)/synth
 export VIEW_DIR   := $(SHARED_DIR)/views
 export FLOW_HOOKS
 export THREADS
+export PLACE_SEED ?= 1
 LOG_DIR           := $(FLOW_DIR)/logs
 STAMP_DIR         := $(FLOW_DIR)/stamps
 REPORT_DIR        := $(FLOW_DIR)/reports
@@ -151,7 +152,7 @@ synth: $(NETLIST)
 # A layout stage: its script, the checkpoint before it, and the common inputs
 define layout_stage
 $(STAMP_DIR)/$(1).sha: FORCE $(2)
-	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS) $(3),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD) $(OUTLINE))
+	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS) $(3),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD) $(OUTLINE) $(PLACE_SEED))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	$$(call run_stage,$(1))

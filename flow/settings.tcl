@@ -63,7 +63,12 @@ set supply_pin_length   4.0
 # ------------------------------------------------------------------------------
 
 set place_density       0.40
+# PLACE_SEED gives another start to global placement, to judge a floorplan's
+# margin against the spread between placements
 set place_seed          1
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+    set place_seed $::env(PLACE_SEED)
+}
 set setup_margin        0.0
 set hold_margin         0.05
 # Hold repair takes no setup slack below this, so that no path near the
