@@ -461,8 +461,12 @@ Macro halo, no cells           4.0         Pin access
 ============================== =========== ===================================
 
 The top edge of each SRAM lies 1.0 um above a multiple of the router's
-6.9 um gcell, where the SRAM pin rows route. The centre column is 1,193 um
+6.9 um gcell, where the SRAM pin rows route. The centre column is 1,152 um
 wide between the bank columns and 737 um between H0 and H1.
+
+Release 3.1 keeps these macro places. Every channel has routed since
+release 1.0, and the gcells over capacity of release 2.1 lay in the centre
+column, where the logic stood, not in the channels.
 
 8.3 Pins
 --------
@@ -474,13 +478,41 @@ channel. The first pass-through stage is placed near the west pins and the
 second near the east pins, so the crossing has a full cycle.
 
 Every pin is placed from a pin plan, a file of one line for each port that
-gives its edge, layer and centre, which ``scripts/pin_plan.py`` writes and
-the floorplan applies. The pin placer is not run, so no pin moves when the
-netlist changes. The plan of the 46% outline holds each pin where release
-2.1 placed it, which aligns 58 of the 128 pass-through data bits (west and
-east pin at one height). The plan of the compact outline (8.7) aligns every
-pass-through bit. The placed-design check fails on any pin that is not at
-its planned place.
+gives its edge, layer and rectangle. ``scripts/pin_plan.py`` writes it from
+the outline's macro field (``make pin-plan``), with the spacing and keep-out
+that ``flow/outlines.tcl`` gives the outline, and the floorplan applies it.
+The pin placer is not run, so no pin moves when the netlist changes, and the
+placed-design check fails on any pin that is not at its planned place.
+Every bus is in bit order, bit 0 to the west on the north and south edges
+and to the south on the west and east edges. The plan of the 46% outline is
+listed below.
+
+=========================== ====== ===== ======================== =====================
+Group                       Edge   Layer Span (um)                Pitch
+=========================== ====== ===== ======================== =====================
+Fill, clock and reset,      North  met2  x 791.4 to 1332.5        2.76 um (every sixth
+test and scan, register,                                          track), in that order
+tile request (197 pins)
+Output stream (34 pins)     South  met2  x 1016.3 to 1107.4       2.76 um
+``trk_in`` (129 pins)       West   met3  y 1020.9 to 1107.9       0.68 um (every track)
+``trk_out`` (129 pins)      East   met3  y 1020.9 to 1107.9       0.68 um
+=========================== ====== ===== ======================== =====================
+
+The north row is centred between H0 and H1, with 78 um left beside each
+for the terrain SRAMs' side pins. The logic under it was the densest of
+release 2.1, so its pins take every sixth track (2.5 pins a 6.9 um gcell)
+rather than the compact outline's every fourth. The fill pins lie over the
+fill queue's data registers, which a region holds within 100 um of them,
+and the register and tile-request pins over the register file and the
+tile-request logic that they feed. The output pins lie over the packer's
+band (8.6). Each pass-through bit has its west and east pin at one height,
+inside the pass-through channel (y 1001.5 to 1127.7 um), so the chip's
+feature-tracker bus crosses the block without a jog.
+
+Release 3.1 moved every pin of the 46% outline against release 3.0, whose
+plan held each pin where the pin placer of release 2.1 had put it. That plan
+had no bus in bit order and aligned 58 of the 128 pass-through bits. The
+integration datasheet gives the new pin table.
 
 8.4 Power grid
 --------------
@@ -536,31 +568,47 @@ the group, so that an ECO script finds them by name.
 8.6 Placement of the units
 --------------------------
 
-In release 1.0 the logic packed the north 60% of the centre column, at 92 to
-100% of the routing resources, with 59 gcells over capacity at global route,
-while the south half held little more than the output packer. The clock
-trunks there held their rule only through reroute rounds at the ECO stage.
+The units lie along the data flow from the north pins to the south pins.
+The register file, fill queues, walker and tile-request logic stand under
+the north pins, the projection and the tile manager below them between the
+north bank pairs, and the resampler between the bank columns, within about
+600 um of every bank port. The height interpolation stands near H0 and H1,
+and the last filter stages reach south to the output packer.
 
-Global placement is therefore routability-driven. It estimates the routes as
-it spreads and swells the cells of any area whose routes would use more than
-75% of the tracks, so the register file, walker, height and projection logic
-spread apart and southwards. The output packer is held by an inclusive region
-to the south of the centre column, from its pins on the south edge up to the
-pass-through channel, so that the last filter stages are drawn after it. The
-region serves global placement only and is removed before detailed placement,
-as are those of the pass-through stages. The 128 data registers of the fill
-queues take ``fill_data`` straight from the port, and a region holds them
-within 100 um of the fill pins. Left to placement, they stood 600 um from the
-pins, where the input path had under 0.8 ns of setup at 90 MHz and still
-took hold delay, so hold-repair cells sat on paths near the worst setup
-slack (run 019).
+The packer is held by an exclusive region, a band 150 um deep above the
+south edge across the centre column (1,152 x 150 um). Its 268 cells take
+about 9,800 um2, so the band is mostly free, and it keeps the packer's
+output registers within reach of the south pins for their 4.4 ns budget.
+The rest of the centre column, 1,152 um wide from the band to the north
+edge, with H0 and H1 narrowing it to 737 um at the top, is open to global
+placement. Global placement is routability-driven. It estimates the routes
+as it spreads and swells the cells of any area whose routes would use more
+than 75% of the tracks. The regions serve global placement only and are
+removed before detailed placement. The pass-through stages are held within
+200 um of their pins in the pass-through channel. The 128 data registers of
+the fill queues take ``fill_data`` straight from the port, and a region
+holds them within 100 um of the fill pins. Left to placement, they stood
+600 um from the pins, where the input path had under 0.8 ns of setup at
+90 MHz and still took hold delay (run 019).
 
-Two further regions were tried and dropped (run 018). One held the register
-file between H0 and H1 under the north pins, with a site of padding each
-side, and raised the gcells over capacity to over 4,000, all in that band.
-One held the resampler's registers south of the pass-through channel, where
-they gathered on the region's north edge while the logic they drive stayed
-north.
+Release 2.1 held the packer in a region from the south edge up to the
+pass-through channel, about 1,020 um. It kept every other cell out of the
+south half of the centre column, so the logic packed the north half, much
+of it at 92 to 100% of the adjusted gcell capacity, with 19 gcells over at
+global route (run 026). Two further regions were tried and dropped in
+release 2.0 (run 018). One held the register file between H0 and H1 under
+the north pins, with a site of padding each side, and raised the gcells
+over capacity to over 4,000, all in that band. One held the resampler's
+registers south of the pass-through channel, where they gathered on the
+region's north edge while the logic they drive stayed north.
+
+Scan chains are stitched by location after global placement and ordered
+again once the clock trees are built, so that each hop from one scan flop
+to the next stays on one leaf of the tree wherever the chain allows,
+because hops between leaves are where shift mode needs hold repair. Both
+outlines order their chains this way from release 3.1. The 46% layout of
+release 2.1 kept the stitched order, with 821 hold-repair cells in scan
+shift.
 
 8.7 Compact outline
 -------------------
@@ -590,7 +638,7 @@ Die                                1993.2 x 2230.4 um
 Die area                           4,445,589 um2, 20.1% below 5,563,049
 Aspect, height over width          1.119 (core 1.119)
 Starting utilization               58.2% (340,040 um2 of cells, release 2.1)
-Centre column between the banks    1,021.8 um (1,193 um in the 46% outline)
+Centre column between the banks    1,021.8 um (1,152.4 um in the 46% outline)
 Corridors beside H0 and H1         169.4 um each
 ================================== =======================================
 
@@ -665,10 +713,7 @@ and the tile manager in the middle of the centre column, and the resampler
 between the bank columns, which it reaches within about 500 um on either
 side. The height interpolation sits above H0 and in the corridors, beside
 the terrain pins. The output packer is held by its region to the band south
-of H1, which keeps every other cell out. That region reaches only 150 um
-above the south edge here, because in the 46% outline it reaches up to the
-pass-through channel and so keeps the logic out of the south half of the
-centre column. The pass-through stages sit in the pass-through channel
+of H1, 150 um deep as in the 46% outline (8.6). The pass-through stages sit in the pass-through channel
 within 200 um of their pins, and the fill queue's data registers within 100
 um of the fill pins.
 
@@ -689,11 +734,7 @@ The spare cells keep the 24 groups of 8.5 on a grid of four by six between
 the bank columns, bounded to the south by H0, since a macro that stands
 over the centre column bounds the field on its side.
 
-Scan chains are stitched by location after global placement as before, and
-ordered again once the clock trees are built, so that each hop from one
-scan flop to the next stays on one leaf of the tree wherever the chain
-allows. Hops between leaves are where shift mode needs hold repair. The 46%
-layout keeps the order of release 2.1.
+Scan chains are ordered by clock-tree leaf as in 8.6.
 
 9 Timing
 ========
