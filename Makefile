@@ -220,28 +220,19 @@ $(FLOW_DIR)/antenna.odb: $(STAMP_DIR)/antenna.sha
 # Pin plans
 # ------------------------------------------------------------------------------
 
-# A new outline's plan is written from its macro field, which the floorplan
-# leaves when PIN_PLAN_DEF is set. The plan of the 46% outline is a copy of
-# the pins of release 2.1, from the floorplan DEF of that release given as
-# PIN_PLAN_SOURCE.
-PIN_KEEP_OUT ?= 10
-PIN_SPACING  ?= 4
-
+# An outline's plan is written from its macro field, which the floorplan
+# leaves when PIN_PLAN_DEF is set, with the spacing and keep-out that
+# flow/outlines.tcl gives the outline.
 .PHONY: pin-plan
 pin-plan: $(NETLIST)
 	@mkdir -p $(FLOW_DIR) $(LOG_DIR)
-ifeq ($(OUTLINE),standard)
-	@test -n "$(PIN_PLAN_SOURCE)" || { echo "pin-plan: give PIN_PLAN_SOURCE, the floorplan DEF of release 2.1"; exit 1; }
-	python3 scripts/pin_plan.py --outline $(OUTLINE) --def $(PIN_PLAN_SOURCE) --copy \
-	  --command "--copy of the floorplan DEF of release 2.1 (tag v2.1)" --out $(PIN_PLAN)
-else
 	PIN_PLAN_DEF=$(FLOW_DIR)/macro_field.def $(FLOW_ENV) $(PNR_CMD) flow/floorplan.tcl > $(LOG_DIR)/pin_plan.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/pin_plan.log; exit 1; }
-	python3 scripts/pin_plan.py --outline $(OUTLINE) --def $(FLOW_DIR)/macro_field.def --lef $(SRAM_LEFS) \
-	  --keep-out $(PIN_KEEP_OUT) --spacing $(PIN_SPACING) \
-	  --command "--outline $(OUTLINE) --keep-out $(PIN_KEEP_OUT) --spacing $(PIN_SPACING) from the macro field of flow/floorplan.tcl" \
+	@options=$$(sed -n 's/^pin plan options: //p' $(LOG_DIR)/pin_plan.log); \
+	test -n "$$options" || { echo "pin-plan: no options in $(LOG_DIR)/pin_plan.log"; exit 1; }; \
+	set -x; python3 scripts/pin_plan.py --outline $(OUTLINE) --def $(FLOW_DIR)/macro_field.def --lef $(SRAM_LEFS) \
+	  $$options --command "--outline $(OUTLINE) $$options from the macro field of flow/floorplan.tcl" \
 	  --out $(PIN_PLAN)
-endif
 
 # ------------------------------------------------------------------------------
 # Checks and pictures

@@ -263,6 +263,7 @@ foreach pattern $south_units {
 # pin plan's generator.
 if {[info exists ::env(PIN_PLAN_DEF)]} {
     write_def $::env(PIN_PLAN_DEF)
+    puts "pin plan options: --keep-out [format %g $pin_keep_out] --spacing $pin_spacing"
     exit
 }
 

@@ -35,8 +35,11 @@ switch -- $outline {
         set row_halo            4.0
         set passthrough_extension 0.0
 
-        # The output packer's region reaches up to the pass-through channel
-        set south_unit_reach    {}
+        # The output packer's region keeps every other cell out, so it
+        # reaches only 150 um above the south edge. Reaching up to the
+        # pass-through channel, as in release 2.1, it left the south half of
+        # the centre column nearly empty and packed the logic north of it.
+        set south_unit_reach    150.0
 
         # Global placement swells cells where the routes would use more than
         # this share of the tracks
@@ -47,14 +50,18 @@ switch -- $outline {
         set planned_aspect      1.2
         set aspect_margin       0.05
 
-        # Pins where release 2.1 placed them
+        # Pins from the plan's generator, the north row between H0 and H1
+        # every sixth met2 track, since the logic under it was the densest
+        # of release 2.1
         set pin_plan            pins/standard.pins
+        set pin_keep_out        10.0
+        set pin_spacing         6
         set passthrough_overhang 0.0
 
         set channel_adjustment  {}
 
-        # Scan chains keep the order of stitching, as in release 2.1
-        set scan_order_by_leaf  0
+        # Scan chains ordered again by clock-tree leaf once the tree is built
+        set scan_order_by_leaf  1
     }
     compact {
         # Core of 1972.94 x 2208.64 um, die of 4,445,589 um2 (specification 8.7)
@@ -91,6 +98,8 @@ switch -- $outline {
         set aspect_margin       0.1
 
         set pin_plan            pins/compact.pins
+        set pin_keep_out        10.0
+        set pin_spacing         4
         set passthrough_overhang 0.0
 
         set channel_adjustment  {}
