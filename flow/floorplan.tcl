@@ -171,7 +171,9 @@ puts [format "pass-through channel: y %.2f to %.2f" $passthrough_y0 $passthrough
 
 # Soft blockages keep global placement out of the channels between stacked
 # SRAMs, whose mouths otherwise fill with logic and overflow in routing. The
-# pass-through channel stays open for the stages.
+# pass-through channel stays open for the stages. A blockage spans the wider
+# of its two macros, so the strip under a terrain SRAM beside the first bank
+# carries only the wires of its pin row.
 proc soft_blockage {x0 y0 x1 y1} {
     set blockage [odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
     $blockage setSoft
@@ -186,7 +188,7 @@ foreach members $stacks {
         if {[list $upper $lower] in [dict values $passthrough_pairs]} continue
         lassign $box($lower) x0 - x1 y0
         set y1 [lindex $box($upper) 1]
-        soft_blockage [expr {max($x0, [lindex $box($upper) 0])}] $y0 [expr {min($x1, [lindex $box($upper) 2])}] $y1
+        soft_blockage [expr {min($x0, [lindex $box($upper) 0])}] $y0 [expr {max($x1, [lindex $box($upper) 2])}] $y1
     }
 }
 
@@ -210,6 +212,15 @@ foreach side {west east} {
 if {[llength $centre_stack] && $centre_anchor eq "north"} {
     lassign $box([lindex $centre_stack 0]) x0 - x1 y1
     soft_blockage $x0 $y1 $x1 $core_y1
+}
+
+# The pass-through bus crosses the centre column in a lane as tall as its pin
+# rows, where it takes most of the horizontal tracks, so the outline may keep
+# logic out of that lane
+if {$passthrough_lane > 0} {
+    set lane_middle [expr {($passthrough_y0 + $passthrough_y1) / 2}]
+    soft_blockage [lindex $box(B0) 2] [expr {$lane_middle - $passthrough_lane / 2}] \
+        [lindex $box(B4) 0] [expr {$lane_middle + $passthrough_lane / 2}]
 }
 
 # ------------------------------------------------------------------------------

@@ -35,6 +35,11 @@ switch -- $outline {
         set row_halo            4.0
         set passthrough_extension 0.0
 
+        # Lane of the pass-through bus across the centre column, as tall as
+        # its pin rows and kept free of logic, because the bus takes most of
+        # the horizontal tracks there
+        set passthrough_lane    88.0
+
         # The output packer's region keeps every other cell out, so it
         # reaches only 150 um above the south edge. Reaching up to the
         # pass-through channel, as in release 2.1, it left the south half of
@@ -42,8 +47,11 @@ switch -- $outline {
         set south_unit_reach    150.0
 
         # Global placement swells cells where the routes would use more than
-        # this share of the tracks
+        # this share of the tracks. A target density of 0.30 spreads the
+        # logic over most of the centre column, where 0.40 left the south
+        # third empty and 7 gcells over at the edges of H0 and H1.
         set routability_target  0.75
+        set place_density       0.30
         set place_options       {}
 
         set planned_utilization 0.46
@@ -85,12 +93,14 @@ switch -- $outline {
         set edge_channel        20.0
         set row_halo            4.0
         set passthrough_extension 0.0
+        set passthrough_lane    0.0
 
         # The output packer's region keeps this close to the south edge, since
         # it keeps every other cell out
         set south_unit_reach    150.0
 
         set routability_target  0.75
+        set place_density       0.40
         set place_options       {}
 
         set planned_utilization 0.582

@@ -62,7 +62,6 @@ set supply_pin_length   4.0
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density       0.40
 # PLACE_SEED gives another start to global placement, to judge a floorplan's
 # margin against the spread between placements
 set place_seed          1

@@ -36,7 +36,7 @@ CHECK_LEFS       = TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" SRAM_LEFS="$(SRAM_L
 CHECK_CORNERS    = ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
 CHECK_MODES      = func shift
 
-.PHONY: report-clock-tree check-early check-placed check-placed-selftest check-clock-slew \
+.PHONY: report-clock-tree report-density check-early check-placed check-placed-selftest check-clock-slew \
         check-clock-slew-selftest check-clock-trunk check-clock-trunk-selftest report-scan-enable \
         report-scan-enable-selftest
 
@@ -167,6 +167,18 @@ check-clock-trunk-selftest:
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew, every mode and corner
 # ------------------------------------------------------------------------------
+
+# Logic density of the centre column's north and south halves, from a
+# placed or routed DEF
+DENSITY_DEF ?= $(ROUTED_DEF)
+
+report-density:
+	@mkdir -p $(CONS_DIR)
+	$(CHECK_LEFS) DENSITY_DEF=$(DENSITY_DEF) $(CHECK_PNR) scripts/report_density.tcl > $(CONS_DIR)/density.log 2>&1 \
+	  || { tail -5 $(CONS_DIR)/density.log; exit 1; }
+	@grep -E "^(centre|density)" $(CONS_DIR)/density.log
+	@test $$(grep -c "^density \(north\|south\)" $(CONS_DIR)/density.log) -eq 2 \
+	  || { echo "report-density: no figure for both halves"; exit 1; }
 
 report-clock-tree:
 	@mkdir -p $(CONS_DIR)/clock_tree
