@@ -14,6 +14,40 @@ estimate_parasitics -placement
 # Clock trees
 # ------------------------------------------------------------------------------
 
+# Clock gates of register groups
+# The tree builder puts a clock's upper levels, and the delay that balances
+# its free branch against a gated one, beside the gate. Left at the edge of
+# its registers by placement, the register clock's one gate drew 25 tree
+# cells into 40 x 30 um, whose trunks left the rule in detailed route, so
+# the outline may move each gate that clocks only registers to their centre.
+set gates_moved 0
+if {$centre_clock_gates} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
+                set xs {}
+                break
+            }
+            set box [$load getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] < 2} continue
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        incr gates_moved
+    }
+    detailed_placement
+}
+puts "clock gates: $gates_moved moved to the centre of their registers"
+
 # The tree builder takes the clock-path limit for the nets inside the tree,
 # and routing on met3 and met4 around the straps added up to 0.09 ns to their
 # slew. The limit is lowered for the build alone and read again after it.

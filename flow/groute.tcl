@@ -37,6 +37,7 @@ puts $route_log
 # router that cannot tell the two apart counts every marker as short.
 set overflow [congestion_markers $congestion_file]
 set short_edges $overflow
+file copy -force $congestion_file $report_dir/congestion_global.rpt
 run_hook groute_overflow
 puts "global route: $overflow gcells over the adjusted capacity, $short_edges gcell edges short of tracks"
 if {$short_edges} {

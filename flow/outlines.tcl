@@ -68,8 +68,10 @@ switch -- $outline {
 
         set channel_adjustment  {}
 
-        # Scan chains ordered again by clock-tree leaf once the tree is built
+        # Scan chains ordered again by clock-tree leaf once the tree is built,
+        # and clock gates moved to the centre of their registers before it
         set scan_order_by_leaf  1
+        set centre_clock_gates  1
     }
     compact {
         # Core of 1972.94 x 2208.64 um, die of 4,445,589 um2 (specification 8.7)
@@ -116,6 +118,7 @@ switch -- $outline {
 
         # Scan chains ordered again by clock-tree leaf once the tree is built
         set scan_order_by_leaf  1
+        set centre_clock_gates  0
     }
     default {
         error "outlines: no outline '$outline'"
