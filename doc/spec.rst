@@ -461,8 +461,8 @@ Macro halo, no cells           4.0         Pin access
 ============================== =========== ===================================
 
 The top edge of each SRAM lies 1.0 um above a multiple of the router's
-6.9 um gcell, where the SRAM pin rows route. The centre column is 1,152 um
-wide between the bank columns and 737 um between H0 and H1.
+6.9 um gcell, where the SRAM pin rows route. The centre column is 1,152.4
+um wide between the bank columns and 696.9 um between H0 and H1.
 
 Release 3.1 keeps these macro places. Every channel has routed since
 release 1.0, and the gcells over capacity of release 2.1 lay in the centre
@@ -498,10 +498,11 @@ Output stream (34 pins)     South  met2  x 1016.3 to 1107.4       2.76 um
 ``trk_out`` (129 pins)      East   met3  y 1020.9 to 1107.9       0.68 um
 =========================== ====== ===== ======================== =====================
 
-The north row is centred between H0 and H1, with 78 um left beside each
-for the terrain SRAMs' side pins. The logic under it was the densest of
-release 2.1, so its pins take every sixth track (2.5 pins a 6.9 um gcell)
-rather than the compact outline's every fourth. The fill pins lie over the
+The north row is centred between H0 and H1, with 77.9 um left beside each
+for the wires of the terrain SRAMs' port-1 pin rows on their top edges. Its
+pins take every sixth track (2.5 pins a 6.9 um gcell), as dense as the 528
+um row of release 2.1 and less dense than the compact outline's every
+fourth, because the logic under it was the densest of release 2.1. The fill pins lie over the
 fill queue's data registers, which a region holds within 100 um of them,
 and the register and tile-request pins over the register file and the
 tile-request logic that they feed. The output pins lie over the packer's
@@ -571,8 +572,9 @@ the group, so that an ECO script finds them by name.
 The units lie along the data flow from the north pins to the south pins.
 The register file, fill queues, walker and tile-request logic stand under
 the north pins, the projection and the tile manager below them between the
-north bank pairs, and the resampler between the bank columns, within about
-600 um of every bank port. The height interpolation stands near H0 and H1,
+north bank pairs, and the resampler in the middle of the centre column,
+level with the pass-through channel, where the farthest bank data pins lie
+about 1,900 um away along the routes. The height interpolation stands near H0 and H1,
 and the last filter stages reach south to the output packer.
 
 The packer is held by an exclusive region, a band 150 um deep above the
@@ -767,7 +769,7 @@ Output stream outputs (4.4 ns)           7.7     6.311   +1.691     +0.990     R
                                                                                stays in the issue cycle
 Pass-through inputs (6.8 ns)             5.3     3.911   -0.203     +0.939     First stage at the west pins
 Pass-through outputs (6.8 ns)            5.3     3.911   +1.807     +1.752     Second stage at the east pins
-Pass-through, first to second stage      12.1    10.711  +5.559     +5.340     Full cycle, buffered on met3
+Pass-through, first to second stage      12.1    10.711  +5.559     +5.340     Full cycle, buffered, met1/met3
 Register port (16 ns, 40 ns clock)       23.6    23.6    +13.303    +14.496    Unchanged
 T record to bank address, lookup and     12.1    10.711  +0.470 (e) +1.128 (e) One cycle, registered arbiter
 grant                                                                          inputs

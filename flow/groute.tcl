@@ -37,7 +37,11 @@ puts $route_log
 # router that cannot tell the two apart counts every marker as short.
 set overflow [congestion_markers $congestion_file]
 set short_edges $overflow
-file copy -force $congestion_file $report_dir/congestion_global.rpt
+if {[file exists $congestion_file]} {
+    file copy -force $congestion_file $report_dir/congestion_global.rpt
+} else {
+    close [open $report_dir/congestion_global.rpt w]
+}
 run_hook groute_overflow
 puts "global route: $overflow gcells over the adjusted capacity, $short_edges gcell edges short of tracks"
 if {$short_edges} {
