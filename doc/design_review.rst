@@ -232,3 +232,83 @@ C14  The spare grid meets H0 and H1 in the plan's   medium   A macro over the ce
 C15  The centre column is 1.5 times as dense        medium   Routability-driven placement as before; the    Runs 031 and 032 (global route over the adjusted capacity)
                                                              third floorplan gives the logic 1.49 mm2
 ==== ============================================== ======== ============================================== ==================================================================
+
+5 Release 3.1, 46% outline
+==========================
+
+The plan of release 3.1 for the 46% outline (specification 8.2, 8.3 and
+8.6 as first written at commit ``a77816c``: the macro places kept, the
+packer held to a 150 um band, the generated pin plan and the scan order by
+clock-tree leaf) was reviewed against the requirements by reading the plan,
+the pin plan's generator, the SRAM LEFs and the layouts, reports and
+sign-off timing of release 3.0. No layout of the plan had been signed off
+then. The first layout of the plan (run 037, variant A) had already been
+routed globally into the build folder that the review read, so the review's
+global-route figures (7 gcell edges over) are that layout's and not release
+3.0's (19). The review worked track use at the worst gcell, the lookup,
+grant and address path at 11.111 ns, the pass-through and output budgets,
+the transition limit at the SRAM inputs, the clock-pin slew and the trunk
+rule, hold at the fast corner, and the scan chains and scan enable.
+Findings L4 and L11 corrected the specification, and L1 and L2 led to
+variants D and E of run 037. L8 was met in run 037 by a further change. Each
+row gives the case, its severity, the fix, and the run or check that covers
+it.
+
+==== ============================================== ======== ============================================== ==================================================================
+ID   Failing case                                   Severity Fix                                            Covered by
+==== ============================================== ======== ============================================== ==================================================================
+L1   Overflow where pin rows meet fixed endpoints:  high     The soft blockage between a terrain SRAM and   Run 037 (from variant D on, no gcell over at either corner at any
+     under the south-east corner of H0 and the               the bank below it spans the wider macro, so    seed tried)
+     south-west corner of H1 (terrain fill data,             the strip under the SRAM beside the bank
+     holding registers), which spreading the logic           carries only its pin wires
+     does not relieve
+L2   With the packer region gone, logic fills the   high     An 88 um lane across the centre column at the  Run 037 (variants E and H). The overflow that stays lies at the
+     pass-through crossing of the centre column,             height of the pass-through pins is kept free   east mouth of the pass-through channel and is listed as open
+     where the bus already takes 38 to 45% of the            of logic (specification 8.6)
+     tracks
+L3   Tile lookup, grant and SRAM address in one     medium   None in the plan; the lookup logic is left to  Sign-off ``slack`` of ``orw_engine_90`` (run 038)
+     cycle at 11.111 ns (+1.080 ns (e) in release            timing-driven placement
+     3.0, about 2.3 mm of wire to B7) if the tile
+     manager spreads
+L4   The plan put the resampler within 600 um of    medium   Specification 8.6 corrected: the resampler     Specification 8.6; sign-off ``slack`` of ``orw_engine_90`` (run
+     every bank port; no point of the column is              stands in the middle of the column, about      038)
+     within 1,899 um of the farthest bank data pin,          1,900 um along the routes from the farthest
+     and the bank read half cycle had +0.712 ns (e)          bank data pins
+L5   Pass-through budget of 6.8 ns outside each     low      Holds (+1.410 ns in, +2.080 ns out in the      Sign-off ``slack`` at 90 MHz; ``check-placed`` items ``pins/plan``
+     side with aligned pins; the table of 9.1 said           compact layout with aligned pins); 9.1 now     and ``pins/aligned`` (run 038)
+     the crossing runs on met3, where it runs                names met1 and met3
+     mostly on met1
+L6   Output stream from the 150 um band: the        medium   None in the plan; the packer's band keeps the  Sign-off ``slack`` of ``orw_engine_90`` (run 038)
+     outputs hold, and ``pix_ready`` to the walker           output registers beside the south pins
+     (+1.108 ns in 3.0) loses about 0.4 ns if the
+     walker moves under the north pins
+L7   0.15 ns transition at the SRAM address and     low      Holds; the terrain SRAMs, whose pins are the   Sign-off ``electrical`` of both grades (run 038)
+     mask pins (worst 0.103 ns at H0 in 3.0)                 worst, do not move
+L8   Clock-pin slew and the trunk rule with the     medium   Holds for slew. For the trunk rule, each clock ``check-clock-slew``, ``check-clock-trunk`` and
+     tree spread south; the band covers the port-0           gate that clocks only registers is moved to    ``build/flow/reports/droute_trunks.rpt`` (run 038)
+     clock gates of B3 and B7                                the centre of its registers before the tree is
+                                                             built (found in run 037, variant H)
+L9   Hold at ff_n40C_1v95, and hold-repair cells    medium   Holds with repair at both corners as before;   Sign-off ``slack`` (hold at every corner) and ``make
+     kept off paths near the worst setup slack               the scan order by leaf takes most shift-mode   report-hold-cells`` (run 038)
+                                                             repair away
+L10  Scan chains and the scan-enable fanout (6,039  low      Holds                                          ``report-scan-enable``, ``scan-shift`` and the chain items of
+     flops on 516 nets) over the wider spread                                                               ``check-placed`` (run 038)
+L11  The plan gave 737 um between H0 and H1, where  low      Specification 8.2 and 8.3 corrected; the pin   Specification 8.2 and 8.3; ``make pin-plan`` and ``check-placed``
+     it is 696.9 um, and said that the strips                plan's span of 541 um fits with 77.9 um beside item ``pins/plan`` (run 038)
+     beside the north pin row carry the terrain              each SRAM
+     SRAMs' side pins, where they carry their
+     port-1 top-edge pins
+L12  Fill pins against the fill queue's region, 22  low      Holds                                          Sign-off ``slack`` of the fill inputs at 90 MHz (run 038)
+     um of which lies over H0's blocked strip
+L13  Reach of the spare cell groups over a wider    low      None; the grid of 24 groups is kept            Not measured on the new layout. No check covers it
+     spread of the logic (99th percentile 847 um in
+     3.0)
+L14  The routing margin against the placement seed, medium   The kept variants E and H were routed at three Run 037 (seeds 1 to 3 of variants D, E and H)
+     judged at one thread count against a baseline           placement seeds, and the flow's reports were
+     built the same way                                      seen to be equal at 4 and 8 threads
+L15  Power and wire length with a wider spread      low      None in the plan                               Sign-off ``power`` of both grades and the router's wire length
+                                                                                                            (run 038)
+L16  The budget table of specification 9.1 quotes   low      The table keeps its two columns, and run 038   Run 038
+     runs 016 and 019                                        gives the slacks of the new layout by budget
+==== ============================================== ======== ============================================== ==================================================================
+

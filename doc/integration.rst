@@ -114,85 +114,75 @@ with ``orw_engine_func_90mhz.sdc`` (``build/views_check_90``).
 The die is 2123.82 x 2619.36 um (5.563 mm2) with its origin at (0, 0). The
 core is 2103.58 x 2597.60 um with its origin at (10.12, 10.88). Signal pins sit
 on all four edges, met2 on the north and south edges and met3 on the west
-and east edges. The pins below were read from the DEF of run 026, and the
-abstract's pin shapes equal them. From release 3.0 the floorplan places
-every pin from the pin plan ``flow/pins/standard.pins``, which
-``scripts/pin_plan.py`` wrote from the floorplan of release 2.1 and which
-holds each pin where 2.1 placed it, so no pin moves when the netlist
-changes. 58 of the 128 pass-through data bits stand at one height on both
-edges, and ``trk_in_valid`` and ``trk_out_valid`` do not. The positions
-differ from those of release 2.0. Positions are pin centres in um
-along the edge. Bits of a bus are not in index order along the edge, so the
-position of each bit must be taken from ``orw_engine.lef``.
+and east edges. Every pin is placed from the pin plan
+``flow/pins/standard.pins``, which ``scripts/pin_plan.py`` writes from the
+macro field of the floorplan (specification 8.3), so no pin moves when the
+netlist changes. Release 3.1 moved every pin against release 3.0, whose
+pins were those of release 2.1, so a chip that used the abstract of 3.0
+must route to the pins again. Every bus is in bit order, bit 0 westmost on
+the north and south edges and southmost on the west and east edges, and
+every pass-through bit has its west and east pin at one height. Positions
+are pin centres in um along the edge, and the abstract's pin shapes equal
+the plan's.
 
 The north edge holds 197 pins on met2, each 0.14 x 0.485 um and reaching
-the die edge at y = 2619.36, on the 0.46 um grid of the met2 tracks. They
-are listed below from west to east.
+the die edge at y = 2619.36, every sixth track of the 0.46 um met2 grid
+(2.76 um apart). They are listed below from west to east.
 
-============================ ===================== =========================================
-Pins                         Centre x (um)         Note
-============================ ===================== =========================================
-``fill_data[63:0]``          784.53 to 924.83
-``fill_valid``               966.23
-``fill_ready``               966.69
-``core_clk``                 994.75
-``scan_in[7]``               1011.77
-``scan_out[1]``, ``[2]``,    1014.53 to 1018.67    In that order
-``[0]``, ``[3]``
-``scan_in[6:3]``,            1019.13 to 1022.35    Alternating, ``scan_in[6]``
-``scan_out[4]``, ``[5]``,                          westmost and ``scan_out[7]``
-``[6]``, ``[7]``                                   eastmost
-``scan_in[2:0]``             1022.81 to 1023.73    Bit 2 westmost
-``scan_en``                  1024.19
-``test_mode``                1024.65
-``core_rst_n``               1025.11
-``reg_wdata[31:0]``          1118.03 to 1250.51    Interleaved with the register port
-                                                   pins below
-``reg_rdata[31:0]``          1128.61 to 1225.21
-``reg_rst_n``                1153.45
-``reg_req``                  1214.63
-``reg_clk``                  1215.55
-``reg_ack``                  1216.93
-``reg_write``                1217.85
-``reg_addr[7:0]``            1227.05 to 1233.03
-``treq_data[31:0]``          1250.97 to 1312.61    ``treq_ready`` and ``treq_valid``
-                                                   between its bits
-``treq_ready``               1253.73
-``treq_valid``               1254.19
-============================ ===================== =========================================
+==================== ===================== =====
+Pins                 Centre x (um)         Pins
+==================== ===================== =====
+``fill_data[63:0]``  791.43 to 965.31      64
+``fill_ready``       968.07                1
+``fill_valid``       970.83                1
+``core_clk``         973.59                1
+``core_rst_n``       976.35                1
+``scan_en``          979.11                1
+``scan_in[7:0]``     981.87 to 1001.19     8
+``scan_out[7:0]``    1003.95 to 1023.27    8
+``test_mode``        1026.03               1
+``reg_ack``          1028.79               1
+``reg_addr[7:0]``    1031.55 to 1050.87    8
+``reg_clk``          1053.63               1
+``reg_rdata[31:0]``  1056.39 to 1141.95    32
+``reg_req``          1144.71               1
+``reg_rst_n``        1147.47               1
+``reg_wdata[31:0]``  1150.23 to 1235.79    32
+``reg_write``        1238.55               1
+``treq_data[31:0]``  1241.31 to 1326.87    32
+``treq_ready``       1329.63               1
+``treq_valid``       1332.39               1
+==================== ===================== =====
 
 The south edge holds the 34 pins of the output stream on met2, of the same
 size and pitch, with their shapes reaching the die edge at y = 0. They are
 listed below from west to east.
 
-==================== ===================== =========================================
-Pins                 Centre x (um)         Note
-==================== ===================== =========================================
-``pix_data[31:0]``   1174.15 to 1211.87
-``pix_valid``        1204.05               Between the bits of ``pix_data``,
-                                           16 bits on each side
-``pix_ready``        1204.51               East of ``pix_valid``
-==================== ===================== =========================================
+==================== ===================== =====
+Pins                 Centre x (um)         Pins
+==================== ===================== =====
+``pix_data[31:0]``   1016.37 to 1101.93    32
+``pix_ready``        1104.69               1
+``pix_valid``        1107.45               1
+==================== ===================== =====
 
 The west and east edges hold the pass-through bus on met3, each pin 0.8 x
-0.3 um and reaching the die edge, on the 0.68 um grid of the met3 tracks.
+0.3 um and reaching the die edge, on every track of the 0.68 um met3 grid.
 They are listed below from south to north.
 
 ======== ======================== ===================== ====================
 Edge     Pins                     Centre y (um)         Shape x (um)
 ======== ======================== ===================== ====================
-West     ``trk_in_data[127:0]``   1014.22 to 1114.86    0 to 0.8
-West     ``trk_in_valid``         1053.66               0 to 0.8
-East     ``trk_out_data[127:0]``  1014.22 to 1114.86    2123.02 to 2123.82
-East     ``trk_out_valid``        1054.34               2123.02 to 2123.82
+West     ``trk_in_data[127:0]``   1021.02 to 1107.38    0 to 0.8
+West     ``trk_in_valid``         1108.06               0 to 0.8
+East     ``trk_out_data[127:0]``  1021.02 to 1107.38    2123.02 to 2123.82
+East     ``trk_out_valid``        1108.06               2123.02 to 2123.82
 ======== ======================== ===================== ====================
 
-Each valid pin lies between the data bits, and the two valid pins are one
-track (0.68 um) apart. Of the 128 data bits, 58 sit at the same height on
-both edges, 51 are one track apart, 13 two tracks, 5 three tracks and one
-four tracks (2.72 um), so the bus still crosses the block almost in a
-straight line. It passes two register stages with no reset, the first near
-the west pins and the second near the east pins (section 5).
+Bit n of ``trk_in_data`` and of ``trk_out_data`` lies at y = 1021.02 +
+0.68 n um, and the valid pins one track above bit 127, so the bus crosses
+the block in a straight line. It passes two register stages with no reset,
+the first near the west pins and the second near the east pins (section 5).
 
 The block uses met1 to met4 for signals and met1, met4 and met5 for the
 supply grid. In run 026 the signal wire was 1,036 mm on met1, 956 mm on met2,

@@ -485,17 +485,17 @@ The pin placer is not run, so no pin moves when the netlist changes, and the
 placed-design check fails on any pin that is not at its planned place.
 Every bus is in bit order, bit 0 to the west on the north and south edges
 and to the south on the west and east edges. The plan of the 46% outline is
-listed below.
+listed below, with the span of the pin centres.
 
 =========================== ====== ===== ======================== =====================
 Group                       Edge   Layer Span (um)                Pitch
 =========================== ====== ===== ======================== =====================
-Fill, clock and reset,      North  met2  x 791.4 to 1332.5        2.76 um (every sixth
+Fill, clock and reset,      North  met2  x 791.4 to 1332.4        2.76 um (every sixth
 test and scan, register,                                          track), in that order
 tile request (197 pins)
-Output stream (34 pins)     South  met2  x 1016.3 to 1107.4       2.76 um
-``trk_in`` (129 pins)       West   met3  y 1020.9 to 1107.9       0.68 um (every track)
-``trk_out`` (129 pins)      East   met3  y 1020.9 to 1107.9       0.68 um
+Output stream (34 pins)     South  met2  x 1016.4 to 1107.5       2.76 um
+``trk_in`` (129 pins)       West   met3  y 1021.0 to 1108.1       0.68 um (every track)
+``trk_out`` (129 pins)      East   met3  y 1021.0 to 1108.1       0.68 um
 =========================== ====== ===== ======================== =====================
 
 The north row is centred between H0 and H1, with 77.9 um left beside each
