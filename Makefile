@@ -353,8 +353,11 @@ views: $(HANDOFF_DIR)/.done
 SIGNOFF_JOBS     ?= 3
 SIGNOFF_ARGS     ?=
 
-# Four runs at once ran out of the 48 GB of the build machine in their
-# routing checks (run 033), so at most two run side by side.
+# One run at -j 3 peaked at 17.7 GB (orw_engine), 16.4 GB (orw_engine_90) and
+# 12.5 GB (orw_engine_compact) in run 039, so two side by side stay under
+# 36 GB of the build machine's 48, with room for the system; three would
+# reach about 47 GB, and four ran out of memory in run 033. Each run's peak
+# is sampled into its log folder.
 SIGNOFF_AT_ONCE  ?= 2
 SIGNOFF_OUTLINES ?= $(OUTLINES)
 signoff_names     = $(if $(filter standard,$(1)),$(DESIGN_TOP),$(DESIGN_TOP)_$(1))
@@ -403,8 +406,10 @@ signoff:
 	rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR); \
 	running=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  { signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG_DIR)/$$config.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOG_DIR)/$$config.status; } & \
+	  { signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG_DIR)/$$config.log 2>&1 & \
+	    job=$$!; \
+	    python3 scripts/peak_memory.py --pid $$job --name $$config --out $(SIGNOFF_LOG_DIR)/$$config.memory; \
+	    wait $$job; echo $$? > $(SIGNOFF_LOG_DIR)/$$config.status; } & \
 	  running=$$((running + 1)); \
 	  if [ $$running -ge $(SIGNOFF_AT_ONCE) ]; then wait -n; running=$$((running - 1)); fi; \
 	done; \
@@ -412,6 +417,7 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== signoff $$config"; \
 	  cat $(SIGNOFF_LOG_DIR)/$$config.log; \
+	  cat $(SIGNOFF_LOG_DIR)/$$config.memory 2>/dev/null || echo "peak_memory: $$config not sampled"; \
 	  grep -qx 0 $(SIGNOFF_LOG_DIR)/$$config.status || status=1; \
 	done; \
 	for outline in $(SIGNOFF_OUTLINES); do \
