@@ -15,51 +15,67 @@ hard block on sky130hd. It holds ten SRAM macros of the kit (eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` terrain memories) and runs ``reg_clk``
 at 25 MHz. One layout serves two grades of ``core_clk``: 80 MHz (12.5 ns),
 the long-life grade of the specification, and 90 MHz (11.111 ns). Ports,
-registers and transfer rules are in the interface document. Release 2.1
-keeps the ports and limits of 2.0 and gives each SRAM port its own clock
-gate, which stops the port's clock in a cycle in which it would read its
-last word again (specification, sections 4.1 to 4.3).
+registers and transfer rules are in the interface document. Each SRAM port
+has its own clock gate, which stops the port's clock in a cycle in which it
+would read its last word again (specification, sections 4.1 to 4.3).
 
-Release 3.0 keeps that layout for the 46% outline and adds a compact
-derivative of the same block on a die of 1993.2 x 2230.4 um. Sections 1 to
-12 give the 46% outline, and section 13 the compact derivative.
+Release 3.1 lays the 46% outline out again on the RTL and netlist of
+release 3.0. The macros keep their places, every pin is placed from a pin
+plan, the output packer is held to a band at the south edge, and the scan
+chains are ordered by clock-tree leaf (specification, sections 8.2, 8.3 and
+8.6). Sections 1 to 12 give the 46% outline, and section 13 gives the
+compact derivative of release 3.0, which is not laid out again.
 
-Every figure in this datasheet comes from the routed layout of the release
-2.1 build (run 026, sources of commit ``999c1ff``, whose layout the release
-commit keeps) or from a query on that build's sign-off netlist, SPEF and
-constraints, unless the text names another source. Where a figure depends
-on the period, it is given for both grades. The build signed the layout off
-once for each grade, with ``signoff/orw_engine.toml`` at 80 MHz and
-``signoff/orw_engine_90.toml`` at 90 MHz. Each grade passed 28 checks, among
-them timing, electrical, clocks, power, IR drop, DRC, LVS, antennas and
-equivalence, and failed two: the mutant check, on a configuration entry for
-a module that the design does not contain (the strict SRAM simulation
-model, removed at commit ``2edc246``), and the record check, whose figures
-file still held those of release 2.0 and was then renewed from this build.
-Every project check of the build passed, the clock trunk check among them
-(section 9). Release 2.1 is commit ``6a8b66d`` (run 027), which rebuilt
-this layout from a clean checkout into the same routed DEF, gave SIGNOFF
-PASS at both grades with 30 checks each from ``make signoff``, every
-project check a pass, and SIGNOFF PASS from ``signoff run --release`` at
-both grades. Release 2.0
-(commit ``5ee1ffd``, run 022, the layout of run 021) is quoted beside
-2.1 where a figure changed. Timing, power and IR figures that involve the
-SRAMs are estimates, because the SRAMs have a typical view only.
+The figures of the new layout in sections 1 and 3 to 12 come from the
+build of run 038 (sources of commit ``0370bd6``), unless the text names
+another source. They were read from its routed layout, its hand-off views
+and its two sign-off runs (``signoff/orw_engine.toml`` at 80 MHz and
+``signoff/orw_engine_90.toml`` at 90 MHz), or measured on that build's
+sign-off netlist, SPEF and constraints by the project's own make targets
+and timer sessions, as each section says. Where a figure depends on the
+period, it is given for both grades. The figures of release 2.1 (run 026,
+the layout that release 3.0 kept) are quoted beside them where a table
+compares. Older releases are in ``runs/``. Timing, power and IR figures
+that involve the SRAMs are estimates, because the SRAMs have a typical view
+only.
+
+Each grade passed 29 of its 30 applicable sign-off checks, among them
+timing, electrical, clocks, power, IR drop, DRC, LVS, antennas, equivalence
+and mutants, and failed the record check alone. The figures file that this
+check compares with (``runs/signoff.csv``) still holds those of release 3.0
+and is to be renewed from this build. Four further checks do not apply to
+this configuration. The sign-off verdict of run 038 is therefore SIGNOFF
+FAIL at both grades, on the record check only. Of the project's own checks,
+the clock trunk check fails on this layout (section 9). The other checks
+and reports that this datasheet quotes pass, and each section names the
+ones it used. The scan-shift and four-state simulations and ``signoff run
+--release`` were not run for this datasheet.
+
+Section 2 was not brought up to date with the rest. Its pin plan is that of
+release 3.1, but its paragraph on signal wire by layer still gives run 026.
+The sign-off of run 038 measured 1,044 mm on met1, 983 mm on met2, 607 mm
+on met3, 471 mm on met4 and none on met5. Sections 6 and 11 and the derates
+of section 9 hold no figure of the layout.
 
 The main figures of the layout are listed below.
 
 ============================ ============================ ============================
-Figure                       Release 2.1 (run 026)        Release 2.0 (run 021)
+Figure                       Release 3.1 (run 038)        Release 2.1 (run 026)
 ============================ ============================ ============================
-Logic cells, buffers and     33,950                       32,966
+Logic cells, buffers and     33,950                       33,950
 ties aside
-Standard cells, fill and     43,916 (456,811 um2)         42,822 (431,055 um2)
+Standard cells, fill and     44,662 (456,064 um2)         43,916 (456,811 um2)
 taps aside
-Registers                    6,039 (4,968 on              5,721 (4,650 on
+Registers                    6,039 (4,968 on              6,039 (4,968 on
                              ``core_clk``, 1,071 on       ``core_clk``, 1,071 on
                              ``reg_clk``)                 ``reg_clk``)
-Clock gates                  35 (20 on SRAM ports)        15
+Clock gates                  35 (20 on SRAM ports)        35 (20 on SRAM ports)
+Clock tree buffers and       760                          706
+inverters
+Hold-repair cells            702                          1,562
+(``hold*``)
 SRAM macros                  10                           10
+Signal wire                  3,106 mm                     3,060 mm
 ============================ ============================ ============================
 
 The hand-off views are written by ``make views`` into ``build/handoff/``
@@ -104,7 +120,7 @@ their seven ``set_timing_derate`` lines.
 
 ``make check-views`` compares the views with the sign-off (GDS in KLayout,
 LEF and netlists against the DEF, SPEF capacitance, flat and model timing).
-On the views of run 026 it gave 256 passed and 0 failed against the 80 MHz
+On the views of run 038 it gave 256 passed and 0 failed against the 80 MHz
 sign-off (``build/views_check``), and the same against the 90 MHz sign-off
 with ``orw_engine_func_90mhz.sdc`` (``build/views_check_90``).
 
@@ -224,45 +240,45 @@ connected to ``VPWR`` and ``VGND`` inside the block. The chip must connect
 its grid to the strap ends on both edges.
 
 The sign-off of each grade took the static IR drop with ideal supplies at
-all 382 strap ends, at 1.80 V, with the power of section 8 (117.7 mW at 80
-MHz and 126.0 mW at 90 MHz, about 65 mA and 70 mA). The SRAMs count with the
+all 382 strap ends, at 1.80 V, with the power of section 8 (117.5 mW at 80
+MHz and 125.8 mW at 90 MHz, about 65 mA and 70 mA). The SRAMs count with the
 power that their Liberty views give plus 5 mW each from the sign-off limits.
-The results of run 026 are listed below, against a limit of 3% per rail. The
-average is the one that the IR report gives. The figures are estimates,
+The results of run 038 are listed below, against a limit of 3% per rail.
+The average is the one that the IR report gives. The figures are estimates,
 because the SRAM power is.
 
 ======== ======== ============ ============ =========== ================================
 Net      Grade    Worst drop   Average      Share       Worst place (um)
 ======== ======== ============ ============ =========== ================================
-``VPWR`` 80 MHz   2.87 mV      1.67 mV      0.159%      ``clkbuf_2_3_0_core_clk`` at
-                                                        (1047.88, 1471.52)
-``VPWR`` 90 MHz   3.17 mV      1.83 mV      0.176%      The same
-``VGND`` 80 MHz   2.85 mV      1.62 mV      0.158%      ``clkbuf_2_3_0_core_clk`` at
-                                                        (1047.88, 1474.24)
-``VGND`` 90 MHz   3.15 mV      1.77 mV      0.175%      The same
+``VPWR`` 80 MHz   2.53 mV      1.66 mV      0.141%      ``rebuffer15912`` at
+                                                        (1049.03, 1264.80)
+``VPWR`` 90 MHz   2.79 mV      1.82 mV      0.155%      The same
+``VGND`` 80 MHz   2.48 mV      1.61 mV      0.138%      ``_55557_`` at
+                                                        (1044.20, 1267.52)
+``VGND`` 90 MHz   2.74 mV      1.76 mV      0.152%      The same
 ======== ======== ============ ============ =========== ================================
 
-Release 2.0 gave 2.89 mV (0.161%) at 80 MHz and 3.20 mV (0.178%) at 90 MHz
-on ``VPWR``. The drop hardly changes although the power falls by 12%,
-because the saving is in the SRAMs, which stand in the edge columns next to
-the fed strap ends. The standard cells, which fill the centre column where
-the worst point lies, draw about what they drew in 2.0 (52.0 against 51.1 mW
-at 80 MHz).
+Release 2.1 gave 2.87 mV (0.159%) at 80 MHz and 3.17 mV (0.176%) at 90 MHz
+on ``VPWR``, with the worst point at ``clkbuf_2_3_0_core_clk`` near
+(1047.9, 1471.5). The drop falls by about 12% at about the same total
+power, and the worst point lies 200 um further south. The logic of the
+centre column now spreads over its south half as well (specification 8.6).
+The drop map was not analysed further.
 
 The project's own power-grid analysis (``make power-ir``) solves the same
 grid with each instance's power at a corner, each SRAM with its 5 mW adder,
-and reproduces the sign-off's typical figures. Its results for the typical
-corner, for ff_n40C_1v95, the corner with the most power (section 8), and
-for ss_100C_1v60 are listed below, the worst of ``VPWR`` and ``VGND``. The
-worst point is at ``clkbuf_2_3_0_core_clk`` at tt and ff. These are not
-sign-off figures.
+and reproduces the sign-off's typical figures (2.53 mV at 80 MHz and
+2.79 mV at 90 MHz, ``build/power``). Its results for the typical corner, for
+ff_n40C_1v95, the corner with the most power (section 8), and for
+ss_100C_1v60 are listed below, the worst of ``VPWR`` and ``VGND``. These
+are not sign-off figures.
 
 ========================  ======  ===============  ===============
 Corner                    Supply  80 MHz           90 MHz
 ========================  ======  ===============  ===============
-tt_025C_1v80              1.80 V  2.87 mV, 0.159%  3.17 mV, 0.176%
-ff_n40C_1v95, most power  1.95 V  2.91 mV, 0.149%  3.22 mV, 0.165%
-ss_100C_1v60              1.60 V  2.73 mV, 0.170%  3.00 mV, 0.188%
+tt_025C_1v80              1.80 V  2.53 mV, 0.141%  2.79 mV, 0.155%
+ff_n40C_1v95, most power  1.95 V  2.56 mV, 0.131%  2.82 mV, 0.145%
+ss_100C_1v60              1.60 V  2.43 mV, 0.152%  2.67 mV, 0.167%
 ========================  ======  ===============  ===============
 
 The figures hold for a chip grid that feeds the strap ends on both edges
@@ -275,13 +291,15 @@ with negligible resistance of its own.
 trees. The clocks are asynchronous. The block synchronizes every crossing
 itself, so the chip's constraints need no exception between its ports beyond
 those in the block's SDC. Every input, the clocks included, is timed as
-driven by a ``sky130_fd_sc_hd__buf_2``. At the slow corner each clock pin
-loads that driver with 10.9 fF, against 19.9 fF (``core_clk``) and 11.4 fF
-(``reg_clk``) in 2.0, and its rising transition is 0.102 ns (path reports
-of the sign-off, ``timing/func/ss_100C_1v60/setup.rpt``).
+driven by a ``sky130_fd_sc_hd__buf_2``. At the slow corner the
+``core_clk`` pin loads that driver with 11.3 fF and rises in 0.105 ns, and
+the ``reg_clk`` pin with 11.0 fF and 0.102 ns, against 10.9 fF and 0.102 ns
+for both in release 2.1 (path reports of the sign-off,
+``timing/func/ss_100C_1v60/setup.rpt``).
 
-The clock figures below come from the clock-tree reports of run 026
-(``build/cons/clock_tree``). They do not depend on the period, so they hold
+The clock figures below come from ``make report-clock-tree`` on the 80 MHz
+sign-off netlist and SPEF of run 038 (``build/cons/clock_tree``). They do
+not depend on the period, so they hold
 for both grades, and mode ``shift`` gave the same figures as ``func`` at
 every corner, because the tree is the same. Insertion delay runs from the
 clock port to the clock pins of the registers and SRAMs. Its least and most
@@ -299,36 +317,42 @@ against the mean register arrival. All times are in ns.
 Clock        Corner         Least   Most    Mean register  Register  SRAM offset
                                                            skew
 ============ ============== ======= ======= ============== ========= ==============
-``core_clk`` ss_100C_1v60   3.91    4.99    4.45           0.28      -0.14 to +0.15
-``core_clk`` tt_025C_1v80   2.16    2.57    2.37           0.14      -0.09 to +0.06
-``core_clk`` ff_n40C_1v95   1.44    1.73    1.59           0.10      -0.06 to +0.04
-``reg_clk``  ss_100C_1v60   2.04    2.50    2.27           0.08      none
-``reg_clk``  tt_025C_1v80   1.15    1.29    1.22           0.02      none
-``reg_clk``  ff_n40C_1v95   0.77    0.88    0.82           0.02      none
+``core_clk`` ss_100C_1v60   3.89    5.03    4.48           0.38      -0.16 to +0.14
+``core_clk`` tt_025C_1v80   2.17    2.60    2.39           0.19      -0.08 to +0.08
+``core_clk`` ff_n40C_1v95   1.46    1.74    1.60           0.12      -0.05 to +0.05
+``reg_clk``  ss_100C_1v60   2.41    2.94    2.67           0.08      none
+``reg_clk``  tt_025C_1v80   1.33    1.53    1.43           0.05      none
+``reg_clk``  ff_n40C_1v95   0.89    1.03    0.96           0.04      none
 ============ ============== ======= ======= ============== ========= ==============
 
-The least ``core_clk`` delay at every corner is at the spare flop
-``spare_00_sdfxtp_1_18``. The most is at ``clk0`` of the terrain memory
-``u_height.u_h1.u_macro`` at ss, which is also the latest SRAM clock pin
-there, and at a register at tt and ff. The earliest SRAM clock pin at ss is
-``clk0`` of bank 1. Early and late arrival of one ``core_clk`` register
-differ by up to 0.78 ns at ss because of the long-life derates. The worst
-transition in the trees is 0.317 ns at ss (``clkbuf_2_0__f__00260_/A``,
-``build/cons/clock_slew``), against the block's limit of 0.5 ns.
+The least ``core_clk`` delay at every corner is at
+``u_tiles.g_bank[3].held_word1[4]``. The most is at
+``u_regs.shadow_q[451]`` at ss, at ``clk0`` of the terrain memory
+``u_height.u_h1.u_macro`` at tt and at
+``u_resampler.vertical_product[3][8]`` at ff. The earliest SRAM clock pin
+at ss is ``clk0`` of bank 2 and the latest ``clk1`` of bank 5. Early and
+late arrival of one ``core_clk`` register differ by up to 0.79 ns at ss
+because of the long-life derates. Against release 2.1 the ``core_clk``
+register skew at ss rose from 0.28 to 0.38 ns and the mean arrival from
+4.45 to 4.48 ns, and ``reg_clk`` arrives 0.40 ns later at ss. The worst
+transition in the trees is 0.316 ns at ss (``clkbuf_2_0__f__00265_/A``,
+``make check-clock-slew``, ``build/cons/clock_slew``), against 0.317 ns in
+release 2.1 and the block's limit of 0.5 ns.
 
 The trees hold 35 clock gates, 34 on ``core_clk`` and one on ``reg_clk``
 (``u_regs.u_holding_gate``). Twenty of them gate the SRAM ports
 (``u_port0_gate`` and ``u_port1_gate`` of each macro's ``u_clocks``), each
 driving one SRAM clock pin, so the SRAM offsets above include a gate. All 35
 open through their test enable, which ``test_mode`` drives, as the
-scan-enable report of each corner confirms. The worst enable setup slacks at ss_100C_1v60 in mode ``func``,
-from the sign-off's timing, are listed below in ns.
+scan-enable report of each corner confirms. The worst enable setup slacks
+at ss_100C_1v60 in mode ``func``, from the timing of each grade's sign-off
+(``timing/func/ss_100C_1v60/sta.tsv``), are listed below in ns.
 
 ================================== ============ ============
 Gates                              80 MHz       90 MHz
 ================================== ============ ============
-All 35 (``u_height.u_h2_gate``)    +2.167       +0.778
-SRAM ports (port 1 of bank 6)      +2.358       +0.969
+All 35 (``u_walker.u_w_gate``)     +2.153       +0.764
+SRAM ports (port 1 of bank 2)      +2.636       +1.247
 ================================== ============ ============
 
 5 Port budgets
@@ -365,70 +389,70 @@ period, against the clock of the logic behind it, and ``scan_en`` against
 ``core_clk`` (section 7). The resets carry no budget (section 6).
 
 The register that each input reaches first, or that each output leaves from,
-is listed below with its slack at each grade. The figures come from a timing
-query (``find_timing_paths`` in OpenSTA) on the sign-off database and
-ss_100C_1v60 SPEF of run 026 (``layout/final.odb`` and
-``parasitics/ss_100C_1v60.spef`` of the sign-off output, which both grades
-share but for the date in the SPEF header), with the ``func`` constraints
-and the slow corner's derates, once with ``CORE_PERIOD`` at 12.5 ns and once
-at 11.111 ns.
-Locations are cell centres from the DEF of the run. For each port the worst
-path was taken, so an input that reaches many registers is given by the one
-at the end of its worst path. The worst path of every port ends at the
-same register at both grades. For a bus the table gives the register array,
-the range of its cell centres and the worst slack of all its bits. Where the
-sign-off's reports list the same path, as they do for 421 of the 489 ports,
-the query agrees with them within 1 ps at both grades.
+is listed below with its slack at each grade. The figures come from
+``scripts/report_budget_slack.tcl``, a timer session on the sign-off
+database and ss_100C_1v60 SPEF of run 038 (``layout/final.odb`` and
+``parasitics/ss_100C_1v60.spef`` of each grade's sign-off output, which are
+equal but for the date in the SPEF header), with the ``func`` constraints
+and the slow corner's derates. The 80 MHz figures were timed on the
+80 MHz sign-off output with ``CORE_PERIOD`` at 12.5 ns, and the 90 MHz
+figures on the 90 MHz output at 11.111 ns. Locations are cell centres in
+the database. For each port bit the worst path was taken, so an input that
+reaches many registers is given by the one at the end of its worst path.
+The worst path of every port bit ends at the same register at both grades.
+For a bus the table gives the register array, the range of the cell
+centres of those registers and the worst slack of all its bits. Where the
+sign-off's reports list the same path, as they do for 420 of the 483 ports
+that the session times, the session agrees with them within 0.5 ps at both
+grades.
 
 ======================= === ============================= ============ ==================== ======== ========
 Ports                   Dir Register                      Unit         Location (um)        Slack 80 Slack 90
                                                                                             MHz (ns) MHz (ns)
 ======================= === ============================= ============ ==================== ======== ========
-``fill_valid``          in  ``slot_state[6]``             ``u_tiles``  (855.1, 1543.6)      2.086    0.697
-``fill_data[63:0]``     in  ``u_fill.queue_data[*]``      ``u_tiles``  x 743.6 to 1056.8,   2.555    1.166
-                            (60 bits),                                 y 2416.7 to 2577.2
-                            ``u_fill.terrain_data[*]``
-                            (4 bits)
-``fill_ready``          out ``u_fill.fill_ready``         ``u_tiles``  (868.7, 1687.8)      4.298    2.909
-``treq_ready``          in  ``u_fill.order_count[3]``     ``u_tiles``  (873.1, 1660.6)      2.133    0.744
-``treq_valid``          out ``u_request.treq_valid``      ``u_tiles``  (1068.3, 1676.9)     4.080    2.691
-``treq_data[31:0]``     out ``u_request.treq_data[*]``    ``u_tiles``  x 810.3 to 1304.6,   3.458    2.069
-                                                                       y 1600.7 to 2604.4
-``pix_ready``           in  ``beat_row[4]``               ``u_walker`` (1054.1, 1886.3)     2.497    1.108
-``pix_valid``           out ``beats_held[1]``             ``u_out``    (1078.9, 1111.1)     3.646    2.257
-``pix_data[31:0]``      out ``read_index[*]`` (31 bits),  ``u_out``    x 1204.7 to 1208.0,  2.577    1.188
-                            ``buffer[70]``                             y 1113.8 to 1127.4;
-                                                                       (1274.4, 624.2)
-``trk_in_valid``        in  ``stage1_valid``              ``u_pass``   (58.6, 1062.2)       2.651    1.262
-``trk_in_data[127:0]``  in  ``stage1_data[*]``            ``u_pass``   x 14.9 to 204.2,     2.484    1.095
-                                                                       y 1007.8 to 1119.3
-``trk_out_valid``       out ``stage2_valid``              ``u_pass``   (1962.1, 1037.7)     3.648    2.259
-``trk_out_data[127:0]`` out ``stage2_data[*]``            ``u_pass``   x 1918.4 to 2104.7,  3.213    1.824
+``fill_valid``          in  ``u_fill.order_count[2]``     ``u_tiles``  (1378.4, 1655.1)     2.086    0.697
+``fill_data[63:0]``     in  ``u_fill.queue_data[*]``      ``u_tiles``  x 740.4 to 1064.2,   2.485    1.096
+                                                                       y 2509.2 to 2569.0
+``fill_ready``          out ``u_fill.fill_ready``         ``u_tiles``  (1376.1, 1720.4)     3.310    1.921
+``treq_ready``          in  ``u_fill.order_count[3]``     ``u_tiles``  (1388.5, 1652.4)     2.501    1.112
+``treq_valid``          out ``u_request.treq_valid``      ``u_tiles``  (1366.0, 1739.4)     4.746    3.357
+``treq_data[31:0]``     out ``u_request.treq_data[*]``    ``u_tiles``  x 1270.3 to 1430.4,  3.968    2.579
+                                                                       y 1671.4 to 2604.4
+``pix_ready``           in  ``credits[5]``                ``u_walker`` (1262.0, 1655.1)     2.512    1.123
+``pix_valid``           out ``beats_held[0]``             ``u_out``    (1168.6, 156.4)      4.980    3.591
+``pix_data[31:0]``      out ``read_index[*]``             ``u_out``    x 1139.0 to 1156.7,  3.173    1.784
+                                                                       y 151.0 to 153.7
+``trk_in_valid``        in  ``stage1_valid``              ``u_pass``   (167.2, 1116.6)      2.814    1.425
+``trk_in_data[127:0]``  in  ``stage1_data[*]``            ``u_pass``   x 14.9 to 205.4,     2.457    1.068
                                                                        y 1010.5 to 1122.0
-``reg_req``             in  the clock gate                ``u_regs``   (1162.9, 2210.0)     16.445   16.445
+``trk_out_valid``       out ``stage2_valid``              ``u_pass``   (1920.3, 1113.8)     3.580    2.191
+``trk_out_data[127:0]`` out ``stage2_data[*]``            ``u_pass``   x 1918.4 to 2104.3,  3.196    1.807
+                                                                       y 1010.5 to 1116.6
+``reg_req``             in  ``rdata_q[9]``                ``u_regs``   (1255.1, 1894.5)     14.825   14.825
+``reg_write``           in  ``rdata_q[9]``                ``u_regs``   (1255.1, 1894.5)     14.781   14.781
+``reg_addr[7:0]``       in  ``rdata_q[*]``                ``u_regs``   x 1210.5 to 1274.4,  14.482   14.482
+                                                                       y 1891.8 to 1992.4
+``reg_wdata[31:0]``     in  ``current[*]`` (31 bits),     ``u_regs``   x 1107.0 to 1449.2,  16.610   16.610
+                            the clock gate                             y 1717.7 to 2008.7
                             ``u_holding_gate``
-``reg_write``           in  ``rdata_q[5]``                ``u_regs``   (1173.2, 2354.2)     16.702   16.702
-``reg_addr[7:0]``       in  ``rdata_q[5]``                ``u_regs``   (1173.2, 2354.2)     15.010   15.010
-``reg_wdata[31:0]``     in  ``current[*]`` (31 bits),     ``u_regs``   x 1056.4 to 1213.7,  15.742   15.742
-                            the clock gate                             y 1948.9 to 2310.6
-                            ``u_holding_gate``
-``reg_ack``             out ``ack_q``                     ``u_regs``   (1211.4, 2536.4)     22.173   22.173
-``reg_rdata[31:0]``     out ``rdata_q[*]``                ``u_regs``   x 1117.6 to 1220.6,  20.664   20.664
-                                                                       y 2049.5 to 2541.8
+``reg_ack``             out ``ack_q``                     ``u_regs``   (1070.0, 2242.6)     21.215   21.215
+``reg_rdata[31:0]``     out ``rdata_q[*]``                ``u_regs``   x 1067.0 to 1309.4,  20.402   20.402
+                                                                       y 1837.4 to 2234.5
 ======================= === ============================= ============ ==================== ======== ========
 
-``fill_valid`` into ``u_tiles.slot_state[6]`` is the worst port path at
-both grades. The 128 data registers of the fill queues take ``fill_data``
-straight from the port and are held near the fill pins by a placement
-region, so the 60 of them that end the worst paths lie 42 to 110 um from
-the north edge. For four bits the worst path ends at the terrain staging
-register ``u_fill.terrain_data`` instead, 192 to 203 um from the edge.
-``pix_data`` leaves ``u_out`` through the read multiplexer of the output
-buffer, selected by ``read_index``, and for one bit the worst path starts at
-the buffer register itself. ``pix_valid`` is decoded from the count of held
-beats (``beats_held``). Every other output comes straight from its
-register. The worst setup path of the block at sign-off is internal
-(section 9).
+``fill_valid`` into ``u_tiles.u_fill.order_count[2]`` is the worst port
+path at both grades, as the worst path of release 2.1 (into
+``u_tiles.slot_state[6]``) was, at the same slack. The 128 data registers
+of the fill queues take ``fill_data`` straight from the port and are held
+near the fill pins by a placement region, so the 64 of them that end the
+worst paths lie 50 to 110 um from the north edge. ``pix_data`` leaves
+``u_out`` through the read multiplexer of the output buffer, selected by
+``read_index``, and the output packer stands within 160 um of the south
+pins. ``pix_valid`` is decoded from the count of held beats
+(``beats_held``). Every other output comes straight from its register. The
+register port's worst input paths end at read data registers
+(``rdata_q``) 627 to 728 um below the north pins. The worst
+setup path of the block at sign-off is internal (section 9).
 
 6 Resets
 ========
@@ -489,50 +513,56 @@ SRAM chip selects          In use                            Held inactive
 ========================== ================================= ==========================================
 
 The chains are listed below. Chains 0 to 6 run on ``core_clk`` and chain 7
-on ``reg_clk``, and no chain crosses clocks. The lengths were counted on the
-sign-off netlist of run 026 by following each ``scan_in`` through the flops'
-scan inputs and outputs and the buffers and inverters between them, and they
-agree with the placed-design check and the scan-shift simulation. Together
-the chains hold all 6,039 registers of the block, among them the word
-registers and held flags of the SRAM ports and the validity flop of the
-pixel floor (``u_resampler.f_ok``). The 24 spare flops belong to no chain.
+on ``reg_clk``, and no chain crosses clocks. The lengths and ends were read
+from the 80 MHz sign-off netlist of run 038 by
+``scripts/report_scan_chains.py`` (``build/scan/chains.log``), which
+follows each ``scan_in`` through the flops' scan inputs and outputs and the
+buffers and inverters between them, and the pin positions from the
+sign-off DEF. The lengths agree with the placed-design check that the build
+ran on its placed DEF. The scan-shift simulation was not run on this build. Together the chains hold all 6,039 registers of the
+block, among them the word registers and held flags of the SRAM ports and
+the validity flop of the pixel floor (``u_resampler.f_ok``). The 24 spare
+flops belong to no chain. Each chain is ordered by clock-tree leaf, so its
+first and last flops differ from those of release 2.1.
 
 ===== ============ ====== ============== =============== ===================================== ====================================
 Chain Clock        Flops  ``scan_in``    ``scan_out``    First flop                            Last flop
                           x (um)         x (um)
 ===== ============ ====== ============== =============== ===================================== ====================================
-0     ``core_clk`` 709    1023.73        1016.83         ``u_height.h2_e[35]``                 ``u_tiles.u_fill.queue_data[4]``
-1     ``core_clk`` 710    1023.27        1014.53         ``u_tiles.u_fill.queue_data[86]``     ``u_tiles.u_fill.queue_data[73]``
-2     ``core_clk`` 710    1022.81        1015.45         ``u_tiles.u_fill.queue_data[64]``     ``u_tiles.u_fill.queue_data[106]``
-3     ``core_clk`` 709    1021.89        1018.67         ``u_tiles.u_fill.queue_data[103]``    ``u_tiles.u_fill.queue_data[54]``
-4     ``core_clk`` 710    1020.97        1019.59         ``u_regs.shadow_q[276]``              ``u_walker.e[70]``
-5     ``core_clk`` 710    1020.05        1020.51         ``u_tiles.u_request.treq_data[15]``   ``u_tiles.u_request.treq_data[26]``
-6     ``core_clk`` 710    1019.13        1021.43         ``u_walker.e[83]``                    ``u_walker.e_row[92]``
-7     ``reg_clk``  1,071  1011.77        1022.35         ``u_regs.current[276]``               ``u_regs.rdata_q[0]``
+0     ``core_clk`` 709    981.87         1003.95         ``u_proj.u_fold.folded[6][2]``        ``u_proj.p1_term_x[0]``
+1     ``core_clk`` 710    984.63         1006.71         ``u_walker.e_row[95]``                ``u_tiles.u_fill.queue_data[86]``
+2     ``core_clk`` 710    987.39         1009.47         ``u_tiles.u_fill.queue_data[119]``    ``u_tiles.u_fill.queue_data[118]``
+3     ``core_clk`` 709    990.15         1012.23         ``u_tiles.u_fill.queue_data[124]``    ``u_tiles.u_request.treq_data[12]``
+4     ``core_clk`` 710    992.91         1014.99         ``u_tiles.u_fill.terrain_data[36]``   ``u_height.h1_fu[6]``
+5     ``core_clk`` 710    995.67         1017.75         ``u_tiles.u_request.treq_data[14]``   ``u_walker.e[82]``
+6     ``core_clk`` 710    998.43         1020.51         ``u_regs.shadow_q[241]``              ``u_tiles.u_fill.order_parity_q[5]``
+7     ``reg_clk``  1,071  1001.19        1023.27         ``u_regs.holding_q[344]``             ``u_regs.rdata_q[0]``
 ===== ============ ====== ============== =============== ===================================== ====================================
 
 Both clocks shift at 40 ns (25 MHz), with the port budgets of section 5.
 Chain 7 sets the length of a load, 1,071 shift cycles or 42.84 us.
 
 ``scan_en`` is timed in mode ``shift`` to all 6,039 flops through a tree of
-501 nets. It has one input budget, 16.0 ns against ``core_clk``. Its 1,071
-pins on chain 7 are timed from that launch into ``reg_clk``, setup and hold,
-because in ``shift`` both clocks come from the tester at 40 ns. The figures
-of run 026 (``build/cons/scan_enable``) are listed below, the worst over all
-pins. The data transition limit is 1.0 ns.
+493 nets (501 in release 2.1). It has one input budget, 16.0 ns against
+``core_clk``. Its 1,071 pins on chain 7 are timed from that launch into
+``reg_clk``, setup and hold, because in ``shift`` both clocks come from the
+tester at 40 ns. The figures of ``make report-scan-enable`` on the 80 MHz
+sign-off netlist and SPEF of run 038 (``build/cons/scan_enable``) are listed
+below, the worst over all pins. The data transition limit is 1.0 ns.
 
 ============== ============ ========== ============ =====================================================
 Corner         Setup (ns)   Hold (ns)  Slew (ns)    Worst pins
 ============== ============ ========== ============ =====================================================
-ss_100C_1v60   +18.322      +0.395     0.522        Setup ``u_regs.holding_q[63]``, hold
-                                                    ``u_walker.e[71]``, slew
-                                                    ``u_pass.stage1_data[43]``
-tt_025C_1v80   +20.884      +0.388     0.324        Setup ``u_regs.holding_q[489]``, hold
-                                                    as at ss, slew
-                                                    ``u_resampler.coefficient_x[5]``
-ff_n40C_1v95   +21.835      +0.256     0.257        Setup ``u_regs.current[509]``, hold as
-                                                    at ss, slew as at tt
+ss_100C_1v60   +18.484      +0.460     0.495        Setup ``u_regs.holding_q[20]``, hold
+                                                    ``u_regs.shadow_q[296]``, slew
+                                                    ``u_pass.stage2_data[81]``
+tt_025C_1v80   +20.925      +0.428     0.298        As at ss
+ff_n40C_1v95   +21.873      +0.261     0.232        As at ss
 ============== ============ ========== ============ =====================================================
+
+Release 2.1 gave +18.322 ns of setup, +0.395 ns of hold and 0.522 ns of
+slew at ss. At every corner all 35 clock gates open through their test
+enable on ``test_mode``.
 
 In mode ``func`` the sign-off holds ``scan_en`` at 0, and both functional SDC
 files of the hand-off do the same.
@@ -549,82 +579,83 @@ sequence of the interface document, section 6.3, at the grade's own period:
 simulation runs on the strict SRAM models of the sign-off configuration,
 whose read data is valid for one core clock period only, as the macros' own
 is, so that a read from a stopped port fails the run. These models add some
-switching on the read data nets of idle ports. Glitch power is left out. The results of run 026 are listed
-below, with those of release 2.0 (run 021) beside them.
+switching on the read data nets of idle ports. Glitch power is left out.
+The results of the sign-off runs of run 038 are listed below, with those of
+release 2.1 (run 026) beside them.
 
 ======================= ======= ======= ======= ======= ==================================
-Part                    2.1, 80 2.1, 90 2.0, 80 2.0, 90 Note
+Part                    3.1, 80 3.1, 90 2.1, 80 2.1, 90 Note
                         MHz     MHz     MHz     MHz
                         (mW)    (mW)    (mW)    (mW)
 ======================= ======= ======= ======= ======= ==================================
-Clock trees             12.7    14.2    11.6    13.0
-Registers               17.1    19.1    15.6    17.4
-Combinational logic     22.2    25.0    23.9    26.9
-SRAMs                   65.7    67.6    83.2    87.4    Estimate, Liberty views plus 5 mW
+Clock trees             12.6    14.2    12.7    14.2
+Registers               16.8    18.8    17.1    19.1
+Combinational logic     22.4    25.2    22.2    25.0
+SRAMs                   65.7    67.6    65.7    67.6    Estimate, Liberty views plus 5 mW
                                                         each from the sign-off limits
-Total                   117.7   126.0   134.3   144.7   Estimate
+Total                   117.5   125.8   117.7   126.0   Estimate
 ======================= ======= ======= ======= ======= ==================================
 
-Over the run this is 133.0 uJ at 80 MHz and 126.6 uJ at 90 MHz, against
-151.8 uJ and 145.4 uJ in 2.0. Of the 67.7 mW (80 MHz) and 76.0 mW (90 MHz)
-that the Liberty views give, 41.7 and 46.7 mW are internal, 26.0 and 29.2 mW
-switching, and 0.11 mW leakage at both. At 1.80 V the totals are about
-65 mA and 70 mA.
+Over the run this is 132.8 uJ at 80 MHz and 126.4 uJ at 90 MHz, against
+133.0 uJ and 126.6 uJ in release 2.1. Of the 67.5 mW (80 MHz) and 75.8 mW
+(90 MHz) that the Liberty views give, 41.4 and 46.4 mW are internal, 26.0
+and 29.2 mW switching, and 0.11 mW leakage at both. At 1.80 V the totals are
+about 65 mA and 70 mA.
 
-The project's own power script (``make power``) times every instance on the
-sign-off's layout, parasitics and workload activity at each corner, and its
-typical total equals the sign-off's figure less the SRAM adder. The same
-activity stands at every corner, and the SRAMs keep their typical view at
-every corner, because the kit has no other. Its figures for run 026 are
-listed below by kind, in mW. They are not sign-off figures.
+The project's own power script (``make power``, ``build/power``) times every
+instance on the sign-off's layout, parasitics and workload activity at each
+corner, and its typical total equals the sign-off's figure less the SRAM
+adder at both grades. The same activity stands at every corner, and the
+SRAMs keep their typical view at every corner, because the kit has no
+other. Its figures for run 038 are listed below by kind, in mW. They are
+not sign-off figures.
 
 ================================  =======  =======  =======  =======  =======  =======
 Kind                              80 MHz                     90 MHz
 --------------------------------  -------------------------  -------------------------
 \                                      tt       ss       ff       tt       ss       ff
 ================================  =======  =======  =======  =======  =======  =======
-Register clock pins                13.564   10.405   15.714   15.174   11.638   17.580
-Register data and outputs           3.429    2.873    3.835    3.856    3.218    4.313
-Clock tree buffers and inverters   12.530   10.319   14.134   14.040   11.563   15.838
-Clock gates                         0.178    0.139    0.221    0.200    0.157    0.248
-Combinational logic                21.851   17.956   23.961   24.568   20.170   26.940
-Hold-repair cells                   0.393    0.322    0.451    0.442    0.361    0.507
+Register clock pins                13.564   10.405   15.712   15.175   11.638   17.578
+Register data and outputs           3.162    2.651    3.557    3.556    2.969    4.000
+Clock tree buffers and inverters   12.455   10.237   14.059   13.949   11.464   15.746
+Clock gates                         0.187    0.146    0.231    0.210    0.164    0.259
+Combinational logic                22.238   18.302   24.415   25.000   20.556   27.448
+Hold-repair cells                   0.183    0.148    0.211    0.206    0.166    0.238
 Spare cells and ties                0.074    0.058    0.086    0.083    0.065    0.097
-SRAMs, Liberty                     15.707   15.710   15.705   17.650   17.653   17.647
-Total, Liberty                     67.726   57.783   74.108   76.014   64.824   83.171
-With the SRAM adder               117.726  107.783  124.108  126.014  114.824  133.171
+SRAMs, Liberty                     15.682   15.685   15.681   17.622   17.624   17.620
+Total, Liberty                     67.545   57.632   73.952   75.801   64.647   82.986
+With the SRAM adder               117.545  107.632  123.952  125.801  114.647  132.986
 ================================  =======  =======  =======  =======  =======  =======
 
 The corners are tt_025C_1v80, ss_100C_1v60 and ff_n40C_1v95. The fast corner
 draws the most power at both grades, and its IR drop is given in section 3.
-At tt the totals split into 41.658 mW internal, 25.956 mW switching and
-0.112 mW leakage at 80 MHz, and 46.748, 29.154 and 0.112 mW at 90 MHz. The
-typical figures of release 2.0 from the same script (run 023) are listed
-below beside those of 2.1, in mW.
+At tt the totals split into 41.386 mW internal, 26.048 mW switching and
+0.112 mW leakage at 80 MHz, and 46.439, 29.250 and 0.112 mW at 90 MHz. The
+typical figures of release 2.1 from the same script (run 026) are listed
+below beside those of 3.1, in mW.
 
 ================================  =======  =======  =======  =======  =======  =======
 Kind                              Cells             80 MHz            90 MHz
 --------------------------------  ----------------  ----------------  ----------------
-\                                     2.1      2.0      2.1      2.0      2.1      2.0
+\                                     3.1      2.1      3.1      2.1      3.1      2.1
 ================================  =======  =======  =======  =======  =======  =======
-Register clock pins                 6,039    5,721   13.564   12.422   15.174   13.890
-Register data and outputs           6,039    5,721    3.429    3.068    3.856    3.451
-Clock tree buffers and inverters      706      870   12.530   11.537   14.040   12.922
-Clock gates                            35       15    0.178    0.087    0.200    0.097
-Combinational logic                35,088   34,513   21.851   23.575   24.568   26.506
-Hold-repair cells                   1,562    1,206    0.393    0.317    0.442    0.357
+Register clock pins                 6,039    6,039   13.564   13.564   15.175   15.174
+Register data and outputs           6,039    6,039    3.162    3.429    3.556    3.856
+Clock tree buffers and inverters      760      706   12.455   12.530   13.949   14.040
+Clock gates                            35       35    0.187    0.178    0.210    0.200
+Combinational logic                36,613   35,088   22.238   21.851   25.000   24.568
+Hold-repair cells                     702    1,562    0.183    0.393    0.206    0.442
 Spare cells and ties                  456      456    0.074    0.074    0.083    0.083
-SRAMs, Liberty                         10       10   15.707   33.239   17.650   37.377
-Total, Liberty                                       67.726   84.319   76.014   94.682
-With the SRAM adder                                 117.726  134.319  126.014  144.682
+SRAMs, Liberty                         10       10   15.682   15.707   17.622   17.650
+Total, Liberty                                       67.545   67.726   75.801   76.014
+With the SRAM adder                                 117.545  117.726  125.801  126.014
 ================================  =======  =======  =======  =======  =======  =======
 
 The SRAM port clocks draw 15.44 mW at 80 MHz (9.28 mW on ``clk0`` and
-6.16 mW on ``clk1``), against 32.87 mW in 2.0, and 17.36 mW at 90 MHz
-against 36.98 mW. The standard cells draw 0.94 mW more at 80 MHz than in 2.0
-(52.02 against 51.08 mW). The registers and their clock tree draw more, with
-318 more registers, 20 more gates and 356 more hold-repair cells, and the
-combinational logic draws less.
+6.16 mW on ``clk1``) and 17.36 mW at 90 MHz, as in release 2.1. The
+standard cells draw 0.16 mW less at 80 MHz than in release 2.1 (51.86
+against 52.02 mW). The hold-repair cells draw 0.21 mW less, with 860 fewer
+cells, and the combinational logic 0.39 mW more.
 
 9 Long-life results
 ===================
@@ -642,129 +673,120 @@ ff_n40C_1v95   1.05 / 0.95  1.05 / 0.95  1.10 / 0.90
 ============== ============ ============ ===========================
 
 Setup and hold close under these derates in both modes, at every corner and
-at both grades. The worst slacks of run 026 are listed below, in ns. Hold
-counts the removal checks of the reset synchronizers' outputs as well. Hold
-and mode ``shift`` do not depend on the core period, so their figures are
-the same at both grades. At 90 MHz the worst setup path at ss in mode
-``func`` runs from ``u_regs.shadow_q[8]`` to
-``u_tiles.u_request.prefetch_valid``. At 80 MHz it runs from read port 0 of
-bank 3 (``u_tiles.g_bank[3].u_bank.u_macro``, launched on the falling edge)
-to ``u_resampler.window[2][4]``, so that figure is an estimate, and the path
-from ``u_regs.shadow_q[8]`` follows at +1.716 ns. The worst hold check at tt
-and ff in mode ``func`` is the removal check at ``u_regs.current[89]`` after
-the ``reg_rst_n`` synchronizer, and at ss the scan data input of
-``u_proj.p2_y[29]``.
+at both grades. The worst slacks of the sign-off runs of run 038 are listed
+below, in ns, with those of release 2.1 (run 026) beside them. Hold counts
+the removal checks of the reset synchronizers' outputs as well, whose worst
+is +0.365 ns at ff. Hold and mode ``shift`` do not depend on the core
+period, so their figures are the same at both grades. At 90 MHz the worst
+setup path at ss in mode ``func`` runs from ``u_proj.p1_term_x[5]`` to
+``u_proj.p2_x[31]``. At 80 MHz it runs from read port 1 of bank 5
+(``u_tiles.g_bank[5].u_bank.u_macro``, launched on the falling edge) to
+``u_resampler.window[1][21]``, so that figure is an estimate, and the path
+from ``u_proj.p1_term_x[5]`` follows at +1.866 ns. The worst hold check at
+ss and tt is the scan input ``scan_in[7]`` into ``u_regs.holding_q[344]``,
+and at ff the path from ``u_proj.t_phase_x[0]`` to
+``u_tiles.b_phase_x[0]``.
 
 ====== ============== ============= ============= ========== ==========================
-Mode   Corner         Setup 80 MHz  Setup 90 MHz  Hold       Release 2.0, setup 80 and
+Mode   Corner         Setup 80 MHz  Setup 90 MHz  Hold       Release 2.1, setup 80 and
                                                              90 MHz, hold
 ====== ============== ============= ============= ========== ==========================
-func   ss_100C_1v60   +1.407        +0.327        +0.197     +1.543, +0.201, +0.297
-func   tt_025C_1v80   +3.511        +2.709        +0.147     +3.603, +2.694, +0.189
-func   ff_n40C_1v95   +4.309        +3.142        +0.082     +4.341, +3.138, +0.089
-shift  ss_100C_1v60   +15.010       +15.010       +0.197     +14.496, +14.496, +0.297
-shift  tt_025C_1v80   +17.261       +17.261       +0.173     +17.353, +17.353, +0.189
-shift  ff_n40C_1v95   +18.059       +18.059       +0.083     +18.091, +18.091, +0.089
+func   ss_100C_1v60   +1.299        +0.477        +0.250     +1.407, +0.327, +0.197
+func   tt_025C_1v80   +3.497        +2.661        +0.204     +3.511, +2.709, +0.147
+func   ff_n40C_1v95   +4.311        +3.110        +0.096     +4.309, +3.142, +0.082
+shift  ss_100C_1v60   +14.482       +14.482       +0.250     +15.010, +15.010, +0.197
+shift  tt_025C_1v80   +17.247       +17.247       +0.204     +17.261, +17.261, +0.173
+shift  ff_n40C_1v95   +18.061       +18.061       +0.096     +18.059, +18.059, +0.083
 ====== ============== ============= ============= ========== ==========================
 
 Hold was repaired at each corner with that corner's own derates. The routed
-netlist holds 1,562 cells named ``hold*``. Of the cells in the flow's
-hold-repair lists, 1,496 added cells (6,638.9 um2) and 93 resized cells
-(670.6 um2) remain, against 1,163 and 70 in release 2.0. None of them lies
-on a path within 0.5 ns of the worst setup slack at 90 MHz (697 paths to 211
-endpoints, ``build/cons/hold_cells.log`` of ``make report-hold-cells`` on
-the build of run 026). From release 2.1 the flow's stages time on the
-sign-off's extraction (run 024), so the ECO stage read the sign-off's +0.327
-ns of setup and repaired nothing, where in 2.0 it read -0.007 ns and added
-316 hold cells.
+netlist holds 702 cells named ``hold*``, against 1,562 in release 2.1. Of
+the cells in the flow's hold-repair lists, 651 added cells (2,989.1 um2) and
+112 resized cells (909.6 um2) remain, against 1,496 and 93 in release 2.1.
+None of them lies on a path within 0.5 ns of the worst setup slack at 90
+MHz (3,292 paths to 477 endpoints, ``make report-hold-cells`` on the 90 MHz
+sign-off netlist and SPEF of run 038, ``build/cons/hold_cells.log``). The
+ECO stage repaired nothing.
 
 Each cell named ``hold*`` is given the class of the paths that it delays,
 as run 023 defines them. Scan shift cells end at a scan flop's SCD or SCE
 pin, port cells reach an output port or have their worst hold path start at
 an input port, and the rest are functional. A cell that serves several
-classes is counted once, under the first of these that it serves (109
-cells in run 026 and 81 in run 021). The cells of both releases are listed
-below by the stage whose hold-repair list names them.
+classes is counted once, under the first of these that it serves (10 cells
+in run 038 and 109 in run 026). The cells of both layouts are listed below
+by the stage whose hold-repair list names them.
 
 ==============================  ===  ======  ===  ====  ===  ======  ===  ====
-Class                           Run 026 (2.1)           Run 021 (2.0)
+Class                           Run 038 (3.1)           Run 026 (2.1)
 ------------------------------  ----------------------  ----------------------
 \                               cts  groute  eco  none  cts  groute  eco  none
 ==============================  ===  ======  ===  ====  ===  ======  ===  ====
-Scan shift, hop across leaves    73     732    0     1   39     333  160     0
-Scan shift, from ``scan_in``      7       2    0     0    2       6    0     2
-Scan shift, to SCE pins           0       6    0     0    0       0    0     0
-Port                            142     164    0     4  116     131   50     0
-Functional                       83     343    0     5   72     189  106     0
-Total                           305   1,247    0    10  229     659  316     2
+Scan shift, hop across leaves     6      60    0     1   73     732    0     1
+Scan shift, from ``scan_in``      2       6    0     3    7       2    0     0
+Scan shift, to SCE pins           0       0    0     0    0       6    0     0
+Port                             74     107    0     2  142     164    0     4
+Functional                      128     312    0     1   83     343    0     5
+Total                           210     485    0     7  305   1,247    0    10
 ==============================  ===  ======  ===  ====  ===  ======  ===  ====
 
-In all, run 026 holds 1,562 such cells (821 scan shift, 310 port, 431
-functional) and run 021 holds 1,206 (542, 297, 367). The rise comes from
-clock tree synthesis (305 against 229) and above all from global route
-(1,247 against 659), most of it on scan hops between flops on different
-leaf nets of the tree. Its cause has not been analysed. The hold-repair
-cells draw 0.39 mW at tt and 80 MHz (section 8).
+In all, run 038 holds 702 such cells (78 scan shift, 183 port, 441
+functional) and run 026 holds 1,562 (821, 310, 431). The fall is almost all
+in scan shift, where the chains ordered by clock-tree leaf leave 67 cells
+on hops across leaves against 806. The hold-repair cells draw 0.18 mW at tt
+and 80 MHz (section 8).
 
 The grade also asks for every clock trunk net, from each root up to the
 inputs of the last buffer level, to be routed on met3 and met4 at double
-the default width and spacing (0.6 um and 0.6 um). In run 026 all 321 trunk
-nets carry this rule (``clock_trunk``), and the project's clock trunk check
-on the routed DEF passes (``build/cons/check_clock_trunk.log``). Besides each
-piece's rule and width, the check measures the drawn distance from each
-trunk segment to the nearest shape of another net on the same layer, as the
-specification describes in section 9.2. Its result is listed below.
+the default width and spacing (0.6 um and 0.6 um). In run 038 all 277 trunk
+nets carry this rule (``clock_trunk``), and detailed route left none of them
+off it, so trunk repair moved nothing (``droute_trunks.rpt`` of the flow's
+reports). The project's clock trunk check on the routed DEF
+(``make check-clock-trunk``, ``build/cons/check_clock_trunk.log``)
+nevertheless fails. Besides each piece's rule and width, the check measures
+the drawn distance from each trunk segment to the nearest shape of another
+net on the same layer, as the specification describes in section 9.2. Its
+result is listed below.
 
 ============================== ============================== ==============================
-Item                           Run 026                        Run 021
+Item                           Run 038                        Run 026
 ============================== ============================== ==============================
-Trunk nets checked             321 (422 leaf nets aside)      269 (618 leaf nets aside)
-Carrying ``clock_trunk``       321                            269
-Segments checked               5,541, over 76.6 mm of wire    5,618, over 77.9 mm of wire
-Pin-access stubs left out      2,306                          2,503
+Trunk nets checked             277 (520 leaf nets aside)      321 (422 leaf nets aside)
+Segments checked               6,045, over 86.2 mm of wire    5,541, over 76.6 mm of wire
+Pin-access stubs left out      2,296                          2,306
 Items off the rule             0                              0
 Unrouted                       0                              0
-Segments drawn closer than     0 (least 0.600 um on met3      not measured
-twice the spacing              and on met4)
-Check                          PASS                           PASS
+Segments drawn closer than     2 (least 0.550 um on met3,     0 (least 0.600 um on met3
+twice the spacing              0.600 um on met4)              and on met4)
+Check                          FAIL                           PASS
 ============================== ============================== ==============================
 
 A stub is a wire that lies wholly within 3 um of one of the net's own pins.
 Each trunk net leaves the pins of its buffers on met1 and met2 at the default
 width before it reaches met3 and met4, so the stubs are not held to the
-rule. The least drawn distance equals twice the layer spacing and is found
-at 11 segments on met3 and 17 on met4. Macro obstructions are not measured.
+rule. Macro obstructions are not measured. The two close segments each end
+0.550 um short of a segment of another trunk net on the same met3 track,
+as listed below. They have not been repaired.
+
+================================ ========================================= ================================
+Trunk net                        Segment (um)                              Other trunk net
+================================ ========================================= ================================
+``clknet_0__00258_``             (1066.67, 2049.56) to (1079.92, 2050.16)  ``clknet_3_1_0__00258_``
+``clknet_3_1__f__00275_``        (688.09, 1505.56) to (691.68, 1506.16)    ``clknet_3_1__f__00266_``
+================================ ========================================= ================================
 
 Once the tree is built, each tree cell on a trunk net is mirrored where that
 turns its input pin toward its driver and its output pin toward its loads
-(321 cells at the tree stage and 1 after global route). Detailed route then
-left 1 trunk net with 5 pieces off the rule. Trunk repair, which from
-release 2.1 also tries shifts of 16 and 32 sites either way and a move one
-row up or down, shifted its buffer by 16 sites, which left 4 pieces, and
-then mirrored it, after which no trunk net was off the rule
-(``build/flow/reports/droute_trunks.rpt``). The net is listed below.
-
-============================ ====== ======================================= ===========================
-Net                          Pieces Place (um)                              Buffer moved
-============================ ====== ======================================= ===========================
-``clknet_8_3_0_core_clk``    5      x 822.48 to 826.16,                     ``clkbuf_9_5__f_core_clk``
-                                    y 1944.22 to 1944.61
-============================ ====== ======================================= ===========================
-
-The ECO stage lists any trunk net still off the rule, and in run 026 it
-listed none. The router writes any piece where it could not keep the rule's
-spacing as a taper at the default width, which the check counts as narrower
-than the rule. The sign-off's own routing check holds nets with a
-non-default rule to the LEF's spacing, not to the rule's, so the double
-spacing is measured on the drawn layout by the project's check alone.
+(341 cells at the tree stage and none after global route, against 321 and
+1 in run 026).
 
 10 Spare cells
 ==============
 
 A field of 384 spare cells in 24 groups of 16, with 72 tie cells, serves a
-metal-only change after tape-out. In run 026 every spare cell and every
-tie cell is free. The contents of each group are listed below, with the
-index N that each cell carries in its name.
+metal-only change after tape-out. In the 80 MHz sign-off netlist of run 038
+no spare output is connected and every tie net of the groups reaches spare
+cells only. The contents of each group are listed below, with the index N
+that each cell carries in its name.
 
 =============== ======= ======== =============================================
 Cell            Count   N        Use
@@ -795,42 +817,69 @@ and the tie cells are legalized beside them.
 
 The groups stand on a grid of four columns by six rows over the centre
 column. Two of them are moved at placement to where a late change is most
-likely, as ``build/flow/logs/place.log`` records. Group 06 stands at the
-centre of the output packer's cells (group 07 in release 2.0), and group 22
-at the centre of the register file's read data registers. The flop of group
-22 is on a leaf net of the ``reg_clk`` tree, and the other 23 spare flops
-are on leaf nets of the ``core_clk`` tree. The extents of the groups in the
-DEF of run 026 are listed below, in um.
+likely, as the placement log of the flow records. Group 02 stands at the
+centre of the output packer's cells, in the packer band at the south edge
+(group 06 in release 2.1), and group 18 at the centre of the register
+file's read data registers (group 22 in release 2.1). The flop of group 18
+is on a leaf net of the ``reg_clk`` tree, and the other 23 spare flops are
+on leaf nets of the ``core_clk`` tree. The extents of the groups in the
+routed DEF of run 038 are listed below, in um. Groups 06 and 22 take
+their grid points, and every other group lies within 4 um of its place in
+release 2.1.
 
 ======= ====================== ====================== ===============================
 Group   x                      y                      Note
 ======= ====================== ====================== ===============================
 00      830.30 to 884.58       261.12 to 266.56
 01      983.94 to 1039.14      261.12 to 266.56
-02      1139.42 to 1191.40     258.40 to 266.56
+02      1071.34 to 1124.24     100.64 to 106.08       At the output packer
 03      1292.60 to 1351.02     261.12 to 266.56
 04      829.84 to 887.34       682.72 to 688.16
 05      984.86 to 1039.60      680.00 to 688.16
-06      1196.92 to 1252.58     745.28 to 750.72       At the output packer
-07      1292.60 to 1345.04     682.72 to 688.16
-08      830.30 to 885.04       1101.60 to 1107.04
-09      983.94 to 1042.36      1101.60 to 1107.04
-10      1137.58 to 1194.62     1101.60 to 1107.04
-11      1292.60 to 1345.96     1101.60 to 1107.04
-12      829.84 to 887.34       1520.48 to 1525.92
-13      984.86 to 1039.60      1517.76 to 1525.92
+06      1138.50 to 1195.54     682.72 to 688.16
+07      1293.06 to 1345.04     680.00 to 688.16
+08      828.46 to 885.04       1101.60 to 1107.04
+09      983.02 to 1042.36      1101.60 to 1107.04
+10      1137.58 to 1194.62     1098.88 to 1107.04
+11      1291.22 to 1345.96     1101.60 to 1107.04
+12      828.46 to 887.34       1520.48 to 1525.92
+13      982.10 to 1039.60      1517.76 to 1525.92
 14      1138.50 to 1195.54     1520.48 to 1525.92
 15      1292.60 to 1345.04     1520.48 to 1525.92
-16      830.76 to 887.34       1936.64 to 1944.80
-17      983.02 to 1039.60      1936.64 to 1944.80
-18      1139.42 to 1195.54     1936.64 to 1944.80
-19      1292.60 to 1345.04     1939.36 to 1944.80
-20      829.84 to 885.04       2358.24 to 2366.40
-21      982.56 to 1038.68      2360.96 to 2366.40
-22      1169.32 to 1225.44     2235.84 to 2244.00     At the read data registers,
+16      829.84 to 887.34       1939.36 to 1944.80
+17      982.56 to 1039.60      1939.36 to 1944.80
+18      1194.62 to 1248.44     1958.40 to 1963.84     At the read data registers,
                                                       flop on ``reg_clk``
-23      1290.30 to 1349.64     2358.24 to 2366.40
+19      1292.60 to 1345.04     1939.36 to 1944.80
+20      829.84 to 885.04       2360.96 to 2366.40
+21      986.24 to 1038.68      2358.24 to 2366.40
+22      1138.96 to 1192.32     2360.96 to 2366.40
+23      1292.60 to 1349.64     2360.96 to 2366.40
 ======= ====================== ====================== ===============================
+
+The reach of the field was measured by ``scripts/report_spare_reach.py`` on
+the routed DEF of each layout. For every logic cell whose centre lies in the
+centre column between the bank columns (x 485.66 to 1638.06 um), it takes
+the Manhattan distance from the cell's centre to the nearest edge of the
+nearest group's extent. Fill, tap, decap, antenna and tie cells, buffers,
+delay cells, clock-tree buffers and inverters and the spare cells themselves
+are left out. The results are listed below.
+
+=============================== ============== ============== ============== ==============
+Layout                          Logic cells    Median (um)    99th           Maximum (um)
+                                                              percentile
+                                                              (um)
+=============================== ============== ============== ============== ==============
+Release 3.1 (run 038)           38,276         156.4          467.1          566.2
+Release 3.0 (run 033)           37,117         144.1          399.7          562.3
+=============================== ============== ============== ============== ==============
+
+The release 3.0 figures come from the routed DEF of the release 3.0 build
+(run 033), which is the layout of run 026. In the new layout 38% of these
+cells lie below y = 1,300 um, against 12% in release 3.0, and 36% lie west
+of x = 780 um or east of x = 1,390 um, outside the outer group columns,
+against 29%. The grid of groups is the same, so the median and the 99th
+percentile grow.
 
 11 Software rules
 =================
@@ -845,7 +894,7 @@ terrain in any case.
 ===================================
 
 The hand-off views are written by ``make views`` from the database after the
-ECO and antenna stages, before the sign-off runs. In run 026 the antenna
+ECO and antenna stages, before the sign-off runs. In run 038 the antenna
 stage found no failing pin and added no repeater. Layout, abstract and
 netlists carry no parasitics. The SPEF of each corner is extracted the way
 the sign-off extracts it. ``openroad`` reads the routed DEF with the cell and
@@ -875,57 +924,68 @@ View                            Source                                  Reason
 =============================== ======================================= ==========================================
 
 Release 1.0 took the SPEF from the router's own extraction, which gave 5.6%
-more capacitance than the sign-off's at ss_100C_1v60. In run 026 both SPEF
-sets hold the same 45,918 nets by the same names, and the hand-off files
-equal the sign-off's line for line but for the date in the header. The total
-capacitance of each is listed below.
+more capacitance than the sign-off's at ss_100C_1v60. In run 038 both SPEF
+sets hold the same 46,645 nets by the same names, and the hand-off files
+equal the sign-off's line for line but for the date in the header (compared
+with ``diff`` after the header date was taken out). The total capacitance of
+each is listed below, from the sign-off's report, and ``make check-views``
+found the same totals.
 
 ============== ================= ================= =========
 Corner         Hand-off (pF)     Sign-off (pF)     Ratio
 ============== ================= ================= =========
-ss_100C_1v60   537.59            537.59            1.000
-tt_025C_1v80   492.84            492.84            1.000
-ff_n40C_1v95   444.85            444.85            1.000
+ss_100C_1v60   524.29            524.29            1.000
+tt_025C_1v80   481.18            481.18            1.000
+ff_n40C_1v95   436.03            436.03            1.000
 ============== ================= ================= =========
 
+Release 2.1 had 537.59, 492.84 and 444.85 pF, so the new layout carries
+2.5% less wire capacitance at ss.
+
 The reference pin of the hand-off SDC for the ``core_clk`` budgets differs
-from the one that the sign-off picks at ss_100C_1v60, ``u_proj.d1_x[3]``
-against ``u_height.h1_e[71]``, and both take ``u_regs.current[489]`` for the
-``reg_clk`` budgets. The port slacks at ss agree within 0.8 ps. The sign-off
-picks its reference pins again at each corner, while the hand-off SDC keeps
-those of ss, so the port slacks of the views differ from the sign-off's by
-up to 29 ps at tt and 30 ps at ff, at either grade. The worst slacks of the
-views against the sign-off, as ``make check-views`` gave them for run 026
-with each corner's own derates, are listed below.
+from the one that the sign-off picks at ss_100C_1v60,
+``u_proj.r2_depth_ok`` against ``u_proj.r2_error[21]``, and that of the
+``reg_clk`` budgets too, ``u_regs.current[396]`` against
+``u_regs.current[152]``. The port slacks at ss agree within 0.7 ps. The
+sign-off picks its reference pins again at each corner, while the hand-off
+SDC keeps those of ss, so the port slacks of the views differ from the
+sign-off's by up to 12.8 ps at tt and 12.2 ps at ff at either grade, over
+the 15 ports that the check compares. The worst slacks of the views against the
+sign-off, as ``make check-views`` gave them for run 038 with each corner's
+own derates, are listed below.
 
 =========================================== ======== =========== =========== ==========
 Figure (mode ``func``)                      Grade    Views (ns)  Sign-off    Difference
 =========================================== ======== =========== =========== ==========
-Worst setup slack, ss_100C_1v60             80 MHz   +1.407      +1.407      0.000
-Worst hold slack, ss_100C_1v60              80 MHz   +0.197      +0.197      0.000
-Worst setup slack, ff_n40C_1v95             80 MHz   +4.309      +4.309      0.000
-Worst hold slack, ff_n40C_1v95              80 MHz   +0.082      +0.082      0.000
-Worst setup slack, ss_100C_1v60             90 MHz   +0.327      +0.327      0.000
-Worst hold slack, ss_100C_1v60              90 MHz   +0.197      +0.197      0.000
-Worst setup slack, ff_n40C_1v95             90 MHz   +3.172      +3.142      +0.030
-Worst hold slack, ff_n40C_1v95              90 MHz   +0.082      +0.082      0.000
+Worst setup slack, ss_100C_1v60             80 MHz   +1.2991     +1.2991     0.0000
+Worst hold slack, ss_100C_1v60              80 MHz   +0.2505     +0.2499     +0.0006
+Worst setup slack, ff_n40C_1v95             80 MHz   +4.3113     +4.3113     0.0000
+Worst hold slack, ff_n40C_1v95              80 MHz   +0.0962     +0.0962     0.0000
+Worst setup slack, ss_100C_1v60             90 MHz   +0.4768     +0.4768     0.0000
+Worst hold slack, ss_100C_1v60              90 MHz   +0.2505     +0.2499     +0.0006
+Worst setup slack, ff_n40C_1v95             90 MHz   +3.1226     +3.1104     +0.0122
+Worst hold slack, ff_n40C_1v95              90 MHz   +0.0962     +0.0962     0.0000
 =========================================== ======== =========== =========== ==========
 
-At 90 MHz the sign-off's worst setup path at tt and ff is a pass-through
-input (``trk_in_data[76]`` at tt and ``trk_in_data[65]`` at ff, into
-``u_pass.stage1_data``), whose budget in the views counts from the reference
-pin of ss, so the views are 30 ps optimistic for setup at ff (29 ps at tt).
-At 80 MHz the worst setup paths start at an SRAM read port and agree
-exactly. The worst hold check at tt and ff is the removal check at
-``u_regs.current[89]`` at both grades, and the views read it exactly. With
-the slow corner's derates that the SDC files carry, the views read lower
-than the sign-off at tt and ff (at ff_n40C_1v95 and 80 MHz, setup +4.116 ns
-and hold +0.004 ns), which is why section 1 asks a chip team to replace
-those lines. Each Liberty model reproduces the flat timing of its own SPEF
-within 8.6 ps at every port checked. A chip team that times the block flat
-should read the hand-off SPEF with the hand-off SDC of its grade, so that its
-figures agree with the models. The sign-off's own SPEF of run 026 is written
-with the sign-off output of each grade (``parasitics/CORNER.spef``).
+The worst hold path at ss is the scan input ``scan_in[7]``, whose budget in
+the views counts from the reference pin of the hand-off SDC, so the views
+read it 0.6 ps high. At 90 MHz the sign-off's worst setup path at tt and ff
+is the pass-through input ``trk_in_data[51]`` into
+``u_pass.stage1_data[51]``, and for the same reason the views are 12 ps
+optimistic for setup at ff (13 ps at tt). At 80 MHz the worst setup paths
+start at an SRAM read port and agree exactly. The worst hold check at ff is
+the path from ``u_proj.t_phase_x[0]`` to ``u_tiles.b_phase_x[0]`` at both
+grades, and the views read it exactly.
+
+With the slow corner's derates that the SDC files carry, the views read
+lower than the sign-off at tt and ff (at ff_n40C_1v95 and 80 MHz, setup
++4.128 ns and hold +0.014 ns), which is why section 1 asks a chip team to
+replace those lines. Each Liberty model reproduces the flat timing of its
+own SPEF within 8.8 ps at every port checked, at either grade. A chip team that
+times the block flat should read the hand-off SPEF with the hand-off SDC of
+its grade, so that its figures agree with the models. The sign-off's own
+SPEF of run 038 is written with the sign-off output of each grade
+(``parasitics/CORNER.spef``).
 
 13 Compact derivative
 =====================
