@@ -135,8 +135,9 @@ proc clock_nets {} {
     return [list $trunks $leaves]
 }
 
-# Trunk nets with wire off the clock layers or under the rule width, away
-# from their own pins, each with the boxes of its bad pieces
+# Trunk nets with wire off the clock layers, under the rule width or closer
+# than twice the spacing to another trunk, away from their own pins, each
+# with the boxes of its bad pieces
 proc stray_trunk_wires {} {
     set block [ord::get_db_block]
     set reach [expr {round($::trunk_pin_reach * [$block getDefUnits])}]
@@ -146,6 +147,7 @@ proc stray_trunk_wires {} {
         lappend layers met$level
     }
     set stray {}
+    set segments {}
     foreach name $::trunk_net_names {
         set net  [$block findNet $name]
         set wire [$net getWire]
@@ -186,7 +188,10 @@ proc stray_trunk_wires {} {
                         break
                     }
                 }
-                if {$near} continue
+                if {$near} {
+                    lappend segments [list $name $layer {*}$box 0]
+                    continue
+                }
                 set width [$layer getWidth]
                 if {$path_rule ne "NULL" && [$path_rule getLayerRule $layer] ne "NULL"} {
                     set width [[$path_rule getLayerRule $layer] getWidth]
@@ -194,12 +199,54 @@ proc stray_trunk_wires {} {
                 if {[$layer getName] ni $layers || ($rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"
                         && $width < [[$rule getLayerRule $layer] getWidth])} {
                     lappend boxes $box
+                } else {
+                    lappend segments [list $name $layer {*}$box 1]
                 }
             }
         }
         if {[llength $boxes]} {
             dict set stray $name $boxes
         }
+    }
+
+    # Trunks of two nets drawn closer than twice the layer spacing
+    # The router keeps the rule's spacing along the sides of a wire but not
+    # between the line ends of two trunks on one track, so those pieces are
+    # counted off the rule too.
+    set bin [expr {20 * [$block getDefUnits]}]
+    set bins {}
+    foreach segment $segments {
+        lassign $segment name layer x0 y0 x1 y1
+        if {[$layer getName] ni $layers} continue
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend bins "[$layer getName] $bx $by" $segment
+            }
+        }
+    }
+    set close {}
+    dict for {key members} $bins {
+        for {set index 0} {$index < [llength $members] - 1} {incr index} {
+            lassign [lindex $members $index] name layer x0 y0 x1 y1 measured
+            set bound [expr {2 * [$layer getSpacing]}]
+            foreach second [lrange $members [expr {$index + 1}] end] {
+                lassign $second other - ox0 oy0 ox1 oy1 other_measured
+                if {$other eq $name || !($measured || $other_measured)} continue
+                set dx [expr {max(0, max($ox0 - $x1, $x0 - $ox1))}]
+                set dy [expr {max(0, max($oy0 - $y1, $y0 - $oy1))}]
+                if {hypot($dx, $dy) < $bound} {
+                    if {$measured} {
+                        dict set close $name [list $x0 $y0 $x1 $y1] 1
+                    }
+                    if {$other_measured} {
+                        dict set close $other [list $ox0 $oy0 $ox1 $oy1] 1
+                    }
+                }
+            }
+        }
+    }
+    dict for {name boxes} $close {
+        dict lappend stray $name {*}[dict keys $boxes]
     }
     return $stray
 }
