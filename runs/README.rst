@@ -27,7 +27,9 @@ figures. Runs 029 to 032 are of the compact outline: 029 stopped at global
 route with 45 gcell edges short of tracks, and 030 ran on ``b56e0e6`` with
 the terrain SRAMs anchored at the north, not committed in that form. Run
 033 rebuilt both layouts; its row gives the compact layout's figures, and
-those of the 46% layout equal run 027's. From run 024 on, the flow times its stages on the
+those of the 46% layout equal run 027's. Run 036 compares placement seeds on the
+compact outline, and its row gives the compact layout at seed 1 with the
+floorplan's pockets closed to placement, which was not kept. From run 024 on, the flow times its stages on the
 sign-off's extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
@@ -75,6 +77,7 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 031 compact, terrain S   cd44530    groute     0.568     0.00      0.112     83        \-     472,921
 032 compact layout       6a36fa9    signoff    0.540     0.00      0.079     87        0      461,620
 033 release 3.0          bf645fd    release    0.540     0.00      0.079     87        0      461,620
+036 compact seeds        e4abbd8    signoff    0.353     0.00      0.081     19        0      462,317
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
