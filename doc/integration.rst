@@ -39,23 +39,22 @@ compares. Older releases are in ``runs/``. Timing, power and IR figures
 that involve the SRAMs are estimates, because the SRAMs have a typical view
 only.
 
-Each grade passed 29 of its 30 applicable sign-off checks, among them
-timing, electrical, clocks, power, IR drop, DRC, LVS, antennas, equivalence
-and mutants, and failed the record check alone. The figures file that this
-check compares with (``runs/signoff.csv``) still holds those of release 3.0
-and is to be renewed from this build. Four further checks do not apply to
-this configuration. The sign-off verdict of run 038 is therefore SIGNOFF
-FAIL at both grades, on the record check only. Of the project's own checks,
-the clock trunk check fails on this layout (section 9). The other checks
-and reports that this datasheet quotes pass, and each section names the
-ones it used. The scan-shift and four-state simulations and ``signoff run
---release`` were not run for this datasheet.
-
-Section 2 was not brought up to date with the rest. Its pin plan is that of
-release 3.1, but its paragraph on signal wire by layer still gives run 026.
-The sign-off of run 038 measured 1,044 mm on met1, 983 mm on met2, 607 mm
-on met3, 471 mm on met4 and none on met5. Sections 6 and 11 and the derates
-of section 9 hold no figure of the layout.
+On the first build of run 038 each grade passed 29 of its 30 applicable
+sign-off checks, among them timing, electrical, clocks, power, IR drop, DRC,
+LVS, antennas, equivalence and mutants, and failed the record check alone,
+whose figures file (``runs/signoff.csv``) still held those of release 3.0.
+Four further checks do not apply to this configuration. Of the project's
+own checks, the clock trunk check failed on two trunk ends drawn too close
+(section 9). Detailed route's trunk count now takes in such ends, trunk
+repair mirrored one tree cell of each net, and the check passes on the
+release layout (commit ``a61e1d5``). Its setup, hold, power, wire length and
+cell area were recorded at both grades and equal those of the first build.
+The other figures of this datasheet were not measured again on the release
+layout. The other checks and reports that this datasheet quotes pass, and
+each section names the ones it used. The scan-shift and four-state
+simulations and ``signoff run --release`` were not run for this datasheet.
+Sections 6 and 11 and the derates of section 9 hold no figure of the
+layout.
 
 The main figures of the layout are listed below.
 
@@ -201,9 +200,9 @@ the block in a straight line. It passes two register stages with no reset,
 the first near the west pins and the second near the east pins (section 5).
 
 The block uses met1 to met4 for signals and met1, met4 and met5 for the
-supply grid. In run 026 the signal wire was 1,036 mm on met1, 956 mm on met2,
-614 mm on met3, 454 mm on met4 and none on met5 (3,060 mm in all, against
-2,990 mm in run 021), and the sign-off found no signal net above met4 and no
+supply grid. In run 038 the signal wire was 1,044 mm on met1, 983 mm on met2,
+607 mm on met3, 471 mm on met4 and none on met5 (3,106 mm in all, against
+3,060 mm in run 026), and the sign-off found no signal net above met4 and no
 supply net above met5.
 
 The abstract (``orw_engine.lef`` as ``make views`` writes it) obstructs
@@ -738,34 +737,35 @@ and 80 MHz (section 8).
 The grade also asks for every clock trunk net, from each root up to the
 inputs of the last buffer level, to be routed on met3 and met4 at double
 the default width and spacing (0.6 um and 0.6 um). In run 038 all 277 trunk
-nets carry this rule (``clock_trunk``), and detailed route left none of them
-off it, so trunk repair moved nothing (``droute_trunks.rpt`` of the flow's
-reports). The project's clock trunk check on the routed DEF
-(``make check-clock-trunk``, ``build/cons/check_clock_trunk.log``)
-nevertheless fails. Besides each piece's rule and width, the check measures
-the drawn distance from each trunk segment to the nearest shape of another
-net on the same layer, as the specification describes in section 9.2. Its
-result is listed below.
+nets carry this rule (``clock_trunk``). Besides each piece's rule and width,
+the project's clock trunk check on the routed DEF (``make
+check-clock-trunk``) measures the drawn distance from each trunk segment to
+the nearest shape of another net on the same layer, as the specification
+describes in section 9.2. Its results on the first build and on the release
+layout are listed below.
 
-============================== ============================== ==============================
-Item                           Run 038                        Run 026
-============================== ============================== ==============================
-Trunk nets checked             277 (520 leaf nets aside)      321 (422 leaf nets aside)
-Segments checked               6,045, over 86.2 mm of wire    5,541, over 76.6 mm of wire
-Pin-access stubs left out      2,296                          2,306
-Items off the rule             0                              0
-Unrouted                       0                              0
-Segments drawn closer than     2 (least 0.550 um on met3,     0 (least 0.600 um on met3
-twice the spacing              0.600 um on met4)              and on met4)
-Check                          FAIL                           PASS
-============================== ============================== ==============================
+============================== ======================== ======================== ========================
+Item                           Run 038, first build     Run 038, release layout  Run 026
+============================== ======================== ======================== ========================
+Trunk nets checked             277 (520 leaf nets       277 (520 leaf nets       321 (422 leaf nets
+                               aside)                   aside)                   aside)
+Segments checked               6,045, over 86.2 mm      6,054, over 86.2 mm      5,541, over 76.6 mm
+Pin-access stubs left out      2,296                    2,300                    2,306
+Items off the rule             0                        0                        0
+Unrouted                       0                        0                        0
+Segments drawn closer than     2 (least 0.550 um on     0 (least 0.600 um on     0 (least 0.600 um on
+twice the spacing              met3, 0.600 um on met4)  met3 and on met4)        met3 and on met4)
+Check                          FAIL                     PASS                     PASS
+============================== ======================== ======================== ========================
 
 A stub is a wire that lies wholly within 3 um of one of the net's own pins.
 Each trunk net leaves the pins of its buffers on met1 and met2 at the default
 width before it reaches met3 and met4, so the stubs are not held to the
-rule. Macro obstructions are not measured. The two close segments each end
-0.550 um short of a segment of another trunk net on the same met3 track,
-as listed below. They have not been repaired.
+rule. Macro obstructions are not measured. In the first build the two close
+segments each ended 0.550 um short of a segment of another trunk net on the
+same met3 track, as listed below. Trunk repair mirrored
+``clkbuf_3_1_0__00258_`` and ``clkbuf_leaf_9__00275_`` in the release
+layout, which routed both nets again clear of the rule.
 
 ================================ ========================================= ================================
 Trunk net                        Segment (um)                              Other trunk net

@@ -569,48 +569,60 @@ the group, so that an ECO script finds them by name.
 8.6 Placement of the units
 --------------------------
 
-The units lie along the data flow from the north pins to the south pins.
-The register file, fill queues, walker and tile-request logic stand under
-the north pins, the projection and the tile manager below them between the
-north bank pairs, and the resampler in the middle of the centre column,
-level with the pass-through channel, where the farthest bank data pins lie
-about 1,900 um away along the routes. The height interpolation stands near H0 and H1,
+The units lie along the data flow from the north pins to the south pins. The
+register file, fill queues, walker and tile-request logic stand under the
+north pins, the projection and the tile manager below them between the north
+bank pairs, and the resampler in the middle of the centre column, level with
+the pass-through channel, where the farthest bank data pins lie about 1,900
+um away along the routes. The height interpolation stands near H0 and H1,
 and the last filter stages reach south to the output packer.
 
 The packer is held by an exclusive region, a band 150 um deep above the
 south edge across the centre column (1,152 x 150 um). Its 268 cells take
 about 9,800 um2, so the band is mostly free, and it keeps the packer's
-output registers within reach of the south pins for their 4.4 ns budget.
-The rest of the centre column, 1,152 um wide from the band to the north
-edge, with H0 and H1 narrowing it to 737 um at the top, is open to global
+output registers within reach of the south pins for their 4.4 ns budget. The
+rest of the centre column, 1,152 um wide from the band to the north edge,
+with H0 and H1 narrowing it to 696.9 um at the top, is open to global
 placement. Global placement is routability-driven. It estimates the routes
 as it spreads and swells the cells of any area whose routes would use more
-than 75% of the tracks. The regions serve global placement only and are
-removed before detailed placement. The pass-through stages are held within
-200 um of their pins in the pass-through channel. The 128 data registers of
-the fill queues take ``fill_data`` straight from the port, and a region
-holds them within 100 um of the fill pins. Left to placement, they stood
-600 um from the pins, where the input path had under 0.8 ns of setup at
-90 MHz and still took hold delay (run 019).
+than 75% of the tracks, and it aims at a density of 0.30, which spreads the
+logic over the column (0.40 left its south third empty). Soft blockages keep
+it out of two kinds of strip that carry wires. One runs under each terrain
+SRAM between it and the bank below, over the SRAM's full width, where the
+terrain pin rows meet the fill and register logic. The other is a lane 88 um
+tall across the column at the height of the pass-through pins, where the bus
+takes every met3 track (run 037). The regions serve global placement only
+and are removed before detailed placement. The pass-through stages are held
+within 200 um of their pins in the pass-through channel. The 128 data
+registers of the fill queues take ``fill_data`` straight from the port, and
+a region holds them within 100 um of the fill pins. Left to placement, they
+stood 600 um from the pins, where the input path had under 0.8 ns of setup
+at 90 MHz and still took hold delay (run 019).
 
-Release 2.1 held the packer in a region from the south edge up to the
-pass-through channel, about 1,020 um. It kept every other cell out of the
-south half of the centre column, so the logic packed the north half, much
-of it at 92 to 100% of the adjusted gcell capacity, with 19 gcells over at
-global route (run 026). Two further regions were tried and dropped in
-release 2.0 (run 018). One held the register file between H0 and H1 under
-the north pins, with a site of padding each side, and raised the gcells
-over capacity to over 4,000, all in that band. One held the resampler's
-registers south of the pass-through channel, where they gathered on the
-region's north edge while the logic they drive stayed north.
+Release 2.1 held the packer in a region from the south edge up to the pass-
+through channel, about 1,020 um. It kept every other cell out of the south
+half of the centre column, so the logic packed the north half, much of it at
+92 to 100% of the adjusted gcell capacity, with 19 gcells over at global
+route (run 026). Two further regions were tried and dropped in release 2.0
+(run 018). One held the register file between H0 and H1 under the north
+pins, with a site of padding each side, and raised the gcells over capacity
+to over 4,000, all in that band. One held the resampler's registers south of
+the pass-through channel, where they gathered on the region's north edge
+while the logic they drive stayed north.
+
+Before the clock trees are built, each clock gate that clocks only registers
+is moved to the centre of its registers, because the tree builder builds a
+clock's upper levels beside its gate. With the register clock's gate left at
+the edge of its registers, 25 tree cells crowded into 40 x 30 um and their
+trunks left the rule (run 037). The compact outline keeps its gates where
+placement puts them.
 
 Scan chains are stitched by location after global placement and ordered
-again once the clock trees are built, so that each hop from one scan flop
-to the next stays on one leaf of the tree wherever the chain allows,
-because hops between leaves are where shift mode needs hold repair. Both
-outlines order their chains this way from release 3.1. The 46% layout of
-release 2.1 kept the stitched order, with 821 hold-repair cells in scan
-shift.
+again once the clock trees are built, so that each hop from one scan flop to
+the next stays on one leaf of the tree wherever the chain allows, because
+hops between leaves are where shift mode needs hold repair. Both outlines
+order their chains this way from release 3.1. The 46% layout of release 2.1
+kept the stitched order, with 821 hold-repair cells in scan shift.
 
 8.7 Compact outline
 -------------------
@@ -695,6 +707,23 @@ bank channels, the strips north and south of each column and the edge
 channels, as in the 46% outline. The pass-through channel and the
 corridors stay open.
 
+The corridors and the part of the pass-through channel between each bank
+column and its stage region are closed by macros on three sides. Global
+placement puts about 51,000 um2 of logic into them at every seed, and which
+unit it puts there follows from the seed. At placement seeds 1 and 3 the
+height interpolation takes the east corridor beside H0, next to the terrain
+pins, and global route leaves 87 and 105 gcells over the adjusted capacity.
+At seed 2 it stands north of H0, and the projection takes that corridor and
+the east end of the pass-through channel. Its nets must then leave through
+the corridor's mouth, and global route leaves 998 (run 036). Soft blockages
+over these pockets, with three sites of padding for the tree cells, leave
+19, 30 and 7 at the three seeds. The north centre column then packs more
+densely, however, and one or two trunk segments in each layout were drawn
+0.55 um from another trunk, which the trunk check fails. Trunk repair has
+mended such spacing since run 038, but the pockets were not tried again
+with it, so they stay open and the routing margin of the layout rests on
+the placement of seed 1.
+
 8.7.2 Pins
 ~~~~~~~~~~
 
@@ -713,9 +742,11 @@ The units keep their order along the data flow. The register file, fill
 queues, walker and tile-request logic sit under the north pins, projection
 and the tile manager in the middle of the centre column, and the resampler
 between the bank columns, which it reaches within about 500 um on either
-side. The height interpolation sits above H0 and in the corridors, beside
-the terrain pins. The output packer is held by its region to the band south
-of H1, 150 um deep as in the 46% outline (8.6). The pass-through stages sit in the pass-through channel
+side. At the flow's placement seed the height interpolation sits above H0
+and in the corridors, beside the terrain pins. At another seed the
+projection can take the east corridor instead (8.7.1). The output packer is
+held by its region to the band south of H1, 150 um deep as in the 46%
+outline (8.6). The pass-through stages sit in the pass-through channel
 within 200 um of their pins, and the fill queue's data registers within 100
 um of the fill pins.
 

@@ -29,7 +29,10 @@ the terrain SRAMs anchored at the north, not committed in that form. Run
 033 rebuilt both layouts; its row gives the compact layout's figures, and
 those of the 46% layout equal run 027's. Run 036 compares placement seeds on the
 compact outline, and its row gives the compact layout at seed 1 with the
-floorplan's pockets closed to placement, which was not kept. From run 024 on, the flow times its stages on the
+floorplan's pockets closed to placement, which was not kept. Run 037
+lists the floorplans tried for the 46% outline in release 3.1, and its row
+gives the kept one at seed 1. Run 038 is the 46% layout of release 3.1,
+and run 039 measures the sign-off runs' memory. From run 024 on, the flow times its stages on the
 sign-off's extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
@@ -78,6 +81,9 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 032 compact layout       6a36fa9    signoff    0.540     0.00      0.079     87        0      461,620
 033 release 3.0          bf645fd    release    0.540     0.00      0.079     87        0      461,620
 036 compact seeds        e4abbd8    signoff    0.353     0.00      0.081     19        0      462,317
+037 46% floorplans       cfcaead    groute     0.460     0.00      0.092     4         \-     455,861
+038 46% layout           a61e1d5    signoff    0.477     0.00      0.096     4         0      456,060
+039 sign-off memory      0370bd6    analysis   \-        \-        \-        \-        \-     \-
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz

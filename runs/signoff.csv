@@ -6,19 +6,19 @@ orw_engine,bench_latency_cycles,22
 orw_engine,bench_passthrough_cycles,2
 orw_engine,bench_resident_cells_per_cycle,1
 orw_engine,bench_sustained_cells_per_cycle,0.8183
-orw_engine,cell_area_um2,456811
+orw_engine,cell_area_um2,456064
 orw_engine,core_area_um2,5.46426e+06
 orw_engine,die_area_um2,5.56305e+06
-orw_engine,excepted_endpoints,5516
+orw_engine,excepted_endpoints,5518
 orw_engine,exceptions,11
-orw_engine,hold_slack_ns,0.08171
+orw_engine,hold_slack_ns,0.096239
 orw_engine,max_delays_ns,52.5
 orw_engine,period_ns,12.5
-orw_engine,power_mw,117.726
-orw_engine,setup_slack_ns,1.40667
+orw_engine,power_mw,117.545
+orw_engine,setup_slack_ns,1.29907
 orw_engine,synth_cells,33960
-orw_engine,timed_endpoints,36832
-orw_engine,wire_length_um,3.05977e+06
+orw_engine,timed_endpoints,36833
+orw_engine,wire_length_um,3.10573e+06
 orw_engine_90,bench_cycles,90101
 orw_engine_90,bench_descent_end_ns,1.12963e+06
 orw_engine_90,bench_descent_start_ns,2668
@@ -26,19 +26,19 @@ orw_engine_90,bench_latency_cycles,22
 orw_engine_90,bench_passthrough_cycles,2
 orw_engine_90,bench_resident_cells_per_cycle,1
 orw_engine_90,bench_sustained_cells_per_cycle,0.8183
-orw_engine_90,cell_area_um2,456811
+orw_engine_90,cell_area_um2,456064
 orw_engine_90,core_area_um2,5.46426e+06
 orw_engine_90,die_area_um2,5.56305e+06
-orw_engine_90,excepted_endpoints,5516
+orw_engine_90,excepted_endpoints,5518
 orw_engine_90,exceptions,11
-orw_engine_90,hold_slack_ns,0.08171
+orw_engine_90,hold_slack_ns,0.096239
 orw_engine_90,max_delays_ns,51.111
 orw_engine_90,period_ns,11.111
-orw_engine_90,power_mw,126.014
-orw_engine_90,setup_slack_ns,0.326827
+orw_engine_90,power_mw,125.8
+orw_engine_90,setup_slack_ns,0.476767
 orw_engine_90,synth_cells,33960
-orw_engine_90,timed_endpoints,36832
-orw_engine_90,wire_length_um,3.05977e+06
+orw_engine_90,timed_endpoints,36833
+orw_engine_90,wire_length_um,3.10573e+06
 orw_engine_compact,bench_cycles,90101
 orw_engine_compact,bench_descent_end_ns,1.12963e+06
 orw_engine_compact,bench_descent_start_ns,2668
