@@ -162,3 +162,159 @@
   end
 
 `endif
+
+`ifdef LEMMA_BANK
+
+  // ---------------------------------------------------------------------------
+  // Lookup of the last warp read's tiles on the slot table as it stands
+  // ---------------------------------------------------------------------------
+
+  // LEMMA_BANKS names the banks whose macros are modelled
+  localparam bit [7:0] LEMMA_MODELLED = `LEMMA_BANKS;
+
+  logic [5:0]      lemma_last_column;
+  logic [5:0]      lemma_last_row;
+  logic            lemma_last_column_cross;
+  logic            lemma_last_row_cross;
+  logic [1:0][7:0] lemma_column_match;
+  logic [1:0][7:0] lemma_row_match;
+  logic [3:0][2:0] lemma_tile_slot;
+  logic            lemma_any_resident;
+
+  assign {lemma_last_column, lemma_last_row, lemma_last_column_cross, lemma_last_row_cross} = u_tiles.last_tiles;
+  assign lemma_any_resident = u_tiles.slot_resident != '0;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      lemma_column_match[0][slot] = u_tiles.slot_column[slot] == lemma_last_column;
+      lemma_column_match[1][slot] = lemma_last_column_cross ? u_tiles.slot_column_before[slot] == lemma_last_column
+                                                            : lemma_column_match[0][slot];
+      lemma_row_match[0][slot]    = u_tiles.slot_row[slot] == lemma_last_row;
+      lemma_row_match[1][slot]    = lemma_last_row_cross ? u_tiles.slot_row_before[slot] == lemma_last_row
+                                                         : lemma_row_match[0][slot];
+    end
+    for (int tile = 0; tile < 4; tile++) begin
+      lemma_tile_slot[tile][0] = |(lemma_column_match[tile % 2] & lemma_row_match[tile / 2]
+                                   & u_tiles.slot_resident & 8'b1010_1010);
+      lemma_tile_slot[tile][1] = |(lemma_column_match[tile % 2] & lemma_row_match[tile / 2]
+                                   & u_tiles.slot_resident & 8'b1100_1100);
+      lemma_tile_slot[tile][2] = |(lemma_column_match[tile % 2] & lemma_row_match[tile / 2]
+                                   & u_tiles.slot_resident & 8'b1111_0000);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Held words of each modelled bank
+  // ---------------------------------------------------------------------------
+
+  // A held word is the word of the bank at the address that the port read
+  // last, and that address is the one the last tiles and sums look up. The
+  // lookup may differ only while no slot is resident, which no frame start
+  // ends without a fill. With LEMMA_FILL a port 1 word counts only while the
+  // slot of its address is resident, because a fill writes no resident slot.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_lemma_bank
+    if (LEMMA_MODELLED[bank]) begin : g_modelled
+      logic [3:0] select1;
+      logic [3:0] select0;
+      logic [2:0] slot1;
+      logic [2:0] slot0;
+      logic [9:0] lookup1;
+      logic [9:0] lookup0;
+      logic [1:0] held;
+      logic [1:0] clocked;
+      logic       resident1;
+      logic [6:0] holds;
+
+      assign select1 = 4'b0001 << {u_tiles.g_bank[bank].last_row_sum1[5], u_tiles.g_bank[bank].last_column_sum[5]};
+      assign select0 = 4'b0001 << {u_tiles.g_bank[bank].last_row_sum0[5], u_tiles.g_bank[bank].last_column_sum[5]};
+
+      always_comb begin
+        slot1 = '0;
+        slot0 = '0;
+        for (int tile = 0; tile < 4; tile++) begin
+          slot1 |= {3{select1[tile]}} & lemma_tile_slot[tile];
+          slot0 |= {3{select0[tile]}} & lemma_tile_slot[tile];
+        end
+      end
+
+      assign lookup1   = {slot1, u_tiles.g_bank[bank].last_row_sum1[4:0], u_tiles.g_bank[bank].last_column_sum[4:3]};
+      assign lookup0   = {slot0, u_tiles.g_bank[bank].last_row_sum0[4:0], u_tiles.g_bank[bank].last_column_sum[4:3]};
+      assign held      = u_tiles.g_bank[bank].word_held;
+      assign clocked   = u_tiles.g_bank[bank].clocked;
+`ifdef LEMMA_FILL
+      assign resident1 = u_tiles.slot_resident[u_tiles.g_bank[bank].u_bank.u_macro.g_model.address1[9:7]];
+`else
+      assign resident1 = 1'b1;
+`endif
+
+      assign holds[0] = !clocked[0] || u_tiles.g_bank[bank].u_bank.u_macro.g_model.valid0;
+      assign holds[1] = !(held[1] && clocked[1] && resident1) || u_tiles.g_bank[bank].u_bank.u_macro.g_model.valid1;
+      assign holds[2] = !(held[0] && !clocked[0])
+                     || u_tiles.g_bank[bank].held_word0 == u_tiles.g_bank[bank].u_bank.u_macro.g_model.word0;
+      assign holds[3] = !(held[1] && !clocked[1] && resident1)
+                     || u_tiles.g_bank[bank].held_word1 == u_tiles.g_bank[bank].u_bank.u_macro.g_model.word1;
+      assign holds[4] = !held[0] || !lemma_any_resident
+                     || u_tiles.g_bank[bank].u_bank.u_macro.g_model.address0 == lookup0;
+      assign holds[5] = !held[1] || !lemma_any_resident
+                     || u_tiles.g_bank[bank].u_bank.u_macro.g_model.address1 == lookup1;
+      assign holds[6] = !u_tiles.g_bank[bank].u_bank.u_macro.g_model.write_selected
+                     || u_tiles.g_bank[bank].port0_clock_enable;
+
+      mutant_lemma u_lemma_held (.holds(&holds));
+
+`ifdef LEMMA_BANK_BOTH
+      // The same terms in the mutant, shown by comparing them with the
+      // design's, which the lemma above holds at 1
+      mutant_pair u_pair_held (.when(1'b1), .value(128'(holds)));
+`endif
+
+`ifdef LEMMA_PORT0
+      // The change leaves port 0 alone, but its flags share a register with
+      // port 1's
+      mutant_pair u_pair_port0 (.when(1'b1), .value(128'({held[0], clocked[0]})));
+`endif
+
+`ifdef LEMMA_USE
+      // The words of a valid cell at B come from a read of the cycle before
+      // or from a held word that equals the memory, in both copies, and both
+      // copies read at the same addresses
+      logic [1:0] used;
+
+      assign used[0] = !(u_tiles.b_cell && u_tiles.b_ok)
+                    || (clocked[0] ? u_tiles.g_bank[bank].u_bank.u_macro.g_model.valid0
+                                   : u_tiles.g_bank[bank].held_word0
+                                     == u_tiles.g_bank[bank].u_bank.u_macro.g_model.word0);
+      assign used[1] = !(u_tiles.b_cell && u_tiles.b_ok)
+                    || (clocked[1] ? u_tiles.g_bank[bank].u_bank.u_macro.g_model.valid1
+                                   : u_tiles.g_bank[bank].held_word1
+                                     == u_tiles.g_bank[bank].u_bank.u_macro.g_model.word1);
+
+      mutant_lemma u_lemma_used (.holds(&used));
+      mutant_pair u_pair_used (.when(1'b1), .value(128'(used)));
+      mutant_pair u_pair_address (
+        .when  (u_tiles.b_cell && u_tiles.b_ok),
+        .value (128'({u_tiles.g_bank[bank].u_bank.u_macro.g_model.address1,
+                      u_tiles.g_bank[bank].u_bank.u_macro.g_model.address0}))
+      );
+`endif
+    end
+  end
+
+  // No cell is at T in the cycle after a core reset
+  mutant_lemma u_lemma_reset (.holds(u_tiles.reset_done || !t_cell));
+
+`endif
+
+`ifdef LEMMA_USE
+
+  // ---------------------------------------------------------------------------
+  // Bank words of a valid cell, compared between the copies
+  // ---------------------------------------------------------------------------
+
+  // Words of a cell that is not valid may differ. The filter check shows that
+  // no pixel depends on them.
+  mutant_pair u_pair_bank_words (
+    .when  (u_tiles.b_cell && u_tiles.b_ok),
+    .value ({bank_rdata1, bank_rdata0})
+  );
+`endif

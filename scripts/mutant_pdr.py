@@ -21,6 +21,10 @@ ROOT = SCRIPTS.parent
 # at the expression that the sign-off's table names. The select comes from a
 # black box, so that its fan-out can be traced in the flattened design.
 SWITCH = "logic mutant_on;\n  mutant_switch u_mutant_switch (.y(mutant_on));"
+TILES = "rtl/orw_tile_manager.sv"
+HELD_CLEAR = "if (table_change | grant[0] | test_mode) begin"
+SWITCH_TILES = (234, "logic        table_change;", "logic        table_change;\n  " + SWITCH)
+
 MUTANTS = {
     5: {
         "site": "rtl/orw_engine.sv:288",
@@ -50,12 +54,72 @@ MUTANTS = {
         "lemmas": ["LEMMA_SLOT"],
         "copies": ["*u_tiles.u_request.treq_slot", "*u_tiles.u_fill.order_slot_q[[]*[]]"],
     },
+    91: {
+        "site": "rtl/orw_tile_manager.sv:303",
+        "edits": [SWITCH_TILES,
+                  (303, "assign port1_clock_enable = warp_request & ~(word_held[1] & column_same & (row_sum1 == last_row_sum1));",
+                   "assign port1_clock_enable = (bank == 4 && mutant_on)"
+                   " | (warp_request & ~(word_held[1] & column_same & (row_sum1 == last_row_sum1)));")],
+        "lemmas": ["LEMMA_BANK", "LEMMA_PORT0", "LEMMA_USE"],
+        "banks": [4],
+        "copies": [f"*u_tiles.g_bank[[]4[]].{name}" for name in
+                   ("word_held", "clocked", "held_word1", "u_bank.u_macro.g_model.address1",
+                    "u_bank.u_macro.g_model.read1", "u_bank.u_macro.g_model.stamp1", "u_bank.u_macro.g_model.seen1")],
+    },
 }
+
+# Clears of the word-held flags, each removed in one bank at a time and
+# proved the same way. A bank's flags, port clocks and held words reach no
+# other bank, so the eight proofs of a clear cover its removal in every bank.
+BANK_PORT_REGISTERS = [f"u_bank.u_macro.g_model.{name}" for name in ("address[01]", "read[01]", "write0", "stamp[01]",
+                                                                        "seen[01]")]
+CLEARS = {
+    "bank-write": {
+        "clear": "if (table_change | (grant[0] & ~(bank == {bank} && mutant_on)) | test_mode) begin",
+        "lemmas": ["LEMMA_BANK", "LEMMA_BANK_BOTH", "LEMMA_PORT0", "LEMMA_USE", "LEMMA_FILL"],
+        "copies": ["word_held", "clocked", "held_word1"] + [name.replace("[01]", "1") for name in BANK_PORT_REGISTERS
+                                                            if "write0" not in name],
+    },
+    "frame-start": {
+        "clear": "if (((bank == {bank} && mutant_on) ? issue | first_beat | fill_done : table_change) | grant[0]"
+                 " | test_mode) begin",
+        "lemmas": ["LEMMA_BANK", "LEMMA_BANK_BOTH", "LEMMA_USE"],
+        "copies": ["word_held", "clocked", "held_word[01]"] + BANK_PORT_REGISTERS,
+    },
+}
+CHANGES = {
+    f"{name}-{bank}": {
+        "site": f"{TILES}:311",
+        "edits": [SWITCH_TILES, (311, HELD_CLEAR, clear["clear"].format(bank=bank))],
+        "lemmas": clear["lemmas"],
+        "banks": [bank],
+        "copies": [f"*u_tiles.g_bank[[]{bank}[]].{register}" for register in clear["copies"]],
+    }
+    for name, clear in CLEARS.items() for bank in range(8)
+}
+
+# Modelled banks: the macro of each listed bank becomes a memory in the
+# proof's copy of the RTL (mutant_bank_model.sv)
+WRAPPER = "rtl/orw_sram_1024x8.sv"
+WRAPPER_EDITS = [
+    (5, "module orw_sram_1024x8 (", "module orw_sram_1024x8 #(parameter bit MODEL = 1'b0) ("),
+    (7, "input  logic       test_mode,", "input  logic       test_mode,\n  input  logic       copy_select,"),
+    (37, "sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (",
+     "mutant_bank_macro #(.MODEL(MODEL)) u_macro (\n    .core_clk (clk),\n    .copy_select (copy_select),"),
+]
+# The window takes the bank words only for a valid cell at B, so that words
+# that no pixel uses stay out of the filter's multipliers. The filter check
+# shows that the pixels do not depend on those words.
+WINDOW_EDITS = [(94 + row, f"window[{row}]     <= rotated{1 - row // 2}[{32 * (row % 2) + 31}:{32 * (row % 2)}];",
+                 f"if (b_cell && b_ok) window[{row}] <= rotated{1 - row // 2}[{32 * (row % 2) + 31}:{32 * (row % 2)}];")
+                for row in range(4)]
+BANK_EDIT = (348, "orw_sram_1024x8 u_bank (",
+             "orw_sram_1024x8 #(.MODEL(BANK_MODELS[bank])) u_bank (\n      .copy_select (mutant_on),")
 
 STUBS = """\
 (* blackbox *) module mutant_switch(output y); endmodule
 (* blackbox, keep *) module mutant_lemma(input holds); endmodule
-(* blackbox, keep *) module mutant_pair(input when, input [7:0] value); endmodule
+(* blackbox, keep *) module mutant_pair(input when, input [127:0] value); endmodule
 (* blackbox *) module sky130_fd_sc_hd__sdlclkp_4(input CLK, input GATE, input SCE, output GCLK); endmodule
 (* blackbox *) module sky130_sram_1kbyte_1rw1r_8x1024_8(
   input clk0, csb0, web0, input [0:0] wmask0, input [9:0] addr0, input [7:0] din0, output [7:0] dout0,
@@ -67,12 +131,17 @@ endmodule
 endmodule
 """
 
-# Flattened design with memories as registers and plain flip-flops only
+# Flattened design with memories as registers and plain flip-flops only.
+# With a bank model in it, the wires that the model marks anyseq, and every
+# bit that the RTL leaves undefined, take a free value in every step, which
+# both copies of the miter share outside the model. Without one, undefined
+# bits are 0.
 PREPARE = """\
 read_verilog -lib stubs.v
 read_slang --top orw_engine --threads 1 --ignore-timing --ignore-assertions -I rtl -I {scripts} {files}
 hierarchy -top orw_engine
 proc
+setundef -undriven -anyseq a:anyseq %m
 flatten
 delete t:$scopeinfo
 memory -nomap
@@ -108,6 +177,29 @@ write_aiger -zinit -map miter.map miter.aig
 """
 
 
+# Undefined words through the filter: the filter's copy, the harness that
+# feeds it X outside valid cells, and induction with undefined values
+FILTER = "rtl/orw_bicubic.sv"
+FILTER_BROKEN = (181, "if (!stage_ok[4] || rounded < 0) begin", "if (rounded < 0) begin")
+FILTER_CHECK = """\
+read_slang --top mutant_filter --threads 1 --ignore-timing --ignore-assertions -I rtl \\
+  rtl/orw_tables_pkg.sv rtl/orw_bicubic.sv {scripts}/mutant_filter.sv
+hierarchy -top mutant_filter
+proc
+flatten
+delete t:$scopeinfo
+memory -nomap
+memory_map
+async2sync
+opt_clean
+sat -tempinduct -maxsteps {depth} -set-init-def {defined} \\
+  -set-all-undef undefined0 -set-all-undef undefined1 \\
+  -prove pixel_check 0 -prove flag_check 0 -prove stage_check 0
+"""
+FILTER_INPUTS = ("core_clk", "core_rst_n", "b_cell", "b_ok", "b_last", "b_phase_x", "b_phase_y", "b_sel_x", "b_sel_y",
+                 "b_rot_x", "b_rot_y", "words0", "words1")
+
+
 class Undecided(Exception):
     pass
 
@@ -125,40 +217,74 @@ def run(command, folder, log, limit):
     return time.monotonic() - started
 
 
-def write_design(mutants, number, folder):
-    if number not in MUTANTS:
-        raise Undecided(f"mutant {number} has no RTL edit here (known: {sorted(MUTANTS)})")
-    mutant = MUTANTS[number]
+def table_row(mutants, number, site):
+    if mutants is None:
+        raise Undecided(f"mutant {number} needs the sign-off's mutants folder (--mutants)")
     with (mutants / "mutants.csv").open(newline="") as handle:
         rows = {row["number"]: row for row in csv.DictReader(handle)}
     row = rows.get(str(number))
     if row is None:
         raise Undecided(f"mutant {number} is not listed in {mutants / 'mutants.csv'}")
-    if not row["change"].startswith(mutant["site"] + ":"):
-        raise Undecided(f"mutant {number} of the draw is '{row['change']}', not at {mutant['site']}")
+    if not row["change"].startswith(site + ":"):
+        raise Undecided(f"mutant {number} of the draw is '{row['change']}', not at {site}")
+    return row["change"]
 
-    files = json.loads((ROOT / "design.json").read_text())["files"]
-    (folder / "rtl").mkdir(exist_ok=True)
+
+def edit(lines, name, edits):
+    for line, old, new in sorted(edits, reverse=True):
+        if lines[line - 1].strip() != old:
+            raise Undecided(f"{name}:{line} reads '{lines[line - 1].strip()}', not '{old}'")
+        indent = lines[line - 1][: len(lines[line - 1]) - len(lines[line - 1].lstrip())]
+        lines[line - 1] = indent + new
+
+
+def write_design(mutants, key, folder):
+    if key in CHANGES:
+        mutant = CHANGES[key]
+        change = f"{mutant['site']}: {key} change"
+    elif key.isdigit() and int(key) in MUTANTS:
+        mutant = MUTANTS[int(key)]
+        change = table_row(mutants, key, mutant["site"])
+    else:
+        raise Undecided(f"'{key}' has no RTL edit here (known: {sorted(MUTANTS)} and {sorted(CHANGES)})")
+
+    # Edits by file: the mutant's own, and those that put the bank models in
     site = mutant["site"].split(":")[0]
-    for name in files:
+    edits = {site: list(mutant["edits"])}
+    banks = mutant.get("banks", [])
+    sources = [f"rtl/{Path(name).name}" for name in json.loads((ROOT / "design.json").read_text())["files"]]
+    if banks:
+        if site != TILES:
+            raise Undecided(f"bank models need the switch in {TILES}, not in {site}")
+        mask = sum(1 << bank for bank in banks)
+        edits[TILES] += [BANK_EDIT, (236, "logic [13:0] last_tiles;",
+                                     f"logic [13:0] last_tiles;\n  localparam bit [7:0] BANK_MODELS = 8'h{mask:02x};")]
+        edits[WRAPPER] = list(WRAPPER_EDITS)
+        edits[FILTER] = list(WINDOW_EDITS)
+        sources.append(str(SCRIPTS / "mutant_bank_model.sv"))
+
+    (folder / "rtl").mkdir(exist_ok=True)
+    for name in json.loads((ROOT / "design.json").read_text())["files"]:
         lines = (ROOT / name).read_text().splitlines()
-        if name == site:
-            for line, old, new in sorted(mutant["edits"], reverse=True):
-                if lines[line - 1].strip() != old:
-                    raise Undecided(f"{name}:{line} reads '{lines[line - 1].strip()}', not '{old}'")
-                indent = lines[line - 1][: len(lines[line - 1]) - len(lines[line - 1].lstrip())]
-                lines[line - 1] = indent + new
+        edit(lines, name, edits.get(name, []))
         if name == "rtl/orw_engine.sv" and mutant["lemmas"]:
             end = max(index for index, text in enumerate(lines) if text.strip() == "endmodule")
-            lemmas = [f"`define {lemma}" for lemma in mutant["lemmas"]] + ['`include "mutant_lemmas.svh"']
-            lines[end:end] = lemmas
+            lemmas = [f"`define {lemma}" for lemma in mutant["lemmas"]]
+            if banks:
+                lemmas.append(f"`define LEMMA_BANKS 8'h{mask:02x}")
+            lines[end:end] = lemmas + ['`include "mutant_lemmas.svh"']
         (folder / "rtl" / Path(name).name).write_text("\n".join(lines) + "\n")
 
     (folder / "stubs.v").write_text(STUBS)
-    (folder / "prepare.ys").write_text(PREPARE.format(
-        scripts=SCRIPTS, files=" ".join(f"rtl/{Path(name).name}" for name in files)))
+    (folder / "prepare.ys").write_text(PREPARE.format(scripts=SCRIPTS, files=" ".join(sources)))
     (folder / "lower.ys").write_text(LOWER)
-    return row
+    return change
+
+
+def free_values(folder):
+    """Cells that give a free value in every step."""
+    cells = json.loads((folder / "design.json").read_text())["modules"]["orw_engine"]["cells"]
+    return sum(1 for cell in cells.values() if cell["type"] == "$anyseq")
 
 
 def read_map(path):
@@ -173,8 +299,11 @@ def read_map(path):
 
 def trace(folder, inputs):
     """Inputs of the design by step, from the counter-example of the engine."""
+    # Free words of the bank models are inputs of the AIGER file without a name
+    with open(folder / "miter.aig", "rb") as handle:
+        count = int(handle.readline().split()[2])
     rows = [line.strip() for line in (folder / "cex.txt").read_text().splitlines()
-            if len(line.strip()) == len(inputs) and set(line.strip()) <= set("01x")]
+            if len(line.strip()) == count and set(line.strip()) <= set("01x")]
     if not rows:
         raise Undecided(f"no trace could be read from {folder / 'cex.txt'}")
     ports = {}
@@ -269,15 +398,22 @@ def failing(step, checks, output, frame, report, label):
 
 def prove(args, folder, report):
     deadline = time.monotonic() + args.budget
-    row = write_design(args.mutants, args.number, folder)
-    report.append(row["change"])
+    mutant = CHANGES.get(args.number) or MUTANTS.get(int(args.number) if args.number.isdigit() else None, {})
+    report.append(write_design(args.mutants, args.number, folder))
     run(["yosys", "-q", "-s", "prepare.ys"], folder, "prepare.log", min(600, args.budget))
+    if mutant.get("banks"):
+        report.append(f"bank models: {', '.join(str(bank) for bank in mutant['banks'])}, "
+                      f"{free_values(folder)} free values")
+        outcome, note = undefined_words(folder / "filter", args.broken_filter, 3, deadline - time.monotonic())
+        report.append(note)
+        if outcome != "PROVED":
+            raise Undecided(note)
 
     # Registers that the lemmas compare between the copies start with a copy
     # in each design
     cells = json.loads((folder / "design.json").read_text())["modules"]["orw_engine"]["cells"]
     duplicated = []
-    for pattern in MUTANTS[args.number].get("copies", []):
+    for pattern in mutant.get("copies", []):
         found = sorted(name for name, cell in cells.items()
                        if cell["type"].startswith(("$dff", "$adff", "$aldff")) and fnmatch.fnmatchcase(name, pattern))
         if not found:
@@ -319,17 +455,56 @@ def prove(args, folder, report):
     raise Undecided(f"no proof after {args.rounds} rounds")
 
 
+def undefined_words(folder, broken, depth, budget):
+    """The filter's pixel and flags stay defined with X words outside valid cells."""
+    (folder / "rtl").mkdir(parents=True, exist_ok=True)
+    for name in ("rtl/orw_tables_pkg.sv", FILTER):
+        lines = (ROOT / name).read_text().splitlines()
+        if broken and name == FILTER:
+            edit(lines, name, [FILTER_BROKEN])
+        (folder / name).write_text("\n".join(lines) + "\n")
+    defined = " ".join(f"-set-def {name}" for name in FILTER_INPUTS)
+    (folder / "filter.ys").write_text(FILTER_CHECK.format(scripts=SCRIPTS, depth=depth, defined=defined))
+    run(["yosys", "-s", "filter.ys"], folder, "filter.log", budget)
+    log = (folder / "filter.log").read_text()
+    if "Induction step proven: SUCCESS!" in log and "FAIL" not in log:
+        return "PROVED", "filter: pixel and flags stay defined with undefined words outside valid cells"
+    if "model found for base case: FAIL!" in log:
+        return "DIFFERENT", f"filter: an undefined word reaches a check output ({folder / 'filter.log'})"
+    raise Undecided(f"filter: no induction proof of length {depth} ({folder / 'filter.log'})")
+
+
+def filter_check(args):
+    folder = args.out.resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "verdict").unlink(missing_ok=True)
+    key = "filter-broken" if args.broken else "filter"
+    started = time.monotonic()
+    try:
+        verdict, note = undefined_words(folder, args.broken, args.depth, args.budget)
+    except Undecided as reason:
+        verdict, note = "UNDECIDED", str(reason)
+    line = f"{label(key)}: {verdict}, {time.monotonic() - started:.0f} s, {folder}"
+    (folder / "verdict").write_text(f"{line}\n  {note}\n")
+    print(f"{line}\n  {note}")
+    sys.exit(0 if verdict == "PROVED" else 1)
+
+
+def label(key):
+    return f"mutant {key}" if key.isdigit() else f"change {key}"
+
+
 def verdicts(args):
     """First line of each verdict, and a failure unless every one is as expected."""
     status = 0
     for number in args.numbers:
         path = args.out / f"m{number}" / "verdict"
         lines = path.read_text().splitlines() if path.is_file() else []
-        print(lines[0] if lines else f"mutant {number}: UNDECIDED, no verdict in {path}")
-        if not lines or not lines[0].startswith(f"mutant {number}: {args.expect},"):
+        print(lines[0] if lines else f"{label(number)}: UNDECIDED, no verdict in {path}")
+        if not lines or not lines[0].startswith(f"{label(number)}: {args.expect},"):
             status = 1
         elif args.expect == "DIFFERENT" and not any(line.startswith("  step 0:") for line in lines):
-            print(f"mutant {number}: no trace in {path}")
+            print(f"{label(number)}: no trace in {path}")
             status = 1
     sys.exit(status)
 
@@ -338,20 +513,28 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     single = commands.add_parser("prove")
-    single.add_argument("--mutants", required=True, type=Path)
-    single.add_argument("--number", required=True, type=int)
+    single.add_argument("--mutants", type=Path, help="sign-off's mutants folder, for a mutant of its table")
+    single.add_argument("--number", required=True, help="mutant number, or the name of a change")
     single.add_argument("--out", required=True, type=Path)
     single.add_argument("--budget", type=float, default=1800)
     single.add_argument("--rounds", type=int, default=20)
     single.add_argument("--depth", type=int, default=2, help="longest induction")
-    single.add_argument("--induction-budget", type=float, default=600)
+    single.add_argument("--induction-budget", type=float, default=1500)
+    single.add_argument("--broken-filter", action="store_true", help="filter check on a filter that is wrong")
+    undefined = commands.add_parser("filter")
+    undefined.add_argument("--out", required=True, type=Path)
+    undefined.add_argument("--broken", action="store_true", help="filter that passes an invalid cell's pixel")
+    undefined.add_argument("--depth", type=int, default=3)
+    undefined.add_argument("--budget", type=float, default=600)
     summary = commands.add_parser("verdicts")
     summary.add_argument("--out", required=True, type=Path)
     summary.add_argument("--expect", required=True, choices=("PROVED", "DIFFERENT"))
-    summary.add_argument("numbers", nargs="+", type=int)
+    summary.add_argument("numbers", nargs="+")
     args = parser.parse_args()
     if args.command == "verdicts":
         verdicts(args)
+    if args.command == "filter":
+        filter_check(args)
 
     folder = args.out.resolve()
     folder.mkdir(parents=True, exist_ok=True)
@@ -364,7 +547,7 @@ def main():
         verdict, where = "UNDECIDED", folder
         report.append(str(reason))
     spent = time.monotonic() - started
-    lines = [f"mutant {args.number}: {verdict}, {spent:.0f} s, {where}"] + [f"  {line}" for line in report]
+    lines = [f"{label(args.number)}: {verdict}, {spent:.0f} s, {where}"] + [f"  {line}" for line in report]
     (folder / "verdict").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     sys.exit(0 if verdict == "PROVED" else 1)
