@@ -8,6 +8,7 @@ MUTANT_PDR_MUTANTS  ?= build/signoff/$(DESIGN_TOP)/mutants
 MUTANT_PDR_DIR      ?= build/verify/mutant_pdr
 MUTANT_PDR_BUDGET   ?= 1800
 MUTANT_PDR_SCRIPT    = python3 scripts/mutant_pdr.py
+MUTANT_PDR_OPTIONS  ?=
 
 BANK_CLEARS         ?= $(foreach bank,0 1 2 3 4 5 6 7,frame-start-$(bank))
 BANK_CLEARS_DIR     ?= build/verify/bank_clears
@@ -20,7 +21,8 @@ BANK_CLEARS_DIR     ?= build/verify/bank_clears
 
 # One folder and verdict for each mutant. The script stops each proof at the
 # budget, and the outer limit catches a hang of the script itself. A failed
-# proof leaves its verdict for the summary below.
+# proof leaves its verdict for the summary below. MUTANT_PDR_OPTIONS goes to
+# every proof.
 define mutant_pdr_target
 .PHONY: mutant-pdr-$(1)
 mutant-pdr-$(1):
@@ -28,7 +30,8 @@ mutant-pdr-$(1):
 	  || { echo "mutant-pdr: no mutants.csv in '$(MUTANT_PDR_MUTANTS)'"; exit 1; }
 	@mkdir -p $(MUTANT_PDR_DIR)
 	-@timeout $$$$(( $(MUTANT_PDR_BUDGET) + 900 )) $(MUTANT_PDR_SCRIPT) prove --mutants $(MUTANT_PDR_MUTANTS) \
-	  --number $(1) --out $(MUTANT_PDR_DIR)/m$(1) --budget $(MUTANT_PDR_BUDGET) > $(MUTANT_PDR_DIR)/m$(1).log 2>&1
+	  --number $(1) --out $(MUTANT_PDR_DIR)/m$(1) --budget $(MUTANT_PDR_BUDGET) $(MUTANT_PDR_OPTIONS) \
+	  > $(MUTANT_PDR_DIR)/m$(1).log 2>&1
 endef
 
 $(foreach number,$(sort $(MUTANT_PDR) $(MUTANT_PDR_SELFTEST)),$(eval $(call mutant_pdr_target,$(number))))
@@ -61,8 +64,6 @@ mutant-pdr-selftest: mutant-pdr-$(MUTANT_PDR_SELFTEST)
 # Each clear of the word-held flags is removed from one bank of a copy of
 # the RTL, which is proved equal to the design with that bank modelled. The
 # list holds the proved changes, and bank-write-N may be named as well.
-# MUTANT_PDR_OPTIONS goes to every proof of this section.
-MUTANT_PDR_OPTIONS ?=
 
 define bank_clear_target
 .PHONY: bank-clear-$(1)
