@@ -174,9 +174,13 @@ models keep their read data while the clock is stopped, so no run told it
 apart on them (first build of 2.1). On the strict models the main testbench
 fails it in the workload, random and review runs. Mutant 91 holds the clock
 enable of bank 4's port 1 at 1. The port then reads the word again in every
-warp cycle, and the word returned is the one that the register would have
-given, so only the power changes. It is argued equivalent, not proved: the
-sign-off's proof cuts the macros out, so their read data is free there.
+cycle, and where the design would take the held word the mutant reads the
+same word from the macro, so only the power changes. The sign-off's proof
+cuts the macros out, so their read data is free there and cannot show it.
+Run 034 gives the proof a memory model of the bank (section 5.9). Its
+make target ended UNDECIDED in the budget of 1,800 s, and a hand run of the
+same miter proved it by k-induction, so it is reported as undecided
+(section 5.8).
 
 The mutant run of release 1.0, described in the rest of this section, was
 made on the working tree with the command below, into its own folder.
@@ -235,7 +239,9 @@ Interface 2 and the integration notes make it static, and the sign-off
 holds it at 0 for the inserted scan. The proofs of section 5.8 hold
 ``test_mode`` and ``scan_en`` at 0 as well, so they cover function mode
 only. The equivalence checker's proofs ended undecided, and the induction
-proofs of run 028 prove mutants 5, 10 and 26 equivalent.
+proofs of run 028 prove mutants 5, 10 and 26 equivalent. The proof of
+mutant 91 of the release 3.0 control draw with a model of its bank
+(run 034) is undecided by its target.
 
 ===== ======================= ============================================ =====================================
 No.   Module, line            Change                                       Outcome
@@ -250,6 +256,8 @@ No.   Module, line            Change                                       Outco
                               request                                      (5.5, 5.8)
 90    orw_out_pack, 84        ``out_empty`` reduced to                     Argued equivalent, not proved (5.2,
                               ``!resampler_busy``                          5.8)
+91    orw_tile_manager, 303   Port 1 clock enable of bank 4 stuck at 1     Undecided by the target, proved by a
+                                                                           hand run of the same miter (5.8, 5.9)
 93    orw_tile_manager, 401   A demand into slot 2 keeps the slot's        Survives, distinguishable only
                               prefetch mark                                through open victim choices (5.6)
 110   orw_tile_manager, 364   ``usage_row`` also takes the row of a        Caught, review
@@ -514,6 +522,67 @@ sign-off's table and were not proved equal to the sign-off's mutated design.
 testbench catches. The proof finds it DIFFERENT, with a trace that writes
 the pose term at 0x12 and reads 0x1A, and ``mutant-pdr`` fails on it.
 
+Mutant 91 was proved in run 034 with the command below, with the macro of
+bank 4 modelled as section 5.9 describes. ``MUTANTS_3_0`` is a folder whose
+``mutants.csv`` holds the row of mutant 91 of the release 3.0 sign-off.
+
+.. code-block:: sh
+
+   make mutant-pdr MUTANT_PDR=91 MUTANT_PDR_MUTANTS=MUTANTS_3_0
+
+Both runs of the target ended UNDECIDED after 1,800 s: k-induction was
+stopped at its limit (1,500 s, then 1,700 s with
+``MUTANT_PDR_OPTIONS="--induction-budget 1700"``) while it solved the
+induction step of length 1. The same miter, with the same 7 copied
+registers and 13 checks, built by hand before the sources were committed,
+was proved by k-induction of length 1 in about 8 minutes
+(``build/try/g91``). That run is not the target's, so the verdict stays
+UNDECIDED and 91 is not in ``MUTANT_PDR``. The results are listed below.
+
+====== ========== ============================================================
+No.    Result     Proof
+====== ========== ============================================================
+91     UNDECIDED  k-induction stopped at 1,500 s and 1,684 s in the induction
+                  step of length 1; a hand run of the same miter proved it
+                  by k-induction of length 1
+====== ========== ============================================================
+
+5.9 Proofs with a bank model
+----------------------------
+
+In a proof with a bank model, the macro of the listed bank is a memory of
+1024 words of 8 bits in the proof's copy of the RTL
+(``scripts/mutant_bank_model.sv``), and the other macros stay cut out. The
+model follows the strict models of section 8.1. Each port registers its
+inputs on the rising edge of its own clock, and its read data is the
+addressed word until the next core clock edge. Port 0 writes on the core
+clock edge at which its chip select and write enable are active, and a
+lemma shows that its clock runs at every such edge. The read data is
+undefined after an edge with the chip select inactive, after a port 0 write,
+after a port 1 read of the word that port 0 writes on the same edge, and
+after the next core clock edge. Undefined data is a free value in every
+step, drawn separately for the design and the mutant. These rules are an
+assumption about the macro, taken from the strict models and not from the
+macro's own views.
+
+Bank words that no valid cell uses may differ between the copies, and they
+would reach the filter's multipliers, where k-induction cannot show two
+copies equal in the budget (a first form of run 034 had no answer after
+1,500 s). The window registers therefore take the bank words only for a
+valid cell at B in both copies, and a separate check shows that this
+changes no output. It runs the filter with every bank word undefined (X) in
+each cycle without a valid cell at B, and proves by k-induction of length 3,
+with undefined values modelled, that the pixel and the cell flags are
+always defined. An undefined input that leaves an output defined cannot
+change it, so no pixel depends on those words. The check is part of every
+proof with a bank model. The lemmas (``LEMMA_BANK`` and ``LEMMA_USE`` in
+``scripts/mutant_lemmas.svh``) state that a held word equals the memory at
+the address that its port read last, that this address is the one that the
+last tiles and sums look up, and that the words of a valid cell at B come
+from a valid read or an equal held word, at the same address in both copies.
+Run 034 lists them. With a bank model the bits that the RTL leaves
+undefined are free in every step, the same in both copies, rather than 0.
+
 6 Scope
 =======
 
@@ -526,8 +595,9 @@ Not run were the gate-level runs, the rest of the sign-off, other draws of
 mutants (``--seed``) and the mutant check of the 90 MHz configuration after
 the testbench of section 5.4 was added. The equivalence proofs of mutants 5,
 10, 26 and 90 were run and not decided. The induction proofs of run 028
-prove 5, 10 and 26 in function mode, and the argument for 90 stays
-unproved.
+prove 5, 10 and 26 in function mode. The target of run 034 leaves 91
+undecided, though a hand run of its miter proved it under the bank model
+of section 5.9, and the argument for 90 stays unproved.
 No run of the main testbench reaches a demand eviction of the third victim
 class or shift mode. The extra testbenches of sections 5.4 and 5.6 do, and
 the sign-off's mutant check runs them with the main testbench, but not at a
@@ -742,16 +812,38 @@ the last read, so it passes.
 The two bank copies pass every run. A lookup never hits a slot under fill,
 and in both copies a slot change and the first and last beat of a fill
 still clear the held word, so the word that such a copy keeps appears to be
-the word still in the bank. No port sequence was found that tells them
-apart, and no proof was made that none exists.
+the word still in the bank. Run 035 takes both copies to the proofs of
+section 5.9, with the clear removed from one bank at a time and that bank
+modelled, and the RTL keeps both clears.
+
+The clear by a frame start is not needed in function mode, under the bank
+model of section 5.9. For each of the eight banks, the copy without it is
+proved equal to the design by k-induction of length 1 in 127 to 228 s
+(``make bank-clears``, run 035). A frame start leaves no
+slot resident, since it empties the slots of the new parity and the others
+belong to the old one, and the first slot that turns resident after it does
+so at the last write of a fill, which clears the flags in both copies. A
+valid cell at B needs all four of its tiles resident, so it never takes a
+word that the copy kept past a frame start. Each bank's flags, port clocks
+and held words reach no other bank and no shared control, so the eight
+proofs cover the removal in all banks at once. That step is argued from
+the RTL.
+
+The clear by a bank write is not settled. In the copy without it, a held
+word stays right only while no fill writes its slot. That rests on an
+invariant of the order queue, the request channel and the write queue,
+that no fill writes a slot that is resident, and on another, that no two
+resident slots hold the same tile. No lemma states them, and the proof for
+bank 4 ended UNDECIDED in its budget of 900 s (run 035). No counterexample
+was found either, and no testbench was written for it.
 
 8.3 Not covered
 ---------------
 
 The RTL has no scan chains, so the test mode case checks only that a core
 reset brings the block back, and scan shift and capture with every gate
-open rest on the netlist's scan-shift run. Copies of the RTL that keep a
-bank word past a bank write or past a frame start pass every bench, so
-those two clears of the word-held flags are not shown to be needed by any
-test. The timing of the gate enables is judged by the sign-off's timing
+open rest on the netlist's scan-shift run. The clear of the word-held
+flags by a frame start is proved not needed in function mode (section 8.2).
+The clear by a bank write is neither shown to be needed by a test nor
+proved redundant, and the RTL keeps both. The timing of the gate enables is judged by the sign-off's timing
 checks and listed by ``make report-clock-tree``.

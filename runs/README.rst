@@ -22,8 +22,8 @@ so they have no global route of their own and no overflow figure. From run 017 o
 the flow times the core clock at 11.111 ns, so its WNS is that of the 90 MHz
 grade. Run 017 ran the sign-off's timing checks only. Runs 023 and 025
 read the release 2.0 build (run 022) and changed no layout, so they have no
-figures of their own. Run 028 proves mutants on the RTL and has no layout
-figures. Runs 029 to 032 are of the compact outline: 029 stopped at global
+figures of their own. Runs 028, 034 and 035 prove on the RTL and have no
+layout figures. Runs 029 to 032 are of the compact outline: 029 stopped at global
 route with 45 gcell edges short of tracks, and 030 ran on ``b56e0e6`` with
 the terrain SRAMs anchored at the north, not committed in that form. Run
 033 rebuilt both layouts; its row gives the compact layout's figures, and
@@ -75,6 +75,8 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 031 compact, terrain S   cd44530    groute     0.568     0.00      0.112     83        \-     472,921
 032 compact layout       6a36fa9    signoff    0.540     0.00      0.079     87        0      461,620
 033 release 3.0          bf645fd    release    0.540     0.00      0.079     87        0      461,620
+034 mutant 91            880c618    analysis   \-        \-        \-        \-        \-     \-
+035 bank word clears     880c618    analysis   \-        \-        \-        \-        \-     \-
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
