@@ -32,7 +32,9 @@ compact outline, and its row gives the compact layout at seed 1 with the
 floorplan's pockets closed to placement, which was not kept. Run 037
 lists the floorplans tried for the 46% outline in release 3.1, and its row
 gives the kept one at seed 1. Run 038 is the 46% layout of release 3.1,
-and run 039 measures the sign-off runs' memory. From run 024 on, the flow times its stages on the
+run 039 measures the sign-off runs' memory, and run 040 is the release
+run of 3.1, whose row gives the 46% layout's figures; the compact layout's
+equal run 032's. From run 024 on, the flow times its stages on the
 sign-off's extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
@@ -86,6 +88,7 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 037 46% floorplans       cfcaead    groute     0.460     0.00      0.092     4         \-     455,861
 038 46% layout           a61e1d5    signoff    0.477     0.00      0.096     4         0      456,060
 039 sign-off memory      0370bd6    analysis   \-        \-        \-        \-        \-     \-
+040 release 3.1          9bbe077    release    0.477     0.00      0.096     4         0      456,060
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
