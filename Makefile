@@ -84,6 +84,12 @@ export NETLIST    := $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOW_PERIOD ?= 11.111
 FLOW_ENV     = CORE_PERIOD=$(FLOW_PERIOD)
 
+# The released layouts rebuild with the SRAM derates that they were routed
+# with, and take the derived ones from the ECO stage on (constraints).
+LAYOUT_STAGES       := floorplan pdn scan gplace stitch place cts groute droute finish
+LAYOUT_DERATE_TABLE := release_3_1
+stage_derates        = $(if $(filter $(1),synth $(LAYOUT_STAGES)),$(LAYOUT_DERATE_TABLE),derived)
+
 # ------------------------------------------------------------------------------
 # Content stamps
 # ------------------------------------------------------------------------------
@@ -105,7 +111,7 @@ define run_stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(FLOW_ENV) $(PNR_CMD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	$(FLOW_ENV) SRAM_DERATE_TABLE=$(call stage_derates,$(1)) $(PNR_CMD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/$(1).log; echo "stage $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
 	echo "   $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.log
 endef
@@ -134,12 +140,12 @@ macro-views: $(VIEW_DIR)/.done
 # ------------------------------------------------------------------------------
 
 $(SHARED_STAMP_DIR)/synth.sha: FORCE $(VIEW_DIR)/.done
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS) tools/tools.mk,$(DESIGN_TOP) $(LIB_SLOW) $(DONT_USE_CELLS) $(FLOW_PERIOD))
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS) tools/tools.mk,$(DESIGN_TOP) $(LIB_SLOW) $(DONT_USE_CELLS) $(FLOW_PERIOD) $(call stage_derates,synth))
 
 $(NETLIST): $(SHARED_STAMP_DIR)/synth.sha $(VIEW_DIR)/.done
 	@mkdir -p $(SYNTH_DIR) $(SHARED_LOG_DIR)
 	@echo "== synth"
-	$(FLOW_ENV) $(SYNTH_CMD) > $(SHARED_LOG_DIR)/synth.log 2>&1 || { tail -30 $(SHARED_LOG_DIR)/synth.log; exit 1; }
+	$(FLOW_ENV) SRAM_DERATE_TABLE=$(call stage_derates,synth) $(SYNTH_CMD) > $(SHARED_LOG_DIR)/synth.log 2>&1 || { tail -30 $(SHARED_LOG_DIR)/synth.log; exit 1; }
 	@mkdir -p $(SHARED_DIR)/reports
 	$(SYNTH_SUMMARY) $(SHARED_LOG_DIR)/synth.log | tee $(SHARED_DIR)/reports/synth_summary.rpt
 
@@ -152,7 +158,7 @@ synth: $(NETLIST)
 # A layout stage: its script, the checkpoint before it, and the common inputs
 define layout_stage
 $(STAMP_DIR)/$(1).sha: FORCE $(2)
-	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS) $(3),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD) $(OUTLINE) $(PLACE_SEED))
+	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS) $(3),$(THREADS) $(LIB_SLOW) $(LIB_FAST) $(FLOW_PERIOD) $(OUTLINE) $(PLACE_SEED) $(call stage_derates,$(1)))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	$$(call run_stage,$(1))
@@ -226,7 +232,7 @@ $(FLOW_DIR)/antenna.odb: $(STAMP_DIR)/antenna.sha
 .PHONY: pin-plan
 pin-plan: $(NETLIST)
 	@mkdir -p $(FLOW_DIR) $(LOG_DIR)
-	PIN_PLAN_DEF=$(FLOW_DIR)/macro_field.def $(FLOW_ENV) $(PNR_CMD) flow/floorplan.tcl > $(LOG_DIR)/pin_plan.log 2>&1 \
+	PIN_PLAN_DEF=$(FLOW_DIR)/macro_field.def $(FLOW_ENV) SRAM_DERATE_TABLE=$(call stage_derates,floorplan) $(PNR_CMD) flow/floorplan.tcl > $(LOG_DIR)/pin_plan.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/pin_plan.log; exit 1; }
 	@options=$$(sed -n 's/^pin plan options: //p' $(LOG_DIR)/pin_plan.log); \
 	test -n "$$options" || { echo "pin-plan: no options in $(LOG_DIR)/pin_plan.log"; exit 1; }; \

@@ -41,24 +41,43 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 }
 
 # Slow corner cells carry 8% aging on top of 5% OCV. The SRAMs have a typical
-# view only, so they get 10% and the aging on top of that.
+# view only. Their derates scale it by the process and voltage factors of the
+# older 32 x 256 macro's views (1.24 at ss_100C_1v60, 0.83 at ff_n40C_1v95,
+# specification 7.4) and then take the cells' OCV and aging.
 #                       cell late  cell early  net late  net early  SRAM late  SRAM early
-set grade(slow)    {    1.13       0.95        1.05      0.95       1.18       0.90 }
-set grade(typical) {    1.05       0.95        1.05      0.95       1.10       0.90 }
-set grade(fast)    {    1.05       0.95        1.05      0.95       1.10       0.90 }
+set grade(slow)    {    1.13       0.95        1.05      0.95       1.40       1.18 }
+set grade(typical) {    1.05       0.95        1.05      0.95       1.05       0.95 }
+set grade(fast)    {    1.05       0.95        1.05      0.95       0.88       0.79 }
+
+# The 46% and compact layouts were placed and routed with the SRAM derates of
+# release 3.1. Their stages up to the finished layout read that table again,
+# so that they rebuild into the same routed database, and their ECO stage and
+# sign-off take the derived one.
+if {[info exists ::env(SRAM_DERATE_TABLE)] && $::env(SRAM_DERATE_TABLE) eq "release_3_1"} {
+    set grade(slow)    [lreplace $grade(slow)    4 5 1.18 0.90]
+    set grade(typical) [lreplace $grade(typical) 4 5 1.10 0.90]
+    set grade(fast)    [lreplace $grade(fast)    4 5 1.10 0.90]
+} elseif {[info exists ::env(SRAM_DERATE_TABLE)] && $::env(SRAM_DERATE_TABLE) ne "derived"} {
+    error "orw_engine_common.sdc: unknown SRAM derate table '$::env(SRAM_DERATE_TABLE)'"
+}
 if {![info exists grade($corner_role)]} {
     error "orw_engine_common.sdc: no derates for corner role '$corner_role'"
 }
 lassign $grade($corner_role) cell_late cell_early net_late net_early sram_late sram_early
-set sram_masters {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+
+# Each build reads only its own banks' view, so a master may be missing
+set sram_masters {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+                  sky130_sram_2kbyte_1rw1r_32x512_8}
 
 set_timing_derate -late  -cell_delay $cell_late
 set_timing_derate -early -cell_delay $cell_early
 set_timing_derate -late  -net_delay  $net_late
 set_timing_derate -early -net_delay  $net_early
 foreach master $sram_masters {
-    set_timing_derate -late  -cell_delay $sram_late  [get_lib_cells */$master]
-    set_timing_derate -early -cell_delay $sram_early [get_lib_cells */$master]
+    set sram_cells [get_lib_cells -quiet */$master]
+    if {[llength $sram_cells] == 0} continue
+    set_timing_derate -late  -cell_delay $sram_late  $sram_cells
+    set_timing_derate -early -cell_delay $sram_early $sram_cells
 }
 
 # ------------------------------------------------------------------------------

@@ -300,9 +300,9 @@ L11  The plan gave 737 um between H0 and H1, where  low      Specification 8.2 a
      port-1 top-edge pins
 L12  Fill pins against the fill queue's region, 22  low      Holds                                          Sign-off ``slack`` of the fill inputs at 90 MHz (run 038)
      um of which lies over H0's blocked strip
-L13  Reach of the spare cell groups over a wider    low      None; the grid of 24 groups is kept            Not measured on the new layout. No check covers it
-     spread of the logic (99th percentile 847 um in
-     3.0)
+L13  Reach of the spare cell groups over a wider    low      None; the grid of 24 groups is kept            ``scripts/report_spare_reach.py`` on the routed DEFs: 99th
+     spread of the logic (99th percentile 399.7                                                             percentile 467.1 um (run 038) against 399.7 um (run 033),
+     um in 3.0)                                                                                             integration datasheet section 10. No check bounds it
 L14  The routing margin against the placement seed, medium   The kept variants E and H were routed at three Run 037 (seeds 1 to 3 of variants D, E and H)
      judged at one thread count against a baseline           placement seeds, and the flow's reports were
      built the same way                                      seen to be equal at 4 and 8 threads

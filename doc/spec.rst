@@ -398,15 +398,60 @@ SRAM word registers and flags included.
 
 The grade is applied in the constraints. The derates are listed below.
 
-================ ========== ========== ==========================
-Corner           Cells      Nets       SRAMs (typical view only)
-================ ========== ========== ==========================
-ss_100C_1v60     1.13/0.95  1.05/0.95  1.18/0.90
-ff_n40C_1v95     1.05/0.95  1.05/0.95  1.10/0.90
-================ ========== ========== ==========================
+================ ========== ========== ==========
+Corner           Cells      Nets       SRAMs
+================ ========== ========== ==========
+ss_100C_1v60     1.13/0.95  1.05/0.95  1.40/1.18
+ff_n40C_1v95     1.05/0.95  1.05/0.95  0.88/0.79
+================ ========== ========== ==========
 
-The late cell derate at the slow corner is 5% OCV plus 8% aging. The maximum
-transition is 1.0 ns on data and 0.5 ns on clock paths. Clock trunk nets, from
+The late cell derate at the slow corner is 5% OCV plus 8% aging. The kit's
+image and terrain SRAMs have a typical view only (tt, 1.8 V, 25 C). Their
+derates scale that view to each corner by the factors of the older 32 x 256
+macro from the same compiler (``sram_1rw1r_32_256_8_sky130``), whose views
+cover process, voltage and temperature one at a time. The clock-to-output
+delays of those views at the middle of their tables are listed below, with
+their ratio to the typical view.
+
+==================== ========== ========
+View                 Delay      Ratio
+==================== ========== ========
+tt, 1.8 V, 25 C      0.478 ns   1.000
+ss, 1.8 V, 25 C      0.526 ns   1.100
+ff, 1.8 V, 25 C      0.430 ns   0.900
+tt, 1.7 V, 25 C      0.506 ns   1.060
+tt, 1.9 V, 25 C      0.453 ns   0.949
+tt, 1.8 V, 0 C       0.366 ns   0.766
+tt, 1.8 V, 100 C     6.302 ns   13.2
+==================== ========== ========
+
+A quadratic through the three voltages gives 1.129 at 1.60 V, which lies
+below the 1.7 V view and is therefore extrapolated, and 0.927 at 1.95 V.
+The slow corner is then 1.10 x 1.13 = 1.24 of typical, and the fast
+corner 0.90 x 0.927 = 0.83. The cells' OCV and aging come on top, which
+gives 1.24 x 1.13 = 1.40 late and 1.24 x 0.95 = 1.18 early at the slow
+corner, and 0.83 x 1.05 = 0.88 late and 0.83 x 0.95 = 0.79 early at the
+fast one. The setup and hold constraints of the SRAM pins are equal in all
+seven views, so they are not derated.
+
+The two temperature views are not used. The 100 C view is 13 times slower
+than the 25 C view, and the 0 C view a quarter faster, while the kit's
+cells change by 3% or less between -40 C and 100 C at every corner (a
+``dfxtp_1`` is 1.2% slower at 100 C than at 25 C at tt, 1.8 V). The
+derates therefore take temperature as neutral, within the 5% OCV. Note
+that the macro's process and voltage factors are much smaller than the
+cells' own, whose ss_100C_1v60 library is about twice as slow as
+tt_025C_1v80. The SRAM timing figures remain estimates until the kit has
+corner views of its macros.
+
+The 46% and compact layouts of release 3.1 were placed and routed with the
+earlier SRAM derates of 1.18/0.90 at the slow corner and 1.10/0.90 at the
+fast one. Their stages up to the finished layout keep that table, so that
+they rebuild into the same routed database, and their ECO stage repairs
+them against the derived derates, which sign-off applies in every
+configuration.
+
+The maximum transition is 1.0 ns on data and 0.5 ns on clock paths. Clock trunk nets, from
 each root up to the inputs of the last buffer level, are routed on met3 and
 met4 at double width and spacing. Leaf nets use the default rule.
 
