@@ -121,6 +121,10 @@ Addr    Name            Access Reset            Fields
 A write of ARB_WEIGHT above 16 stores 16. GRID_WIDTH is a multiple of 4 by
 construction, since bits [1:0] are not stored.
 
+In the wide-bank build (specification, section 10) ARB_WEIGHT is stored
+and read back exactly as above, but it has no effect. That build gives the
+fill and the warp a bank port each, so there is nothing to arbitrate.
+
 3.3 Programming rules
 ---------------------
 
@@ -232,7 +236,9 @@ c = k mod 32, bits [15:0] hold post (2c, 2r), [31:16] post (2c+1, 2r),
 16-bit.
 
 ``fill_ready`` is 1 only while a response is owed, and every bank's write
-queue has room. It is 0 while the core is in reset.
+queue has room. It is 0 while the core is in reset. In the wide-bank
+build no write waits for a bank port, so ``fill_ready`` is 1 whenever a
+response is owed.
 
 The DMA channel that serves the block must be reset with ``core_rst_n``,
 so that no response is owed after a core reset.
@@ -319,6 +325,14 @@ a cell and the rate is at most 1 / 1.174 = 0.85. Strip ends and frame starts
 add one partial tile row and one DMA latency each. The terrain load costs
 512 cycles once. The budget for the sequence is 0.80 to 0.84.
 
+In the wide-bank build a fill beat costs the warp nothing, because fill
+writes and window reads use different bank ports. Within a strip the rate
+is then 1.0, and the sequence loses only the terrain load, each start's
+fold and first tiles, and the demand misses of each start's first grid
+row. ``pix_ready`` low in 1 of 16 cycles costs about nothing, since the
+output buffer holds eight beats. The budget for the sequence is 0.93 to
+0.97 (specification, section 10.8).
+
 7 Reset
 =======
 
@@ -379,7 +393,10 @@ Case                                         Outcome
 ============================================ ==============================================
 Fill write and the warp's second read on a   Each bank's weighted round-robin arbiter gives
 bank's port 0 in one cycle                   one of them the port. A lone requester is
-                                             always granted. The loser retries next cycle
+                                             always granted. The loser retries next cycle.
+                                             In the wide-bank build the fill writes on
+                                             port 0 and the warp reads on port 1, so
+                                             they never meet
 Lookup of a slot that is being evicted       Eviction clears the tag one cycle or more
 or filled                                    before the first write, and a slot turns
                                              resident only after its last write. A lookup

@@ -216,3 +216,45 @@ of a beat, a frame start, each reset alone and in mid-traffic with a gate
 closed, scan shift and capture with every gate open, the SRAM data that
 return after the falling edge, and the pass-through bus under a gate. The
 findings and the tests that cover them are in the design review, section 3.
+
+7 Wide-bank derivative
+======================
+
+The wide-bank derivative (specification, section 10) is planned, not yet
+built, so every figure in this section is an estimate from the kit's
+typical Liberty view and the workload of release 3.1. Port 0 of a 32 x 256
+bank only writes, one word for each of the 32 beats of a tile that fall in
+its pair. Port 1 only reads, and its clock runs for a word other than the
+one it read last. The estimates behind the table below are these:
+
+* the derivative runs the workload in about 77,900 cycles (specification,
+  section 10.8), against 90,101 in release 3.1,
+* each bank takes 3,584 writes, 32 for each of the 112 image tiles of run
+  040,
+* each port 1 reads about 12,000 to 18,000 words. A bank's word changes
+  about once in 8 cells where the windows move along x and once in 5 where
+  they move along y. A further read follows each write to the bank and
+  each change of the slot table, which clear its held word. At ox mod 4 = 0
+  one bank of each pair is not read.
+
+The estimated power of one bank at the workload is listed below, with
+release 3.1 from the port clock edges of section 3 (90,390 cycles).
+
+==========================  ==============  ==============  ==============  ==============
+Port                        3.1, 80 MHz     3.1, 90 MHz     Wide, 80 MHz    Wide, 90 MHz
+                            (mW)            (mW)            (mW), estimate  (mW), estimate
+==========================  ==============  ==============  ==============  ==============
+Port 0                      1.005           1.130           0.071           0.079
+Port 1                      0.619           0.696           0.24 to 0.35    0.27 to 0.40
+Leakage                     0.010           0.010           0.010           0.010
+Bank                        1.63            1.84            0.32 to 0.44    0.36 to 0.49
+Eight banks                 13.1            14.7            2.5 to 3.5      2.8 to 3.9
+==========================  ==============  ==============  ==============  ==============
+
+The banks would draw 9.6 to 10.6 mW less of the Liberty figure at 80 MHz
+and 10.8 to 11.9 mW less at 90 MHz. The sign-off adds 5 mW for each macro
+whatever its activity, so its total falls by the same amounts. The held
+words take 256 register bits against 128, and the write register replaces
+the two-entry write queue. Neither is counted in the estimate. The port
+edge counts are to be measured by an RTL run of the workload once the
+derivative's RTL exists.

@@ -939,3 +939,331 @@ and none of the 2,177 paths within the window passes one. In run 026
 together), none added by the ECO stage, and none of the 697 paths within
 the window passes one. Release 1.1 held 2,762 cells named by hold repair
 (12,515 um2).
+
+10 Wide-bank derivative
+=======================
+
+10.1 Build
+----------
+
+The wide-bank derivative is the same RTL elaborated with the define
+``ORW_WIDE_BANKS`` at the top. Its eight image banks are the kit's
+``sky130_sram_1kbyte_1rw1r_32x256_8``, 256 words of 32 bits with a byte
+write mask, 479.78 x 397.5 um. Under the define ``orw_engine`` instantiates
+``orw_tile_manager_wide`` in place of ``orw_tile_manager``, under the same
+instance name ``u_tiles``, and that module reaches its banks through its own
+wrapper ``orw_sram_256x32``. Every other unit, the terrain memories and
+``orw_bicubic`` are those of release 3.1. Without the define the design
+elaborates and synthesizes exactly as release 3.1, with the same instances,
+nets and netlist.
+
+The derivative keeps everything that the ports show: the ports and their
+budgets, the register map, every pixel value, the resident rate of 1.0,
+the latency of 22 cycles, the pass-through delay of exactly 2 cycles, the
+clocks, modes, scan chains and both grades. ARB_WEIGHT is stored and read
+back as the interface document gives it, but has no effect (10.5). The
+derivative is signed off by the configurations ``orw_engine_wide`` (80 MHz)
+and ``orw_engine_wide_90`` (90 MHz) on an outline of its own (10.11).
+
+10.2 Bank mapping
+-----------------
+
+Four horizontally adjacent pixels share one 32-bit word. Pixel (x, y) of
+the tile in slot s, with x and y counted in the image, is held as listed
+below.
+
+=============== ==================================================
+Field           Value
+=============== ==================================================
+Bank            2 x (y mod 4) + ((x / 4) mod 2)
+Word address    {s[2:0], (y mod 32) / 4, (x mod 32) / 8}, 8 bits
+Byte            x mod 4, bits [8 x (x mod 4) + 7 : 8 x (x mod 4)]
+=============== ==================================================
+
+Banks 2p and 2p + 1 form pair p, which holds the image rows with
+y mod 4 = p. The even bank holds the 4-pixel groups x / 4 that are even
+and the odd bank the odd ones. A group never straddles a tile, because
+the tile width is a multiple of 4. Each slot takes 32 words of every bank.
+
+10.3 Window read
+----------------
+
+A 4 x 4 window with its top-left pixel at (ox, oy) takes exactly one word
+from each bank, and all eight are read on port 1, the read-only port. Pair
+p holds window row oy + ((p - oy) mod 4). Each row spans the groups
+g0 = ox / 4 and g0 + 1, one in each bank of the pair, and bank 2p + q
+reads group g0 + (q XOR ox[2]). With the row sum r = (oy mod 32) +
+((p - oy) mod 4) and the column sum c = ((ox mod 32) / 4) + (q XOR ox[2]),
+the bank reads word {slot, (r mod 32) / 4, (c mod 8) / 2} of the window
+tile that r >= 32 and c >= 8 select. Stage T forms the eight addresses from
+the slots of the four window tiles, as the release forms sixteen.
+
+The banks that each alignment reads are listed below. A bank whose group
+the window does not use is not read, and its port clock stays stopped.
+
+============ ======================= ==================== ========================
+ox mod 4     Groups of a window row  Banks read           Byte m from the odd bank
+                                                          when
+============ ======================= ==================== ========================
+0            g0 (bytes 0 to 3)       4, the bank of g0    ox[2] is 1
+                                     in each pair
+1            g0 (bytes 1 to 3),      8                    ox[2] XOR (m < 1)
+             g0 + 1 (byte 0)
+2            g0 (bytes 2, 3),        8                    ox[2] XOR (m < 2)
+             g0 + 1 (bytes 0, 1)
+3            g0 (byte 3),            8                    ox[2] XOR (m < 3)
+             g0 + 1 (bytes 0 to 2)
+============ ======================= ==================== ========================
+
+The tile crossings are listed below. A window needs at most four slots, as
+in release 3.1, and each bank takes its slot from the same decoded tile
+selects.
+
+================= ========================= ===== ========================================
+Crossing          Condition                 Tiles Addresses
+================= ========================= ===== ========================================
+None              ox mod 32 <= 28,          1     Every bank reads the same slot
+                  oy mod 32 <= 28
+In x              ox mod 32 >= 29           2     The bank whose column sum reaches 8
+                                                  reads the east tile at word column 0
+In y              oy mod 32 >= 29           2     The pairs whose row sum reaches 32 read
+                                                  the south tile at word row 0
+In x and y        both                      4     Each bank selects one of four slots by
+                                                  its two carries
+================= ========================= ===== ========================================
+
+At ox mod 32 = 28 the window lies in group 7 alone. The second group would
+fall in the next tile column, which the window does not hold, and the
+bank of that group is not read.
+
+10.4 Window at the resampler
+----------------------------
+
+``orw_bicubic`` is unchanged. Its window registers load
+``bank_rdata1[31:0]``, ``bank_rdata1[63:32]``, ``bank_rdata0[31:0]`` and
+``bank_rdata0[63:32]`` as window rows 0 to 3 after a byte rotation by
+``b_rot_x`` + 4 ``b_rot_y``, and tap k reads row ``b_sel_y[2k+1:2k]`` and
+column ``b_sel_x[2k+1:2k]`` of the registers. The derivative drives these
+signals as listed below.
+
+========================== ============================================================
+Signal                     Value in the derivative
+========================== ============================================================
+``b_rot_x``, ``b_rot_y``   0, so the rotation passes the data through
+``bank_rdata1[31:0]``      Pair 0's row (y mod 4 = 0)
+``bank_rdata1[63:32]``     Pair 1's row
+``bank_rdata0[31:0]``      Pair 2's row
+``bank_rdata0[63:32]``     Pair 3's row
+Byte m of a row            The window pixel with x mod 4 = m, from the even or odd bank
+                           of the pair as 10.3 gives
+``b_sel_x[2k+1:2k]``       (``t_sel_x[2k+1:2k]`` + ox) mod 4, registered from stage T
+``b_sel_y[2k+1:2k]``       (``t_sel_y[2k+1:2k]`` + oy) mod 4, registered from stage T
+========================== ============================================================
+
+Window row j stands at register row (oy + j) mod 4 and window column i at
+byte (ox + i) mod 4, so tap k still reads pixel (ox + sel_x, oy + sel_y)
+and every pixel equals that of release 3.1. After the falling edge each
+data bit passes one 2:1 select, whose control is a B register, against the
+8:1 rotation of release 3.1. A window aligned at rotation zero would have
+needed an 8:1 byte rotation by ox mod 8 and a 4:1 row rotation by oy mod 4
+on the same path, while the tap selects absorb both in stage T at the cost
+of four 2-bit adders each.
+
+10.5 Tile manager
+-----------------
+
+The slot table, the lookup, the victim classes, prefetch and the request
+channel are those of sections 6.1 to 6.4. The rules that change are listed
+below.
+
+=================== ====================================================================
+Rule                Derivative
+=================== ====================================================================
+Stage T             Lookup and eight word addresses. No grant is needed, and the cell
+                    leaves T when all its tiles hit and it did not miss in the
+                    previous cycle
+Warp read           Port 1 of each bank whose group the window uses, in every cycle in
+                    which a valid cell sits at T and did not miss in the previous cycle
+Fill write          Port 0 alone, from one write register
+Arbiter             None. ARB_WEIGHT has no effect
+``fill_ready``      1 whenever a response is owed, 0 in core reset
+Resident            At the edge at which the fill's last word is written into the banks
+Frame start         As 6.5, with the write register in place of the write queues
+=================== ====================================================================
+
+The warp raises no read in the cycle after a miss, as in release 3.1, so
+that the port-1 clock enables and chip selects never wait for the lookup.
+A cell that waits for a tile therefore leaves T one cycle after the tile
+turns resident.
+
+Each accepted image beat loads the write register, which holds the slot,
+the word, the pair, the 64 data bits, the parity and the last-write mark.
+At the next edge it writes one word into port 0 of both banks of its pair,
+the low half of the beat into the even bank and the high half into the odd
+one, with every mask bit set. Beat k of a tile holds tile row k / 4 and
+columns 8 x (k mod 4) to 8 x (k mod 4) + 7, so it writes pair (k / 4) mod 4
+at word {slot, k / 16, k mod 4}. Port 0 carries nothing else, so the
+register empties at every edge, no queue is needed and ``fill_ready`` never
+waits for room. The terrain beats and the terrain rules are unchanged.
+
+The slot turns filling with its first beat and resident at the edge that
+writes its last word. A lookup in the next cycle can hit it, and its read
+is registered one edge after that write. At a frame start the slots of the
+new parity are emptied, the beats of a dropped fill are accepted and written
+nowhere, and a write of the dropped parity that already sits in the write
+register is still written but loses its last-write mark, so that it can
+never turn the emptied slot, or a later fill of it, resident.
+
+Each port has its own clock gate in the wrapper, open in test mode, as in
+4.1. The enables are listed below.
+
+=========== ======================================== ==========================================
+Port        Clock runs                               Held word
+=========== ======================================== ==========================================
+Port 0      The write register holds a beat for the  None, port 0 never reads
+            bank's pair
+Port 1      Warp read of a group the window uses,    Flag and 32-bit word register. Compared
+            unless the word is held                  with the last read: window tiles, crossing
+                                                     flags, the pair's row sum, the bank's
+                                                     column sum
+=========== ======================================== ==========================================
+
+A read sets the port's flag and loads the compare registers, and the word
+register loads when the read returns. A write to the bank, a change of the
+slot table and test mode clear the flag.
+
+10.6 Conflicts on a bank
+------------------------
+
+The fill and the warp never meet on a port, so the fill costs the warp no
+cycle. A read and a write of the same word in one cycle, one on each port,
+never happens. The warp reads only slots that are resident in its lookup
+cycle, and the fill writes only a slot that is requested or filling. A
+victim is never a slot that the cell at T uses. It turns requested at the
+edge after it is chosen, so no later lookup hits it, and its request
+reaches ``treq`` at that edge at the earliest. The first beat is accepted
+two edges later at the earliest and written one edge after that, at least
+three edges after the last read of the old tile.
+
+A cell in stage B may still read the old tile of a slot that has just been
+chosen as victim. Its read was registered at the edge that ended its stage
+T, no later than the edge at which the victim turned requested, and its
+data is captured at the next edge, so the refill's first write comes at
+least two edges after the old data has left the bank. A held
+word of the old tile is never used after the refill, because the table
+change at the victim's request clears every flag, and each write clears
+the flags of its bank.
+
+10.7 Pipeline
+-------------
+
+The stages keep the cycle counts of section 3, so the latency stays at 22
+cycles. The stages that change are listed below.
+
+====== ====== ==================================================================
+Stage  Cycles Work
+====== ====== ==================================================================
+T      1      Tile lookup, eight word addresses, tap selects offset by ox and oy
+B      1      Port-1 read of up to eight banks, data after the falling edge,
+              one 2:1 byte select for each bit, window registers
+====== ====== ==================================================================
+
+Stage T is still the only stage that stalls, and only for a missing tile.
+Stages B to O never stall.
+
+10.8 Sustained budget
+---------------------
+
+The descent sequence of the interface document (section 6.3) has 73,728
+cells. Release 3.1 took 90,101 cycles for it, with 112 image tiles and the
+terrain patch, 14,848 fill beats (workload log of the release sign-off, run
+040). Each image beat cost the warp a cycle there. In the derivative a beat
+costs nothing, so the rate within a strip is 1.0 while the tiles are
+resident ahead of the windows. At s = 1.0 and heading 0 the windows of a
+92-cell strip enter a new tile row every 32 grid rows (2,944 cycles) and
+need its four tiles. Prefetch requests them about 24 grid rows (2,208
+cycles) ahead, and the DMA delivers them in 4 x (64 + 128) = 768 cycles.
+The other starts leave a larger margin, so no window waits within a strip.
+
+The costs that remain are listed below. The gaps between starts contain no
+warp cycle and are taken from the release's workload log, and the first
+grid row is an estimate.
+
+==================================== ========== ====================================
+Cost                                 Cycles     Origin
+==================================== ========== ====================================
+Terrain load, first tile and fold    959        First request to first beat of
+of start 1                                      start 1 (run 040)
+Gaps before starts 2, 3 and 4        919        437, 241 and 241 (run 040), fold,
+                                                first tiles and the pipeline
+First grid row of each start         up to      Up to three more tiles of the first
+                                     2,304      tile row on demand, 64 + 128 cycles
+                                                each, since prefetch looks along
+                                                the rows' motion
+``pix_ready`` low in 1 of 16 cycles  about 0    The port takes a beat in 15 of 16
+                                                cycles against the 1 in 4 that the
+                                                walk fills, and the 8-beat output
+                                                buffer absorbs a low cycle
+==================================== ========== ====================================
+
+The sequence then takes 75,606 to 77,910 cycles, a sustained rate of 0.946
+to 0.975. The budget is 0.93 to 0.97, against the limit of 0.8 and 0.8183
+in release 3.1.
+
+10.9 SRAM power
+---------------
+
+The typical Liberty view of the 32 x 256 macro charges 9.59 pJ on each
+edge of a port's clock, with every value of the chip select and write
+enable alike, against 9.39 pJ for the 8 x 1024 bank. Both leak 9.5 uW. A
+port whose clock runs in every cycle costs 1.53 mW at 80 MHz and 1.73 mW at
+90 MHz (1.50 and 1.69 mW for the 8 x 1024 bank). The accesses compare as
+listed below, per clock cycle of a port.
+
+================================== ================== ==================
+Access                             8 x 1024 bank (pJ) 32 x 256 bank (pJ)
+================================== ================== ==================
+One port clocked for one cycle     18.78              19.18
+One image pixel read               18.78              4.80
+A window with no held word         300.5 (16 words)   153.4 (8 words)
+A fill beat of 8 pixels            150.2 (8 banks)    38.4 (2 banks)
+================================== ================== ==================
+
+The estimate of the derivative's bank power by port is in the power
+document, section 7. A bank with both ports clocked in every cycle at 90
+MHz draws 3.46 mW, within the 5 mW that the sign-off's limits charge for
+each macro.
+
+10.10 Wires to the resampler
+----------------------------
+
+The read data that leaves the bank field for the resampler is listed
+below.
+
+=============================== ======================= =======================
+Point                           Release 3.1             Derivative
+=============================== ======================= =======================
+SRAM outputs used by the warp   128 (8 banks, two 8-bit 256 (8 banks, one
+                                ports)                  32-bit port)
+After the byte select           128                     128 (4 pairs, 32 bits)
+=============================== ======================= =======================
+
+The byte select of a pair needs only that pair's two words and the four
+select bits, so it can stand beside the pair and send 128 bits to the
+window registers.
+
+10.11 Floorplan
+---------------
+
+The banks stand in pairs, so that each pair's two port-1 data rows (32
+bits each, on the macro's top edge) face one channel between its banks,
+where the pair's byte select takes 64 bits and sends 32 to the window
+registers in the centre. The port-0 edges, with the write data, mask and
+address pins, then face the channels between the pairs, where the
+pass-through channel of 8.2 lies, so the bus keeps its channel and the
+four 32-bit read buses reach the centre column at other heights, two on
+each side, above and below the pass-through lane. The window registers
+and the resampler stand in the middle of the centre column, between the
+four read buses, and the write register under the fill pins drives 32
+bits to port 0 of every bank. The sizes of the outline and the channels
+will be derived with the layout.
