@@ -1267,3 +1267,37 @@ and the resampler stand in the middle of the centre column, between the
 four read buses, and the write register under the fill pins drives 32
 bits to port 0 of every bank. The sizes of the outline and the channels
 will be derived with the layout.
+
+10.12 Protocol model
+--------------------
+
+Both Murphi models of 6.7 carry a constant ``WIDE_BANKS``, and ``make
+model`` checks each of them with it at 0 and at 1. At 1 the write queues
+become a write register of one entry, the fill writes port 0 in every
+cycle in which the register holds a beat, the warp reads port 1 with no
+grant, ``fill_ready`` waits only for a response owed, and the arbiter
+weight is left out. The checks of 6.7 apply unchanged, among them that no
+edge reads and writes one word and that a window never reads another
+tile's data, including the old tile of a slot that is being refilled. The
+results of ``make model`` are listed below.
+
+======================== ============ ================ ==========
+Model                    Build        States           Result
+======================== ============ ================ ==========
+Slot protocol            release 3.1  373,837          no error
+Slot protocol            wide-bank    106,415          no error
+Lookup pipeline          release 3.1  2,041,662        no error
+Lookup pipeline          wide-bank    797,750          no error
+======================== ============ ================ ==========
+
+The models found no counterexample in the derivative. A run by hand of
+the wide-bank lookup pipeline without the rule that the warp raises no
+read in the cycle after a miss also found no error (797,092 states). The
+rule guards against no deadlock there, since no arbiter can starve the
+fill, and it stays only so that the port-1 clock enables and chip selects
+do not wait for the lookup. ``make model-selftest`` checks that a frame
+start that leaves the last-write mark on a queued write fails in both
+builds, and that a wide-bank slot turned resident at its first write
+fails. The models leave out the byte selects, the address arithmetic and
+the port clock gates, which the unit testbench of the wide tile manager
+must cover.

@@ -11,6 +11,7 @@ MODEL_CFLAGS    ?= -std=c11 -O2 -mcx16
 RUMUR           ?= rumur
 
 MODELS           = orw_slot_protocol orw_lookup_pipeline
+WIDE_MODELS      = $(addsuffix _wide,$(MODELS))
 
 .PHONY: model model-selftest
 
@@ -20,6 +21,15 @@ MODELS           = orw_slot_protocol orw_lookup_pipeline
 
 $(MODEL_DIR)/%.c: $(MODEL_SRC_DIR)/%.m
 	@mkdir -p $(MODEL_DIR)
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+# Wide-bank build of each model
+$(MODEL_DIR)/%_wide.m: $(MODEL_SRC_DIR)/%.m
+	@mkdir -p $(MODEL_DIR)
+	sed 's/^  WIDE_BANKS:\( *\)0;/  WIDE_BANKS:\11;/' $< > $@
+	@grep -q '^  WIDE_BANKS: *1;' $@ || { echo "$@: no WIDE_BANKS switch"; exit 1; }
+
+$(MODEL_DIR)/%_wide.c: $(MODEL_DIR)/%_wide.m
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
@@ -36,26 +46,38 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.verifier
 	@mv $@.run $@
 	@echo "$*: PASS"
 
-model: $(foreach m,$(MODELS),$(MODEL_DIR)/$(m).log)
+model: $(foreach m,$(MODELS) $(WIDE_MODELS),$(MODEL_DIR)/$(m).log)
 
 # ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
 
-# A copy of the slot protocol in which a frame start leaves the resident mark
-# on queued writes. The verifier must find the stale fill.
-model-selftest:
+# A broken copy of a model must fail with the message given.
+# Arguments: name, source, sed expression, expected message
+define model_mutant
 	@mkdir -p $(MODEL_DIR)/selftest
-	sed 's/queue\[i\]\.mark := false;/queue[i].mark := queue[i].mark;/' \
-	  $(MODEL_SRC_DIR)/orw_slot_protocol.m > $(MODEL_DIR)/selftest/stale_mark.m
-	@! cmp -s $(MODEL_SRC_DIR)/orw_slot_protocol.m $(MODEL_DIR)/selftest/stale_mark.m
-	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/selftest/stale_mark.c \
-	  $(MODEL_DIR)/selftest/stale_mark.m
-	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/selftest/stale_mark \
-	  $(MODEL_DIR)/selftest/stale_mark.c -lpthread
-	@if timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/selftest/stale_mark \
-	    > $(MODEL_DIR)/selftest/stale_mark.log 2>&1; then \
-	  echo "model-selftest: the broken model passed"; exit 1; fi
-	@grep -q 'invariant "a pending slot has exactly one fill owed" failed' \
-	  $(MODEL_DIR)/selftest/stale_mark.log
-	@echo "model-selftest: the broken model fails as it should"
+	sed '$(strip $(3))' $(2) > $(MODEL_DIR)/selftest/$(1).m
+	@! cmp -s $(2) $(MODEL_DIR)/selftest/$(1).m
+	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/selftest/$(1).c \
+	  $(MODEL_DIR)/selftest/$(1).m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/selftest/$(1) \
+	  $(MODEL_DIR)/selftest/$(1).c -lpthread
+	@if timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/selftest/$(1) \
+	    > $(MODEL_DIR)/selftest/$(1).log 2>&1; then \
+	  echo "model-selftest: $(1) passed"; exit 1; fi
+	@grep -q '$(strip $(4))' $(MODEL_DIR)/selftest/$(1).log
+	@echo "model-selftest: $(1) fails as it should"
+endef
+
+# A frame start that leaves the resident mark on queued writes, in both
+# builds, and a wide-bank slot turned resident by its first write.
+model-selftest: $(MODEL_DIR)/orw_slot_protocol_wide.m $(MODEL_DIR)/orw_lookup_pipeline_wide.m
+	$(call model_mutant,stale_mark,$(MODEL_SRC_DIR)/orw_slot_protocol.m,\
+	  s/queue\[i\]\.mark := false;/queue[i].mark := queue[i].mark;/,\
+	  invariant "a pending slot has exactly one fill owed" failed)
+	$(call model_mutant,stale_mark_wide,$(MODEL_DIR)/orw_slot_protocol_wide.m,\
+	  s/queue\[i\]\.mark := false;/queue[i].mark := queue[i].mark;/,\
+	  invariant "a pending slot has exactly one fill owed" failed)
+	$(call model_mutant,early_resident_wide,$(MODEL_DIR)/orw_lookup_pipeline_wide.m,\
+	  s/if leaving\.mark then/if true then/,\
+	  resident slot holds its own tile)

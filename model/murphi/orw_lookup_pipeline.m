@@ -7,12 +7,16 @@
 -- each word holds. All banks share one write queue control and one arbiter
 -- state, as the hardware keeps them in lock-step.
 
+-- WIDE_BANKS at 1 gives the wide-bank build: the fill writes port 0 from a
+-- write register of one entry, the warp reads port 1, and no arbiter
+-- stands between them. make model checks both builds.
 const
+  WIDE_BANKS:  0;
   SLOTS:       3;
   TILES:       4;
   BEATS:       2;
   ORDER_DEPTH: 3;
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 2 - WIDE_BANKS;
 
 type
   slot_t:   scalarset(SLOTS);
@@ -148,6 +152,9 @@ var request: array [0..1] of boolean;
 begin
   request[0] := fill_request();
   request[1] := warp_request();
+  if WIDE_BANKS = 1 then
+    return request[i];
+  endif;
   code[0][0] := true;
   code[1][0] := true;
   code[0][1] := fill_top;
@@ -223,11 +230,16 @@ begin
   order_count := order_count - 1;
 end;
 
+-- A while loop, because the wide-bank build's queue of one entry would
+-- give a for loop an empty range, which the compiler refuses.
 procedure pop_queue();
+var i: 0..QUEUE_DEPTH;
 begin
-  for i: 0..QUEUE_DEPTH - 2 do
+  i := 0;
+  while i + 1 < QUEUE_DEPTH do
     queue[i] := queue[i + 1];
-  endfor;
+    i := i + 1;
+  end;
   undefine queue[QUEUE_DEPTH - 1];
   queue_count := queue_count - 1;
 end;
@@ -274,7 +286,9 @@ begin
   -- cycle logic
   grant_fill := grant(0);
   grant_warp := grant(1);
-  assert !(grant_fill & grant_warp) "two grants on one bank port";
+  if WIDE_BANKS = 0 then
+    assert !(grant_fill & grant_warp) "two grants on one bank port";
+  endif;
   assert fill_request() & !warp_request() -> grant_fill "lone fill not granted";
   assert warp_request() & !fill_request() -> grant_warp "lone warp not granted";
   hit_all := all_hit();
@@ -356,7 +370,8 @@ begin
     request_tile := candidate_tile;
   endif;
 
-  fill_ready := order_count > 0 & queue_count < QUEUE_DEPTH;
+  -- The write register empties at every edge in the wide-bank build.
+  fill_ready := order_count > 0 & (WIDE_BANKS = 1 | queue_count < QUEUE_DEPTH);
 
   -- bank reads of a cell that leaves T
   if t_cell & moves then
@@ -427,7 +442,11 @@ end;
 ruleset setting: weight_t do
   startstate "reset"
   begin
-    weight := setting;
+    if WIDE_BANKS = 1 then
+      weight := WEIGHT_ZERO;
+    else
+      weight := setting;
+    endif;
     step := INPUTS;
     fill_top := false;
     fill_offered := false;
@@ -474,6 +493,9 @@ end;
 -- the fill the highest code in some cycles of the phase and not in others.
 function top_allowed(top: boolean): boolean;
 begin
+  if WIDE_BANKS = 1 then
+    return !top;
+  endif;
   switch weight
     case WEIGHT_ZERO: return !top;
     case WEIGHT_FULL: return top;

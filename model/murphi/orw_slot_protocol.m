@@ -7,13 +7,16 @@
 -- next start only once the pipeline is empty. The image of each request is a
 -- ghost value that the hardware does not hold.
 
+-- WIDE_BANKS at 1 gives the wide-bank build, whose write register is a
+-- queue of one entry. make model checks both builds.
 const
+  WIDE_BANKS:    0;
   SLOTS:         3;
   TILES:         4;
   BEATS:         2;
   TERRAIN_BEATS: 2;
   ORDER_DEPTH:   3;
-  QUEUE_DEPTH:   2;
+  QUEUE_DEPTH:   2 - WIDE_BANKS;
   FRAME_STARTS:  3;
   IMAGES:        4;
 
@@ -126,11 +129,16 @@ begin
   order_count := order_count - 1;
 end;
 
+-- A while loop, because the wide-bank build's queue of one entry would
+-- give a for loop an empty range, which the compiler refuses.
 procedure pop_queue();
+var i: 0..QUEUE_DEPTH;
 begin
-  for i: 0..QUEUE_DEPTH - 2 do
+  i := 0;
+  while i + 1 < QUEUE_DEPTH do
     queue[i] := queue[i + 1];
-  endfor;
+    i := i + 1;
+  end;
   undefine queue[QUEUE_DEPTH - 1];
   queue_count := queue_count - 1;
 end;
