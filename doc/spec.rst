@@ -1175,7 +1175,13 @@ Port 1      Warp read of a group the window uses,    Flag and 32-bit word regist
 
 A read sets the port's flag and loads the compare registers, and the word
 register loads when the read returns. A write to the bank, a change of the
-slot table and test mode clear the flag.
+slot table and test mode clear the flag. A bank's flag and compare
+registers change only when that bank is read. A bank that the window does
+not use keeps both, and its held word is never selected, so that a skipped
+bank cannot hand back a stale word to a later window (ox = 5, 8, 9 is such
+a sequence). The core reset clears the write register's valid bit and
+every port flag, and ``orw_sram_256x32`` holds both chip selects inactive
+in test mode.
 
 10.6 Conflicts on a bank
 ------------------------
@@ -1251,9 +1257,11 @@ First grid row of each start         up to      Up to three more tiles of the fi
                                                 buffer absorbs a low cycle
 ==================================== ========== ====================================
 
-The sequence then takes 75,606 to 77,910 cycles, a sustained rate of 0.946
-to 0.975. The budget is 0.93 to 0.97, against the limit of 0.8 and 0.8183
-in release 3.1.
+The sequence then takes 76,312 to 77,910 cycles, a sustained rate of 0.946
+to 0.966, since the workload log of run 040 holds at least 706 cycles that
+no beat explains. Start 3, at 15 degrees, may wait for more than three
+tiles in its first row. The budget is 0.93 to 0.97, against the limit of
+0.8 and 0.8183 in release 3.1.
 
 10.9 SRAM power
 ---------------
@@ -1310,8 +1318,24 @@ four 32-bit read buses reach the centre column at other heights, two on
 each side, above and below the pass-through lane. The window registers
 and the resampler stand in the middle of the centre column, between the
 four read buses, and the write register under the fill pins drives 32
-bits to port 0 of every bank. The sizes of the outline and the channels
-will be derived with the layout.
+bits to port 0 of every bank. The outline and the width of each channel are
+derived from the derivative's own synthesis and the pin rows that face
+each channel, before the layout. The design review of the plan (section 6
+of the review, W9 to W17) sets the rules below.
+
+* Every bank keeps its port-1 address pins, which lie within 83 um of its
+  east edge, toward the centre column and the lookup, so that no port-1
+  address pin is more than about 0.4 mm of route farther from the lookup
+  than B0's in release 3.1.
+* The pass-through channel needs at least 153.8 um where two banks' port-0
+  pin rows face it, or the banks that face the bus must share their
+  ``din0`` and ``addr0`` nets. The south edge strip needs at least 47.3 um
+  and the terrain channel at least 80.3 um, or their pin rows must face
+  channels of their own. A pair channel needs at least 64.1 um.
+* The byte select's control registers stand beside each pair, behind the
+  held-word select, and each ``dout1`` pin drives one buffer.
+* The banks are not rotated by 90 degrees, so that their supply rings cross
+  the met5 straps.
 
 10.12 Protocol model
 --------------------
