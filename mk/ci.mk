@@ -6,7 +6,7 @@ CI_DIR          ?= build/verify/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_SUB_MAKE      = $(MAKE) --no-print-directory
 CI_STEPS         = signoff flow equiv early placed flow-compact equiv-compact early-compact \
-                   placed-compact four-state scan-shift tables
+                   placed-compact four-state scan-shift tables released
 
 .PHONY: ci
 
@@ -41,6 +41,7 @@ ci:
 	step four-state $(CI_SUB_MAKE) four-state; \
 	step scan-shift $(CI_SUB_MAKE) scan-shift; \
 	step tables     python3 model/gen_tables.py --check rtl/orw_tables_pkg.sv; \
+	step released   $(CI_SUB_MAKE) check-released-netlist; \
 	wait $$signoff_job; \
 	echo "== ci signoff, run beside the steps above"; \
 	cat $(CI_DIR)/signoff.log; \
