@@ -15,7 +15,7 @@ orw_engine,hold_slack_ns,0.096239
 orw_engine,max_delays_ns,52.5
 orw_engine,period_ns,12.5
 orw_engine,power_mw,117.545
-orw_engine,setup_slack_ns,1.29907
+orw_engine,setup_slack_ns,1.21416
 orw_engine,synth_cells,33960
 orw_engine,timed_endpoints,36833
 orw_engine,wire_length_um,3.10573e+06
@@ -55,7 +55,7 @@ orw_engine_compact,hold_slack_ns,0.078679
 orw_engine_compact,max_delays_ns,52.5
 orw_engine_compact,period_ns,12.5
 orw_engine_compact,power_mw,117.69
-orw_engine_compact,setup_slack_ns,1.45082
+orw_engine_compact,setup_slack_ns,1.36062
 orw_engine_compact,synth_cells,33960
 orw_engine_compact,timed_endpoints,36832
 orw_engine_compact,wire_length_um,3.02887e+06
