@@ -1137,8 +1137,11 @@ Frame start         As 6.5, with the write register in place of the write queues
 =================== ====================================================================
 
 The warp raises no read in the cycle after a miss, as in release 3.1, so
-that the port-1 clock enables and chip selects never wait for the lookup.
-A cell that waits for a tile therefore leaves T one cycle after the tile
+that the port-1 clock enables never wait for the lookup. A port-1 clock
+therefore also runs in the cycle in which a cell misses. The bank's chip
+select then stays inactive, because it also requires the tile that the bank
+reads to be resident, which keeps a read from ever meeting a write of the
+same word. A cell that waits for a tile leaves T one cycle after the tile
 turns resident.
 
 Each accepted image beat loads the write register, which holds the slot,
@@ -1175,11 +1178,13 @@ Port 1      Warp read of a group the window uses,    Flag and 32-bit word regist
 
 A read sets the port's flag and loads the compare registers, and the word
 register loads when the read returns. A write to the bank, a change of the
-slot table and test mode clear the flag. A bank's flag and compare
-registers change only when that bank is read. A bank that the window does
-not use keeps both, and its held word is never selected, so that a skipped
-bank cannot hand back a stale word to a later window (ox = 5, 8, 9 is such
-a sequence). The core reset clears the write register's valid bit and
+slot table and test mode clear the flag. The row and column sums
+of a bank load only when that bank is read. The window tiles are compared
+in one register that every warp read loads, so a bank that the window does
+not use loses its flag when the window's tiles change and keeps it
+otherwise. A skipped bank therefore never hands back a stale word to a
+later window (ox = 5, 8, 9 is such a sequence), and its held word is never
+selected in the cycle that skips it. The core reset clears the write register's valid bit and
 every port flag, and ``orw_sram_256x32`` holds both chip selects inactive
 in test mode.
 
@@ -1262,6 +1267,26 @@ to 0.966, since the workload log of run 040 holds at least 706 cycles that
 no beat explains. Start 3, at 15 degrees, may wait for more than three
 tiles in its first row. The budget is 0.93 to 0.97, against the limit of
 0.8 and 0.8183 in release 3.1.
+
+The workload run of the testbench on the derivative's RTL (commit
+``3e973f3``) took 80,118 cycles, a rate of 0.9202, below that budget. Cells
+at T waited 5,671 cycles for tiles, which the budget above leaves out or
+underestimates. The causes are listed below.
+
+==================================== ========== ====================================
+Wait                                 Cycles     Cause
+==================================== ========== ====================================
+First grid row of starts 1 to 4      4,299      915, 1,109, 1,212 and 1,063. The
+                                                prefetch requests of the first row
+                                                queue ahead of its later demand
+                                                misses
+Windows at x = 63 in start 1         1,176      196 at each tile row. Tile column 1
+                                                lies west of every prefetch point
+Start 3 at grid row 190              196        One such wait
+==================================== ========== ====================================
+
+Both causes lie in the prefetch and request rules of 6.3 and 6.4, which the
+derivative keeps as released.
 
 10.9 SRAM power
 ---------------
