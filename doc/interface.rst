@@ -330,8 +330,10 @@ writes and window reads use different bank ports. Within a strip the rate
 is then 1.0, and the sequence loses only the terrain load, each start's
 fold and first tiles, and the demand misses of each start's first grid
 row. ``pix_ready`` low in 1 of 16 cycles costs about nothing, since the
-output buffer holds eight beats. The budget for the sequence is 0.93 to
-0.97 (specification, section 10.8).
+output buffer holds eight beats. The budget for the sequence was 0.93 to
+0.97, and the derivative's RTL gave 0.9202, because cells also wait for
+tiles in each start's first grid row and at tile columns that prefetch does
+not reach (specification, section 10.8).
 
 7 Reset
 =======
