@@ -24,10 +24,15 @@ SIM_PERIOD    := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN
 # ------------------------------------------------------------------------------
 
 # The SRAMs use the bench's own models, the clock gate the kit's cell model,
-# read in place from the PDK.
-KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-SIM_MODELS  := $(wildcard tb/models/*.v)
-KIT_MODELS  := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+# read in place from the PDK. A macro that the bench has no model of takes the
+# kit's, as in the sign-off run of the bench.
+KIT_VERILOG  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+SIM_MACROS   := $(shell python3 -c 'import json; print(" ".join(macro["name"] for macro in json.load(open("$(DESIGN_JSON)"))["macros"]))')
+SIM_MODELS   := $(wildcard tb/models/*.v) \
+                $(foreach macro,$(SIM_MACROS),$(if $(wildcard tb/models/$(macro).v),,$(SRAM_VERILOG)/$(macro).v))
+KIT_MODELS   := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+SIM_DEFINES  := $(shell python3 -c 'import json; print(" ".join("-D" + name for name in json.load(open("$(DESIGN_JSON)")).get("defines", [])))')
 
 VERILATOR   ?= verilator
 
@@ -35,16 +40,17 @@ VERILATOR   ?= verilator
 # Lint
 # ------------------------------------------------------------------------------
 
-# Warnings inside the kit's cell models are not ours to mend, so they are
-# waived by file. The scan inputs are read only once the layout stitches the
-# chains, and the register file samples the core reset as the CORE_IN_RESET
-# status. Every other warning stops the target.
+# Warnings inside the kit's cell and SRAM models are not ours to mend, so
+# they are waived by file. The scan inputs are read only once the layout
+# stitches the chains, and the register file samples the core reset as the
+# CORE_IN_RESET status. Every other warning stops the target.
 LINT_WAIVERS := $(SIM_DIR)/lint_waivers.vlt
 
 $(LINT_WAIVERS): $(MAKEFILE_LIST)
 	@mkdir -p $(@D)
 	@printf '%s\n' '`verilator_config' \
 	  'lint_off -file "$(KIT_VERILOG)/*"' \
+	  'lint_off -file "$(SRAM_VERILOG)/*"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*/$(SIM_TOP).sv" -match "*scan_*"' \
 	  'lint_off -rule SYNCASYNCNET -file "*/$(SIM_TOP).sv" -match "*core_reset_n*"' > $@
 
@@ -52,7 +58,7 @@ $(LINT_WAIVERS): $(MAKEFILE_LIST)
 lint: $(LINT_WAIVERS)
 	@mkdir -p $(SIM_DIR)
 	@$(VERILATOR) --lint-only -Wall --timing --timescale $(SIM_TIMESCALE) \
-	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(SIM_TOP) \
+	  -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) --top-module $(SIM_TOP) \
 	  $(LINT_WAIVERS) $(SIM_RTL) $(SIM_MODELS) $(KIT_MODELS) > $(SIM_DIR)/lint.log 2>&1; \
 	status=$$?; \
 	grep -E '^%(Warning|Error)' $(SIM_DIR)/lint.log; \
@@ -67,7 +73,7 @@ lint: $(LINT_WAIVERS)
 # random ones, and the first clock's period is given last.
 SIM_FLAGS := --cc --exe --main --timing --timescale $(SIM_TIMESCALE) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) --x-initial unique --x-assign unique \
   --top-module $(SIM_BENCH_TOP) --prefix V$(SIM_BENCH_TOP)
 
 SIM_OBJ     := $(SIM_DIR)/obj
@@ -117,3 +123,12 @@ sim: $(SIM_PROGRAM)
 	  grep '^FIGURE ' $$log || true; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Wide-bank derivative
+# ------------------------------------------------------------------------------
+
+# The derivative builds its own bench program beside the released one.
+.PHONY: sim-wide lint-wide
+sim-wide lint-wide:
+	@$(MAKE) --no-print-directory $(@:-wide=) DESIGN_JSON=design_wide.json SIM_DIR=build/sim_wide

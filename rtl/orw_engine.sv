@@ -303,7 +303,12 @@ module orw_engine #(
   logic [63:0]            bank_rdata0;
   logic [63:0]            bank_rdata1;
 
+  // The wide-bank derivative keeps the ports and instance name.
+`ifdef ORW_WIDE_BANKS
+  orw_tile_manager_wide #(
+`else
   orw_tile_manager #(
+`endif
     .PHASE_BITS (PHASE_BITS)
   ) u_tiles (
     .core_clk         (core_clk),
