@@ -245,16 +245,16 @@ module orw_tile_manager_wide #(
   // Image banks
   // ---------------------------------------------------------------------------
 
-  logic        missed;
-  logic        warp_request;
-  logic        table_change;
-  logic        tiles_same;
-  logic [13:0] last_tiles;
-  logic [13:0] window_tiles;
-  logic [7:0]  read_enable;
-  logic [7:0]  read_clock_enable;
-  logic [7:0]  clocked;
-  logic [7:0]  write_enable;
+  logic             missed;
+  logic             warp_request;
+  logic             table_change;
+  logic             tiles_same;
+  logic [13:0]      last_tiles;
+  logic [13:0]      window_tiles;
+  logic [7:0]       write_enable;
+  logic [7:0]       read_enable;
+  logic [7:0]       read_clock_enable;
+  logic [7:0]       clocked;
   logic [7:0][7:0]  read_address;
   logic [7:0][31:0] bank_word;
 
@@ -276,17 +276,23 @@ module orw_tile_manager_wide #(
     localparam logic [1:0] PAIR = 2'(bank / 2);
     localparam logic       ODD  = 1'(bank % 2);
 
-    logic [5:2] row_sum;
-    logic [3:1] column_sum;
-    logic       group_used;
-    logic [3:0] select;
-    logic [2:0] slot;
-    logic       tile_resident;
+    // The fill swaps the halves of a beat of an odd tile row, which is the
+    // row of pairs 1 and 3.
+    localparam int         HALF = (bank % 2) ^ (bank / 2 % 2);
 
-    assign row_sum    = 4'(({1'b0, t_oy[4:0]} + {4'b0, PAIR - t_oy[1:0]}) >> 2);
-    assign column_sum = 3'(({1'b0, t_ox[4:2]} + {3'b0, ODD ^ t_ox[2]}) >> 1);
-    assign group_used = (t_ox[1:0] != 2'd0) | (ODD == t_ox[2]);
-    assign select     = 4'b0001 << {row_sum[5], column_sum[3]};
+    logic [5:2]  row_sum;
+    logic [3:1]  column_sum;
+    logic        group_used;
+    logic [3:0]  select;
+    logic [2:0]  slot;
+    logic        tile_resident;
+    logic [31:0] macro_rdata;
+
+    assign row_sum       = 4'(({1'b0, t_oy[4:0]} + {4'b0, PAIR - t_oy[1:0]}) >> 2);
+    assign column_sum    = 3'(({1'b0, t_ox[4:2]} + {3'b0, ODD ^ t_ox[2]}) >> 1);
+    assign group_used    = (t_ox[1:0] != 2'd0) | (ODD == t_ox[2]);
+    assign select        = 4'b0001 << {row_sum[5], column_sum[3]};
+    assign tile_resident = |(select & tile_hit);
 
     // Decoded slot select
     always_comb begin
@@ -296,29 +302,28 @@ module orw_tile_manager_wide #(
       end
     end
 
-    assign tile_resident      = |(select & tile_hit);
     assign read_address[bank] = {slot, row_sum[4:2], column_sum[2:1]};
+    assign write_enable[bank] = fill_write & (write_pair == PAIR);
+
+    // The chip select also needs the tile resident, so that a read in the
+    // cycle of a miss never meets a fill write of the same word.
+    assign read_enable[bank]  = warp_request & tile_resident;
 
     // Repeated words
     // A port whose last read had the same tiles, word row and word column,
     // with no table change or write to the pair since, keeps its clock
     // stopped, and the word comes from the register that took it when it
-    // returned. A bank left out of a window with other tiles drops its word,
-    // because the tile compare follows every window.
-    logic       word_held;
-    logic [5:2] last_row_sum;
-    logic [3:1] last_column_sum;
-    logic       word_same;
-    logic [31:0] macro_rdata;
+    // returned. The tile compare follows every window, so a bank that a
+    // window with other tiles leaves out drops its word.
+    logic        word_held;
+    logic        word_same;
+    logic [5:2]  last_row_sum;
+    logic [3:1]  last_column_sum;
     logic [31:0] held_word;
 
-    assign write_enable[bank] = fill_write & (write_pair == PAIR);
-    assign word_same          = tiles_same & (row_sum == last_row_sum) & (column_sum == last_column_sum);
-    assign read_clock_enable[bank]  = warp_request & group_used & ~(word_held & word_same);
-
-    // The chip select also needs the tile resident, so that a read in the
-    // cycle of a miss never meets a fill write of the same word.
-    assign read_enable[bank]  = warp_request & tile_resident;
+    assign word_same               = tiles_same & (row_sum == last_row_sum)
+                                   & (column_sum == last_column_sum);
+    assign read_clock_enable[bank] = warp_request & group_used & ~(word_held & word_same);
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -346,10 +351,6 @@ module orw_tile_manager_wide #(
     end
 
     assign bank_word[bank] = clocked[bank] ? macro_rdata : held_word;
-
-    // The fill swaps the halves of a beat of an odd tile row, which is the
-    // row of pairs 1 and 3.
-    localparam int HALF = (bank % 2) ^ (bank / 2 % 2);
 
     orw_sram_256x32 u_bank (
       .clk                (core_clk),
