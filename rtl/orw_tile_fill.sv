@@ -2,7 +2,9 @@
 // orw_tile_fill.sv : fill order queue, bank write queues, terrain beats
 // ==============================================================================
 
-module orw_tile_fill (
+module orw_tile_fill #(
+  parameter int DEPTH = 2
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
 
@@ -129,22 +131,25 @@ module orw_tile_fill (
 
   // All eight banks take one word of every beat and share one arbiter state,
   // so their queues move in lock-step and share one control. Entry 0 is the
-  // head.
-  logic             queue_push;
-  logic             queue_pop;
-  logic [1:0]       queue_valid;
-  logic [1:0]       queue_valid_next;
-  logic [1:0][2:0]  queue_slot;
-  logic [1:0][6:0]  queue_word;
-  logic [1:0]       queue_parity;
-  logic [1:0]       queue_mark;
-  logic [1:0]       queue_mark_kept;
-  logic [1:0][63:0] queue_data;
-  logic             beat_mark;
-  logic [63:0]      beat_data;
-  logic             load_head_from_next;
-  logic             load_head_from_beat;
-  logic             load_next_from_beat;
+  // head. With DEPTH 1 the head is the only entry, and NEXT names it too.
+  localparam int NEXT = DEPTH - 1;
+
+  logic                   queue_push;
+  logic                   queue_pop;
+  logic                   queue_full_next;
+  logic [DEPTH-1:0]       queue_valid;
+  logic [DEPTH-1:0]       queue_valid_next;
+  logic [DEPTH-1:0][2:0]  queue_slot;
+  logic [DEPTH-1:0][6:0]  queue_word;
+  logic [DEPTH-1:0]       queue_parity;
+  logic [DEPTH-1:0]       queue_mark;
+  logic [DEPTH-1:0]       queue_mark_kept;
+  logic [DEPTH-1:0][63:0] queue_data;
+  logic                   beat_mark;
+  logic [63:0]            beat_data;
+  logic                   load_head_from_next;
+  logic                   load_head_from_beat;
+  logic                   load_next_from_beat;
 
   assign queue_push = beat_accepted & ~head_terrain & ~head_drop;
   assign queue_pop  = write_grant;
@@ -153,7 +158,7 @@ module orw_tile_fill (
   // empties the slot takes that mark off writes already queued, so that an
   // old fill cannot turn a slot requested again resident.
   always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
       queue_mark_kept[entry] = queue_mark[entry]
                              & ~(frame_new & (queue_parity[entry] == drop_parity));
     end
@@ -164,18 +169,42 @@ module orw_tile_fill (
   // Pixel q of an odd tile row goes to bank q + 4
   assign beat_data = beat[2] ? {fill_data[31:0], fill_data[63:32]} : fill_data;
 
-  always_comb begin
-    case ({queue_push, queue_pop})
-      2'b01:   queue_valid_next = {1'b0, queue_valid[1]};
-      2'b10:   queue_valid_next = {queue_valid[0], 1'b1};
-      2'b11:   queue_valid_next = {queue_valid[1], 1'b1};
-      default: queue_valid_next = queue_valid;
-    endcase
-  end
+  if (DEPTH == 1) begin : g_register
 
-  assign load_head_from_next = queue_pop & queue_valid[1];
-  assign load_head_from_beat = queue_push & (queue_pop ? ~queue_valid[1] : ~queue_valid[0]);
-  assign load_next_from_beat = queue_push & (queue_pop ? queue_valid[1] : queue_valid[0]);
+    // Where the write port serves the fill alone, every write is granted in
+    // the cycle that it is offered. The register then empties at every edge
+    // and takes the next beat at once, so ready never waits for room.
+    assign queue_valid_next    = queue_push | (queue_valid & ~queue_pop);
+    assign queue_full_next     = 1'b0;
+    assign load_head_from_next = 1'b0;
+    assign load_head_from_beat = queue_push;
+    assign load_next_from_beat = 1'b0;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+      end else begin
+        write_register_granted : assert (
+          !queue_valid[0] || write_grant);
+      end
+    end
+
+  end else begin : g_queue
+
+    always_comb begin
+      case ({queue_push, queue_pop})
+        2'b01:   queue_valid_next = {1'b0, queue_valid[1]};
+        2'b10:   queue_valid_next = {queue_valid[0], 1'b1};
+        2'b11:   queue_valid_next = {queue_valid[1], 1'b1};
+        default: queue_valid_next = queue_valid;
+      endcase
+    end
+
+    assign queue_full_next     = &queue_valid_next;
+    assign load_head_from_next = queue_pop & queue_valid[1];
+    assign load_head_from_beat = queue_push & (queue_pop ? ~queue_valid[1] : ~queue_valid[0]);
+    assign load_next_from_beat = queue_push & (queue_pop ? queue_valid[1] : queue_valid[0]);
+
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -189,10 +218,10 @@ module orw_tile_fill (
       queue_mark  <= queue_mark_kept;
 
       if (load_head_from_next) begin
-        queue_slot[0]   <= queue_slot[1];
-        queue_word[0]   <= queue_word[1];
-        queue_parity[0] <= queue_parity[1];
-        queue_mark[0]   <= queue_mark_kept[1];
+        queue_slot[0]   <= queue_slot[NEXT];
+        queue_word[0]   <= queue_word[NEXT];
+        queue_parity[0] <= queue_parity[NEXT];
+        queue_mark[0]   <= queue_mark_kept[NEXT];
       end else if (load_head_from_beat) begin
         queue_slot[0]   <= head_slot;
         queue_word[0]   <= beat[6:0];
@@ -201,22 +230,22 @@ module orw_tile_fill (
       end
 
       if (load_next_from_beat) begin
-        queue_slot[1]   <= head_slot;
-        queue_word[1]   <= beat[6:0];
-        queue_parity[1] <= head_parity;
-        queue_mark[1]   <= beat_mark;
+        queue_slot[NEXT]   <= head_slot;
+        queue_word[NEXT]   <= beat[6:0];
+        queue_parity[NEXT] <= head_parity;
+        queue_mark[NEXT]   <= beat_mark;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (load_head_from_next) begin
-      queue_data[0] <= queue_data[1];
+      queue_data[0] <= queue_data[NEXT];
     end else if (load_head_from_beat) begin
       queue_data[0] <= beat_data;
     end
     if (load_next_from_beat) begin
-      queue_data[1] <= beat_data;
+      queue_data[NEXT] <= beat_data;
     end
   end
 
@@ -234,7 +263,7 @@ module orw_tile_fill (
     if (!core_rst_n) begin
       fill_ready <= 1'b0;
     end else begin
-      fill_ready <= (order_count_next != '0) & ~(&queue_valid_next);
+      fill_ready <= (order_count_next != '0) & ~queue_full_next;
     end
   end
 

@@ -191,9 +191,8 @@ module orw_tile_manager_wide #(
   // Fills
   // ---------------------------------------------------------------------------
 
-  // Port 0 of a bank takes nothing but fill writes, so the head of the write
-  // queue is written at the edge after it loads and the queue never holds a
-  // second beat. The head is the write register.
+  // Port 0 of a bank takes nothing but fill writes, so the write register is
+  // written at the edge after it loads and one entry serves.
   logic        order_push;
   logic        order_terrain;
   logic [2:0]  order_slot;
@@ -207,7 +206,9 @@ module orw_tile_manager_wide #(
   logic [1:0]  write_pair;
   logic [7:0]  write_word;
 
-  orw_tile_fill u_fill (
+  orw_tile_fill #(
+    .DEPTH (1)
+  ) u_fill (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .order_push      (order_push),
