@@ -17,6 +17,9 @@ SIM_RTL       := $(call sim_field,files)
 SIM_BENCH_TOP := $(call sim_field,bench top)
 SIM_BENCH     := $(call sim_field,bench files)
 SIM_TIMESCALE := $(call sim_field,bench timescale)
+# Include files are found in the folders under "inc" and beside the RTL files.
+SIM_INC_DIRS  := $(sort $(call sim_field,inc) $(patsubst %/,%,$(dir $(SIM_RTL))))
+SIM_INCLUDES  := $(foreach folder,$(SIM_INC_DIRS),$(wildcard $(folder)/*.svh))
 SIM_PERIOD    := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 # ------------------------------------------------------------------------------
@@ -58,7 +61,7 @@ $(LINT_WAIVERS): $(MAKEFILE_LIST)
 lint: $(LINT_WAIVERS)
 	@mkdir -p $(SIM_DIR)
 	@$(VERILATOR) --lint-only -Wall --timing --timescale $(SIM_TIMESCALE) \
-	  -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) --top-module $(SIM_TOP) \
+	  -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) $(addprefix -I,$(SIM_INC_DIRS)) --top-module $(SIM_TOP) \
 	  $(LINT_WAIVERS) $(SIM_RTL) $(SIM_MODELS) $(KIT_MODELS) > $(SIM_DIR)/lint.log 2>&1; \
 	status=$$?; \
 	grep -E '^%(Warning|Error)' $(SIM_DIR)/lint.log; \
@@ -73,7 +76,8 @@ lint: $(LINT_WAIVERS)
 # random ones, and the first clock's period is given last.
 SIM_FLAGS := --cc --exe --main --timing --timescale $(SIM_TIMESCALE) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) --x-initial unique --x-assign unique \
+  -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) $(addprefix -I,$(SIM_INC_DIRS)) \
+  --x-initial unique --x-assign unique \
   --top-module $(SIM_BENCH_TOP) --prefix V$(SIM_BENCH_TOP)
 
 SIM_OBJ     := $(SIM_DIR)/obj
@@ -82,7 +86,7 @@ SIM_PROGRAM := $(SIM_OBJ)/V$(SIM_BENCH_TOP)
 # Verilator inlines the bench's tasks into one process of several MB, which
 # takes the compiler minutes to optimise. Such files are moved to the slow
 # class list and compiled at -O0, which costs little run time.
-$(SIM_PROGRAM): $(DESIGN_JSON) $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS)
+$(SIM_PROGRAM): $(DESIGN_JSON) $(SIM_RTL) $(SIM_INCLUDES) $(SIM_BENCH) $(SIM_MODELS)
 	@mkdir -p $(SIM_DIR)
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(SIM_OBJ) \
 	  $(SIM_RTL) $(SIM_MODELS) $(KIT_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \

@@ -2,50 +2,16 @@
 // orw_sram_512x32.sv : terrain memory wrapper, 512 x 32 bits
 // ==============================================================================
 
-module orw_sram_512x32 (
-  input  logic        clk,
-  input  logic        test_mode,
+module orw_sram_512x32 #(
+  localparam int ADDR_BITS = 9,
+  localparam int DATA_BITS = 32
+)
+`include "orw_sram_ports.svh"
 
-  input  logic        port0_clock_enable,
-  input  logic        port0_enable,
-  input  logic        port0_write,
-  input  logic [8:0]  port0_addr,
-  input  logic [31:0] port0_wdata,
-  output logic [31:0] port0_rdata,
+`include "orw_sram_port_clocks.svh"
 
-  input  logic        port1_clock_enable,
-  input  logic        port1_enable,
-  input  logic [8:0]  port1_addr,
-  output logic [31:0] port1_rdata
-);
-
-  // A port reads only on an edge of its own clock. Both gates open in test
-  // mode.
-  logic port0_clk;
-  logic port1_clk;
-
-  orw_sram_clocks u_clocks (
-    .clk                (clk),
-    .test_mode          (test_mode),
-    .port0_clock_enable (port0_clock_enable),
-    .port1_clock_enable (port1_clock_enable),
-    .port0_clk          (port0_clk),
-    .port1_clk          (port1_clk)
-  );
-
-  // Chip selects stay inactive in scan shift
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (port0_clk),
-    .csb0   (~(port0_enable & ~test_mode)),
-    .web0   (~port0_write),
-    .wmask0 (4'hF),
-    .addr0  (port0_addr),
-    .din0   (port0_wdata),
-    .dout0  (port0_rdata),
-    .clk1   (port1_clk),
-    .csb1   (~(port1_enable & ~test_mode)),
-    .addr1  (port1_addr),
-    .dout1  (port1_rdata)
+`include "orw_sram_macro_pins.svh"
   );
 
 endmodule
