@@ -6,73 +6,8 @@
 
 module orw_tile_manager_tb;
 
-  localparam int PHASE_BITS = 6;
-  localparam int WIDTH      = 256;
-  localparam int HEIGHT     = 192;
-
-  logic clk   = 1'b0;
-  logic rst_n = 1'b0;
-
-  always #6.25 clk = ~clk;
-
-  // ---------------------------------------------------------------------------
-  // Device
-  // ---------------------------------------------------------------------------
-
-  logic          t_cell = 1'b0;
-  logic          t_ok = 1'b0;
-  logic          t_last = 1'b0;
-  logic [9:0]    t_row = '0;
-  logic [11:0]   t_ox = '0;
-  logic [11:0]   t_oy = '0;
-  logic [7:0]    t_sel_x = '0;
-  logic [7:0]    t_sel_y = '0;
-  logic [PHASE_BITS-1:0] t_phase_x = '0;
-  logic [PHASE_BITS-1:0] t_phase_y = '0;
-  logic [12:0]   t_x_int = '0;
-  logic [12:0]   t_y_int = '0;
-  logic          frame_new;
-  logic          frame_start = 1'b0;
-  logic          frame_start_armed = 1'b0;
-  logic          frame_active = 1'b0;
-  logic          terrain_request = 1'b0;
-  logic [11:0]   cfg_image_width = 12'(WIDTH);
-  logic [11:0]   cfg_image_height = 12'(HEIGHT);
-  logic [9:0]    cfg_grid_height = 10'd100;
-  logic [4:0]    cfg_arb_weight = 5'd4;
-  logic [11:0]   cfg_pf_dx = '0;
-  logic [11:0]   cfg_pf_dy = '0;
-  logic [7:0]    cfg_pf_rows = 8'd255;
-  logic          fill_valid = 1'b0;
-  logic [63:0]   fill_data = '0;
-  logic          fill_ready;
-  logic          treq_valid;
-  logic [31:0]   treq_data;
-  logic          treq_ready = 1'b0;
-  logic          advance;
-  logic          terrain_write;
-  logic [8:0]    terrain_address;
-  logic [63:0]   terrain_data;
-  logic          terrain_done;
-  logic          tiles_idle;
-  logic          b_cell;
-  logic          b_ok;
-  logic          b_last;
-  logic [PHASE_BITS-1:0] b_phase_x;
-  logic [PHASE_BITS-1:0] b_phase_y;
-  logic [7:0]    b_sel_x;
-  logic [7:0]    b_sel_y;
-  logic [2:0]    b_rot_x;
-  logic          b_rot_y;
-  logic [63:0]   bank_rdata0;
-  logic [63:0]   bank_rdata1;
-
-  orw_tile_manager #(.PHASE_BITS(PHASE_BITS)) dut (
-    .core_clk   (clk),
-    .core_rst_n (rst_n),
-    .test_mode  (1'b0),
-    .*
-  );
+`define ORW_UNIT_DUT orw_tile_manager
+`include "orw_tile_unit_device.svh"
 
   // ---------------------------------------------------------------------------
   // Images and counters
@@ -122,23 +57,6 @@ module orw_tile_manager_tb;
   bit         arm_frame_new = 1'b0;
   int         terrain_beat = 0;
   int         terrain_done_count = 0;
-
-  function automatic logic [63:0] beat_value(response_t response, int k);
-    logic [63:0] value;
-    if (response.terrain) begin
-      for (int q = 0; q < 4; q++) begin
-        value[16*q +: 16] = 16'(k * 4 + q) ^ 16'h5a3c;
-      end
-    end else begin
-      for (int q = 0; q < 8; q++) begin
-        value[8*q +: 8] = pixel(response.source, response.column * 32 + 8 * (k % 4) + q,
-                                response.row * 32 + k / 4);
-      end
-    end
-    return value;
-  endfunction
-
-  assign frame_new = frame_start | frame_start_armed;
 
   // The last beat of an image tile that the next rising edge transfers
   bit last_image_beat = 1'b0;
@@ -199,18 +117,8 @@ module orw_tile_manager_tb;
       end
       if (fill_valid && fill_ready) begin
         beats_accepted++;
-        beat_index++;
-        if (beat_index == (owed[0].terrain ? 512 : 128)) begin
-          void'(owed.pop_front());
-          beat_index = 0;
-        end
       end
-      if (owed.size() > 0 && !dma_pause && cycle >= owed[0].start) begin
-        fill_valid <= 1'b1;
-        fill_data  <= beat_value(owed[0], beat_index);
-      end else begin
-        fill_valid <= 1'b0;
-      end
+      step_dma(fill_valid && fill_ready);
     end
   end
 
@@ -253,27 +161,13 @@ module orw_tile_manager_tb;
   } cell_t;
 
   cell_t cells[$];
-  cell_t at_t;
-  cell_t in_b;
-  bit    in_b_valid = 1'b0;
-  bit    remove_cell = 1'b0;
-  bit    inject_valid = 1'b0;
-  cell_t inject;
 
-  function automatic int clamp(int value, int low, int high);
-    return value < low ? low : (value > high ? high : value);
-  endfunction
+`include "orw_tile_unit_tasks.svh"
 
   function automatic cell_t make_cell(int x, int y, int row);
     cell_t grid_cell;
-    grid_cell.x_int  = x;
-    grid_cell.y_int  = y;
-    grid_cell.ox     = clamp(x - 1, 0, WIDTH - 4);
-    grid_cell.oy     = clamp(y - 1, 0, HEIGHT - 4);
-    grid_cell.ok     = x >= -2 && x <= WIDTH + 1 && y >= -2 && y <= HEIGHT + 1;
-    grid_cell.last   = 1'b0;
-    grid_cell.row    = row;
-    grid_cell.source = image;
+    grid_cell      = place(grid_cell, x, y, row);
+    grid_cell.last = 1'b0;
     return grid_cell;
   endfunction
 
@@ -363,19 +257,6 @@ module orw_tile_manager_tb;
   // ---------------------------------------------------------------------------
   // Scenario tasks
   // ---------------------------------------------------------------------------
-
-  task automatic wait_idle();
-    int quiet;
-    quiet = 0;
-    while (quiet < 4) begin
-      @(posedge clk);
-      if (cells.size() == 0 && !t_cell && !in_b_valid && tiles_idle && owed.size() == 0) begin
-        quiet++;
-      end else begin
-        quiet = 0;
-      end
-    end
-  endtask
 
   task automatic start_frame();
     @(negedge clk);
@@ -471,36 +352,12 @@ module orw_tile_manager_tb;
     end
 
     // A fill owed at two frame starts is dropped
-    dma_pause = 1'b1;
-    requests_before = tile_requests;
-    cells.push_back(make_cell(200, 10, 1));
-    wait (tile_requests == requests_before + 1);
-    repeat (2) @(posedge clk);
-    remove_cell = 1'b1;
-    start_frame();
-    start_frame();
-    dma_pause = 1'b0;
-    wait_idle();
-    requests_before = tile_requests;
-    cells.push_back(make_cell(200, 10, 1));
-    wait_idle();
-    expect_requests("dropped fill, tile fetched again", requests_before, 1);
+    drop_fill(make_cell(200, 10, 1));
 
     // A frame start while the last write of a fill waits in the queue. The
     // warp wins the bank in that cycle, so the write is still queued.
     cfg_arb_weight = 5'd0;
-    requests_before = tile_requests;
-    cells.push_back(make_cell(230, 40, 1));
-    wait (tile_requests == requests_before + 1);
-    repeat (2) @(posedge clk);
-    remove_cell = 1'b1;
-    start_frame();
-    inject = make_cell(100, 170, 2);
-    inject.source = image + 1;
-    inject_valid = 1'b1;
-    arm_frame_new = 1'b1;
-    wait (frame_start_armed);
-    wait_idle();
+    frame_start_after_last_beat(make_cell(230, 40, 1), make_cell(100, 170, 2));
     requests_before = tile_requests;
     cells.push_back(make_cell(230, 40, 3));
     wait_idle();
@@ -510,14 +367,7 @@ module orw_tile_manager_tb;
     // after the last beat. The warp wins the bank, so that write is still
     // queued and the slot must not be resident yet.
     requests_before = tile_requests;
-    cells.push_back(make_cell(70, 170, 4));
-    wait (tile_requests == requests_before + 1);
-    repeat (2) @(posedge clk);
-    remove_cell = 1'b1;
-    inject = make_cell(93, 189, 4);
-    inject_valid = 1'b1;
-    wait (!inject_valid);
-    wait_idle();
+    read_after_last_beat(make_cell(70, 170, 4), make_cell(93, 189, 4));
     expect_requests("cell at T after the last beat", requests_before, 1);
     cfg_arb_weight = 5'd4;
 
@@ -580,12 +430,7 @@ module orw_tile_manager_tb;
     dma_latency    = 6;
 
     // Terrain patch
-    @(negedge clk);
-    frame_active    = 1'b0;
-    terrain_request = 1'b1;
-    @(negedge clk);
-    terrain_request = 1'b0;
-    wait_idle();
+    load_terrain();
     if (terrain_requests != 1 || terrain_beat != 512 || terrain_done_count != 1) begin
       fail($sformatf("terrain: %0d requests, %0d beats, %0d done",
                      terrain_requests, terrain_beat, terrain_done_count));
