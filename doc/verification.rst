@@ -847,3 +847,145 @@ flags by a frame start is proved not needed in function mode (section 8.2).
 The clear by a bank write is neither shown to be needed by a test nor
 proved redundant, and the RTL keeps both. The timing of the gate enables is judged by the sign-off's timing
 checks and listed by ``make report-clock-tree``.
+
+9 Unit testbenches
+==================
+
+9.1 Benches
+-----------
+
+Each tile manager has a unit testbench in ``tests/unit/`` that drives the
+stage T record, the fill stream, the request channel and the frame inputs
+of the module directly. ``make unit`` runs both in the simulator and ends
+on a count of passed and failed benches. The two benches share the port
+declarations, the DMA beat and the scenario steps of
+``orw_tile_unit_device.svh`` and ``orw_tile_unit_tasks.svh``. They are
+listed below.
+
+================================  ======================  ======================================
+Bench                             Unit and memory model   Checks
+================================  ======================  ======================================
+``orw_tile_manager_tb.sv``        ``orw_tile_manager``,   Bank data of every window at stage B,
+                                  the bench's 1024 x 8    request counts of misses, eviction and
+                                  models                  prefetch, the frame-start drops, the
+                                                          terrain patch
+``orw_tile_manager_wide_tb.sv``   ``orw_tile_manager_``   The items of the list below, with
+                                  ``wide``, the kit's     every tap pixel compared with a
+                                  32 x 256 model          reference of the tile contents
+================================  ======================  ======================================
+
+The wide-bank bench follows specification sections 10.2 to 10.6, with
+sections 3, 4 and 6 for the rules that stay. It checks the following.
+
+* Every window that reaches the resampler. The window registers are formed
+  from ``bank_rdata0`` and ``bank_rdata1`` as ``orw_bicubic`` loads them,
+  and the pixel that each of the 16 taps selects through ``b_sel_x`` and
+  ``b_sel_y`` must equal the reference pixel at (ox + sel_x, oy + sel_y),
+  for random tap selects. The register layout of 10.4 (row y mod 4, byte
+  x mod 4), ``b_rot_x`` and ``b_rot_y`` at 0 and the select offsets are
+  checked as well.
+* Every alignment. A sweep of 2,704 windows over four tiles covers every
+  ox mod 32 and oy mod 32, so every ox mod 8 with every oy mod 4, windows
+  across a tile edge in x, in y and in both, and ox mod 32 = 28.
+* Every fill write, seen by a probe bound to each macro. Beat k must write
+  pair (k / 4) mod 4 at word {slot, k / 16, k mod 4}, the low half into
+  the even bank and the high half into the odd one, with every mask bit
+  set, one edge after it is accepted, and port 0 must clock for nothing
+  else. The probe learns each macro's bank from these writes and then
+  checks the row and column bits of the port-1 word address of every read
+  against 10.3.
+* The port-1 clock rule of 10.5. A model of each bank's held word expects
+  the port to stop for a used group whose compare (window tiles, crossings,
+  row and column sums) equals its last read, and to clock for one whose
+  word a write or a slot-table change has cleared. A directed run reads
+  one window three times, then the next byte, the next row and an aligned
+  window of the same groups (10 port-1 clocks in all). Another holds one
+  window while a prefetch request changes the slot table (8 clocks).
+* Fills beside reads. A prefetched fill is written while each beat's
+  cell reads the same word address of another slot. A refill of the slot
+  evicted while the cell in stage B reads its old tile must write slot 0
+  (victim order of 6.3), and the first write of any fill must come at
+  least three edges after the last read of its slot.
+* ``fill_ready`` in every cycle, 1 whenever a response is owed and 0 in
+  core reset, and the edge at which a waiting cell leaves T, the second
+  after the edge that writes the tile's last word.
+* The frame-start drops of 6.5 and 10.5. A fill owed at two frame starts
+  has its 128 beats accepted and written nowhere, and its tile is fetched
+  again. A frame start while the last beat sits in the write register lets
+  that write happen, and a cell of the new frame that needs the tile misses.
+* A core reset in the middle of a fill. ``fill_ready``, ``treq_valid`` and
+  ``b_cell`` are 0 in reset, no bank is written, and the first access
+  after it misses and fetches the tile again.
+* ARB_WEIGHT. The same run from a core reset is recorded at weights 0, 16
+  and 31 and with a weight drawn in every cycle, and every output of the
+  module and every macro port clock must match the run at 0 in every
+  cycle.
+
+9.2 Results
+-----------
+
+The figures of ``make unit`` on commit ``efee6de`` are listed below (logs
+``build/unit/unit_release.log`` and ``build/unit/unit_wide.log``). Both
+benches ran in 6 s.
+
+==============================================  ==============  ===============
+Figure                                          Released bench  Wide-bank bench
+==============================================  ==============  ===============
+Verdict                                         TEST PASSED     UNIT PASS
+Checks                                          not counted     5,198,418
+Valid cells checked at stage B                  6,337           11,095
+Fill beats accepted, dropped at a frame start   142,080, 0      196,156, 128
+Port-0 writes                                   \-              391,030
+Port-1 clocks, bank reads from a held word      \-              68,754, 17,278
+Held words cleared by a write, a table change   \-              106, 20,530
+Write and read of one word address, two slots   \-              141 cycles
+Core cycles                                     about 168,000   228,446
+==============================================  ==============  ===============
+
+``make unit-selftest`` runs the benches on four bad inputs and passes only
+if each run fails by the bench's own verdict. It passed on the same
+commit, with the first failure of each run listed below.
+
+===================  ===========================================  ==========================================
+Run                  Bad input                                    First failure
+===================  ===========================================  ==========================================
+``release_address``  Released tile manager, low column bit of     Bank data of window (30, 30), cycle 531
+                     the port-1 address inverted
+``wide_reference``   Reference of the neighbouring column         Tap (0, 0) of window (8, 8), cycle 148
+``wide_fill``        DMA inverting one pixel in eight of the      Tap (0, 0) of window (8, 8), cycle 148
+                     first image
+``wide_key``         Port-1 compare without the row sum           Bank 0 clocked for window (54, 50), cycle
+                                                                  3,274
+===================  ===========================================  ==========================================
+
+9.3 Differences from the specification
+--------------------------------------
+
+Two behaviours of ``orw_tile_manager_wide`` at commit ``f6bb79e`` differ
+from a plain reading of section 10.5. Both cost port clocks only, and no
+pixel differs. The bench counts them and does not fail on them.
+
+* In the first cycle of a miss the RTL clocks port 1 of the used banks
+  with the chip select inactive (8,427 such clocks). Section 10.5 raises
+  the warp read in that cycle and keeps its chip selects independent of
+  the lookup.
+* A read that does not use a bank (ox mod 4 = 0) drops that bank's held
+  word, so the next read of the same word clocks the port again (609 such
+  re-reads). Section 10.5 compares with the bank's last read, which such a
+  cycle does not change.
+
+9.4 Not covered
+---------------
+
+The benches leave the following unchecked.
+
+* The held word's data. The kit's model keeps its read data until the
+  next port clock, so a held word taken from the macro in place of the
+  word register gives the same pixel. Only the port clocks are checked.
+* The exact edge of a request's slot-table change. The bench forgets the
+  held words while ``treq_valid`` is 1, and lets a write or a clear take
+  effect at its own edge or at the next read.
+* A request held on ``treq`` at a frame start, ``test_mode``, and the
+  terrain rules beyond one patch of 512 beats.
+* The RTL's own assertions, which the simulator's four-state run options
+  drop. The benches run in the simulator only, not in Verilator.
