@@ -1137,8 +1137,11 @@ Frame start         As 6.5, with the write register in place of the write queues
 =================== ====================================================================
 
 The warp raises no read in the cycle after a miss, as in release 3.1, so
-that the port-1 clock enables and chip selects never wait for the lookup.
-A cell that waits for a tile therefore leaves T one cycle after the tile
+that the port-1 clock enables never wait for the lookup. A port-1 clock
+therefore also runs in the cycle in which a cell misses. The bank's chip
+select then stays inactive, because it also requires the tile that the bank
+reads to be resident, which keeps a read from ever meeting a write of the
+same word. A cell that waits for a tile leaves T one cycle after the tile
 turns resident.
 
 Each accepted image beat loads the write register, which holds the slot,
@@ -1175,7 +1178,15 @@ Port 1      Warp read of a group the window uses,    Flag and 32-bit word regist
 
 A read sets the port's flag and loads the compare registers, and the word
 register loads when the read returns. A write to the bank, a change of the
-slot table and test mode clear the flag.
+slot table and test mode clear the flag. The row and column sums
+of a bank load only when that bank is read. The window tiles are compared
+in one register that every warp read loads, so a bank that the window does
+not use loses its flag when the window's tiles change and keeps it
+otherwise. A skipped bank therefore never hands back a stale word to a
+later window (ox = 5, 8, 9 is such a sequence), and its held word is never
+selected in the cycle that skips it. The core reset clears the write register's valid bit and
+every port flag, and ``orw_sram_256x32`` holds both chip selects inactive
+in test mode.
 
 10.6 Conflicts on a bank
 ------------------------
@@ -1251,9 +1262,31 @@ First grid row of each start         up to      Up to three more tiles of the fi
                                                 buffer absorbs a low cycle
 ==================================== ========== ====================================
 
-The sequence then takes 75,606 to 77,910 cycles, a sustained rate of 0.946
-to 0.975. The budget is 0.93 to 0.97, against the limit of 0.8 and 0.8183
-in release 3.1.
+The sequence then takes 76,312 to 77,910 cycles, a sustained rate of 0.946
+to 0.966, since the workload log of run 040 holds at least 706 cycles that
+no beat explains. Start 3, at 15 degrees, may wait for more than three
+tiles in its first row. The budget is 0.93 to 0.97, against the limit of
+0.8 and 0.8183 in release 3.1.
+
+The workload run of the testbench on the derivative's RTL (commit
+``3e973f3``) took 80,118 cycles, a rate of 0.9202, below that budget. Cells
+at T waited 5,671 cycles for tiles, which the budget above leaves out or
+underestimates. The causes are listed below.
+
+==================================== ========== ====================================
+Wait                                 Cycles     Cause
+==================================== ========== ====================================
+First grid row of starts 1 to 4      4,299      915, 1,109, 1,212 and 1,063. The
+                                                prefetch requests of the first row
+                                                queue ahead of its later demand
+                                                misses
+Windows at x = 63 in start 1         1,176      196 at each tile row. Tile column 1
+                                                lies west of every prefetch point
+Start 3 at grid row 190              196        One such wait
+==================================== ========== ====================================
+
+Both causes lie in the prefetch and request rules of 6.3 and 6.4, which the
+derivative keeps as released.
 
 10.9 SRAM power
 ---------------
@@ -1310,5 +1343,55 @@ four 32-bit read buses reach the centre column at other heights, two on
 each side, above and below the pass-through lane. The window registers
 and the resampler stand in the middle of the centre column, between the
 four read buses, and the write register under the fill pins drives 32
-bits to port 0 of every bank. The sizes of the outline and the channels
-will be derived with the layout.
+bits to port 0 of every bank. The outline and the width of each channel are
+derived from the derivative's own synthesis and the pin rows that face
+each channel, before the layout. The design review of the plan (section 6
+of the review, W9 to W17) sets the rules below.
+
+* Every bank keeps its port-1 address pins, which lie within 83 um of its
+  east edge, toward the centre column and the lookup, so that no port-1
+  address pin is more than about 0.4 mm of route farther from the lookup
+  than B0's in release 3.1.
+* The pass-through channel needs at least 153.8 um where two banks' port-0
+  pin rows face it, or the banks that face the bus must share their
+  ``din0`` and ``addr0`` nets. The south edge strip needs at least 47.3 um
+  and the terrain channel at least 80.3 um, or their pin rows must face
+  channels of their own. A pair channel needs at least 64.1 um.
+* The byte select's control registers stand beside each pair, behind the
+  held-word select, and each ``dout1`` pin drives one buffer.
+* The banks are not rotated by 90 degrees, so that their supply rings cross
+  the met5 straps.
+
+10.12 Protocol model
+--------------------
+
+Both Murphi models of 6.7 carry a constant ``WIDE_BANKS``, and ``make
+model`` checks each of them with it at 0 and at 1. At 1 the write queues
+become a write register of one entry, the fill writes port 0 in every
+cycle in which the register holds a beat, the warp reads port 1 with no
+grant, ``fill_ready`` waits only for a response owed, and the arbiter
+weight is left out. The checks of 6.7 apply unchanged, among them that no
+edge reads and writes one word and that a window never reads another
+tile's data, including the old tile of a slot that is being refilled. The
+results of ``make model`` are listed below.
+
+======================== ============ ================ ==========
+Model                    Build        States           Result
+======================== ============ ================ ==========
+Slot protocol            release 3.1  373,837          no error
+Slot protocol            wide-bank    106,415          no error
+Lookup pipeline          release 3.1  2,041,662        no error
+Lookup pipeline          wide-bank    797,750          no error
+======================== ============ ================ ==========
+
+The models found no counterexample in the derivative. A run by hand of
+the wide-bank lookup pipeline without the rule that the warp raises no
+read in the cycle after a miss also found no error (797,092 states). The
+rule guards against no deadlock there, since no arbiter can starve the
+fill, and it stays only so that the port-1 clock enables and chip selects
+do not wait for the lookup. ``make model-selftest`` checks that a frame
+start that leaves the last-write mark on a queued write fails in both
+builds, and that a wide-bank slot turned resident at its first write
+fails. The models leave out the byte selects, the address arithmetic and
+the port clock gates, which the unit testbench of the wide tile manager
+must cover.
