@@ -46,7 +46,7 @@ UNIT_WIDE_PASS := ^UNIT PASS: [0-9]+ checks$$
 # Runs
 # ------------------------------------------------------------------------------
 
-.PHONY: unit unit-selftest
+.PHONY: unit
 
 unit:
 	@mkdir -p $(UNIT_DIR)
@@ -72,39 +72,69 @@ unit:
 # ------------------------------------------------------------------------------
 
 # Each bench must fail on a bad input, by its own verdict: a run that does
-# not build is not counted. The released bench runs on a copy of
-# its tile manager whose port-1 word address has the low column bit
-# inverted. The derivative's bench runs with a reference that expects the
-# neighbouring column, with a DMA that inverts one pixel in eight of the
-# first image, and with a port-1 compare that leaves out the row sum.
+# not build is not counted. The released bench runs on a copy of its tile
+# manager whose port-1 word address has the low column bit inverted. The
+# derivative's bench runs with a reference that expects the neighbouring
+# column, with a DMA that inverts one pixel in eight of the first image and
+# with a port-1 compare that leaves out the row sum, and on four RTL copies:
+# a port-1 chip select that ignores residency, held words that survive a
+# change of tiles in a bank left out, flags that the core reset keeps, and a
+# port-0 chip select that test mode leaves active.
 UNIT_BAD_DIR := $(UNIT_DIR)/selftest
-UNIT_BAD_RTL := $(UNIT_BAD_DIR)/orw_tile_manager.sv
+
+UNIT_BAD_DEFINES := wide_reference:REFERENCE wide_fill:FILL wide_key:KEY
+
+UNIT_BAD_COPIES := release_address:rtl/orw_tile_manager.sv \
+                   wide_chip_select:rtl/orw_tile_manager_wide.sv \
+                   wide_skipped:rtl/orw_tile_manager_wide.sv \
+                   wide_reset:rtl/orw_tile_manager_wide.sv \
+                   wide_test_mode:rtl/orw_sram_256x32.sv
+
+UNIT_BAD_EDIT_release_address  := s/warp_address1 = {slot1, row_sum1\[4:0\], column_sum\[4:3\]}/warp_address1 = {slot1, row_sum1[4:0], column_sum[4], ~column_sum[3]}/
+UNIT_BAD_EDIT_wide_chip_select := s/read_enable\[bank\]  = warp_request & tile_resident;/read_enable[bank]  = warp_request;/
+UNIT_BAD_EDIT_wide_skipped     := s/end else if (warp_request & ~tiles_same) begin/end else if (1'"'"'b0) begin/
+UNIT_BAD_EDIT_wide_reset       := s/^        word_held     <= 1'"'"'b0;$$/        word_held     <= word_held;/
+UNIT_BAD_EDIT_wide_test_mode   := s/\.csb0   (~(port0_enable & ~test_mode)),/.csb0   (~port0_enable),/
+
+UNIT_BAD_RUNS := $(foreach copy,$(UNIT_BAD_COPIES),$(firstword $(subst :, ,$(copy)))) \
+                 $(foreach define,$(UNIT_BAD_DEFINES),$(firstword $(subst :, ,$(define))))
+
+unit_bad_name  = $(firstword $(subst :, ,$(1)))
+unit_bad_file  = $(lastword $(subst :, ,$(1)))
+unit_bad_path  = $(UNIT_BAD_DIR)/$(call unit_bad_name,$(1))/$(notdir $(call unit_bad_file,$(1)))
+unit_bad_wide  = $(filter wide_%,$(call unit_bad_name,$(1)))
+unit_bad_files = $(if $(call unit_bad_wide,$(1)),$(UNIT_WIDE_RTL) $(UNIT_WIDE_MODELS),$(UNIT_RTL) $(SIM_MODELS))
+
+# $(call unit_bad_copy,NAME:FILE): the edited copy of FILE and the file list
+# that takes it in place of FILE
+define unit_bad_copy
+	@mkdir -p $(dir $(call unit_bad_path,$(1)))
+	@sed '$(UNIT_BAD_EDIT_$(call unit_bad_name,$(1)))' $(call unit_bad_file,$(1)) > $(call unit_bad_path,$(1))
+	@if cmp -s $(call unit_bad_file,$(1)) $(call unit_bad_path,$(1)); then \
+	  echo "unit-selftest: FAIL, the line that $(call unit_bad_name,$(1)) edits was not found"; exit 1; fi
+	@$(call unit_list,$(UNIT_BAD_DIR)/$(call unit_bad_name,$(1)).f,\
+	  FUNCTIONAL UNIT_DELAY= $(if $(call unit_bad_wide,$(1)),ORW_WIDE_BANKS),\
+	  $(filter-out $(call unit_bad_file,$(1)),$(call unit_bad_files,$(1))) $(call unit_bad_path,$(1)) \
+	  $(KIT_MODELS) $(if $(call unit_bad_wide,$(1)),$(UNIT_WIDE_BENCH),$(UNIT_BENCH)))
+
+endef
+
+.PHONY: unit-selftest
 
 unit-selftest:
-	@mkdir -p $(UNIT_BAD_DIR)
-	@sed 's/warp_address1 = {slot1, row_sum1\[4:0\], column_sum\[4:3\]}/warp_address1 = {slot1, row_sum1[4:0], column_sum[4], ~column_sum[3]}/' \
-	  rtl/orw_tile_manager.sv > $(UNIT_BAD_RTL)
-	@if cmp -s rtl/orw_tile_manager.sv $(UNIT_BAD_RTL); then \
-	  echo "unit-selftest: FAIL, the bank address of the released tile manager was not found"; exit 1; fi
-	@$(call unit_list,$(UNIT_BAD_DIR)/release.f,FUNCTIONAL UNIT_DELAY=,$(filter-out rtl/orw_tile_manager.sv,$(UNIT_RTL)) \
-	  $(UNIT_BAD_RTL) $(SIM_MODELS) $(KIT_MODELS) $(UNIT_BENCH))
-	@$(call unit_list,$(UNIT_BAD_DIR)/reference.f,FUNCTIONAL UNIT_DELAY= ORW_WIDE_BANKS UNIT_BAD_REFERENCE,\
-	  $(UNIT_WIDE_RTL) $(UNIT_WIDE_MODELS) $(KIT_MODELS) $(UNIT_WIDE_BENCH))
-	@$(call unit_list,$(UNIT_BAD_DIR)/fill.f,FUNCTIONAL UNIT_DELAY= ORW_WIDE_BANKS UNIT_BAD_FILL,\
-	  $(UNIT_WIDE_RTL) $(UNIT_WIDE_MODELS) $(KIT_MODELS) $(UNIT_WIDE_BENCH))
-	@$(call unit_list,$(UNIT_BAD_DIR)/key.f,FUNCTIONAL UNIT_DELAY= ORW_WIDE_BANKS UNIT_BAD_KEY,\
-	  $(UNIT_WIDE_RTL) $(UNIT_WIDE_MODELS) $(KIT_MODELS) $(UNIT_WIDE_BENCH))
+	$(foreach copy,$(UNIT_BAD_COPIES),$(call unit_bad_copy,$(copy)))
+	@$(foreach define,$(UNIT_BAD_DEFINES),$(call unit_list,$(UNIT_BAD_DIR)/$(firstword $(subst :, ,$(define))).f,\
+	  FUNCTIONAL UNIT_DELAY= ORW_WIDE_BANKS UNIT_BAD_$(lastword $(subst :, ,$(define))),\
+	  $(UNIT_WIDE_RTL) $(UNIT_WIDE_MODELS) $(KIT_MODELS) $(UNIT_WIDE_BENCH));)
 	@caught=0; \
-	for bad in release_address wide_reference wide_fill wide_key; do \
+	for bad in $(UNIT_BAD_RUNS); do \
 	  case $$bad in \
-	    release_address) $(call unit_run,selftest/$$bad,orw_tile_manager_tb,$(UNIT_BAD_DIR)/release.f,$(UNIT_PASS));; \
-	    wide_reference) $(call unit_run,selftest/$$bad,orw_tile_manager_wide_tb,$(UNIT_BAD_DIR)/reference.f,$(UNIT_WIDE_PASS));; \
-	    wide_fill) $(call unit_run,selftest/$$bad,orw_tile_manager_wide_tb,$(UNIT_BAD_DIR)/fill.f,$(UNIT_WIDE_PASS));; \
-	    wide_key) $(call unit_run,selftest/$$bad,orw_tile_manager_wide_tb,$(UNIT_BAD_DIR)/key.f,$(UNIT_WIDE_PASS));; \
+	    release_*) $(call unit_run,selftest/$$bad,orw_tile_manager_tb,$(UNIT_BAD_DIR)/$$bad.f,$(UNIT_PASS));; \
+	    *) $(call unit_run,selftest/$$bad,orw_tile_manager_wide_tb,$(UNIT_BAD_DIR)/$$bad.f,$(UNIT_WIDE_PASS));; \
 	  esac; \
 	  if [ $$status = 1 ] && grep -q -E 'UNIT FAIL|TEST FAILED' $$log; then \
 	    echo "caught $$bad: $$first"; caught=$$((caught + 1)); \
 	  else echo "MISSED $$bad: no verdict of the bench's own, see $$log"; fi; \
 	done; \
-	echo "unit-selftest: $$caught of 4 bad inputs failed their bench"; \
-	[ $$caught = 4 ]
+	echo "unit-selftest: $$caught of $(words $(UNIT_BAD_RUNS)) bad inputs failed their bench"; \
+	[ $$caught = $(words $(UNIT_BAD_RUNS)) ]

@@ -120,21 +120,6 @@ module orw_tile_manager_wide_tb;
     return (ox % 32) / 4 + ((bank % 2) ^ ((ox / 4) % 2));
   endfunction
 
-  // The port-1 compare of a bank: window tiles, crossings and both sums. The
-  // selftest build leaves out the row sum.
-  function automatic longint read_key(int ox, int oy, int bank);
-    longint key;
-    key = longint'(ox / 32);
-    key = key * 64 + oy / 32;
-    key = key * 2 + ((ox % 32) > 28);
-    key = key * 2 + ((oy % 32) > 28);
-`ifndef UNIT_BAD_KEY
-    key = key * 64 + row_sum(oy, bank / 2);
-`endif
-    key = key * 16 + column_sum(ox, bank);
-    return key;
-  endfunction
-
   function automatic logic [4:0] read_word(int ox, int oy, int bank);
     return {3'((row_sum(oy, bank / 2) % 32) / 4), 2'((column_sum(ox, bank) % 8) / 2)};
   endfunction
@@ -171,11 +156,6 @@ module orw_tile_manager_wide_tb;
   // Port model: fill writes and held words
   // ---------------------------------------------------------------------------
 
-  // A bank's held word as the bench knows it: KNOWN with its compare key,
-  // CLEARED when the next read of a used group must clock the port, or
-  // UNKNOWN, when either is allowed.
-  typedef enum {HELD_UNKNOWN, HELD_KNOWN, HELD_CLEARED} held_t;
-
   typedef struct {
     bit          valid;
     int          identity;
@@ -183,9 +163,15 @@ module orw_tile_manager_wide_tb;
     logic [63:0] data;
   } write_t;
 
-  held_t  held_state [BANKS];
+  // The held word of each port 1: a flag with the row and column sums of the
+  // bank's last read, and one window-tiles register that every warp read
+  // loads. The bench keeps it from its own inputs and the slot table alone,
+  // and the ports must follow it in every cycle.
+  bit     held_flag [BANKS];
+  int     held_row_sum [BANKS];
+  int     held_column_sum [BANKS];
   bit     skipped [BANKS];
-  longint held_key [BANKS];
+  longint tiles_register = -1;
   int     bank_of [BANKS];
   int     instance_of [BANKS];
   int     probes = 0;
@@ -194,16 +180,21 @@ module orw_tile_manager_wide_tb;
 
   write_t write_next;
   write_t write_due;
-  bit     clear_all_next;
-  bit     clear_all_now;
-  bit     unknown_now;
+  bit     last_write_next;
+  bit     last_write_now;
 
-  // The cell whose read the edge registers
+  // The cell at T in the cycle that this edge ends, and its lookup
   cell_t  read_cell;
-  bit     read_expected = 1'b0;
+  bit     warp_read = 1'b0;
   bit     advance_at_read = 1'b0;
-  bit     stalled_before = 1'b0;
-  bit     written [BANKS];
+  bit     missed_before = 1'b0;
+  int     bank_slot [BANKS];
+
+  // Edge state
+  bit     test_phase = 1'b0;
+  bit     test_mode_at_edge = 1'b0;
+  bit     frame_edge = 1'b0;
+  bit     started = 1'b0;
 
   // Probe events of the current edge
   bit          port0_edge [BANKS];
@@ -224,8 +215,10 @@ module orw_tile_manager_wide_tb;
   trace_t reference_trace [$];
 
   // Figures
-  int port0_writes = 0, port1_clocks = 0, unread_clocks = 0, skip_rereads = 0;
-  int held_reads = 0, write_clears = 0, table_clears = 0, same_word_cycles = 0;
+  int port0_writes = 0, port1_clocks = 0, miss_clocks = 0, miss_clocks_inactive = 0;
+  int held_reads = 0, write_clears = 0, table_clears = 0, same_word_cycles = 0, both_ports = 0, guarded_cycles = 0;
+  int skipped_kept = 0, skipped_dropped = 0, reset_clears = 0, resets_with_beat = 0;
+  int test_port0_clocks = 0, test_port1_clocks = 0, test_write_beats = 0, test_warp_reads = 0;
   int cells_checked = 0, stalls = 0;
   int alignment_hits [8][4];
   int crossing_hits [4];
@@ -252,11 +245,53 @@ module orw_tile_manager_wide_tb;
     port1_address[index] = address;
   endfunction
 
-  function automatic void forget_held(held_t state);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      held_state[bank] = state;
-    end
+  // ---------------------------------------------------------------------------
+  // Slot table
+  // ---------------------------------------------------------------------------
+
+  // The ports do not show the edge at which a request takes its slot, so the
+  // slot table (state, tag and the frame's parity) is read from the unit by
+  // name. A change of any of it clears every held word.
+  typedef logic [120:0] table_t;
+
+  table_t table_before;
+
+  function automatic table_t slot_table();
+    return {dut.slot_state, dut.slot_parity, dut.slot_column, dut.slot_row, dut.parity};
   endfunction
+
+  // The slot that holds a tile resident in the current frame, or -1
+  function automatic int resident_slot(int column, int row);
+    for (int slot = 0; slot < 8; slot++) begin
+      if (dut.slot_state[slot] == dut.SLOT_RESIDENT && dut.slot_parity[slot] == dut.parity
+          && dut.slot_column[slot] == 6'(column) && dut.slot_row[slot] == 6'(row)) begin
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Lookup of the cell at T before the edge: the slot of each bank's tile,
+  // and whether all window tiles hit
+  function automatic bit look_up(cell_t grid_cell);
+    bit all_hit;
+    all_hit = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_slot[bank] = resident_slot(grid_cell.ox / 32 + (column_sum(grid_cell.ox, bank) >= 8),
+                                      grid_cell.oy / 32 + (row_sum(grid_cell.oy, bank / 2) >= 32));
+    end
+    for (int tile = 0; tile < 4; tile++) begin
+      if (resident_slot(grid_cell.ox / 32 + (tile % 2) * ((grid_cell.ox % 32) > 28),
+                        grid_cell.oy / 32 + (tile / 2) * ((grid_cell.oy % 32) > 28)) < 0) begin
+        all_hit = 1'b0;
+      end
+    end
+    return all_hit;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Fill writes
+  // ---------------------------------------------------------------------------
 
   // Fill writes of this edge against the beat that the last edge accepted
   function automatic void check_writes();
@@ -264,13 +299,11 @@ module orw_tile_manager_wide_tb;
     int found = 0;
     logic [31:0] half [2];
     for (int index = 0; index < probes; index++) begin
-      written[index] = 1'b0;
       if (!port0_edge[index]) continue;
       `CHECK(port0_select[index] === 1'b0 && port0_write[index] === 1'b0 && port0_mask[index] === 4'hf,
              ("port 0 of bank probe %0d clocked without a full write", index))
       `CHECK(write_due.valid, ("port 0 of bank probe %0d written with no beat owed to the banks", index))
       if (!write_due.valid) continue;
-      written[index] = 1'b1;
       found++;
       port0_writes++;
       pair    = (write_due.k / 4) % 4;
@@ -304,88 +337,141 @@ module orw_tile_manager_wide_tb;
     end
   endfunction
 
-  // Warp reads of this edge against the held words
+  // ---------------------------------------------------------------------------
+  // Warp reads and held words
+  // ---------------------------------------------------------------------------
+
+  function automatic longint window_tiles(int ox, int oy);
+    return ((longint'(ox / 32) * 64 + oy / 32) * 2 + ((ox % 32) > 28)) * 2 + ((oy % 32) > 28);
+  endfunction
+
+  // The selftest build leaves the row sum out of the compare.
+  function automatic bit word_held(int bank, int ox, int oy);
+    bit same;
+    same = held_flag[bank] && tiles_register == window_tiles(ox, oy)
+           && held_column_sum[bank] == column_sum(ox, bank);
+`ifndef UNIT_BAD_KEY
+    same &= held_row_sum[bank] == row_sum(oy, bank / 2);
+`endif
+    return same;
+  endfunction
+
+  function automatic bit port1_expected(int bank);
+    return warp_read && bank_used(read_cell.ox, bank) && !word_held(bank, read_cell.ox, read_cell.oy);
+  endfunction
+
+  // Port-1 clocks, chip selects and addresses of this edge. A probe whose
+  // bank no write has named yet is checked by count against the banks that
+  // are not named either.
   function automatic void check_reads();
-    bit clocked;
-    bit used;
-    longint key;
     int bank;
+    int unnamed_clocks = 0, unnamed_selects = 0, unnamed_expected_clocks = 0, unnamed_expected_selects = 0;
+    bit select;
+    for (bank = 0; bank < BANKS; bank++) begin
+      if (instance_of[bank] < 0) begin
+        unnamed_expected_clocks  += port1_expected(bank);
+        unnamed_expected_selects += port1_expected(bank) && bank_slot[bank] >= 0;
+      end
+    end
     for (int index = 0; index < probes; index++) begin
-      clocked = port1_edge[index];
-      if (clocked) begin
-        port1_clocks++;
-        if (port1_select[index] !== 1'b0 && read_expected && !advance_at_read) begin
-          unread_clocks++;
-        end else begin
-          `CHECK(port1_select[index] === 1'b0, ("port 1 of bank probe %0d clocked without a read", index))
-        end
-        if (port0_edge[index]) begin
-          `CHECK(port0_address[index] !== port1_address[index],
-                 ("bank probe %0d reads and writes word %02h in one cycle", index, port1_address[index]))
-          if (port0_address[index][4:0] === port1_address[index][4:0]) begin
-            same_word_cycles++;
-          end
-        end
-      end
       bank = bank_of[index];
-      if (!read_expected) begin
-        `CHECK(!clocked, ("port 1 of bank probe %0d clocked with no read at T", index))
+      if (port1_edge[index]) begin
+        port1_clocks++;
+        if (!advance_at_read) miss_clocks++;
+        if (!advance_at_read && port1_select[index] === 1'b1) miss_clocks_inactive++;
+      end
+
+      // Both ports of one bank in one edge
+      if (port0_edge[index] && port1_edge[index] && port0_select[index] === 1'b0) begin
+        if (port1_select[index] === 1'b0) begin
+          `CHECK(port0_address[index] !== port1_address[index],
+                 ("bank probe %0d reads and writes word %02h in one edge", index, port1_address[index]))
+          both_ports++;
+          if (port0_address[index][4:0] === port1_address[index][4:0]) same_word_cycles++;
+        end else begin
+          guarded_cycles++;
+        end
+      end
+
+      if (bank < 0) begin
+        unnamed_clocks  += port1_edge[index];
+        unnamed_selects += port1_edge[index] && port1_select[index] === 1'b0;
         continue;
       end
-      if (bank < 0) continue;
-      used = bank_used(read_cell.ox, bank);
-      key  = read_key(read_cell.ox, read_cell.oy, bank);
-      if (!used) begin
-        `CHECK(!clocked, ("bank %0d read outside window (%0d, %0d)", bank, read_cell.ox, read_cell.oy))
+      `CHECK(port1_edge[index] == port1_expected(bank),
+             ("bank %0d port 1 %s for window (%0d, %0d)%s", bank, port1_edge[index] ? "clocked" : "stopped",
+              read_cell.ox, read_cell.oy, warp_read ? "" : " with no warp read"))
+      if (!port1_edge[index] || !port1_expected(bank)) continue;
+      select = bank_slot[bank] >= 0;
+      `CHECK(port1_select[index] === !select,
+             ("bank %0d chip select %s for window (%0d, %0d), whose tile is %sresident", bank,
+              port1_select[index] === 1'b0 ? "active" : "inactive", read_cell.ox, read_cell.oy, select ? "" : "not "))
+      `CHECK(port1_address[index][4:0] === read_word(read_cell.ox, read_cell.oy, bank)
+             && (!select || int'(port1_address[index][7:5]) == bank_slot[bank]),
+             ("bank %0d read word %02h for window (%0d, %0d), tile in slot %0d", bank, port1_address[index],
+              read_cell.ox, read_cell.oy, bank_slot[bank]))
+    end
+    `CHECK(unnamed_clocks == unnamed_expected_clocks && unnamed_selects == unnamed_expected_selects,
+           ("banks not yet named: %0d port-1 clocks and %0d chip selects, expected %0d and %0d",
+            unnamed_clocks, unnamed_selects, unnamed_expected_clocks, unnamed_expected_selects))
+  endfunction
+
+  // A write to the bank, a change of the slot table and test mode clear the
+  // flag, and win over a read at the same edge. A warp read that leaves the
+  // bank out clears it only when the window's tiles change.
+  function automatic void update_held(bit table_changed);
+    bit read;
+    bit written;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read    = port1_expected(bank);
+      written = write_due.valid && (write_due.k / 4) % 4 == bank / 2;
+      if (warp_read && bank_used(read_cell.ox, bank) && !read) begin
+        held_reads++;
+        if (skipped[bank]) skipped_kept++;
+      end
+      if (held_flag[bank] && written) write_clears++;
+      if (table_changed || written || test_mode_at_edge) begin
+        if (held_flag[bank] && table_changed && !written) table_clears++;
+        held_flag[bank] = 1'b0;
+      end else if (read) begin
+        held_flag[bank] = 1'b1;
+      end else if (warp_read && window_tiles(read_cell.ox, read_cell.oy) != tiles_register) begin
+        if (held_flag[bank]) skipped_dropped++;
+        held_flag[bank] = 1'b0;
+      end
+      if (read) begin
+        held_row_sum[bank]    = row_sum(read_cell.oy, bank / 2);
+        held_column_sum[bank] = column_sum(read_cell.ox, bank);
+      end
+      if (read || !held_flag[bank]) begin
+        skipped[bank] = 1'b0;
+      end else if (warp_read && !bank_used(read_cell.ox, bank)) begin
         skipped[bank] = 1'b1;
-        continue;
       end
-      case (held_state[bank])
-        HELD_KNOWN: begin
-          // A read that skipped the bank may or may not have dropped its
-          // word, which the specification leaves open; such re-reads are
-          // counted.
-          if (clocked && key == held_key[bank] && skipped[bank]) begin
-            skip_rereads++;
-          end else begin
-            `CHECK(clocked == (key != held_key[bank]),
-                   ("bank %0d port 1 %s for window (%0d, %0d)", bank, clocked ? "clocked" : "held",
-                    read_cell.ox, read_cell.oy))
-          end
-          if (!clocked) held_reads++;
-        end
-        HELD_CLEARED: begin
-          `CHECK(clocked, ("bank %0d kept a cleared word for window (%0d, %0d)", bank,
-                           read_cell.ox, read_cell.oy))
-          if (clocked && written[index]) write_clears++;
-        end
-        default: ;
-      endcase
-      if (clocked) begin
-        held_state[bank] = HELD_KNOWN;
-        held_key[bank]   = key;
-        skipped[bank]    = 1'b0;
-        if (read_cell.ok && advance_at_read) begin
-          `CHECK(port1_address[index][4:0] === read_word(read_cell.ox, read_cell.oy, bank),
-                 ("bank %0d read word %02h for window (%0d, %0d)", bank, port1_address[index],
-                  read_cell.ox, read_cell.oy))
-        end
-      end
+    end
+    if (warp_read) tiles_register = window_tiles(read_cell.ox, read_cell.oy);
+  endfunction
+
+  function automatic void clear_held();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!rst_n) reset_clears += held_flag[bank];
+      held_flag[bank] = 1'b0;
+      skipped[bank]   = 1'b0;
     end
   endfunction
 
-  // Clears take effect at this edge: a read in the same edge may still have
-  // used the word, and the next read must clock the port.
-  function automatic void apply_clears();
-    int bank;
+  // Test mode opens every port clock and holds every chip select inactive.
+  function automatic void check_test_mode();
     for (int index = 0; index < probes; index++) begin
-      bank = bank_of[index];
-      if (bank < 0) continue;
-      if (clear_all_now || written[index]) begin
-        held_state[bank] = port1_edge[index] ? HELD_UNKNOWN : HELD_CLEARED;
-        if (clear_all_now && !written[index]) table_clears++;
-      end
+      test_port0_clocks += port0_edge[index];
+      test_port1_clocks += port1_edge[index];
+      `CHECK(port0_edge[index] && port1_edge[index],
+             ("bank probe %0d: port %0d clock stopped in test mode", index, port0_edge[index] ? 1 : 0))
+      `CHECK((!port0_edge[index] || port0_select[index] === 1'b1) && (!port1_edge[index] || port1_select[index] === 1'b1),
+             ("bank probe %0d: chip select active in test mode", index))
     end
+    test_write_beats += write_due.valid;
+    test_warp_reads  += warp_read;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -498,15 +584,14 @@ module orw_tile_manager_wide_tb;
     response_t response;
     bit        accepted;
     int        k;
+    bit        all_hit;
     cycle++;
-    write_due      = write_next;
-    write_next     = '{default: 0};
-    clear_all_now  = clear_all_next;
-    clear_all_next = 1'b0;
-    unknown_now    = 1'b0;
-    last_beat_now  = 1'b0;
-    read_expected  = 1'b0;
-    follow_ready   = 1'b0;
+    {frame_edge, test_mode_at_edge} = {frame_new, test_mode};
+    table_before = slot_table();
+    write_due    = write_next;
+    write_next   = '{default: 0};
+    {last_write_now, last_write_next} = {last_write_next, 1'b0};
+    {last_beat_now, warp_read, follow_ready} = 3'b000;
 
     if (!rst_n) begin
       owed.delete();
@@ -515,14 +600,14 @@ module orw_tile_manager_wide_tb;
       t_cell         <= 1'b0;
       treq_waiting   = 1'b0;
       in_b_valid     = 1'b0;
-      stalled_before = 1'b0;
+      missed_before  = 1'b0;
       write_due      = '{default: 0};
+      last_write_now = 1'b0;
     end else begin
 
       // Frame start: fills owed to the new parity are dropped
       if (frame_new) begin
         parity ^= 1;
-        clear_all_now = 1'b1;
         foreach (owed[index]) begin
           if (!owed[index].terrain && owed[index].parity == parity) owed[index].dropped = 1'b1;
         end
@@ -534,7 +619,6 @@ module orw_tile_manager_wide_tb;
                || frame_new && treq_held[30] == 1'(parity) && !treq_held[31],
                ("treq_valid or treq_data changed before treq_ready"))
       end
-      if (treq_valid) unknown_now = 1'b1;
       if (treq_valid && treq_ready) begin
         response.identity = ++responses;
         response.terrain  = treq_data[31];
@@ -572,8 +656,7 @@ module orw_tile_manager_wide_tb;
             beats_dropped++;
           end else begin
             write_next = '{valid: 1'b1, identity: owed[0].identity, k: k, data: fill_data};
-            if (k == 0) clear_all_now = 1'b1;
-            if (k == 127) clear_all_next = 1'b1;
+            last_write_next = k == 127;
           end
           if (k == 127) begin
             last_beat_now   = 1'b1;
@@ -596,20 +679,26 @@ module orw_tile_manager_wide_tb;
         image++;
       end
 
-      // Stage B
-      if (in_b_valid) begin
+      // Stage B, whose data test mode leaves undefined
+      if (in_b_valid && !test_phase) begin
         check_b(in_b);
-      end else begin
+      end else if (!in_b_valid) begin
         `CHECK(b_cell !== 1'b1, ("b_cell without a cell"))
       end
       in_b_valid = 1'b0;
 
-      // Stage T. A valid cell reads in its first cycle at T and in the cycle
-      // it leaves; the cycles between follow a miss.
+      // Stage T. A valid cell that did not miss in the cycle before reads,
+      // and it leaves T when all its tiles hit as well.
       read_cell       = at_t;
       advance_at_read = advance;
-      read_expected   = t_cell && t_ok && (advance || !stalled_before);
-      stalled_before  = t_cell && t_ok && !advance;
+      warp_read       = t_cell && t_ok && !missed_before;
+      all_hit         = look_up(at_t);
+      if (!test_phase) begin
+        `CHECK(advance === (!(t_cell && t_ok) || all_hit && !missed_before),
+               ("advance %b for window (%0d, %0d) with all tiles %s and %s miss before", advance, at_t.ox,
+                at_t.oy, all_hit ? "resident" : "not resident", missed_before ? "a" : "no"))
+      end
+      missed_before   = t_cell && t_ok && !all_hit;
       if (!advance) begin
         stalls++;
         `CHECK(t_cell && t_ok, ("stage T stalled without a valid cell"))
@@ -629,23 +718,30 @@ module orw_tile_manager_wide_tb;
 
   // Probes, fill_ready and the request ready
   always @(negedge clk) begin
-    if (rst_n) begin
-      `CHECK(fill_ready === (owed.size() > 0), ("fill_ready %b with %0d responses owed", fill_ready, owed.size()))
-      for (int index = 0; index < probes; index++) begin
-        if (port1_edge[index]) last_read_edge[port1_address[index][7:5]] = cycle;
-      end
-      if (unknown_now) forget_held(HELD_UNKNOWN);
-      check_writes();
-      check_reads();
-      apply_clears();
-    end else begin
+    bit table_changed;
+    table_changed = slot_table() !== table_before;
+    if (!rst_n) begin
       `CHECK(fill_ready === 1'b0 && treq_valid === 1'b0 && b_cell === 1'b0,
              ("fill_ready, treq_valid or b_cell in core reset"))
-      for (int index = 0; index < probes; index++) begin
-        `CHECK(!(port0_edge[index] && port0_select[index] === 1'b0 && port0_write[index] === 1'b0),
-               ("bank probe %0d written in core reset", index))
+      for (int index = 0; index < probes && started; index++) begin
+        `CHECK(!port0_edge[index] && !port1_edge[index],
+               ("bank probe %0d: port %0d clocked in core reset", index, port0_edge[index] ? 0 : 1))
       end
-      forget_held(HELD_CLEARED);
+      clear_held();
+    end else if (test_mode_at_edge) begin
+      check_test_mode();
+      clear_held();
+      if (warp_read) tiles_register = window_tiles(read_cell.ox, read_cell.oy);
+    end else begin
+      `CHECK(fill_ready === (owed.size() > 0), ("fill_ready %b with %0d responses owed", fill_ready, owed.size()))
+      `CHECK(table_changed || !frame_edge && !last_write_now,
+             ("slot table unchanged at a %s", frame_edge ? "frame start" : "fill's last write"))
+      for (int index = 0; index < probes; index++) begin
+        if (port1_edge[index] && port1_select[index] === 1'b0) last_read_edge[port1_address[index][7:5]] = cycle;
+      end
+      check_writes();
+      check_reads();
+      update_held(table_changed);
     end
     if (recording) record_outputs();
     for (int index = 0; index < BANKS; index++) begin
@@ -687,7 +783,6 @@ module orw_tile_manager_wide_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_of[bank]     = -1;
       instance_of[bank] = -1;
-      held_state[bank]  = HELD_UNKNOWN;
     end
     for (int slot = 0; slot < 8; slot++) begin
       last_read_edge[slot] = -100;
@@ -717,14 +812,39 @@ module orw_tile_manager_wide_tb;
   endtask
 
   // The reset moves just after a falling edge, clear of the bench's own
-  // processes at that edge.
+  // processes at that edge. It takes the cell off T and ends test mode in
+  // the same instant, so that no edge runs between them.
   task automatic core_reset(int cycles);
     @(negedge clk);
     #1 rst_n = 1'b0;
+    test_mode = 1'b0;
+    t_cell    = 1'b0;
+    if (write_next.valid) resets_with_beat++;
     repeat (cycles) @(negedge clk);
     #1 rst_n = 1'b1;
+    test_phase   = 1'b0;
     parity_known = 1'b0;
     image++;
+  endtask
+
+  // Test mode with windows read and a fill under way, left through the core
+  // reset that must follow scan test
+  task automatic test_mode_phase(int cycles);
+    cells.push_back(window_cell(100, 100, 1));
+    wait_idle();
+    dma_latency = 2;
+    request_then_remove(window_cell(200, 100, 1));
+    for (int n = 0; n < 200; n++) begin
+      cells.push_back(window_cell(97 + draw(24), 97 + draw(24), 1));
+    end
+    wait (beat_index >= 8);
+    @(negedge clk);
+    #1 test_mode = 1'b1;
+    test_phase = 1'b1;
+    repeat (cycles) @(negedge clk);
+    cells.delete();
+    core_reset(3);
+    dma_latency = 6;
   endtask
 
   task automatic expect_requests(string name, int start_count, int count);
@@ -780,6 +900,7 @@ module orw_tile_manager_wide_tb;
   initial begin
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
+    started = 1'b1;
     parity_known = 1'b0;
     start_frame();
 
@@ -813,6 +934,38 @@ module orw_tile_manager_wide_tb;
     cells.push_back(window_cell(40, 46, 7));
     wait_idle();
     expect_reads("held words", reads_before, 8 + 0 + 0 + 0 + 2 + 0);
+
+    // Banks left out of a window keep their words while the tiles stay, and
+    // lose them when the tiles change, even if the next window returns to
+    // the old tiles. Then the sequence ox = 5, 8, 9.
+    cells.push_back(window_cell(5, 45, 7));
+    wait_idle();
+    reads_before = port1_clocks;
+    cells.push_back(window_cell(4, 45, 7));
+    cells.push_back(window_cell(5, 45, 7));
+    wait_idle();
+    expect_reads("banks left out, same tiles", reads_before, 0);
+    reads_before = port1_clocks;
+    cells.push_back(window_cell(36, 45, 7));
+    cells.push_back(window_cell(4, 45, 7));
+    cells.push_back(window_cell(5, 45, 7));
+    wait_idle();
+    expect_reads("banks left out, tiles changed and back", reads_before, 4 + 4 + 4);
+    reads_before = port1_clocks;
+    cells.push_back(window_cell(8, 45, 7));
+    cells.push_back(window_cell(9, 45, 7));
+    wait_idle();
+    expect_reads("ox = 5, 8, 9", reads_before, 0 + 4);
+
+    // The core reset clears every flag, so the window read just before it
+    // clocks its banks in the miss cycle after it, and again once resident
+    cells.push_back(window_cell(5, 45, 7));
+    wait_idle();
+    core_reset(2);
+    reads_before = port1_clocks;
+    cells.push_back(window_cell(5, 45, 7));
+    wait_idle();
+    expect_reads("window read again after a core reset", reads_before, 8 + 8);
 
     // A slot-table change clears every held word: one prefetch request
     // while the fill waits
@@ -928,6 +1081,10 @@ module orw_tile_manager_wide_tb;
     expect_requests("access after a core reset", requests_before, 2);
     start_frame();
 
+    // Test mode
+    test_mode_phase(30);
+    start_frame();
+
     // Weight runs
     recording = 1'b0;
     weight_run(0, 1'b0);
@@ -991,13 +1148,27 @@ module orw_tile_manager_wide_tb;
     end
     `CHECK(held_reads > 0 && write_clears > 0 && table_clears > 0,
            ("held words %0d, write clears %0d, table clears %0d", held_reads, write_clears, table_clears))
+    `CHECK(miss_clocks_inactive > 0 && same_word_cycles > 0 && guarded_cycles > 0 && skipped_kept > 0
+           && skipped_dropped > 0,
+           ("miss clocks %0d, same-word cycles %0d, guarded cycles %0d, skipped banks kept %0d and dropped %0d",
+            miss_clocks_inactive, same_word_cycles, guarded_cycles, skipped_kept, skipped_dropped))
+    `CHECK(reset_clears > 0 && resets_with_beat > 0 && test_write_beats > 0 && test_warp_reads > 0,
+           ("reset clears %0d, resets with a beat %0d, test-mode beats %0d and warp reads %0d", reset_clears,
+            resets_with_beat, test_write_beats, test_warp_reads))
 
     $display("cells checked %0d, beats accepted %0d, dropped %0d, port-0 writes %0d, port-1 clocks %0d, %0d core cycles",
              cells_checked, beats_accepted, beats_dropped, port0_writes, port1_clocks, cycle);
-    $display("held reads %0d, write clears %0d, table clears %0d, same-word cycles %0d, stalls %0d",
-             held_reads, write_clears, table_clears, same_word_cycles, stalls);
-    $display("port-1 clocks with the chip select inactive, in a miss cycle: %0d", unread_clocks);
-    $display("port-1 re-reads of a held word after a read that skipped the bank: %0d", skip_rereads);
+    $display("held reads %0d, write clears %0d, table clears %0d, stalls %0d", held_reads, write_clears,
+             table_clears, stalls);
+    $display("port-1 clocks in a miss cycle %0d, with the chip select inactive %0d", miss_clocks, miss_clocks_inactive);
+    $display("write beside a port-1 read %0d, of the same word in another slot %0d, beside an inactive chip select %0d",
+             both_ports, same_word_cycles, guarded_cycles);
+    $display("held words kept over a read that left the bank out %0d, lost by a change of tiles %0d",
+             skipped_kept, skipped_dropped);
+    $display("flags cleared by a core reset %0d, resets with a beat in the write register %0d",
+             reset_clears, resets_with_beat);
+    $display("test mode: port-0 clocks %0d, port-1 clocks %0d, beats in the write register %0d, warp reads %0d",
+             test_port0_clocks, test_port1_clocks, test_write_beats, test_warp_reads);
     if (failures == 0) begin
       $display("UNIT PASS: %0d checks", checks);
       $finish;

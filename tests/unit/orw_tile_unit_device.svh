@@ -8,8 +8,9 @@
   localparam int WIDTH      = 256;
   localparam int HEIGHT     = 192;
 
-  logic clk   = 1'b0;
-  logic rst_n = 1'b0;
+  logic clk       = 1'b0;
+  logic rst_n     = 1'b0;
+  logic test_mode = 1'b0;
 
   always #6.25 clk = ~clk;
 
@@ -68,7 +69,7 @@
   `ORW_UNIT_DUT #(.PHASE_BITS(PHASE_BITS)) dut (
     .core_clk   (clk),
     .core_rst_n (rst_n),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .*
   );
 
