@@ -9,7 +9,7 @@ STRICT_RTL    ?= $(SIM_RTL)
 EXTRA_DIR     ?= build/extra
 EXTRA_CONFIG  := signoff/orw_engine_common.toml
 
-.PHONY: sim-strict sim-strict-selftest sim-extra
+.PHONY: sim-strict sim-strict-wide sim-strict-selftest sim-strict-wide-selftest sim-extra
 
 # ------------------------------------------------------------------------------
 # Extra testbenches
@@ -66,6 +66,11 @@ sim-strict:
 	$(call extra_runs,$(STRICT_DIR),$(STRICT_MODELS),$(STRICT_RTL)); \
 	exit $$status
 
+# The derivative's RTL with the defines of its design file, in a folder of
+# its own. The strict model of the 32 x 256 macro stands in for its banks.
+sim-strict-wide:
+	@$(MAKE) --no-print-directory sim-strict DESIGN_JSON=design_wide.json STRICT_DIR=build/strict_wide
+
 # A generated copy of the RTL takes the bank words and terrain posts straight
 # from the macros, also after a stopped port clock. The strict runs must fail
 # on it with pixel errors of the bench, not on a build fault.
@@ -84,3 +89,23 @@ sim-strict-selftest:
 	@grep -h -m 1 '^ERROR core cycle' $(STRICT_SELFTEST_DIR)/bench/*.log \
 	  || { echo "sim-strict-selftest: no run of the bench printed an error"; exit 1; }
 	@echo "sim-strict-selftest: the copy that reads stopped ports fails as it should"
+
+# The derivative's strict runs must fail with pixel errors of the bench on a
+# copy of its tile manager that takes every bank word from the macro, also
+# for a held word whose port clock stayed stopped.
+STRICT_WIDE_SELFTEST_DIR = build/strict_wide/selftest
+STRICT_WIDE_BROKEN       = $(STRICT_WIDE_SELFTEST_DIR)/rtl/orw_tile_manager_wide.sv
+STRICT_WIDE_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_wide.json"))["files"]))')
+
+sim-strict-wide-selftest:
+	@rm -rf $(STRICT_WIDE_SELFTEST_DIR) && mkdir -p $(dir $(STRICT_WIDE_BROKEN))
+	@sed 's/assign bank_word\[bank\] = clocked\[bank\] ? macro_rdata : held_word;/assign bank_word[bank] = macro_rdata;/' \
+	  rtl/orw_tile_manager_wide.sv > $(STRICT_WIDE_BROKEN)
+	@! cmp -s rtl/orw_tile_manager_wide.sv $(STRICT_WIDE_BROKEN) \
+	  || { echo "sim-strict-wide-selftest: the held-word select was not found"; exit 1; }
+	@if $(MAKE) --no-print-directory sim-strict DESIGN_JSON=design_wide.json STRICT_DIR=$(STRICT_WIDE_SELFTEST_DIR) \
+	    STRICT_RTL="$(patsubst rtl/orw_tile_manager_wide.sv,$(STRICT_WIDE_BROKEN),$(STRICT_WIDE_RTL))"; then \
+	  echo "sim-strict-wide-selftest: the copy that reads stopped ports passed"; exit 1; fi
+	@grep -h -m 1 '^ERROR core cycle' $(STRICT_WIDE_SELFTEST_DIR)/bench/*.log \
+	  || { echo "sim-strict-wide-selftest: no run of the bench printed an error"; exit 1; }
+	@echo "sim-strict-wide-selftest: the copy that reads stopped ports fails as it should"
