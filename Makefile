@@ -19,6 +19,9 @@ design_field = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1]
 
 export DESIGN_TOP   := $(call design_field,top)
 export RTL_FILES    := $(call design_field,files)
+
+# Include files of the RTL folders, which synthesis reads through the files
+RTL_INCLUDES        := $(sort $(wildcard $(addsuffix *.svh,$(dir $(RTL_FILES)))))
 ifeq ($(DESIGN_TOP),)
 $(error no top module in $(DESIGN_JSON))
 endif
@@ -140,7 +143,7 @@ macro-views: $(VIEW_DIR)/.done
 # ------------------------------------------------------------------------------
 
 $(SHARED_STAMP_DIR)/synth.sha: FORCE $(VIEW_DIR)/.done
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS) tools/tools.mk,$(DESIGN_TOP) $(LIB_SLOW) $(DONT_USE_CELLS) $(FLOW_PERIOD) $(call stage_derates,synth))
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS) tools/tools.mk,$(DESIGN_TOP) $(LIB_SLOW) $(DONT_USE_CELLS) $(FLOW_PERIOD) $(call stage_derates,synth))
 
 $(NETLIST): $(SHARED_STAMP_DIR)/synth.sha $(VIEW_DIR)/.done
 	@mkdir -p $(SYNTH_DIR) $(SHARED_LOG_DIR)
