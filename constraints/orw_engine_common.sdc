@@ -41,13 +41,15 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 }
 
 # Slow corner cells carry 8% aging on top of 5% OCV. The SRAMs have a typical
-# view only. Their derates scale it by the process and voltage factors of the
-# older 32 x 256 macro's views (1.24 at ss_100C_1v60, 0.83 at ff_n40C_1v95,
-# specification 7.4) and then take the cells' OCV and aging.
+# view only. Their late derate at the slow corner and early derate at the
+# fast one scale it by the process and voltage factors of the older 32 x 256
+# macro's views (1.24 at ss_100C_1v60, 0.83 at ff_n40C_1v95, specification
+# 7.4) and then take the cells' OCV and aging. The other two stay at 10%
+# about typical, the least that a typical view may carry.
 #                       cell late  cell early  net late  net early  SRAM late  SRAM early
-set grade(slow)    {    1.13       0.95        1.05      0.95       1.40       1.18 }
-set grade(typical) {    1.05       0.95        1.05      0.95       1.05       0.95 }
-set grade(fast)    {    1.05       0.95        1.05      0.95       0.88       0.79 }
+set grade(slow)    {    1.13       0.95        1.05      0.95       1.40       0.90 }
+set grade(typical) {    1.05       0.95        1.05      0.95       1.10       0.90 }
+set grade(fast)    {    1.05       0.95        1.05      0.95       1.10       0.79 }
 
 # The 46% and compact layouts were placed and routed with the SRAM derates of
 # release 3.1. Their stages up to the finished layout read that table again,

@@ -666,16 +666,17 @@ The late cell derate at the slow corner is 5% OCV plus 8% aging.
 ============== ============ ============ ============
 Corner         Cells        Nets         SRAMs
 ============== ============ ============ ============
-ss_100C_1v60   1.13 / 0.95  1.05 / 0.95  1.40 / 1.18
-tt_025C_1v80   1.05 / 0.95  1.05 / 0.95  1.05 / 0.95
-ff_n40C_1v95   1.05 / 0.95  1.05 / 0.95  0.88 / 0.79
+ss_100C_1v60   1.13 / 0.95  1.05 / 0.95  1.40 / 0.90
+tt_025C_1v80   1.05 / 0.95  1.05 / 0.95  1.10 / 0.90
+ff_n40C_1v95   1.05 / 0.95  1.05 / 0.95  1.10 / 0.79
 ============== ============ ============ ============
 
 The SRAMs have a typical view only. Their derates scale it by the process
 and voltage factors of the kit's older 32 x 256 macro, whose views cover
 ss, ff, 1.7 V and 1.9 V, and then take the cells' OCV and aging
-(specification 7.4). Release 3.1 gave them 1.18 / 0.90 at the slow corner
-and 1.10 / 0.90 at the others.
+(specification 7.4). The early derate at the slow corner and the late one
+at the fast corner stay at 10% about typical. Release 3.1 gave them
+1.18 / 0.90 at the slow corner and 1.10 / 0.90 at the others.
 
 Setup and hold close under these derates in both modes, at every corner and
 at both grades. The worst slacks of the sign-off runs of run 038 are listed

@@ -401,8 +401,8 @@ The grade is applied in the constraints. The derates are listed below.
 ================ ========== ========== ==========
 Corner           Cells      Nets       SRAMs
 ================ ========== ========== ==========
-ss_100C_1v60     1.13/0.95  1.05/0.95  1.40/1.18
-ff_n40C_1v95     1.05/0.95  1.05/0.95  0.88/0.79
+ss_100C_1v60     1.13/0.95  1.05/0.95  1.40/0.90
+ff_n40C_1v95     1.05/0.95  1.05/0.95  1.10/0.79
 ================ ========== ========== ==========
 
 The late cell derate at the slow corner is 5% OCV plus 8% aging. The kit's
@@ -429,9 +429,12 @@ A quadratic through the three voltages gives 1.129 at 1.60 V, which lies
 below the 1.7 V view and is therefore extrapolated, and 0.927 at 1.95 V.
 The slow corner is then 1.10 x 1.13 = 1.24 of typical, and the fast
 corner 0.90 x 0.927 = 0.83. The cells' OCV and aging come on top, which
-gives 1.24 x 1.13 = 1.40 late and 1.24 x 0.95 = 1.18 early at the slow
-corner, and 0.83 x 1.05 = 0.88 late and 0.83 x 0.95 = 0.79 early at the
-fast one. The setup and hold constraints of the SRAM pins are equal in all
+gives 1.24 x 1.13 = 1.40 late at the slow corner and 0.83 x 0.95 = 0.79
+early at the fast one. The same factors would give 1.24 x 0.95 = 1.18
+early at the slow corner and 0.83 x 1.05 = 0.88 late at the fast one, but
+sign-off holds a typical-only view to at least 10% each way about typical
+at every corner, so those two stay at 0.90 and 1.10, which is the more
+pessimistic value. The setup and hold constraints of the SRAM pins are equal in all
 seven views, so they are not derated.
 
 The two temperature views are not used. The 100 C view is 13 times slower
