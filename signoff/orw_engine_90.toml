@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/orw_engine.limits.toml", "signoff/orw_engine_common.toml",
+           "signoff/orw_engine_banks.toml",
            "signoff/orw_engine_grade90.toml"]
 design  = "design.json"
 

@@ -11,14 +11,9 @@
 # read data lasts one core clock period, as the macros' own does, so that a
 # read from a stopped port fails a run. The Liberty holds the address and mask pins to 0.15 ns in place of
 # 0.04 ns, the edge of its tables that no cell meets at the slow corner, so the
-# sign-off checks those 212 pins against 0.15 ns. The LEF gives each input pin
-# a gate area for antenna repair.
-[[macro]]
-name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-lib   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"
-model = ["tests/strict/orw_strict_sram.sv", "tests/strict/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
-
+# sign-off checks those pins against 0.15 ns. The LEF gives each input pin a
+# gate area for antenna repair. The image banks of each build are in a file of
+# their own.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -114,10 +109,6 @@ inc   = ["tests/extra"]
 top   = "orw_shift_terrain_tb"
 files = ["tests/extra/orw_shift_terrain_tb.sv"]
 inc   = ["tests/extra"]
-
-[[mutants.keep]]
-module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-reason = "simulation model of a kit macro, a wrapper of orw_strict_sram, whose read data lasts one core clock period by a delay"
 
 [[mutants.keep]]
 module = "sky130_sram_2kbyte_1rw1r_32x512_8"
