@@ -35,7 +35,7 @@ define equiv_inputs
 	@rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH) ref --top $(DESIGN_TOP) --threads 4 \
 	  --lib $(LIB_SLOW) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
-	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) \
+	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
 	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	@cp $(LIB_SLOW) $(1)/in/cells.lib

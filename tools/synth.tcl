@@ -36,7 +36,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# A derivative is the same RTL under its own defines. Without any, the
+# command is that of the released build.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design $top
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
