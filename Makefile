@@ -9,16 +9,26 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 THREADS     ?= 8
+
+# The wide-bank derivative is the same RTL built with its own define and
+# banks, so it has a design file of its own.
+export OUTLINE ?= standard
+ifeq ($(OUTLINE),wide)
+DESIGN_JSON ?= design_wide.json
+else
 DESIGN_JSON ?= design.json
+endif
 
 # ------------------------------------------------------------------------------
 # Design and kit
 # ------------------------------------------------------------------------------
 
-design_field = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); v=d[sys.argv[2]]; print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1))
+design_field = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); v=d.get(sys.argv[2]) or ""; print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1))
+design_macros = $(shell python3 -c 'import json,sys; print(" ".join(m["name"] for m in json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
 
 export DESIGN_TOP   := $(call design_field,top)
 export RTL_FILES    := $(call design_field,files)
+export RTL_DEFINES  := $(call design_field,defines)
 ifeq ($(DESIGN_TOP),)
 $(error no top module in $(DESIGN_JSON))
 endif
@@ -30,7 +40,10 @@ CELL_LIB_DIR        := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export LIB_SLOW     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FAST     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_DIR            := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-SRAM_MASTERS        := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_MASTERS        := $(call design_macros)
+ifeq ($(SRAM_MASTERS),)
+$(error no macros in $(DESIGN_JSON))
+endif
 
 # Cells that the platform bars, and the probe and power-domain cells with them
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
@@ -41,8 +54,9 @@ export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* 
 
 # The 46% outline builds in build/ and the compact derivative in
 # build/compact/. Both take the one synthesized netlist and macro views of
-# build/flow, and their settings differ only in flow/outlines.tcl.
-export OUTLINE ?= standard
+# build/flow, and their settings differ only in flow/outlines.tcl. The
+# wide-bank derivative synthesizes its own netlist and makes its own views in
+# build/wide/flow, so that it never touches those of the released outlines.
 ifeq ($(OUTLINE),standard)
 BUILD_DIR     := build
 SIGNOFF_NAME  := $(DESIGN_TOP)
@@ -53,7 +67,11 @@ endif
 OUTLINES      := standard compact
 PIN_PLAN      := flow/pins/$(OUTLINE).pins
 
+ifeq ($(OUTLINE),wide)
+SHARED_DIR        := $(BUILD_DIR)/flow
+else
 SHARED_DIR        := build/flow
+endif
 export FLOW_DIR   := $(BUILD_DIR)/flow
 export SYNTH_DIR  := $(SHARED_DIR)/synth
 export VIEW_DIR   := $(SHARED_DIR)/views
@@ -85,9 +103,15 @@ FLOW_PERIOD ?= 11.111
 FLOW_ENV     = CORE_PERIOD=$(FLOW_PERIOD)
 
 # The released layouts rebuild with the SRAM derates that they were routed
-# with, and take the derived ones from the ECO stage on (constraints).
+# with, and take the derived ones from the ECO stage on (constraints). The
+# wide-bank derivative was never routed with the older table, so every stage
+# takes the derived one.
 LAYOUT_STAGES       := floorplan pdn scan gplace stitch place cts groute droute finish
+ifeq ($(OUTLINE),wide)
+LAYOUT_DERATE_TABLE := derived
+else
 LAYOUT_DERATE_TABLE := release_3_1
+endif
 stage_derates        = $(if $(filter $(1),synth $(LAYOUT_STAGES)),$(LAYOUT_DERATE_TABLE),derived)
 
 # ------------------------------------------------------------------------------
@@ -130,7 +154,7 @@ $(SHARED_STAMP_DIR)/views.sha: FORCE
 	$(call stamp,scripts/make_macro_views.py $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef $(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib))
 
 $(VIEW_DIR)/.done: $(SHARED_STAMP_DIR)/views.sha
-	python3 scripts/make_macro_views.py --out $(VIEW_DIR) --kit $(SRAM_DIR)
+	python3 scripts/make_macro_views.py --out $(VIEW_DIR) --kit $(SRAM_DIR) --masters $(SRAM_MASTERS)
 	@touch $@
 
 macro-views: $(VIEW_DIR)/.done

@@ -108,9 +108,21 @@ puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, asp
 # the west column is mirrored and paired macros face each other.
 set columns [list west MY [dict get $macro_columns west] east R0 [dict get $macro_columns east]]
 
-foreach {side orient members} $columns {
+# The upper bank of a read pair is also turned upside down, so that the
+# port-1 data rows on the top edges of both banks face the channel between
+# them.
+set upside_down {}
+foreach {upper lower} $read_pairs {
+    lappend upside_down $upper
+}
+
+foreach {side column_orient members} $columns {
     lassign [column_tops $core_y1 $members $column_channels] tops bottom
     foreach member $members top $tops {
+        set orient $column_orient
+        if {$member in $upside_down} {
+            set orient [dict get {MY R180 R0 MX} $column_orient]
+        }
         set inst $macro($member)
         set master [$inst getMaster]
         set width  [um [$master getWidth]]

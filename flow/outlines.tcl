@@ -1,16 +1,20 @@
 # ==============================================================================
-# outlines.tcl : settings that differ between the two outlines
+# outlines.tcl : settings that differ between the outlines
 # ==============================================================================
 
-# The 46% outline of release 1.0 and the compact derivative share every
-# stage script and every other setting. OUTLINE selects one of them.
+# The 46% outline of release 1.0, the compact derivative and the wide-bank
+# derivative share every stage script and every other setting. OUTLINE
+# selects one of them.
 set outline standard
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
     set outline $::env(OUTLINE)
 }
 
+# Banks read in pairs face each other across the channel between them
+set read_pairs {}
+
 switch -- $outline {
-    standard {
+    standard - wide {
         # Core of 2103.58 x 2597.60 um, fixed at RTL freeze (46% starting
         # utilization with the netlist of release 1.0)
         set core_sites          4573
@@ -123,5 +127,15 @@ switch -- $outline {
     default {
         error "outlines: no outline '$outline'"
     }
+}
+# The wide-bank derivative keeps the 46% outline's column order, lane,
+# placement and pin spacing. Its banks of 32-bit words put over three times
+# the pins of the 8-bit banks into each channel between two banks, on the
+# port-0 row of the upper bank and the port-1 row of the lower one.
+if {$outline eq "wide"} {
+    set core_sites          4496
+    set core_rows           941
+    set column_channels     {40.0 70.0 80.0 170.0 80.0}
+    set pin_plan            pins/wide.pins
 }
 set pin_plan [file join [file dirname [info script]] $pin_plan]

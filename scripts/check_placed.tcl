@@ -277,6 +277,25 @@ foreach key $found {
 item [expr {![llength $turned]}] macros/orientation \
     "port 0 faces the centre: [llength $turned] misses [join $turned {, }]"
 
+# Banks read in pairs: the port-1 data row of the upper bank faces down and
+# that of the lower bank up, across the channel between them.
+if {[llength $read_pairs]} {
+    set apart {}
+    foreach {upper lower} $read_pairs {
+        foreach key [list $upper $lower] wanted {down up} {
+            set pin_box [[$macro($key) findITerm {dout1[0]}] getBBox]
+            set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+            lassign $macro_box($key) x0 y0 x1 y1
+            set facing [expr {$pin_y > ($y0 + $y1) / 2 ? "up" : "down"}]
+            if {$facing ne $wanted} {
+                lappend apart "$key faces $facing"
+            }
+        }
+    }
+    item [expr {![llength $apart]}] macros/read_pairs \
+        "port-1 rows of [expr {[llength $read_pairs] / 2}] pairs face each other: [llength $apart] misses [join $apart {, }]"
+}
+
 # Halo: no standard cell within macro_halo of a macro
 set crowded {}
 foreach inst [$block getInsts] {

@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 MASTERS = ["sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
+KNOWN = MASTERS + ["sky130_sram_1kbyte_1rw1r_32x256_8"]
 CORNER = "TT_1p8V_25C"
 LIMITED_BUSES = {"addr0", "addr1", "wmask0"}
 PIN_LIMIT = "0.15"
@@ -75,11 +76,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/views")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_sram_macros"))
+    parser.add_argument("--masters", nargs="+", default=MASTERS)
     args = parser.parse_args()
+
+    # Every master here was read for the pin limit and the LEF's lack of
+    # antenna data, so another one must be read before it is added.
+    unknown = [master for master in args.masters if master not in KNOWN]
+    if unknown:
+        fail(f"no views made for {', '.join(unknown)}")
 
     kit, out = Path(args.kit), Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for master in MASTERS:
+    for master in args.masters:
         lib_name = f"{master}_{CORNER}.lib"
         source = kit / "lib" / lib_name
         if not source.is_file():
