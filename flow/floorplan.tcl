@@ -195,9 +195,13 @@ set stacks [list [dict get $macro_columns west] [dict get $macro_columns east]]
 if {[llength $centre_stack]} {
     lappend stacks $centre_stack
 }
+set open_channels [dict values $passthrough_pairs]
+foreach {upper lower} $read_pairs {
+    lappend open_channels [list $upper $lower]
+}
 foreach members $stacks {
     foreach upper [lrange $members 0 end-1] lower [lrange $members 1 end] {
-        if {[list $upper $lower] in [dict values $passthrough_pairs]} continue
+        if {[list $upper $lower] in $open_channels} continue
         lassign $box($lower) x0 - x1 y0
         set y1 [lindex $box($upper) 1]
         soft_blockage [expr {min($x0, [lindex $box($upper) 0])}] $y0 [expr {max($x1, [lindex $box($upper) 2])}] $y1
@@ -241,22 +245,28 @@ if {$passthrough_lane > 0} {
 
 # The first stage sits by the west pins and the second by the east pins, so
 # the crossing between them gets the full cycle.
-proc stage_region {name pattern x0 y0 x1 y1} {
+proc unit_region {name insts x0 y0 x1 y1} {
     set region [odb::dbRegion_create $::block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     set group [odb::dbGroup_create $region $name]
-    set count 0
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts "region $name: [llength $insts] instances"
+}
+
+proc stage_region {name pattern x0 y0 x1 y1} {
+    set insts {}
     foreach inst [$::block getInsts] {
         if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr count
+            lappend insts $inst
         }
     }
-    if {$count == 0} {
+    if {![llength $insts]} {
         error "floorplan: no instance matches $pattern"
     }
-    puts "region $name: $count instances"
+    unit_region $name $insts $x0 $y0 $x1 $y1
 }
 
 stage_region pass_west u_pass.stage1_* \
@@ -265,6 +275,77 @@ stage_region pass_west u_pass.stage1_* \
 stage_region pass_east u_pass.stage2_* \
     [expr {$core_x1 - $passthrough_reach}] [expr {$passthrough_y0 - $passthrough_extension}] \
     $core_x1 [expr {$passthrough_y1 + $passthrough_extension}]
+
+# ------------------------------------------------------------------------------
+# Read data of the bank pairs
+# ------------------------------------------------------------------------------
+
+# The logic that the port-1 data rows of a pair drive, up to the first
+# registers, stands in the channel between the pair's banks: the word select,
+# the pair's byte select and the registers that hold a word for a stopped
+# port. Only the byte select's 32 bits then leave the bank field for the
+# window registers. The logic is found by its connections, since synthesis
+# names no gate after its source.
+proc read_logic {banks} {
+    set cone {}
+    set reached {}
+    set frontier {}
+    foreach bank $banks {
+        foreach iterm [$bank getITerms] {
+            if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend frontier [$iterm getNet]
+            }
+        }
+    }
+
+    # Level by level, through gates, up to registers
+    while {[llength $frontier]} {
+        set next {}
+        foreach iterm [concat {*}[lmap net $frontier {$net getITerms}]] {
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || [dict exists $cone [$load getName]]} continue
+            if {[$master isSequential]} {
+                dict set reached [$load getName] $load
+                continue
+            }
+            dict set cone [$load getName] $load
+            foreach out [$load getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend next [$out getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+
+    # Registers that the logic both loads and reads, the held words. The
+    # window registers that it loads stay out, and so do the select
+    # registers, which serve every pair.
+    set members [dict values $cone]
+    foreach register [dict values $reached] {
+        foreach iterm [$register getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [dict exists $cone [[$load getInst] getName]]} {
+                    lappend members $register
+                    break
+                }
+            }
+        }
+    }
+    return [lsort -unique $members]
+}
+
+foreach {upper lower} $read_pairs {
+    set members [read_logic [list $macro($upper) $macro($lower)]]
+    if {![llength $members]} {
+        error "floorplan: no logic on the port-1 data of $upper and $lower"
+    }
+    lassign $box($lower) x0 - x1 y0
+    set y1 [lindex $box($upper) 1]
+    unit_region read_$upper$lower $members $x0 [expr {$y0 + $row_halo}] $x1 [expr {$y1 - $row_halo}]
+}
 
 # The output packer takes the south of the centre column, from the output
 # pins on the south edge up to the pass-through channel or to the outline's

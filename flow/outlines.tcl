@@ -13,6 +13,9 @@ if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
 # Banks read in pairs face each other across the channel between them
 set read_pairs {}
 
+# Spare groups on an even grid, or on one spaced by the placed logic
+set spare_by_density 0
+
 switch -- $outline {
     standard - wide {
         # Core of 2103.58 x 2597.60 um, fixed at RTL freeze (46% starting
@@ -135,7 +138,9 @@ switch -- $outline {
 if {$outline eq "wide"} {
     set core_sites          4496
     set core_rows           941
-    set column_channels     {40.0 70.0 80.0 170.0 80.0}
+    set column_channels     {40.0 90.0 60.0 170.0 60.0}
+    set read_pairs          {B0 B1 B2 B3 B4 B5 B6 B7}
+    set spare_by_density    1
     set pin_plan            pins/wide.pins
 }
 set pin_plan [file join [file dirname [info script]] $pin_plan]

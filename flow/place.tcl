@@ -118,17 +118,65 @@ proc free_site {taken y x width row_x0 row_x1 site} {
     return ""
 }
 
+# Grid lines of a field, evenly spaced, or at the middles of equal shares of
+# the logic area that global placement put into it
+proc grid_lines {count low high {weights {}}} {
+    set lines {}
+    if {![llength $weights]} {
+        for {set index 0} {$index < $count} {incr index} {
+            lappend lines [expr {$low + ($high - $low) * (2 * $index + 1) / (2 * $count)}]
+        }
+        return $lines
+    }
+    set total 0.0
+    foreach entry $weights {
+        set total [expr {$total + [lindex $entry 1]}]
+    }
+    set sum 0.0
+    set index 0
+    foreach entry [lsort -integer -index 0 $weights] {
+        lassign $entry position area
+        set sum [expr {$sum + $area}]
+        while {$index < $count && $sum >= $total * (2 * $index + 1) / (2.0 * $count)} {
+            lappend lines $position
+            incr index
+        }
+    }
+    return $lines
+}
+
+set x_weights {}
+set y_weights {}
+if {$spare_by_density} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < $west_edge || $x > $east_edge || $y < $south_edge || $y > $north_edge} continue
+        set area [expr {[$master getWidth] * double([$master getHeight])}]
+        lappend x_weights [list $x $area]
+        lappend y_weights [list $y $area]
+    }
+}
+
 # Grid points by group
 lassign $spare_grid columns grid_rows
+set column_lines [grid_lines $columns $west_edge $east_edge $x_weights]
+set row_lines    [grid_lines $grid_rows $south_edge $north_edge $y_weights]
 set points [dict create]
 for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
     for {set column 0} {$column < $columns} {incr column} {
         set group [format %02d [expr {$row_index * $columns + $column}]]
-        set gx [expr {$west_edge + ($east_edge - $west_edge) * (2 * $column + 1) / (2 * $columns)}]
-        set gy [expr {$south_edge + ($north_edge - $south_edge) * (2 * $row_index + 1) / (2 * $grid_rows)}]
+        set gx [expr {round([lindex $column_lines $column])}]
+        set gy [expr {round([lindex $row_lines $row_index])}]
         dict set points $group [list $gx $gy]
     }
 }
+puts [format "spare grid: columns at x %s, rows at y %s um" \
+    [join [lmap value $column_lines {format %.0f [expr {$value / double($dbu)}]}] /] \
+    [join [lmap value $row_lines {format %.0f [expr {$value / double($dbu)}]}] /]]
 
 # The grid point nearest each late-change target moves to the centre of the
 # target's registers, as global placement left them, because a spare's x1 and
