@@ -230,6 +230,22 @@ if {[llength $centre_stack] && $centre_anchor eq "north"} {
     soft_blockage $x0 $y1 $x1 $core_y1
 }
 
+# Past the reach of the pass-through stages, the pass-through channel may
+# carry only wires: the bus and the port-0 rows of the banks on either side
+if {$passthrough_wires_only} {
+    foreach side {west east} {
+        lassign [dict get $passthrough_pairs $side] upper lower
+        lassign $box($lower) x0 - x1 y0
+        set y1 [lindex $box($upper) 1]
+        if {$side eq "west"} {
+            set x0 [expr {$core_x0 + $passthrough_reach}]
+        } else {
+            set x1 [expr {$core_x1 - $passthrough_reach}]
+        }
+        soft_blockage $x0 $y0 $x1 $y1
+    }
+}
+
 # The pass-through bus crosses the centre column in a lane as tall as its pin
 # rows, where it takes most of the horizontal tracks, so the outline may keep
 # logic out of that lane

@@ -16,6 +16,10 @@ set read_pairs {}
 # Spare groups on an even grid, or on one spaced by the placed logic
 set spare_by_density 0
 
+# The pass-through channel holds the stages, and past their reach it may be
+# left to wires
+set passthrough_wires_only 0
+
 switch -- $outline {
     standard - wide {
         # Core of 2103.58 x 2597.60 um, fixed at RTL freeze (46% starting
@@ -132,15 +136,19 @@ switch -- $outline {
     }
 }
 # The wide-bank derivative keeps the 46% outline's column order, lane,
-# placement and pin spacing. Its banks of 32-bit words put over three times
-# the pins of the 8-bit banks into each channel between two banks, on the
-# port-0 row of the upper bank and the port-1 row of the lower one.
+# density and pin spacing. The upper bank of each read pair is turned upside
+# down, so that both port-1 rows face the byte select in the channel between
+# them. Global placement swells cells sooner than at 0.75, at which single
+# gcells of the dense north centre overflowed at one seed or another (run
+# 042).
 if {$outline eq "wide"} {
-    set core_sites          4496
-    set core_rows           941
-    set column_channels     {40.0 90.0 60.0 170.0 60.0}
-    set read_pairs          {B0 B1 B2 B3 B4 B5 B6 B7}
-    set spare_by_density    1
-    set pin_plan            pins/wide.pins
+    set core_sites             4560
+    set core_rows              926
+    set column_channels        {40.0 90.0 60.0 170.0 60.0}
+    set read_pairs             {B0 B1 B2 B3 B4 B5 B6 B7}
+    set passthrough_wires_only 1
+    set routability_target     0.65
+    set spare_by_density       1
+    set pin_plan               pins/wide.pins
 }
 set pin_plan [file join [file dirname [info script]] $pin_plan]
