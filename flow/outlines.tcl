@@ -20,6 +20,10 @@ set spare_by_density 0
 # left to wires
 set passthrough_wires_only 0
 
+# Scan order by leaf: um added to a hop for each clock-tree level that its
+# two leaves do not share
+set scan_tree_weight 0
+
 switch -- $outline {
     standard - wide {
         # Core of 2103.58 x 2597.60 um, fixed at RTL freeze (46% starting
@@ -139,16 +143,18 @@ switch -- $outline {
 # density and pin spacing. The upper bank of each read pair is turned upside
 # down, so that both port-1 rows face the byte select in the channel between
 # them. Global placement swells cells sooner than at 0.75, at which single
-# gcells of the dense north centre overflowed at one seed or another (run
-# 042).
+# gcells of the dense north centre overflowed at one seed or another, and
+# scan hops between leaves that part near the root of the tree cost more
+# (run 042).
 if {$outline eq "wide"} {
     set core_sites             4560
     set core_rows              926
     set column_channels        {40.0 90.0 60.0 170.0 60.0}
     set read_pairs             {B0 B1 B2 B3 B4 B5 B6 B7}
     set passthrough_wires_only 1
-    set routability_target     0.65
+    set routability_target     0.60
     set spare_by_density       1
+    set scan_tree_weight       10.0
     set pin_plan               pins/wide.pins
 }
 set pin_plan [file join [file dirname [info script]] $pin_plan]

@@ -224,8 +224,49 @@ proc leaf_hops {members} {
 # Order by leaf
 # ------------------------------------------------------------------------------
 
+# A hop between two leaf groups may also cost so much for each tree level
+# that their clocks do not share (tree_weight, in DEF units)
+set tree_weight 0
+set leaf_paths  [dict create]
+
 proc distance {a b} {
-    expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+    set length [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+    if {$::tree_weight} {
+        set length [expr {$length + $::tree_weight * [levels_apart [lindex $a 0 0] [lindex $b 0 0]]}]
+    }
+    return $length
+}
+
+# Clock nets from the root down to a leaf net
+proc tree_path {net} {
+    set path [list [$net getName]]
+    for {set depth 0} {$depth < 64 && ![llength [$net getBTerms]]} {incr depth} {
+        set source [driver $net]
+        if {$source eq ""} break
+        set inst [$source getInst]
+        set input [$inst findITerm [expr {[regexp {__s?dlclkp_} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        set path [linsert $path 0 [$net getName]]
+    }
+    return $path
+}
+
+# Tree levels that two leaves do not share. Hold at the fast corner sees the
+# variation of every such level as skew, so a scan hop between leaves that
+# part near the root needs delay, where one between sibling leaves does not.
+proc levels_apart {leaf other} {
+    if {![dict exists $::leaf_paths $leaf] || ![dict exists $::leaf_paths $other]} {
+        return 0
+    }
+    set path  [dict get $::leaf_paths $leaf]
+    set other [dict get $::leaf_paths $other]
+    set shared 0
+    foreach one $path two $other {
+        if {$one ne $two} break
+        incr shared
+    }
+    expr {[llength $path] + [llength $other] - 2 * $shared}
 }
 
 # Points in the order of nearest neighbours from start
@@ -284,7 +325,11 @@ proc leaf_groups {records} {
     set groups [dict create]
     foreach record $records {
         set inst [lindex $record 0]
-        dict lappend groups [list [[[$inst findITerm CLK] getNet] getName] [lindex $record 3]] $record
+        set leaf [[$inst findITerm CLK] getNet]
+        dict lappend groups [list [$leaf getName] [lindex $record 3]] $record
+        if {$::tree_weight && ![dict exists $::leaf_paths [$leaf getName]]} {
+            dict set ::leaf_paths [$leaf getName] [tree_path $leaf]
+        }
     }
     set result {}
     dict for {key members} $groups {
@@ -473,6 +518,7 @@ proc check_scan_chains {before planned} {
 proc order_scan_chains_by_leaf {} {
     set block [ord::get_db_block]
     set chains 8
+    set ::tree_weight [expr {round($::scan_tree_weight * [$block getDefUnits])}]
 
     # Chains as stitched
     for {set k 0} {$k < $chains} {incr k} {
