@@ -36,7 +36,8 @@ CHECK_LEFS       = TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" SRAM_LEFS="$(SRAM_L
 CHECK_CORNERS    = ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
 CHECK_MODES      = func shift
 
-.PHONY: report-clock-tree report-density check-early check-placed check-placed-selftest check-clock-slew \
+.PHONY: report-clock-tree report-density check-early check-placed check-placed-selftest check-placed-pairs-selftest \
+        check-clock-slew \
         check-clock-slew-selftest check-clock-trunk check-clock-trunk-selftest report-scan-enable \
         report-scan-enable-selftest
 
@@ -60,6 +61,14 @@ check-placed:
 	grep -E "^(PASS|FAIL|SUMMARY)|rror" $(CONS_DIR)/check_placed.log; \
 	exit $$status
 
+# $(call placed_selftest,DEF,LOG,WHAT): the check on a broken copy of the
+# placed DEF, which must fail
+define placed_selftest
+	@! diff -q $(PLACED_DEF) $(1) > /dev/null
+	@if $(CHECK_LEFS) NETLIST=$(NETLIST) PLACED_DEF=$(1) $(CHECK_PNR) scripts/check_placed.tcl > $(2) 2>&1; then \
+	  echo "$@: $(3) passed"; exit 1; fi
+endef
+
 # A copy of the placed DEF with bank B2 mirrored, so that it faces away from
 # the centre, core_rst_n moved to the south edge, and trk_in_data[5] moved one
 # track north along its edge. The check must fail on all three.
@@ -73,14 +82,24 @@ check-placed-selftest:
 	     /^ *- u_tiles\.g_bank\\\[2\\\]\.u_bank\.u_macro / { \
 	       if (!sub(/ FN ;/, " N ;") && !sub(/ N ;/, " FN ;") && !sub(/ FS ;/, " S ;")) sub(/ S ;/, " FS ;") } \
 	     { print }' $(PLACED_DEF) > $(CONS_DIR)/selftest/placed_broken.def
-	@! diff -q $(PLACED_DEF) $(CONS_DIR)/selftest/placed_broken.def > /dev/null
-	@if $(CHECK_LEFS) NETLIST=$(NETLIST) PLACED_DEF=$(CONS_DIR)/selftest/placed_broken.def \
-	    $(CHECK_PNR) scripts/check_placed.tcl > $(CONS_DIR)/selftest/check_placed.log 2>&1; then \
-	  echo "check-placed-selftest: the broken DEF passed"; exit 1; fi
+	$(call placed_selftest,$(CONS_DIR)/selftest/placed_broken.def,$(CONS_DIR)/selftest/check_placed.log,the broken DEF)
 	@grep -E "^FAIL  (macros/orientation|pins/sides|pins/plan)" $(CONS_DIR)/selftest/check_placed.log
 	@test $$(grep -cE "^FAIL  (macros/orientation|pins/sides|pins/plan)" $(CONS_DIR)/selftest/check_placed.log) -eq 3
 	@grep -qE "^FAIL  pins/plan .*trk_in_data\[5\]" $(CONS_DIR)/selftest/check_placed.log
 	@echo "check-placed-selftest: the broken DEF fails as it should"
+
+# An outline with read pairs: a copy of the placed DEF with the upper bank of
+# the first west pair, B0, turned upright again, so that its port-1 row
+# faces away from B1. The check must fail on the pairs alone.
+check-placed-pairs-selftest:
+	@mkdir -p $(CONS_DIR)/selftest
+	awk '/^ *- u_tiles\.g_bank\\\[0\\\]\.u_bank\.u_macro / { if (!sub(/ S ;/, " FN ;")) sub(/ FN ;/, " S ;") } \
+	     { print }' $(PLACED_DEF) > $(CONS_DIR)/selftest/placed_pairs.def
+	$(call placed_selftest,$(CONS_DIR)/selftest/placed_pairs.def,$(CONS_DIR)/selftest/check_placed_pairs.log,the turned bank)
+	@grep -E "^FAIL" $(CONS_DIR)/selftest/check_placed_pairs.log
+	@test "$$(grep -cE "^FAIL" $(CONS_DIR)/selftest/check_placed_pairs.log)" -eq 1
+	@grep -qE "^FAIL  macros/read_pairs .*B0 faces up" $(CONS_DIR)/selftest/check_placed_pairs.log
+	@echo "check-placed-pairs-selftest: the turned bank fails as it should"
 
 # ------------------------------------------------------------------------------
 # Clock tree slew, every mode and corner, with sign-off parasitics
