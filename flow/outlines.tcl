@@ -1,16 +1,31 @@
 # ==============================================================================
-# outlines.tcl : settings that differ between the two outlines
+# outlines.tcl : settings that differ between the outlines
 # ==============================================================================
 
-# The 46% outline of release 1.0 and the compact derivative share every
-# stage script and every other setting. OUTLINE selects one of them.
+# The 46% outline of release 1.0, the compact derivative and the wide-bank
+# derivative share every stage script and every other setting. OUTLINE
+# selects one of them.
 set outline standard
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
     set outline $::env(OUTLINE)
 }
 
+# Banks read in pairs face each other across the channel between them
+set read_pairs {}
+
+# Spare groups on an even grid, or on one spaced by the placed logic
+set spare_by_density 0
+
+# The pass-through channel holds the stages, and past their reach it may be
+# left to wires
+set passthrough_wires_only 0
+
+# Scan order by leaf: um added to a hop for each clock-tree level that its
+# two leaves do not share
+set scan_tree_weight 0
+
 switch -- $outline {
-    standard {
+    standard - wide {
         # Core of 2103.58 x 2597.60 um, fixed at RTL freeze (46% starting
         # utilization with the netlist of release 1.0)
         set core_sites          4573
@@ -123,5 +138,23 @@ switch -- $outline {
     default {
         error "outlines: no outline '$outline'"
     }
+}
+# The wide-bank derivative keeps the 46% outline's column order, lane,
+# density and pin spacing. The upper bank of each read pair is turned upside
+# down, so that both port-1 rows face the byte select in the channel between
+# them. Global placement swells cells sooner than at 0.75, at which single
+# gcells of the dense north centre overflowed at one seed or another, and
+# scan hops between leaves that part near the root of the tree cost more
+# (run 042).
+if {$outline eq "wide"} {
+    set core_sites             4560
+    set core_rows              926
+    set column_channels        {40.0 90.0 60.0 170.0 60.0}
+    set read_pairs             {B0 B1 B2 B3 B4 B5 B6 B7}
+    set passthrough_wires_only 1
+    set routability_target     0.60
+    set spare_by_density       1
+    set scan_tree_weight       10.0
+    set pin_plan               pins/wide.pins
 }
 set pin_plan [file join [file dirname [info script]] $pin_plan]
