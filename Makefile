@@ -67,7 +67,7 @@ else
 BUILD_DIR     := build/$(OUTLINE)
 SIGNOFF_NAME  := $(DESIGN_TOP)_$(OUTLINE)
 endif
-OUTLINES      := standard compact
+OUTLINES      := standard compact wide
 PIN_PLAN      := flow/pins/$(OUTLINE).pins
 
 ifeq ($(OUTLINE),wide)
@@ -378,19 +378,22 @@ views: $(HANDOFF_DIR)/.done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both layouts are built from the one netlist, and then the full sign-off of
-# each outline at each grade runs, two side by side. The project's own checks
-# follow for each layout, which serves both grades, so they run once for each
-# outline. The views and the hold-repair cells are also checked against the
-# 90 MHz sign-off. Every check runs, and the target fails where any fails.
+# The three layouts are built, the 46% and compact outlines from the released
+# netlist and the wide-bank derivative from its own, and then the full
+# sign-off of each outline at each grade runs, two side by side. The
+# project's own checks follow for each layout, which serves both grades, so
+# they run once for each outline. The views and the hold-repair cells are
+# also checked against the 90 MHz sign-off. Every check runs, and the target
+# fails where any fails.
 SIGNOFF_JOBS     ?= 3
 SIGNOFF_ARGS     ?=
 
-# One run at -j 3 peaked at 17.7 GB (orw_engine), 16.4 GB (orw_engine_90) and
-# 12.5 GB (orw_engine_compact) in run 039, so two side by side stay under
-# 36 GB of the build machine's 48, with room for the system; three would
-# reach about 47 GB, and four ran out of memory in run 033. Each run's peak
-# is sampled into its log folder.
+# One run at -j 3 peaked at 18.7 GB (orw_engine, release 3.1), 18.3 GB
+# (orw_engine_wide_90) and 13.8 GB (orw_engine_compact_90), so two side by
+# side stay under 38 GB of the build machine's 48, with room for the system;
+# three would reach about 55 GB. Each run's folder holds up to about 2 GB,
+# and the six together with the three layouts about 20 GB. Each run's peak
+# memory and disk are sampled into its log folder.
 SIGNOFF_AT_ONCE  ?= 2
 SIGNOFF_OUTLINES ?= $(OUTLINES)
 signoff_names     = $(if $(filter standard,$(1)),$(DESIGN_TOP),$(DESIGN_TOP)_$(1))
@@ -441,7 +444,8 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  { signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG_DIR)/$$config.log 2>&1 & \
 	    job=$$!; \
-	    python3 scripts/peak_memory.py --pid $$job --name $$config --out $(SIGNOFF_LOG_DIR)/$$config.memory; \
+	    python3 scripts/peak_memory.py --pid $$job --name $$config --folder build/signoff/$$config \
+	      --out $(SIGNOFF_LOG_DIR)/$$config.memory; \
 	    wait $$job; echo $$? > $(SIGNOFF_LOG_DIR)/$$config.status; } & \
 	  running=$$((running + 1)); \
 	  if [ $$running -ge $(SIGNOFF_AT_ONCE) ]; then wait -n; running=$$((running - 1)); fi; \

@@ -5,19 +5,20 @@
 CI_DIR          ?= build/verify/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_SUB_MAKE      = $(MAKE) --no-print-directory
-CI_STEPS         = signoff flow equiv early placed flow-compact equiv-compact early-compact \
-                   placed-compact four-state scan-shift tables released
+CI_STEPS         = signoff signoff-wide flow equiv early placed flow-compact equiv-compact \
+                   early-compact placed-compact flow-wide equiv-wide early-wide placed-wide \
+                   four-state scan-shift tables released unit
 
 .PHONY: ci
 
 # Every step runs whatever the steps before it gave, and the last line counts
-# them. The sign-off run builds the testbench for most of the time that CI
-# takes, and reads nothing that the flow writes, so it runs beside the other
-# steps. Its results go to a folder of their own, so that a whole sign-off
-# run in build/signoff is kept. The placement check needs the detailed
-# placement, which the place stage adds to the CI flow in seconds. The flow,
-# its equivalence, the early sign-off and the placement check run on both
-# outlines.
+# them. The sign-off runs of both builds spend most of their time on the
+# testbench and read nothing that the flow writes, so they run beside the
+# other steps. Their results go to folders of their own, so that a whole
+# sign-off run in build/signoff is kept. The placement check needs the
+# detailed placement, which the place stage adds to the CI flow in seconds.
+# The flow, its equivalence, the early sign-off and the placement check run
+# on every outline, the wide-bank derivative's included.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@step() { \
@@ -30,6 +31,9 @@ ci:
 	step signoff signoff run signoff/$(DESIGN_TOP).toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/signoff -j $(THREADS) \
 	  > /dev/null & \
 	signoff_job=$$!; \
+	step signoff-wide signoff run signoff/$(DESIGN_TOP)_wide.toml --only $(CI_SIGNOFF_ONLY) \
+	  --out $(CI_DIR)/signoff-wide -j $(THREADS) > /dev/null & \
+	signoff_wide_job=$$!; \
 	for outline in $(OUTLINES); do \
 	  suffix=$$([ $$outline = standard ] || echo -$$outline); \
 	  flow_dir=build/$$([ $$outline = standard ] || echo $$outline/)flow; \
@@ -42,9 +46,12 @@ ci:
 	step scan-shift $(CI_SUB_MAKE) scan-shift; \
 	step tables     python3 model/gen_tables.py --check rtl/orw_tables_pkg.sv; \
 	step released   $(CI_SUB_MAKE) check-released-netlist; \
-	wait $$signoff_job; \
-	echo "== ci signoff, run beside the steps above"; \
-	cat $(CI_DIR)/signoff.log; \
+	step unit       $(CI_SUB_MAKE) unit; \
+	wait $$signoff_job $$signoff_wide_job; \
+	for name in signoff signoff-wide; do \
+	  echo "== ci $$name, run beside the steps above"; \
+	  cat $(CI_DIR)/$$name.log; \
+	done; \
 	echo; \
 	passed=0; failed=0; \
 	for name in $(CI_STEPS); do \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# peak_memory.py : peak memory of a process tree
+# peak_memory.py : peak memory and disk of a process tree
 # ==============================================================================
 
 import argparse
@@ -54,11 +54,24 @@ def available_kb():
     sys.exit("peak_memory: no MemAvailable in /proc/meminfo")
 
 
+def folder_kb(folder):
+    total = 0
+    for root, _, files in os.walk(folder):
+        for name in files:
+            try:
+                total += os.lstat(os.path.join(root, name)).st_blocks // 2
+            except OSError:
+                pass
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sample the memory of a process and its descendants.")
     parser.add_argument("--pid", type=int, required=True)
     parser.add_argument("--interval", type=float, default=2.0)
     parser.add_argument("--name", default="")
+    parser.add_argument("--folder", help="folder whose disk use is sampled as well")
+    parser.add_argument("--disk-every", type=int, default=15, help="memory samples between disk samples")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -66,19 +79,29 @@ def main():
         sys.exit("peak_memory: no process %d" % args.pid)
     start = time.time()
     peak, peak_at, least_free, samples = 0, 0.0, available_kb(), 0
+    disk_peak = 0
     while os.path.exists("/proc/%d" % args.pid):
         total = sum(pss_kb(pid) for pid in tree(args.pid))
         samples += 1
         if total > peak:
             peak, peak_at = total, time.time() - start
         least_free = min(least_free, available_kb())
+        if args.folder and samples % args.disk_every == 1:
+            disk_peak = max(disk_peak, folder_kb(args.folder))
         time.sleep(args.interval)
     if samples == 0:
         sys.exit("peak_memory: process %d ended before the first sample" % args.pid)
+    disk = ""
+    if args.folder:
+        if not os.path.isdir(args.folder):
+            sys.exit("peak_memory: no folder %s" % args.folder)
+        disk_end = folder_kb(args.folder)
+        disk = ", disk %.2f GB at most and %.2f GB at the end" % (max(disk_peak, disk_end) / 1048576.0,
+                                                                  disk_end / 1048576.0)
     with open(args.out, "w") as out:
-        out.write("peak_memory: %s peak %.2f GB at %.0f s of %.0f s, %d samples, least available %.2f GB\n"
+        out.write("peak_memory: %s peak %.2f GB at %.0f s of %.0f s, %d samples, least available %.2f GB%s\n"
                   % (args.name or args.pid, peak / 1048576.0, peak_at, time.time() - start, samples,
-                     least_free / 1048576.0))
+                     least_free / 1048576.0, disk))
 
 
 if __name__ == "__main__":
