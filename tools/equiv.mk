@@ -8,6 +8,11 @@ EQUIV_STAGES     ?= $(SYNTH_DIR)/stages
 EQUIV_JOB         = tools/eqcheck_job.yaml
 EQUIV_TIMEOUT    ?= 600
 
+# The job names the cell library and the build's SRAM views, which differ
+# between the released build and the wide-bank derivative.
+comma            := ,
+EQUIV_LIBERTY     = ['in/cells.lib'$(foreach lib,$(SRAM_LIBS),$(comma) 'in/$(notdir $(lib))')]
+
 # Outputs that only the netlist drives, left out of both designs. In the
 # netlist copy each is taken off the port list and declared as a wire.
 EQUIV_REMOVED     = scan_out
@@ -41,7 +46,8 @@ define equiv_inputs
 	@cp $(LIB_SLOW) $(1)/in/cells.lib
 	@cp $(SRAM_LIBS) $(1)/in/
 	@cp -r $(EQUIV_STAGES) $(1)/in/stages
-	@cp $(EQUIV_JOB) $(1)/job.yaml
+	@sed "s|^liberty_files:.*|liberty_files: $(EQUIV_LIBERTY)|" $(EQUIV_JOB) > $(1)/job.yaml
+	@grep -qF "liberty_files: $(EQUIV_LIBERTY)" $(1)/job.yaml || { echo "equiv: no liberty_files line in $(EQUIV_JOB)"; exit 1; }
 	@REMOVED="$(EQUIV_REMOVED)" perl -0pe '$(EQUIV_DROP_PORTS)' $(2) > $(1)/in/netlist.v
 	@for port in $(EQUIV_REMOVED); do \
 	  if grep -qE "^\s*output\s+(\[[0-9:]+\]\s+)?$$port;" $(1)/in/netlist.v; then \
