@@ -1066,3 +1066,35 @@ The benches leave the following unchecked.
   sim-wide``) and its four runs that ``make sim-strict`` leaves out
   (``passthrough``, ``resets_reg``, ``registers`` and ``pixel_range``),
   which were not run for this section.
+
+9.5 Derivative mutants
+----------------------
+
+The mutant check of ``signoff/orw_engine_wide.toml`` catches 25 of 30 in
+the full draw, against the bar of 26, and 18 of 20 in the control draw
+(run 045). By the main testbench alone, which binds at a release, it
+catches 23 of 30 and 17 of 20. The survivors and their verdicts are listed
+below.
+
+=========== ================================================================
+Survivors   Verdict
+=========== ================================================================
+4, 11, 92   The released build's frame-end and frame-activity mutants at the
+            same lines, with the arguments of 5.2 and 5.3. Not shown in mode
+            ``func``, and mode ``shift`` leaves the pipeline undefined
+16, 28, 90  Port 1 clocks on every warp read in place of a held word. The
+            word read again equals the held one, so only power changes
+24          ``reset_done`` never reset. The core reset clears every valid bit
+            on its level, so no port sequence from zeros or a reset shows it
+=========== ================================================================
+
+Mutant 24 shows only from a simulator start in which the internal core
+reset is low from the first instant and a stale valid cell waits at T. The
+extra testbench ``tests/extra/orw_reset_start_tb.sv``, which the
+derivative's sign-off file lists, resets the block from twelve random start
+states and requires its ports to stay idle for 2,000 cycles with no start
+written (interface 7.2). It passes on the RTL and fails on a copy without
+the reset of ``reset_done`` (``make sim-extra-wide-selftest``), but none of
+its twelve starts reaches that state on the sign-off's mutated netlist, so
+the count is unchanged. ``make sim-extra`` now also runs the derivative's
+extra testbenches on the derivative's RTL (``make sim-extra-wide``).
