@@ -212,14 +212,17 @@ proc stray_trunk_wires {} {
     # Trunks of two nets drawn closer than twice the layer spacing
     # The router keeps the rule's spacing along the sides of a wire but not
     # between the line ends of two trunks on one track, so those pieces are
-    # counted off the rule too.
+    # counted off the rule too. Each segment goes into every bin within that
+    # spacing of it, so that two line ends on either side of a bin edge still
+    # meet in one bin.
     set bin [expr {20 * [$block getDefUnits]}]
     set bins {}
     foreach segment $segments {
         lassign $segment name layer x0 y0 x1 y1
         if {[$layer getName] ni $layers} continue
-        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        set margin [expr {2 * [$layer getSpacing]}]
+        for {set bx [expr {($x0 - $margin) / $bin}]} {$bx <= ($x1 + $margin) / $bin} {incr bx} {
+            for {set by [expr {($y0 - $margin) / $bin}]} {$by <= ($y1 + $margin) / $bin} {incr by} {
                 dict lappend bins "[$layer getName] $bx $by" $segment
             }
         }

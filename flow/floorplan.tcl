@@ -177,6 +177,9 @@ set passthrough_y0 [lindex $box($lower) 3]
 set passthrough_y1 [lindex $box($upper) 1]
 puts [format "pass-through channel: y %.2f to %.2f" $passthrough_y0 $passthrough_y1]
 
+set centre_x0 [lindex $box(B0) 2]
+set centre_x1 [lindex $box(B4) 0]
+
 # ------------------------------------------------------------------------------
 # Channel blockages
 # ------------------------------------------------------------------------------
@@ -253,6 +256,18 @@ if {$passthrough_lane > 0} {
     set lane_middle [expr {($passthrough_y0 + $passthrough_y1) / 2}]
     soft_blockage [lindex $box(B0) 2] [expr {$lane_middle - $passthrough_lane / 2}] \
         [lindex $box(B4) 0] [expr {$lane_middle + $passthrough_lane / 2}]
+}
+
+# Corridors beside the listed centre macros, and the pass-through channel
+# between the stage regions and the centre column
+foreach member $corridor_blockages {
+    lassign $box($member) x0 y0 x1 y1
+    soft_blockage $centre_x0 $y0 $x0 $y1
+    soft_blockage $x1 $y0 $centre_x1 $y1
+}
+if {$passthrough_blockage} {
+    soft_blockage [expr {$core_x0 + $passthrough_reach}] $passthrough_y0 $centre_x0 $passthrough_y1
+    soft_blockage $centre_x1 $passthrough_y0 [expr {$core_x1 - $passthrough_reach}] $passthrough_y1
 }
 
 # ------------------------------------------------------------------------------
@@ -367,8 +382,6 @@ foreach {upper lower} $read_pairs {
 # pins on the south edge up to the pass-through channel or to the outline's
 # reach, so that the last stages of the filter spread south from the bank
 # field. Global placement keeps every other cell out of the region.
-set centre_x0 [lindex $box(B0) 2]
-set centre_x1 [lindex $box(B4) 0]
 set south_y1 [expr {$south_unit_reach eq "" ? $passthrough_y1 : $core_y0 + $south_unit_reach}]
 foreach pattern $south_units {
     stage_region south_[lindex [split $pattern .] 0] $pattern \

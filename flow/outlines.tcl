@@ -44,6 +44,8 @@ switch -- $outline {
         set centre_orients      {}
         set south_channel_min   30.0
         set edge_channel        20.0
+        set corridor_blockages  {}
+        set passthrough_blockage 0
 
         # Rows end this far above and below each macro, and the pass-through
         # stages stay within the pass-through channel
@@ -111,6 +113,18 @@ switch -- $outline {
         set row_halo            4.0
         set passthrough_extension 0.0
         set passthrough_lane    0.0
+
+        # The corridors beside H0 and H1 and the pass-through channel inside
+        # the bank columns are open at one end. Logic that placement spills
+        # into them must route back through that mouth, and the unit that
+        # spills there changes with the seed (run 036), so only wires run there.
+        set corridor_blockages  {H0 H1}
+        set passthrough_blockage 1
+
+        # The logic that those pockets held packs the north centre column
+        # more densely, where tree cells and clock gates need room for their
+        # trunks to reach the pins at double width.
+        set clock_cell_padding  3
 
         # The output packer's region keeps this close to the south edge, since
         # it keeps every other cell out
