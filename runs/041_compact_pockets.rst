@@ -184,6 +184,17 @@ Main has since set the SRAM early derate at ss_100C_1v60 and the late one
 at ff_n40C_1v95 back to 10% about typical (commit ``d32705d``), which this
 run did not read.
 
+With the kept SRAM derates of ``d32705d``, sign-off's ``sdc`` and ``slack``
+checks were run again on the ECO DEFs of seeds 2 and 3 (``signoff run
+CONFIG --only sdc,slack -j 2``, with each seed's ``[files]``), and both
+passed at both seeds (23 of 23 and 45 of 45 items). Setup at 90 MHz was
++0.372 and +0.364 ns and hold +0.083 and +0.088 ns, as in section 4. Every
+check of the 90 MHz sign-off has therefore passed at all three seeds, the
+sdc check on the kept derates. Both changes were brought back (commit
+``bc20ca9``), and the compact layout is that of seed 1, whose finished DEF
+the main build reproduces byte for byte. Its full sign-off at both grades
+runs with ``make signoff``, and its figures are recorded again.
+
 6 Failed and unchecked
 ======================
 
