@@ -105,7 +105,8 @@ puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, asp
 
 # Port 0 (address, clock, select, write enable) lies on the LEF's west edge
 # and port 1 on its east edge. Each column faces its port 0 to the centre, so
-# the west column is mirrored and paired macros face each other.
+# the west column is mirrored and paired macros face each other. A macro may
+# face its port 1 to the centre instead.
 set columns [list west MY [dict get $macro_columns west] east R0 [dict get $macro_columns east]]
 
 # The upper bank of a read pair is also turned upside down, so that the
@@ -120,8 +121,11 @@ foreach {side column_orient members} $columns {
     lassign [column_tops $core_y1 $members $column_channels] tops bottom
     foreach member $members top $tops {
         set orient $column_orient
+        if {$member in $port1_inward} {
+            set orient [dict get {MY R0 R0 MY} $orient]
+        }
         if {$member in $upside_down} {
-            set orient [dict get {MY R180 R0 MX} $column_orient]
+            set orient [dict get {MY R180 R0 MX} $orient]
         }
         set inst $macro($member)
         set master [$inst getMaster]

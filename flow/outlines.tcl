@@ -13,6 +13,9 @@ if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
 # Banks read in pairs face each other across the channel between them
 set read_pairs {}
 
+# Macros that face port 1 to the centre column, where the rest face port 0
+set port1_inward {}
+
 # Spare groups on an even grid, or on one spaced by the placed logic
 set spare_by_density 0
 
@@ -140,9 +143,10 @@ switch -- $outline {
     }
 }
 # The wide-bank derivative keeps the 46% outline's column order, lane,
-# density and pin spacing. The upper bank of each read pair is turned upside
-# down, so that both port-1 rows face the byte select in the channel between
-# them. Global placement swells cells sooner than at 0.75, at which single
+# density and pin spacing. Its banks face their port-1 address pins to the
+# lookup in the centre column, and the upper bank of each read pair is turned
+# upside down, so that both port-1 rows face the byte select in the channel
+# between them. Global placement swells cells sooner than at 0.75, at which single
 # gcells of the dense north centre overflowed at one seed or another, and
 # scan hops between leaves that part near the root of the tree cost more
 # (run 042).
@@ -151,10 +155,11 @@ if {$outline eq "wide"} {
     set core_rows              926
     set column_channels        {40.0 90.0 60.0 170.0 60.0}
     set read_pairs             {B0 B1 B2 B3 B4 B5 B6 B7}
+    set port1_inward           {B0 B1 B2 B3 B4 B5 B6 B7}
     set passthrough_wires_only 1
     set routability_target     0.60
     set spare_by_density       1
-    set scan_tree_weight       10.0
+    set scan_tree_weight       30.0
     set pin_plan               pins/wide.pins
 }
 set pin_plan [file join [file dirname [info script]] $pin_plan]

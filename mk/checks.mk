@@ -93,7 +93,8 @@ check-placed-selftest:
 # faces away from B1. The check must fail on the pairs alone.
 check-placed-pairs-selftest:
 	@mkdir -p $(CONS_DIR)/selftest
-	awk '/^ *- u_tiles\.g_bank\\\[0\\\]\.u_bank\.u_macro / { if (!sub(/ S ;/, " FN ;")) sub(/ FN ;/, " S ;") } \
+	awk '/^ *- u_tiles\.g_bank\\\[0\\\]\.u_bank\.u_macro / { \
+	       if (!sub(/ S ;/, " FN ;") && !sub(/ FN ;/, " S ;") && !sub(/ FS ;/, " N ;")) sub(/ N ;/, " FS ;") } \
 	     { print }' $(PLACED_DEF) > $(CONS_DIR)/selftest/placed_pairs.def
 	$(call placed_selftest,$(CONS_DIR)/selftest/placed_pairs.def,$(CONS_DIR)/selftest/check_placed_pairs.log,the turned bank)
 	@grep -E "^FAIL" $(CONS_DIR)/selftest/check_placed_pairs.log

@@ -253,10 +253,12 @@ item $widened macros/channels "widest at the pass-through bus: [join $channel_te
 
 # Orientation: port 0 (clk0 and the address pins on the LEF's west edge)
 # faces the centre of the die in both columns, so paired banks face each other.
+# A macro planned to face port 1 inward is judged by clk1, near the LEF's
+# east edge.
 set turned {}
 foreach key $found {
     set inst $macro($key)
-    set pin [$inst findITerm clk0]
+    set pin [$inst findITerm [expr {$key in $port1_inward ? "clk1" : "clk0"}]]
     set pin_box [$pin getBBox]
     set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     lassign $macro_box($key) x0 y0 x1 y1
@@ -275,7 +277,7 @@ foreach key $found {
     }
 }
 item [expr {![llength $turned]}] macros/orientation \
-    "port 0 faces the centre: [llength $turned] misses [join $turned {, }]"
+    "port [expr {[llength $port1_inward] ? "0, or 1 on [join $port1_inward {, }]," : 0}] faces the centre: [llength $turned] misses [join $turned {, }]"
 
 # Banks read in pairs: the port-1 data row of the upper bank faces down and
 # that of the lower bank up, across the channel between them.
