@@ -6,7 +6,8 @@ VERIFY_DIR         ?= $(BUILD_DIR)/verify
 NETLIST_DIR         = $(VERIFY_DIR)/netlist
 KIT_CELL_MODELS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                       $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-SRAM_MODELS         = $(wildcard tb/models/*.v)
+# The bench's SRAM models, and the kit's for a macro that the bench has none of
+SRAM_MODELS         = $(SIM_MODELS)
 
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest
 
