@@ -1345,11 +1345,11 @@ pass-through channel of 8.2 lies, so the bus keeps its channel and the
 four 32-bit read buses reach the centre column at other heights, two on
 each side, above and below the pass-through lane. The window registers
 and the resampler stand in the middle of the centre column, between the
-four read buses, and the write register under the fill pins drives 32
-bits to port 0 of every bank. The outline and the width of each channel are
-derived from the derivative's own synthesis and the pin rows that face
-each channel, before the layout. The design review of the plan (section 6
-of the review, W9 to W17) sets the rules below.
+four read buses, and the fill queue's data registers under the fill pins
+drive the 32 write data bits of every bank. The outline and the width of
+each channel are derived from the derivative's own synthesis and the pin
+rows that face each channel, before the layout. The design review of the
+plan (section 6 of the review, W9 to W17) sets the rules below.
 
 * Every bank keeps its port-1 address pins, which lie within 83 um of its
   east edge, toward the centre column and the lookup, so that no port-1
@@ -1364,6 +1364,149 @@ of the review, W9 to W17) sets the rules below.
   held-word select, and each ``dout1`` pin drives one buffer.
 * The banks are not rotated by 90 degrees, so that their supply rings cross
   the met5 straps.
+
+10.11.1 Outline
+~~~~~~~~~~~~~~~
+
+The outline follows from the starting utilization of 46% at 1.2:1, as in
+8.1. The sizes that set it are listed below, for the derivative's netlist
+(run 042).
+
+================================== ========================================
+Quantity                           Value
+================================== ========================================
+Standard-cell area, synthesized    333,944 um2 (33,332 cells)
+Eight banks, 479.78 x 397.50 um    1,525,700 um2
+Two terrain SRAMs, 683.10 x 416.54 569,077 um2
+Core area at 46%                   5,279,829 um2
+Core at 1.2:1                      2097.6 x 2517.1 um
+Core, width x height               2097.6 x 2518.7 um (4,560 sites, 926 rows)
+Die                                2117.8 x 2540.5 um, 5,380,330 um2
+Starting utilization, aspect       46.0%, 1.201
+================================== ========================================
+
+The die stays 2.2% under the limit of 5,500,000 um2. The west column holds
+2,006.5 um of macros (H0 over four banks), which leaves 512.2 um of the
+core's height for its six channels.
+
+10.11.2 Macros and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0 to B3 stand on the west edge and B4 to B7 on the east edge, north to
+south, 20 um inside the core edge. Each bank faces its port-1 side, with
+the port-1 address and select pins, to the centre column (N in the west
+column, FN in the east), and its port-0 side pins to the edge channel. H0
+and H1 keep the orientation of 8.2. Pairs (B0, B1), (B2, B3), (B4, B5)
+and (B6, B7) share a read channel, and the upper bank of each pair is
+turned upside down (FS in the west column, S in the east), so that its
+port-1 row faces down and that of the lower bank up. Each top edge lies
+1.0 um above a multiple of the 6.9 um gcell.
+
+The channels of the west column are listed below, north to south, with the
+connected pins of the rows that face each and the review's least width.
+The east column is its mirror. A bank's port-0 row carries 42 pins (write
+data, mask, clock and five address pins) and its port-1 row 34 (read data,
+clock and one address pin). The terrain SRAM's port-0 row carries 72 pins
+and its port-1 row 35.
+
+=================== ====== ======================================= ========== ========
+Channel             Width  Rows that face it                       Pins       Least
+                    (um)                                                      (um)
+=================== ====== ======================================= ========== ========
+North of H0         44.8   Port 1 of H0                            35         \-
+H0 to B0            94.1   Port 0 of H0 and of B0                  114        80.3
+B0 to B1, read      64.8   Port 1 of B0 and of B1, byte select     68         64.1
+B1 to B2, pass-     175.2  Port 0 of B1 and of B2, pass-through    84 + 129   153.8
+through                    bus
+B2 to B3, read      64.8   Port 1 of B2 and of B3, byte select     68         64.1
+South of B3         68.7   Port 0 of B3                            42         47.3
+Edge channel        20.0   Port-0 side pins (address, select,      9 a bank   \-
+                           write enable)
+Macro halo          4.0    Pin access                              \-         \-
+=================== ====== ======================================= ========== ========
+
+The 46% outline's busiest channels carry 1.25 wires a micron under H0 and
+1.27 in the pass-through channel, and route. Here the channel under H0 and
+the pass-through channel each take the port-0 rows of two macros, 1.21 and
+1.22 wires a micron with the bus. A read channel ends 64 of its 68 pins in
+the byte select, so only the 32 select outputs, the two clock and two
+address pins and the select lines run along it. The centre column is
+1,097.6 um wide between the bank columns and 690.9 um between H0 and H1.
+The read data that leaves the bank field is that of 10.10, and none of it
+crosses the pass-through channel.
+
+10.11.3 Pins
+~~~~~~~~~~~~
+
+The pin plan of the outline comes from ``scripts/pin_plan.py`` on the
+outline's macro field, with the spacing and keep-out of the 46% outline.
+Its rows are listed below, with the span of the pin centres.
+
+=========================== ====== ===== ======================== =====================
+Group                       Edge   Layer Span (um)                Pitch
+=========================== ====== ===== ======================== =====================
+Fill, clock and reset,      North  met2  x 788.2 to 1329.2        2.76 um (every sixth
+test and scan, register,                                          track), in that order
+tile request (197 pins)
+Output stream (34 pins)     South  met2  x 1013.2 to 1104.2       2.76 um
+``trk_in`` (129 pins)       West   met3  y 982.9 to 1070.0        0.68 um (every track)
+``trk_out`` (129 pins)      East   met3  y 982.9 to 1070.0        0.68 um
+=========================== ====== ===== ======================== =====================
+
+Each pass-through bit has its west and east pin at one height, centred on
+the pass-through channel (y 939.4 to 1114.6 um). The north row is centred
+between H0 and H1, with about 75 um beside each.
+
+10.11.4 Units
+~~~~~~~~~~~~~
+
+The units keep the placement of 8.6, with the packer band of 150 um at
+the south edge, the fill queue's data registers within 100 um of the fill
+pins, the pass-through stages within 200 um of their pins and an 88 um
+lane of the bus across the centre column kept free of logic. Three rules
+differ.
+
+* The logic that a pair's port-1 rows drive, up to the first registers, is
+  held in the pair's read channel by a region over the bank width. That is
+  the word select of each bank, the pair's byte select and the held words
+  of both banks, 160 cells a pair. The floorplan finds them by their
+  connections, since synthesis names no gate after its source. The window
+  registers that the byte select loads are left to placement, and so are
+  the byte select's four control registers, which the RTL shares among the
+  four pairs.
+* Past the reach of the stages the pass-through channel is a soft
+  blockage, so that it carries only wires. Left open, the west channel
+  held about 800 cells besides the stages, and global route overflowed at
+  its mouth.
+* Global placement swells the cells of any area whose routes would use
+  more than 60% of the tracks, against 75% in the 46% outline, because
+  single gcells in the north of the centre column overflowed at one seed
+  or another at 75% and 65%.
+
+10.11.5 Power grid, clocks, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid has the pitches and widths of 8.4. The met5 straps cross
+every bank and drop onto the met4 sides of its supply ring. With 5 mW for
+each SRAM the static drop is 0.14% at 90 MHz (2.6 mV, run 042) against 3%.
+
+The clock trees, their targets and the trunk rule of 9.2 are unchanged,
+and each clock gate that clocks only registers is moved to the centre of
+its registers before the tree is built, as in 8.6.
+
+The spare cells keep the 24 groups of 8.5 (384 cells, 0.9% of the placed
+cells). The grid of four columns by six rows is spaced by the logic, each
+column and each row at the middle of an equal share of the logic area that
+global placement puts into the centre column, because the logic of the
+derivative fills the north of the column more densely than the south. The
+two late-change targets of 8.5 still move their grid points.
+
+Scan chains are ordered by clock-tree leaf as in 8.6. A hop between two
+leaf groups also costs 30 um for each tree level that their clocks do not
+share, so that the chain crosses between leaves whose clocks part late in
+the tree. A crossing between leaves that part near the root sees the
+variation of most of the tree as skew at the fast corner, and hold repair
+then delays the hop.
 
 10.12 Protocol model
 --------------------
