@@ -752,25 +752,24 @@ above the top of H0. Between the second and third bank its mouths met the
 corridors' mouths, and global route left 900 gcells over the adjusted
 capacity there (run 031). Soft blockages keep global placement out of the
 bank channels, the strips north and south of each column and the edge
-channels, as in the 46% outline. The pass-through channel and the
-corridors stay open.
+channels, as in the 46% outline.
 
 The corridors and the part of the pass-through channel between each bank
-column and its stage region are closed by macros on three sides. Global
-placement puts about 51,000 um2 of logic into them at every seed, and which
+column and its stage region are closed by macros on three sides. Left
+open, they take about 51,000 um2 of logic from global placement at every
+seed, and which
 unit it puts there follows from the seed. At placement seeds 1 and 3 the
 height interpolation takes the east corridor beside H0, next to the terrain
 pins, and global route leaves 87 and 105 gcells over the adjusted capacity.
 At seed 2 it stands north of H0, and the projection takes that corridor and
 the east end of the pass-through channel. Its nets must then leave through
 the corridor's mouth, and global route leaves 998 (run 036). Soft blockages
-over these pockets, with three sites of padding for the tree cells, leave
-19, 30 and 7 at the three seeds. The north centre column then packs more
-densely, however, and one or two trunk segments in each layout were drawn
-0.55 um from another trunk, which the trunk check fails. Trunk repair has
-mended such spacing since run 038, but the pockets were not tried again
-with it, so they stay open and the routing margin of the layout rests on
-the placement of seed 1.
+over these pockets, with three sites of padding for the tree cells and
+clock gates, leave 19, 30 and 7 at the three seeds, so the layout keeps
+them (run 041). The north centre column then packs more densely, and
+trunk ends there are drawn 0.55 um apart at some seeds, which trunk repair
+mends, counting the spacing across the edges of its 20 um bins. The trunk
+check and every check of the 90 MHz sign-off passed at all three seeds.
 
 8.7.2 Pins
 ~~~~~~~~~~
