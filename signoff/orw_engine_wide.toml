@@ -8,6 +8,16 @@ include = ["signoff/orw_engine_wide.limits.toml", "signoff/orw_engine_common.tom
 design  = "design_wide.json"
 
 # ------------------------------------------------------------------------------
+# Goals of the derivative
+# ------------------------------------------------------------------------------
+
+# The banks give the fill and the warp a port each, so the descent sequence
+# is held to 0.90, above the limits' 0.8.
+[[goal]]
+figure = "bench_sustained_cells_per_cycle"
+min    = 0.9
+
+# ------------------------------------------------------------------------------
 # Flow outputs
 # ------------------------------------------------------------------------------
 
