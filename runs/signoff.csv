@@ -46,19 +46,19 @@ orw_engine_compact,bench_latency_cycles,22
 orw_engine_compact,bench_passthrough_cycles,2
 orw_engine_compact,bench_resident_cells_per_cycle,1
 orw_engine_compact,bench_sustained_cells_per_cycle,0.8183
-orw_engine_compact,cell_area_um2,461624
+orw_engine_compact,cell_area_um2,462317
 orw_engine_compact,core_area_um2,4.35751e+06
 orw_engine_compact,die_area_um2,4.44559e+06
 orw_engine_compact,excepted_endpoints,5516
 orw_engine_compact,exceptions,11
-orw_engine_compact,hold_slack_ns,0.078679
+orw_engine_compact,hold_slack_ns,0.081463
 orw_engine_compact,max_delays_ns,52.5
 orw_engine_compact,period_ns,12.5
-orw_engine_compact,power_mw,117.69
-orw_engine_compact,setup_slack_ns,1.36062
+orw_engine_compact,power_mw,118.222
+orw_engine_compact,setup_slack_ns,1.18032
 orw_engine_compact,synth_cells,33960
 orw_engine_compact,timed_endpoints,36832
-orw_engine_compact,wire_length_um,3.02887e+06
+orw_engine_compact,wire_length_um,3.1405e+06
 orw_engine_compact_90,bench_cycles,90101
 orw_engine_compact_90,bench_descent_end_ns,1.12963e+06
 orw_engine_compact_90,bench_descent_start_ns,2668
@@ -66,19 +66,19 @@ orw_engine_compact_90,bench_latency_cycles,22
 orw_engine_compact_90,bench_passthrough_cycles,2
 orw_engine_compact_90,bench_resident_cells_per_cycle,1
 orw_engine_compact_90,bench_sustained_cells_per_cycle,0.8183
-orw_engine_compact_90,cell_area_um2,461624
+orw_engine_compact_90,cell_area_um2,462317
 orw_engine_compact_90,core_area_um2,4.35751e+06
 orw_engine_compact_90,die_area_um2,4.44559e+06
 orw_engine_compact_90,excepted_endpoints,5516
 orw_engine_compact_90,exceptions,11
-orw_engine_compact_90,hold_slack_ns,0.078679
+orw_engine_compact_90,hold_slack_ns,0.081463
 orw_engine_compact_90,max_delays_ns,51.111
 orw_engine_compact_90,period_ns,11.111
-orw_engine_compact_90,power_mw,125.971
-orw_engine_compact_90,setup_slack_ns,0.540376
+orw_engine_compact_90,power_mw,126.572
+orw_engine_compact_90,setup_slack_ns,0.485824
 orw_engine_compact_90,synth_cells,33960
 orw_engine_compact_90,timed_endpoints,36832
-orw_engine_compact_90,wire_length_um,3.02887e+06
+orw_engine_compact_90,wire_length_um,3.1405e+06
 orw_engine_eco1,bench_cycles,90101
 orw_engine_eco1,bench_descent_end_ns,1.12963e+06
 orw_engine_eco1,bench_descent_start_ns,2668
@@ -99,3 +99,43 @@ orw_engine_eco1,setup_slack_ns,0.704061
 orw_engine_eco1,synth_cells,30800
 orw_engine_eco1,timed_endpoints,34862
 orw_engine_eco1,wire_length_um,2.77981e+06
+orw_engine_wide,bench_cycles,80118
+orw_engine_wide,bench_descent_end_ns,1.00483e+06
+orw_engine_wide,bench_descent_start_ns,2668
+orw_engine_wide,bench_latency_cycles,22
+orw_engine_wide,bench_passthrough_cycles,2
+orw_engine_wide,bench_resident_cells_per_cycle,1
+orw_engine_wide,bench_sustained_cells_per_cycle,0.9202
+orw_engine_wide,cell_area_um2,451477
+orw_engine_wide,core_area_um2,5.28327e+06
+orw_engine_wide,die_area_um2,5.38033e+06
+orw_engine_wide,excepted_endpoints,5418
+orw_engine_wide,exceptions,11
+orw_engine_wide,hold_slack_ns,0.064696
+orw_engine_wide,max_delays_ns,52.5
+orw_engine_wide,period_ns,12.5
+orw_engine_wide,power_mw,107.244
+orw_engine_wide,setup_slack_ns,1.75225
+orw_engine_wide,synth_cells,33322
+orw_engine_wide,timed_endpoints,36582
+orw_engine_wide,wire_length_um,3.17994e+06
+orw_engine_wide_90,bench_cycles,80118
+orw_engine_wide_90,bench_descent_end_ns,1.00483e+06
+orw_engine_wide_90,bench_descent_start_ns,2668
+orw_engine_wide_90,bench_latency_cycles,22
+orw_engine_wide_90,bench_passthrough_cycles,2
+orw_engine_wide_90,bench_resident_cells_per_cycle,1
+orw_engine_wide_90,bench_sustained_cells_per_cycle,0.9202
+orw_engine_wide_90,cell_area_um2,451477
+orw_engine_wide_90,core_area_um2,5.28327e+06
+orw_engine_wide_90,die_area_um2,5.38033e+06
+orw_engine_wide_90,excepted_endpoints,5418
+orw_engine_wide_90,exceptions,11
+orw_engine_wide_90,hold_slack_ns,0.064696
+orw_engine_wide_90,max_delays_ns,51.111
+orw_engine_wide_90,period_ns,11.111
+orw_engine_wide_90,power_mw,114.216
+orw_engine_wide_90,setup_slack_ns,0.363249
+orw_engine_wide_90,synth_cells,33322
+orw_engine_wide_90,timed_endpoints,36582
+orw_engine_wide_90,wire_length_um,3.17994e+06
