@@ -333,48 +333,49 @@ end at an SRAM. The lookup pipeline model was not run for the derivative.
 Findings W1, W2, W4, W5, W11 and W16 hold as planned. The others ask for a
 change to the plan, and W12, W13, W14 and W18 must be settled before the
 floorplan and the derivative's benches are written. Each row gives the case, its severity, the fix,
-and the test or run that will cover it. Every run named as planned is yet
-to be written or run.
+and the test or run that covers it on the derivative's RTL and layout.
+Run 046 is the release candidate's ``make signoff`` on all six
+configurations and the figures recorded beside it. W10 stays open.
 
 ==== ============================================== ======== ============================================== ==================================================================
 ID   Failing case                                   Severity Fix                                            Covered by
 ==== ============================================== ======== ============================================== ==================================================================
-W1   A window at ox mod 4 = 0, 1, 2 and 3: each     low      Holds. Bank 2p + q reads group ox / 4 + (q XOR Planned: unit bench of the derivative's tile manager, one window
-     bank must read the right group, and byte m              ox[2]), byte m comes from the odd bank when    at each ox mod 4 and oy mod 4 with every byte of the window
-     must come from the right bank of its pair               ox[2] XOR (m < ox mod 4), and tap k reads      registers checked against the model; the locked testbench
-                                                             register row (t_sel_y + oy) mod 4 and byte     (``borders``, ``random``, ``workload``) on the derivative
+W1   A window at ox mod 4 = 0, 1, 2 and 3: each     low      Holds. Bank 2p + q reads group ox / 4 + (q XOR make unit: the derivative's unit bench reads windows at every ox
+     bank must read the right group, and byte m              ox[2]), byte m comes from the odd bank when    mod 8 and oy mod 4 and checks the pixel of each tap against its
+     must come from the right bank of its pair               ox[2] XOR (m < ox mod 4), and tap k reads      reference (5,886,582 checks); the locked testbench on the
+                                                             register row (t_sel_y + oy) mod 4 and byte     derivative's RTL (bench of run 046)
                                                              (t_sel_x + ox) mod 4, which is the pixel of
                                                              release 3.1 at every alignment. At ox mod 4 =
                                                              0 the unread bank's byte is never selected
-W2   A window across a tile edge in x (ox mod 32 =  low      Holds. The column and row sums carry into the  Planned: unit bench, every crossing at each ox mod 4, with the
-     29 to 31), in y (oy mod 32 = 29 to 31) and in           east and south tiles, and each bank takes one  east and south tiles in slots of other index bits than the west
-     both (four slots), and the window at ox mod 32          of the four looked-up slots by its two         and north ones
+W2   A window across a tile edge in x (ox mod 32 =  low      Holds. The column and row sums carry into the  make unit: windows across tile edges in x, in y and in both, at ox
+     29 to 31), in y (oy mod 32 = 29 to 31) and in           east and south tiles, and each bank takes one  mod 32 = 28 to 31 and oy mod 32 = 29 to 31; the locked testbench
+     both (four slots), and the window at ox mod 32          of the four looked-up slots by its two         (run 046)
      = 28                                                    carries. At ox mod 32 = 28 the second group
                                                              would lie in the next tile column, which is
                                                              not looked up, but ox mod 4 = 0 there, so that
                                                              bank is not read
-W3   A bank that is not read (ox mod 4 = 0) keeps a high     Specification 10.5 must require what it now    Planned: unit bench case ox = 5, 8, 9 (and the mirror for the even
-     held word while its compare registers move on.          only implies: a bank's flag and compare        bank) on the strict SRAM models, which give unknown data from a
-     The release loads its compare registers on              registers change only when that bank is read,  stopped port; ``make sim-strict`` on the derivative
-     every warp request; copied here, windows at ox          a bank that is not read keeps both, and its
-     = 5, 8 and 9 give bank 1 the word of ox = 5 at          held word is never selected
+W3   A bank that is not read (ox mod 4 = 0) keeps a high     Specification 10.5 must require what it now    Specification 10.5 as built (the window-tile compare drops a
+     held word while its compare registers move on.          only implies: a bank's flag and compare        skipped bank's flag when the tiles change). make unit checks every
+     The release loads its compare registers on              registers change only when that bank is read,  port-1 clock against that rule, with ox = 5, 8, 9 as a directed
+     every warp request; copied here, windows at ox          a bank that is not read keeps both, and its    sequence, and make unit-selftest fails an RTL copy that keeps a
+     = 5, 8 and 9 give bank 1 the word of ox = 5 at          held word is never selected                    skipped bank's word (wide_skipped)
      ox = 9 (column sum 3 against 1), a wrong pixel
-W4   A fill beat into a slot at the same word       low      Holds. The addresses differ in their slot      Planned: unit bench, a fill of slot 1 beat by beat under windows
-     offset that the warp reads in another slot, in          bits, and the write uses port 0 and the read   that read the same word offsets of slot 0
-     the same cycle                                          port 1, which the macro allows for different
+W4   A fill beat into a slot at the same word       low      Holds. The addresses differ in their slot      make unit: 141 cycles with a write to the same word offset in
+     offset that the warp reads in another slot, in          bits, and the write uses port 0 and the read   another slot and 630 writes beside a port-1 read, and a check that
+     the same cycle                                          port 1, which the macro allows for different   no edge reads and writes one word of a bank
                                                              words. The write clears the held words of both
                                                              banks of its pair, which costs a read and no
                                                              error
-W5   A refill of a slot just evicted, with a DMA    low      Holds. The victim turns requested at the edge  Planned: unit bench with a DMA of no latency; ``orw_victim_tb`` on
-     that answers in the cycle after the request is          after the miss, the first beat is taken two    the derivative
+W5   A refill of a slot just evicted, with a DMA    low      Holds. The victim turns requested at the edge  make unit: refills of a slot just evicted while stage B reads its
+     that answers in the cycle after the request is          after the miss, the first beat is taken two    old tile; orw_victim_tb on the derivative (extra bench of run 046)
      taken                                                   edges later and written one edge after that,
                                                              while the last read of the old tile was
                                                              registered one edge before the miss's edge and
                                                              its data captured at it, and the table change
                                                              clears every held word
-W6   A frame start with a fill still owed, and a    medium   Holds. The slot protocol model with a write    Run 043 (model at one entry and its failing copy, by hand).
-     beat of the dropped parity in the write                 queue of one entry, the write register, found  Planned: ``make model`` with the one-entry configuration; unit
-     register                                                no error in 106,415 states, and its copy that  bench frame-start cases
+W6   A frame start with a fill still owed, and a    medium   Holds. The slot protocol model with a write    make model: the wide-bank build of the slot protocol, with a write
+     beat of the dropped parity in the write                 queue of one entry, the write register, found  register of one entry, no error in 106,415 states, and make model-
+     register                                                no error in 106,415 states, and its copy that  selftest; make unit drops 128 beats at frame starts
                                                              keeps the last-write mark at a frame start
                                                              fails (run 043). The plan must add that
                                                              configuration to ``make model``, whose model
@@ -382,35 +383,35 @@ W6   A frame start with a fill still owed, and a    medium   Holds. The slot pro
                                                              of ``pop_queue``), and must say that the
                                                              lookup pipeline model, which arbitrates, does
                                                              not cover the derivative
-W7   A core reset alone in mid-fill, and the first  medium   Holds if the write register's valid bit and    Planned: locked testbench ``resets_core`` and ``resets_both`` on
-     access after it                                         every port flag take the core reset, as the    the derivative; unit bench reset in each beat of a fill, with the
-                                                             release's flags do, and the DMA channel is     write register full
-                                                             reset with ``core_rst_n`` (R1). Specification
+W7   A core reset alone in mid-fill, and the first  medium   Holds if the write register's valid bit and    Specification 10.5. make unit: core resets with a beat in the
+     access after it                                         every port flag take the core reset, as the    write register, no port clock in reset and every flag clear after
+                                                             release's flags do, and the DMA channel is     it (wide_reset selftest); resets_core and resets_both of the
+                                                             reset with ``core_rst_n`` (R1). Specification  locked testbench (run 046)
                                                              10.5 names neither reset: it must. The slot
                                                              then stays empty, the held words are cleared,
                                                              and the first read after the reset follows a
                                                              new fill
-W8   Scan shift and capture with the chip selects   medium   Holds if ``orw_sram_256x32`` holds both chip   Planned: an extra testbench on the derivative that shifts and
-     held, and a beat in the write register when             selects inactive in test mode, as 4.1 requires captures with the banks full and checks every word after;
-     ``test_mode`` rises                                     of every macro; 10.5 names only the clock      ``scan-shift`` on the derivative's routed netlist
-                                                             gates and must say so. The beat in the write
+W8   Scan shift and capture with the chip selects   medium   Holds if ``orw_sram_256x32`` holds both chip   Specification 10.5. make unit: a test-mode phase with both chip
+     held, and a beat in the write register when             selects inactive in test mode, as 4.1 requires selects inactive and every port clock running (wide_test_mode
+     ``test_mode`` rises                                     of every macro; 10.5 names only the clock      selftest); scan-shift through all eight chains of the derivative's
+                                                             gates and must say so. The beat in the write   netlist and orw_shift_terrain_tb (run 046)
                                                              register is then not written, and the core
                                                              reset that must follow scan test (7.3) empties
                                                              its slot
-W9   Lookup and eight word addresses in one cycle   medium   Holds at about +0.5 ns (e) if the floorplan    Planned: early sign-off of the placed derivative and sign-off
-     at 11.111 ns to the farthest bank. Release              gives: every bank turned so that its east edge ``slack`` of ``orw_engine_wide_90``
-     3.1: +0.520 ns (e) from ``u_proj.t_oy[5]`` to           faces the centre column, the tile manager
-     B0 ``addr0[9]``, 9.54 ns of data path over              between the north pairs as in 8.6, and no
+W9   Lookup and eight word addresses in one cycle   medium   Holds at about +0.5 ns (e) if the floorplan    Run 042, variant H: every bank faces its port-1 address pins to
+     at 11.111 ns to the farthest bank. Release              gives: every bank turned so that its east edge the centre column. Sign-off of run 046 at 90 MHz: the worst
+     3.1: +0.520 ns (e) from ``u_proj.t_oy[5]`` to           faces the centre column, the tile manager      lookup-to-bank path is +1.426 ns (u_proj.t_oy[3] to B3 addr1[6]),
+     B0 ``addr0[9]``, 9.54 ns of data path over              between the north pairs as in 8.6, and no      against +0.520 ns in release 3.1
      about 2.6 mm of route (run 040 sign-off, and            port-1 address pin more than about 0.4 mm of
      run 043). The port-1 address pins of the 32 x           route farther from the lookup than B0's
      256 macro lie on three edges (4 on the south,           ``addr0`` is in release 3.1 (0.52 ns at the
      3 on the east, 1 on the north), all within 83           1.3 ns/mm of that path's last four repeaters,
      um of the east edge                                     1.61 ns over 1.24 mm). The SRAM derates do not
                                                              act on this path
-W10  Byte select inside the half cycle after the    low      Holds at about +1.5 ns (e) if the window       Planned: sign-off ``slack`` of both derivative configurations
-     falling edge: 5.156 ns (5.556 less 0.4 ns               registers stand no farther from the pairs than
-     uncertainty) against a clock-to-output of               the resampler stands from the banks in release
-     0.339 to 0.484 ns in the typical view, 0.475            3.1 (about 1.9 mm of route). The release's
+W10  Byte select inside the half cycle after the    low      Holds at about +1.5 ns (e) if the window       Sign-off of run 046 at 90 MHz: the worst read path is +1.546 ns
+     falling edge: 5.156 ns (5.556 less 0.4 ns               registers stand no farther from the pairs than (B1 dout1[5] to u_resampler.window[0][5]) (e). Open: the four
+     uncertainty) against a clock-to-output of               the resampler stands from the banks in release byte-select control registers are shared by the pairs and each
+     0.339 to 0.484 ns in the typical view, 0.475            3.1 (about 1.9 mm of route). The release's     dout1 pin drives two cells, not one buffer (run 042)
      to 0.678 ns at ss with 1.40                             path from B5 ``dout1`` to
                                                              ``u_resampler.window[1][21]`` has +0.520 ns
                                                              (e) at the derived derates, of which the 8:1
@@ -421,17 +422,17 @@ W10  Byte select inside the half cycle after the    low      Holds at about +1.5
                                                              registers stand beside each pair and that each
                                                              ``dout1`` pin, limited to 27.6 fF, drives one
                                                              buffer
-W11  Hold at ff_n40C_1v95 at the SRAM outputs with  low      Holds. Data launched after the falling edge is Planned: sign-off ``slack`` (hold at every corner) and ``make
-     0.79 early on the macro                                 checked against the rising edge half a period  report-hold-cells`` on the derivative
-                                                             before, so release 3.1 holds by +5.966 ns from
-                                                             B6 ``dout1`` (run 043). The 32 x 256 macro is
+W11  Hold at ff_n40C_1v95 at the SRAM outputs with  low      Holds. Data launched after the falling edge is Sign-off slack of run 046: hold at ff_n40C_1v95 +0.065 ns at worst
+     0.79 early on the macro                                 checked against the rising edge half a period  (reg_req to u_regs.ack_q). No hold path from an SRAM output is
+                                                             before, so release 3.1 holds by +5.966 ns from among the paths that its tables list; the window registers' worst
+                                                             B6 ``dout1`` (run 043). The 32 x 256 macro is  is +0.159 ns, on a scan path
                                                              0.024 ns faster in the typical view, 0.019 ns
                                                              at 0.79. The bank inputs hold by +0.417 ns or
                                                              more, repaired at both corners as before
-W12  Track use in the pass-through channel. In the  high     The plan must count every pin row that faces   Planned: global route of the derivative's floorplan (gcells over
-     plan's arrangement the port-0 rows of two               each channel and size the channels from it.    the adjusted capacity at the channel mouths) and sign-off ``drc``
-     banks of each column face the channel: each             Either the banks facing the bus are of the     and ``routing``
-     has 38 routed pins (``din0`` 32, ``addr0[0]``,          same parity, so that their ``din0`` and
+W12  Track use in the pass-through channel. In the  high     The plan must count every pin row that faces   Run 042: channels sized from their pin counts (section 2 of its
+     plan's arrangement the port-0 rows of two               each channel and size the channels from it.    record), port-0 rows of a column facing one channel; no gcell edge
+     banks of each column face the channel: each             Either the banks facing the bus are of the     over at global route at seeds 1, 2 and 3; sign-off routing and drc
+     has 38 routed pins (``din0`` 32, ``addr0[0]``,          same parity, so that their ``din0`` and        of run 046
      ``addr1[7:4]``, ``clk0``; ``wmask0`` tied at            ``addr0`` nets are shared (43 wires a side),
      the pins), 76 a side against 31 in release              or the channel is widened by the added wires
      3.1. Beside the 129 bus wires the 126.2 um              at the router's 13 to 15 tracks a 6.9 um gcell
@@ -440,9 +441,9 @@ W12  Track use in the pass-through channel. In the  high     The plan must count
      where strap vias block the rails (C1). Release          to 64 data bits
      3.1 already leaves 4 gcell edges over by one
      track at the east mouth
-W13  Track use in the south edge strip and the      high     Size both from the counts as in W12: the strip Planned: global route of the derivative's floorplan, as W12
-     terrain channel. The lowest bank's port-0 row           at least 47.3 um and the terrain channel at
-     (38 pins) faces the 33.5 um strip under the             least 80.3 um (two more gcells), or turn the
+W13  Track use in the south edge strip and the      high     Size both from the counts as in W12: the strip Run 042: the south strip and terrain channel sized from their pin
+     terrain channel. The lowest bank's port-0 row           at least 47.3 um and the terrain channel at    counts; no gcell edge over at three seeds; sign-off routing and
+     (38 pins) faces the 33.5 um strip under the             least 80.3 um (two more gcells), or turn the   drc of run 046
      column, where release 3.1 had 20 pins and               column so that those rows face channels of
      about 43 met3 tracks inside the halo. The               their own. The outline then grows in height at
      highest bank's row (38) meets H0's port-0 row           the same area
@@ -450,9 +451,9 @@ W13  Track use in the south edge strip and the      high     Size both from the 
      wires against 86 met3 tracks inside the halos,
      where release 3.1 had 83 and needed the soft
      blockage of L1
-W14  The outline, the pair channel and every        medium   Derive the outline in the specification before Planned: placed-design check of the derivative's outline; sign-off
-     channel width are left to the layout (10.11),           the layout, from the derivative's own          die-area goal of ``orw_engine_wide``
-     although the timing of W9 and W10 and the               synthesis, with a channel table as in 8.2. The
+W14  The outline, the pair channel and every        medium   Derive the outline in the specification before Run 042: outline from the derivative's own synthesis, die 5.380
+     channel width are left to the layout (10.11),           the layout, from the derivative's own          mm2 at 46.0% and 1.20:1, with its channel table in specification
+     although the timing of W9 and W10 and the               synthesis, with a channel table as in 8.2. The 10.11
      counts of W12 and W13 rest on them. With                pair channel needs at least the 64.1 um of
      release 3.1's 340,040 um2 of synthesized                8.2: 68 pins land in it, about 40 wires leave
      cells, the eight 32 x 256 banks and the                 it, and it holds 64 word registers and the
@@ -461,9 +462,9 @@ W14  The outline, the pair channel and every        medium   Derive the outline 
      2,401.6 um, a core of about 2,204 um wide and
      a die of about 5.39 mm2, below the limit of
      5.5 mm2
-W15  The sustained budget on the four starts of     low      Holds against 0.8, and the arithmetic is       Planned: the locked testbench ``workload`` on the derivative
-     interface 6.3 (0.946 to 0.975, 75,606 to                right. The best case is too high, however: in  (``FIGURE sustained_cells_per_cycle``)
-     77,910 cycles)                                          run 040 the frames take 14,530 cycles more
+W15  The sustained budget on the four starts of     low      Holds against 0.8, and the arithmetic is       Workload run of the locked testbench on the derivative: 0.9202,
+     interface 6.3 (0.946 to 0.975, 75,606 to                right. The best case is too high, however: in  80,118 cycles (run 046), below the plan's budget; specification
+     77,910 cycles)                                          run 040 the frames take 14,530 cycles more     10.8 gives the tile waits that cause it
                                                              than their cells, of which their 13,824 image
                                                              beats can account for at most 13,824, so at
                                                              least 706 cycles stay, and the best case is
@@ -472,31 +473,31 @@ W15  The sustained budget on the four starts of     low      Holds against 0.8, 
                                                              than three tiles in its first row. 10.8 must
                                                              give 0.946 to 0.966 and say which waits it
                                                              counts
-W16  ARB_WEIGHT written as 0, 16 and above 16       low      Holds. The register file is unchanged, so a    Locked testbench case ``arb_weight_limit`` on the derivative
-                                                             write above 16 stores 16 and reads back so,    (planned); unit bench fill at each weight (planned)
-                                                             and the derivative has no arbiter for the
+W16  ARB_WEIGHT written as 0, 16 and above 16       low      Holds. The register file is unchanged, so a    registers test of the locked testbench on the derivative (run
+                                                             write above 16 stores 16 and reads back so,    046); make unit runs ARB_WEIGHT at 0, 16 and 31 with no change at
+                                                             and the derivative has no arbiter for the      any output
                                                              weight to reach. With no arbiter, a weight of
                                                              0 cannot stop the fill
-W17  Static IR drop over the new banks              low      Holds. The sign-off charges 5 mW a macro       Planned: sign-off ``ir`` of both derivative configurations
-                                                             against the plan's 3.46 mW with both ports
-                                                             clocked at 90 MHz. The bank's supply rings
+W17  Static IR drop over the new banks              low      Holds. The sign-off charges 5 mW a macro       Sign-off ir of run 046: 0.14% static drop at the workload's power
+                                                             against the plan's 3.46 mW with both ports     with 5 mW for each macro; the banks keep their orientation (run
+                                                             clocked at 90 MHz. The bank's supply rings     042)
                                                              have met4 sides at both ends, which the met5
                                                              straps of 8.4 cross about 14 times a net,
                                                              against 16 on the 8 x 1024 bank, and release
                                                              3.1 drops 0.14% to 0.19% against 3%. The banks
                                                              must not be turned by 90 degrees, which would
                                                              lay those sides along the straps
-W18  The locked testbench cannot run on the         high     The plan must name a strict model of the 32 x  Planned: the derivative's sign-off ``bench``, ``coverage`` and
-     derivative: ``tb/models`` holds no model of             256 macro in ``tests/strict`` (read data for   ``mutants`` checks
-     the 32 x 256 macro, ``make sim`` takes every            one period, four write lanes, unknown data on
-     file there, and no design description carries           a read of the word written in the same cycle),
-     ``ORW_WIDE_BANKS``                                      the simulation rules that pass it and the
+W18  The locked testbench cannot run on the         high     The plan must name a strict model of the 32 x  tests/strict holds the strict model of the 32 x 256 bank,
+     derivative: ``tb/models`` holds no model of             256 macro in ``tests/strict`` (read data for   design_wide.json sets the define,
+     the 32 x 256 macro, ``make sim`` takes every            one period, four write lanes, unknown data on  signoff/orw_engine_wide_banks.toml names the bank and its model;
+     file there, and no design description carries           a read of the word written in the same cycle), make sim-wide, make sim-strict-wide and the sign-off bench of run
+     ``ORW_WIDE_BANKS``                                      the simulation rules that pass it and the      046
                                                              define, a design description with the define
                                                              for the bench and synthesis, and the macro
                                                              entries and run-time views of the derivative's
                                                              sign-off configurations
-W19  The released build must elaborate and          medium   Add a check that synthesizes without the       Planned: the new check in ``make ci``
-     synthesize exactly as release 3.1, but no               define and compares the netlist, instance and
+W19  The released build must elaborate and          medium   Add a check that synthesizes without the       make check-released-netlist, a step of make ci, with its selftest;
+     synthesize exactly as release 3.1, but no               define and compares the netlist, instance and  the released netlist equals release 3.1's byte for byte
      check is planned                                        net names included, with that of release 3.1,
                                                              and an equivalence run, both in CI
 ==== ============================================== ======== ============================================== ==================================================================
