@@ -24,7 +24,10 @@ release 3.0. The macros keep their places, every pin is placed from a pin
 plan, the output packer is held to a band at the south edge, and the scan
 chains are ordered by clock-tree leaf (specification, sections 8.2, 8.3 and
 8.6). Sections 1 to 12 give the 46% outline, and section 13 gives the
-compact derivative of release 3.0, which is not laid out again.
+compact derivative of release 3.0, which is not laid out again. Section 14
+gives the wide-bank derivative of release 4.0, the same RTL built with the
+define ``ORW_WIDE_BANKS``, whose eight image banks are
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, on an outline of its own.
 
 The figures of the new layout in sections 1 and 3 to 12 come from the
 build of run 038 (sources of commit ``0370bd6``), unless the text names
@@ -77,8 +80,25 @@ SRAM macros                  10                           10
 Signal wire                  3,106 mm                     3,060 mm
 ============================ ============================ ============================
 
+Each grade of each layout is signed off by its own configuration, as
+listed below.
+
+============================ ================== ======== ========
+Configuration                Layout             Grade    Section
+============================ ================== ======== ========
+``orw_engine``               46% outline        80 MHz   1 to 12
+``orw_engine_90``            46% outline        90 MHz   1 to 12
+``orw_engine_compact``       Compact outline    80 MHz   13
+``orw_engine_compact_90``    Compact outline    90 MHz   13
+``orw_engine_wide``          Wide-bank outline  80 MHz   14
+``orw_engine_wide_90``       Wide-bank outline  90 MHz   14
+============================ ================== ======== ========
+
 The hand-off views are written by ``make views`` into ``build/handoff/``
-from the database after the ECO and antenna stages. The files are listed
+from the database after the ECO and antenna stages. The derivatives' views
+are written by the same target with ``OUTLINE=compact`` or
+``OUTLINE=wide`` into ``build/compact/handoff/`` and
+``build/wide/handoff/``, under the same file names. The files are listed
 below.
 
 =============================== ==================================================
@@ -1070,3 +1090,431 @@ The worst slacks of the compact layout at sign-off are +1.451 ns of setup
 at 80 MHz and +0.540 ns at 90 MHz (ss_100C_1v60), and +0.079 ns of hold at
 ff_n40C_1v95. Its views were checked against both of its sign-offs as in
 section 12, with 256 items passed for each grade.
+
+14 Wide-bank derivative
+=======================
+
+The wide-bank derivative of release 4.0 is the same RTL elaborated with the
+define ``ORW_WIDE_BANKS``. Its eight image banks are the kit's
+``sky130_sram_1kbyte_1rw1r_32x256_8`` (256 words of 32 bits with a byte
+write mask, 479.78 x 397.50 um) in place of the 8 x 1024 banks, and the two
+terrain memories are those of release 3.1 (specification, section 10.1). The
+ports, port budgets, register map, resets, clocks, test modes and both
+grades are unchanged, so the rules of sections 5, 6, 7 and 11 apply to it.
+The figures that those sections read from the 46% layout, such as register
+places, chain lengths and slacks, do not. ARB_WEIGHT is stored and read back
+but has no effect. The derivative has its own netlist, outline, pin plan and
+hand-off views. ``make OUTLINE=wide views`` writes the views into
+``build/wide/handoff/`` with the file names and rules of section 1. The
+sign-off configurations are ``orw_engine_wide`` (80 MHz) and
+``orw_engine_wide_90`` (90 MHz).
+
+The figures of this section come from the layout of run 042 (sources of
+commit ``0a3f231``, placement seed 1), read from its final DEF, its pin plan
+and the abstract of its views, and from two sign-off runs on that layout:
+the 90 MHz sign-off of run 042 and the 80 MHz sign-off of the release
+candidate run 046. Timing, power and IR figures that involve the SRAMs are
+estimates, because the SRAMs have a typical view only.
+
+The 90 MHz sign-off of run 042 passed 28 checks, among them timing,
+electrical, clocks, power, IR drop, DRC, LVS, antennas and equivalence, and
+failed two, and four checks do not apply to it. The mutant check caught 25
+of 30 mutants of its full draw (83.3% against 85%), and the record check
+found no row of the derivative in the figures file. The 80 MHz sign-off of
+the release candidate run 046 read the same ECO DEF, byte for byte, and
+passed 29 checks, the record check among them. It ended open, not signed
+off, on the mutant check alone, with the same 25 of 30 caught and the same
+five survivors, which the configuration lists as pending with its reason
+(run 045). The control draw passed at both grades with 18 of 20 caught.
+
+The main figures of the derivative are listed below against the 46% layout
+of release 3.1.
+
+============================ ============================ ============================
+Figure                       Wide-bank (run 042)          46%, release 3.1 (run 038)
+============================ ============================ ============================
+Logic cells, buffers and     33,312                       33,950
+ties aside
+Standard cells, fill and     43,416 (451,477 um2)         44,662 (456,064 um2)
+taps aside
+Registers                    5,995                        6,039
+Cells named ``hold*``        719                          702
+SRAM macros                  8 ``..._32x256_8`` and 2     8 ``..._8x1024_8`` and 2
+                             ``..._32x512_8``             ``..._32x512_8``
+Signal wire                  3,180 mm                     3,106 mm
+Descent sequence, cycles and 80,118 and 0.9202            90,101 and 0.8183
+sustained rate
+============================ ============================ ============================
+
+The cell, register, wire and workload figures of the derivative come from
+both sign-off runs, which agree, and the hold-repair count from run 042's
+own report. The workload is that of section 8, run by the sign-off's
+testbench on the derivative's RTL.
+
+14.1 Outline and pins
+---------------------
+
+The die is 2117.84 x 2540.48 um (5.380 mm2) with its origin at (0, 0), and
+the core 2097.60 x 2518.72 um (4,560 sites by 926 rows) with its origin at
+(10.12, 10.88). The core is 1.201 times as tall as it is wide. The
+placed-design check of run 042 gave a starting utilization of 46.0%, the
+synthesized cells (333,944 um2) and the ten macros (2,094,777 um2) over the
+core area. The die is 2.2% under the limit of the specification, section
+10.11.1.
+
+Every signal pin is placed from the pin plan ``flow/pins/wide.pins``, which
+``scripts/pin_plan.py`` writes from the derivative's macro field with the
+spacing and keep-out of the 46% outline. The 489 signal pins of the
+abstract (``orw_engine.lef`` of the views) were compared with the plan for
+this datasheet, and every shape equals the plan's. The pins keep the sides,
+order and layers of section 2, but every pin lies elsewhere than in the
+46% outline, so a chip must route to the pins of this abstract. The pins are
+listed below by edge, with bus bits in order from bit 0 and positions as
+pin centres along the edge.
+
+======== ======================== ======================= ===== ===========================
+Edge     Pins                     Centre (um)             Pins  Shape
+======== ======================== ======================= ===== ===========================
+North    ``fill_data[63:0]``      x 788.21 to 962.09      64    met2, 0.14 x 0.485 um,
+                                                                y 2539.995 to 2540.48,
+                                                                2.76 um apart
+North    ``fill_ready``,          x 964.85, 967.61        2
+         ``fill_valid``
+North    ``core_clk``,            x 970.37, 973.13,       3
+         ``core_rst_n``,          975.89
+         ``scan_en``
+North    ``scan_in[7:0]``         x 978.65 to 997.97      8
+North    ``scan_out[7:0]``        x 1000.73 to 1020.05    8
+North    ``test_mode``,           x 1022.81, 1025.57      2
+         ``reg_ack``
+North    ``reg_addr[7:0]``        x 1028.33 to 1047.65    8
+North    ``reg_clk``              x 1050.41               1
+North    ``reg_rdata[31:0]``      x 1053.17 to 1138.73    32
+North    ``reg_req``,             x 1141.49, 1144.25      2
+         ``reg_rst_n``
+North    ``reg_wdata[31:0]``      x 1147.01 to 1232.57    32
+North    ``reg_write``            x 1235.33               1
+North    ``treq_data[31:0]``      x 1238.09 to 1323.65    32
+North    ``treq_ready``,          x 1326.41, 1329.17      2
+         ``treq_valid``
+South    ``pix_data[31:0]``       x 1013.15 to 1098.71    32    met2, 0.14 x 0.485 um,
+                                                                y 0 to 0.485, 2.76 um
+                                                                apart
+South    ``pix_ready``,           x 1101.47, 1104.23      2
+         ``pix_valid``
+West     ``trk_in_data[127:0]``   y 982.94 to 1069.30     128   met3, 0.8 x 0.3 um,
+                                                                x 0 to 0.8, 0.68 um apart
+West     ``trk_in_valid``         y 1069.98               1
+East     ``trk_out_data[127:0]``  y 982.94 to 1069.30     128   met3, 0.8 x 0.3 um,
+                                                                x 2117.04 to 2117.84
+East     ``trk_out_valid``        y 1069.98               1
+======== ======================== ======================= ===== ===========================
+
+Bit n of ``trk_in_data`` and of ``trk_out_data`` lies at y = 982.94 + 0.68 n
+um, with the valid pins one track above bit 127, so each bit crosses the
+block at one height through the pass-through channel (y 939.40 to 1114.60
+um, section 14.2). The north row is centred between H0 and H1.
+
+The supply pins are the met5 strap ends, 4 x 1.6 um at x 0 to 4 and
+2113.84 to 2117.84, as in section 3. They are listed below.
+
+======== =========== ================= ============================
+Net      Pins        Centre y (um)     Edges
+======== =========== ================= ============================
+``VGND`` 93 a side   24.48 to 2526.88  West and east, 186 shapes
+``VPWR`` 92 a side   38.08 to 2513.28  West and east, 184 shapes
+======== =========== ================= ============================
+
+The abstract obstructs every layer as section 2 describes, with cuts only
+around the pins. The derivative's signal wire is 1,067 mm on met1, 1,048 mm
+on met2, 595 mm on met3, 470 mm on met4 and none on met5 (the 90 MHz
+sign-off of run 042).
+
+14.2 Macros
+-----------
+
+The macros of the final DEF of run 042 are listed below. The position is
+the lower-left corner of the placed macro. Every bank stands 20.24 um
+inside the core edge, on the west edge (B0 to B3) or the east edge (B4 to
+B7), with its port-1 address and select pins toward the centre column and
+its port-0 address, select and write-enable pins toward a 20.24 um edge
+channel. H0 and H1 face their port-0 side pins toward the centre column.
+
+===== ===================================== ================ ===================== ====== ======================= =======================
+Macro Instance                              Master           Position (um)         Orient Port-1 row faces        Port-0 row faces
+===== ===================================== ================ ===================== ====== ======================= =======================
+H0    ``u_height.u_h0.u_macro``             ``..._32x512_8`` (30.36, 2068.46)      FN     North of H0             H0 to B0
+B0    ``u_tiles.g_bank[0].u_bank.u_macro``  ``..._32x256_8`` (30.36, 1576.90)      FS     Read channel, pair 0    H0 to B0
+B1    ``u_tiles.g_bank[1].u_bank.u_macro``  ``..._32x256_8`` (30.36, 1114.60)      N      Read channel, pair 0    Pass-through channel
+B2    ``u_tiles.g_bank[2].u_bank.u_macro``  ``..._32x256_8`` (30.36, 541.90)       FS     Read channel, pair 1    Pass-through channel
+B3    ``u_tiles.g_bank[3].u_bank.u_macro``  ``..._32x256_8`` (30.36, 79.60)        N      Read channel, pair 1    South of B3
+H1    ``u_height.u_h1.u_macro``             ``..._32x512_8`` (1404.38, 2068.46)    N      North of H1             H1 to B4
+B4    ``u_tiles.g_bank[4].u_bank.u_macro``  ``..._32x256_8`` (1607.70, 1576.90)    S      Read channel, pair 2    H1 to B4
+B5    ``u_tiles.g_bank[5].u_bank.u_macro``  ``..._32x256_8`` (1607.70, 1114.60)    FN     Read channel, pair 2    Pass-through channel
+B6    ``u_tiles.g_bank[6].u_bank.u_macro``  ``..._32x256_8`` (1607.70, 541.90)     S      Read channel, pair 3    Pass-through channel
+B7    ``u_tiles.g_bank[7].u_bank.u_macro``  ``..._32x256_8`` (1607.70, 79.60)      FN     Read channel, pair 3    South of B7
+===== ===================================== ================ ===================== ====== ======================= =======================
+
+The masters are ``sky130_sram_1kbyte_1rw1r_32x256_8`` and
+``sky130_sram_2kbyte_1rw1r_32x512_8``. A bank's port-1 row holds its read
+data (``dout1``) and ``clk1``, and its port-0 row the write data
+(``din0``), ``wmask0`` and ``clk0``. The port-0 row of a terrain memory
+also holds its port-0 read data. The bank column spans x 30.36 to 510.14
+um in the west and x 1607.70 to 2087.48 um in the east, so the centre
+column is 1,097.56 um wide between the banks and 690.92 um between H0
+(x to 713.46 um) and H1 (x from 1404.38 um).
+
+The channels of the west column are listed below, north to south, as the
+final DEF gives them. The east column is its mirror, with B4 to B7 in
+place of B0 to B3 and H1 in place of H0.
+
+===================== ======================= ========== ==================================================
+Channel               y (um)                  Width (um) Content
+===================== ======================= ========== ==================================================
+North of H0           2485.00 to 2529.60      44.60      Port 1 of H0
+H0 to B0              1974.40 to 2068.46      94.06      Port 0 of H0 and of B0
+B0 to B1, read        1512.10 to 1576.90      64.80      Port 1 of B0 and of B1 and the byte select of the
+                                                         pair, held in the channel by a placement region
+B1 to B2,             939.40 to 1114.60       175.20     Port 0 of B1 and of B2, the pass-through bus and
+pass-through                                             pins, closed to cells past the pass-through stages
+B2 to B3, read        477.10 to 541.90        64.80      Port 1 of B2 and of B3 and the byte select of the
+                                                         pair
+South of B3           10.88 to 79.60          68.72      Port 0 of B3
+===================== ======================= ========== ==================================================
+
+The specification gives 44.8 um for the channel north of H0, while the
+final DEF gives 44.60 um between the top of H0 and the top of the core.
+Each pair's read channel ends 64 of its 68 read data pins in the byte
+select, so 128 bits leave the bank field for the resampler in the centre
+column, and none of them crosses the pass-through channel (specification,
+section 10.11.2).
+
+14.3 Timing by budget
+---------------------
+
+The worst slacks of both sign-off runs are listed below in ns, by mode and
+corner. Hold counts the removal checks as well, whose worst is +0.114 ns at
+ff_n40C_1v95. Hold and mode ``shift`` do not depend on the core period.
+
+====== ============== ============= ============= ============= ============= ==========
+Mode   Corner         Setup 80 MHz  Setup 90 MHz  Hold 80 MHz   Hold 90 MHz   Limit
+====== ============== ============= ============= ============= ============= ==========
+func   ss_100C_1v60   +1.752        +0.363        +0.182        +0.182        0
+func   tt_025C_1v80   +3.984        +2.691        +0.148        +0.148        0
+func   ff_n40C_1v95   +4.521        +3.132        +0.065        +0.065        0
+shift  ss_100C_1v60   +13.837       +13.837       +0.182        +0.182        0
+shift  tt_025C_1v80   +17.734       +17.734       +0.148        +0.148        0
+shift  ff_n40C_1v95   +18.342       +18.342       +0.065        +0.065        0
+====== ============== ============= ============= ============= ============= ==========
+
+At 90 MHz the worst setup path at ss in mode ``func`` runs from
+``u_regs.shadow_q[8]`` to ``u_tiles.u_request.prefetch_valid``, and at tt
+and ff from the pass-through input ``trk_in_data[60]`` to
+``u_pass.stage1_data[60]``. At 80 MHz the worst setup path at ss and at
+ff is the same as at 90 MHz, and at tt it runs from read port 1 of H1 to
+``u_height.h2_post00[9]``, so that figure is an estimate. The worst hold
+check at every corner is the register port input ``reg_req`` into
+``u_regs.ack_q``. In mode
+``shift`` the worst setup path at ss runs from ``reg_addr[1]`` to
+``u_regs.rdata_q[5]``, at tt from read port 1 of H1 to
+``u_height.h2_post00[9]`` and at ff from read port 1 of B0 to
+``u_resampler.window[0][4]``, so those two figures are estimates.
+
+The budgets count from the reference pin that the sign-off picks, the
+``core_clk`` or ``reg_clk`` register nearest the mean register arrival, at
+each corner. Those arrivals are listed below in ns, as both sign-off runs
+give them. They do not depend on the period, and they are the figures to
+balance the chip's clock tree against (section 4).
+
+============ ============== ============== ============================================
+Clock        Corner         Mean register  Reference pin
+                            arrival
+============ ============== ============== ============================================
+``core_clk`` ss_100C_1v60   4.968          ``u_resampler.sel_y_f1[2]``
+``core_clk`` tt_025C_1v80   2.647          ``u_height.h_e[0]``
+``core_clk`` ff_n40C_1v95   1.766          ``u_out.buffer[43]``
+``reg_clk``  ss_100C_1v60   2.499          ``u_regs.current[228]``
+``reg_clk``  tt_025C_1v80   1.335          ``u_regs.holding_q[486]``
+``reg_clk``  ff_n40C_1v95   0.895          ``u_regs.holding_q[481]``
+============ ============== ============== ============================================
+
+The ``core_clk`` registers arrive 0.48 ns later at ss than in the 46%
+layout of release 3.1 (4.485 ns in its 90 MHz sign-off), so a chip tree
+balanced to the 46% block must be balanced again for the derivative.
+
+The slack of the port budgets by interface group in mode ``func`` is listed
+below, setup at ss_100C_1v60 at each grade and hold at ff_n40C_1v95, with
+the worst path of each group at 90 MHz, which is also the worst at 80 MHz.
+The figures were read from the slack rows of each sign-off's timing tables
+(``timing/func/CORNER/sta.tsv``), which give the worst path of each
+endpoint. An input port therefore appears only where it ends the worst path
+of some register. At ss the rows name 479 of the 485 ports that mode
+``func`` times (four bits of ``reg_addr`` and two of ``reg_wdata`` do not
+appear), and at ff 475. The clocks, ``scan_en`` and ``test_mode`` carry no
+budget in this mode.
+
+========= === ======= ========= ========= =========================================================
+Group     Dir Budget  Setup 80  Setup 90  Worst setup path at 90 MHz
+              (ns)    MHz (ns)  MHz (ns)
+========= === ======= ========= ========= =========================================================
+fill_*    in  5.6     +2.081    +0.692    ``fill_valid`` to ``u_tiles.u_fill.queue_parity``
+fill_*    out 5.6     +3.845    +2.456    ``u_tiles.u_fill.fill_ready`` to ``fill_ready``
+treq_*    in  5.0     +1.993    +0.604    ``treq_ready`` to ``u_tiles.u_fill.fill_ready``
+treq_*    out 5.0     +3.905    +2.516    ``u_tiles.u_request.treq_valid`` to ``treq_valid``
+pix_*     in  4.4     +1.980    +0.591    ``pix_ready`` to ``u_walker.credits[5]``
+pix_*     out 4.4     +2.941    +1.552    ``u_out.read_index[0]`` to ``pix_data[19]``
+trk_*     in  6.8     +2.371    +0.982    ``trk_in_data[24]`` to ``u_pass.stage1_data[24]``
+trk_*     out 6.8     +3.499    +2.110    ``u_pass.stage2_data[40]`` to ``trk_out_data[40]``
+reg_*     in  16.0    +13.837   +13.837   ``reg_addr[1]`` to ``u_regs.rdata_q[5]``
+reg_*     out 16.0    +20.657   +20.657   ``u_regs.rdata_q[29]`` to ``reg_rdata[29]``
+scan_*    in  5.0,    +3.018    +2.184    ``scan_in[6]`` to the scan input of ``u_walker.column[6]``
+              4.444,
+              16.0
+scan_*    out 5.0,    +4.908    +4.075    ``u_height.h_height[9]`` to ``scan_out[0]``
+              4.444,
+              16.0
+========= === ======= ========= ========= =========================================================
+
+The hold side of every budget is 0 ns. The hold slacks of the groups at
+ff_n40C_1v95 are listed below, with the worst path of each. They are the
+same at both grades, path for path.
+
+========= === ========= =========================================================
+Group     Dir Hold (ns) Worst hold path
+========= === ========= =========================================================
+fill_*    in  +0.154    ``fill_data[6]`` to ``u_tiles.u_fill.terrain_data[6]``
+fill_*    out +0.683    ``u_tiles.u_fill.fill_ready`` to ``fill_ready``
+treq_*    in  +0.306    ``treq_ready`` to ``u_tiles.u_request.treq_valid``
+treq_*    out +0.303    ``u_tiles.u_request.treq_data[19]`` to ``treq_data[19]``
+pix_*     in  +0.163    ``pix_ready`` to ``u_out.beats_held[2]``
+pix_*     out +0.472    ``u_out.beats_held[3]`` to ``pix_valid``
+trk_*     in  +0.200    ``trk_in_data[21]`` to ``u_pass.stage1_data[21]``
+trk_*     out +0.242    ``u_pass.stage2_data[22]`` to ``trk_out_data[22]``
+reg_*     in  +0.065    ``reg_req`` to ``u_regs.ack_q``
+reg_*     out +0.386    ``u_regs.ack_q`` to ``reg_ack``
+scan_*    in  +0.103    ``scan_in[7]`` to the scan input of ``u_regs.holding_q[264]``
+scan_*    out +0.384    ``u_regs.current[338]`` to ``scan_out[7]``
+========= === ========= =========================================================
+
+The input paths of the fill stream, the tile request and the output stream
+set the least setup margin of the ports, about 0.6 ns at 90 MHz, against
+0.70 to 1.12 ns in the 46% layout of release 3.1 (section 5). The worst
+hold of the block is the register port input ``reg_req``, +0.065 ns at ff.
+The scan budgets of chains 0 to 6 are 40% of the period (5.0 ns at 80 MHz
+and 4.444 ns at 90 MHz) and that of chain 7 is 16.0 ns, and the table
+gives the worst bit of all eight chains. The port slacks of the views were
+not compared with these figures for the derivative.
+
+14.4 Power
+----------
+
+The sign-off of each grade computes the workload power at tt_025C_1v80 in
+mode ``func``, as section 8 describes. The derivative runs the descent
+sequence in 80,118 cycles, 893.8 us at 90 MHz, against 90,101 cycles in
+release 3.1. The results are listed below against the 46% layout of
+release 3.1 (run 038). Logic is the sum of the clock tree, register and
+combinational power that the power check reports, and the SRAM part is its
+macro power, which holds the Liberty figure of the ten macros and the 5 mW
+for each macro that the limits charge.
+
+=============================== ========= ========= ========= ========= ==============================
+Part                            Wide, 80  Wide, 90  3.1, 80   3.1, 90   Note
+                                MHz (mW)  MHz (mW)  MHz (mW)  MHz (mW)
+=============================== ========= ========= ========= ========= ==============================
+Clock trees                     13.65     15.30     12.64     14.16
+Registers                       17.02     19.06     16.80     18.81
+Combinational logic             20.89     23.48     22.42     25.20
+Logic                           51.56     57.84     51.86     58.18
+Image banks, Liberty            3.17      3.56      13.15     14.78     Estimate
+Terrain memories, Liberty       2.51      2.82      2.53      2.84      Estimate
+SRAM adder of the limits        50.00     50.00     50.00     50.00     5 mW for each of ten macros
+SRAMs                           55.68     56.37     65.68     67.62     Estimate
+Total                           107.24    114.22    117.55    125.80    Estimate
+=============================== ========= ========= ========= ========= ==============================
+
+The split of the SRAM power between banks and terrain memories was read
+from the power check's table of instances. At 90 MHz the eight banks draw
+0.437 to 0.451 mW each, within the estimate of 2.8 to 3.9 mW for the eight
+that the power document gives in section 7, and 11.2 mW less than the
+8 x 1024 banks. At 80 MHz they draw 0.389 to 0.402 mW each, 3.17 mW in all
+against the estimate of 2.5 to 3.5 mW, and 10.0 mW less than the 8 x 1024
+banks. The logic draws 0.30 mW less than in release 3.1 at 80 MHz and
+0.34 mW less at 90 MHz. Over the run the derivative takes 107.8 uJ at
+80 MHz and 102.1 uJ at 90 MHz, against 132.8 and 126.4 uJ in release 3.1.
+At 1.80 V the totals are about 60 mA and 63 mA.
+
+The sign-off took the static IR drop with ideal supplies at all 370 strap
+ends, at 1.80 V, with the power above. The results are listed below,
+against a limit of 3% per rail. The average is the one that the IR report
+gives.
+
+======== ======== ============ ============ =========== ================================
+Net      Grade    Worst drop   Average      Share       Worst place (um)
+======== ======== ============ ============ =========== ================================
+``VPWR`` 80 MHz   2.36 mV      1.52 mV      0.131%      ``clkbuf_2_0_0_core_clk`` at
+                                                        (1025.8, 1411.68)
+``VPWR`` 90 MHz   2.60 mV      1.66 mV      0.144%      The same
+``VGND`` 80 MHz   2.37 mV      1.53 mV      0.132%      The same, at (1025.8, 1414.4)
+``VGND`` 90 MHz   2.60 mV      1.67 mV      0.145%      The same
+======== ======== ============ ============ =========== ================================
+
+The 46% layout of release 3.1 gave 2.53 mV (0.141%) at 80 MHz and 2.79 mV
+(0.155%) at 90 MHz on ``VPWR`` (section 3). The project's own power and IR
+scripts (``make power`` and ``make power-ir``) were not run on the
+derivative, so this datasheet gives no figure at the ss or ff corner.
+
+14.5 Long-life results
+----------------------
+
+The derivative is signed off at both grades under the derates of the
+long-life grade (specification, section 7.4), which section 9 lists. The
+constraints apply the SRAM derates to both masters, the 32 x 256 bank and
+the 32 x 512 terrain memory, as the effective constraints of each corner in
+the sign-off show. They are listed below.
+
+============== ============ ============ ============
+Corner         Cells        Nets         SRAMs
+============== ============ ============ ============
+ss_100C_1v60   1.13 / 0.95  1.05 / 0.95  1.40 / 0.90
+tt_025C_1v80   1.05 / 0.95  1.05 / 0.95  1.10 / 0.90
+ff_n40C_1v95   1.05 / 0.95  1.05 / 0.95  1.10 / 0.79
+============== ============ ============ ============
+
+The 32 x 256 bank has a typical view only, as the terrain memory has, so
+its derates are those that specification 7.4 derives from the corner views
+of the kit's older 32 x 256 macro. The two results that the
+long-life grade asks for are listed below in ns, against the 46% layout of
+release 3.1 (section 9).
+
+======================================== ========== ========== ========== ========== =====
+Result                                   Wide, 80   Wide, 90   3.1, 80    3.1, 90    Limit
+                                         MHz        MHz        MHz        MHz
+======================================== ========== ========== ========== ========== =====
+Setup at ss_100C_1v60 with 5% OCV and    +1.752     +0.363     +1.299     +0.477     0
+8% aging
+Hold at ff_n40C_1v95                     +0.065     +0.065     +0.096     +0.096     0
+======================================== ========== ========== ========== ========== =====
+
+Both close at both grades. The worst paths are those of section 14.3. The
+paths that start or end at an SRAM pin were read from the same tables at
+90 MHz. The worst setup path from a bank's read port at ss runs from
+``dout1[5]`` of B1 to ``u_resampler.window[0][5]`` at +1.546 ns, and from a
+terrain memory from ``dout1[25]`` of H1 to ``u_height.h2_post00[9]`` at
++1.478 ns. The worst setup into an SRAM pin at ss is +1.423 ns, at
+``csb1`` of H0 from ``u_proj.t_oy[9]``, and the worst hold into a bank
+at ff is +0.376 ns, at ``din0[7]`` of B0 from the fill queue. These
+figures are estimates, because the SRAM timing is. At 80 MHz the setup
+paths from the read ports give +2.241 ns from B1 and +2.172 ns from H1,
+0.695 ns more than at 90 MHz, half the difference of the periods, because
+the SRAMs launch their read data on the falling edge (specification,
+section 4.1). The worst setup into an SRAM pin at 80 MHz is +2.812 ns at
+``csb1`` of H0, and the hold figures are those of 90 MHz.
+
+Run 042 also records that ``make check-views`` passed 256 items on the
+derivative's views against its 90 MHz sign-off, and that the scan-shift
+simulation on the routed netlist passed through all eight chains. The
+views were not checked against the 80 MHz sign-off. The four-state
+simulation, ``make power`` and ``make power-ir`` were not run on the
+derivative. The clock-tree and scan-enable reports ran in run 042, but
+their tables (sections 4 and 7) and the spare cell reach of section 10 are
+not given for the derivative.
