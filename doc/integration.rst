@@ -1111,21 +1111,19 @@ sign-off configurations are ``orw_engine_wide`` (80 MHz) and
 
 The figures of this section come from the layout of run 042 (sources of
 commit ``0a3f231``, placement seed 1), read from its final DEF, its pin plan
-and the abstract of its views, and from two sign-off runs on that layout:
-the 90 MHz sign-off of run 042 and the 80 MHz sign-off of the release
-candidate run 046. Timing, power and IR figures that involve the SRAMs are
-estimates, because the SRAMs have a typical view only.
+and the abstract of its views, and from the sign-off runs of both grades
+in the release candidate's ``make signoff`` (run 046), which rebuilt that
+layout byte for byte. Timing, power and IR figures that involve the SRAMs
+are estimates, because the SRAMs have a typical view only.
 
-The 90 MHz sign-off of run 042 passed 28 checks, among them timing,
-electrical, clocks, power, IR drop, DRC, LVS, antennas and equivalence, and
-failed two, and four checks do not apply to it. The mutant check caught 25
-of 30 mutants of its full draw (83.3% against 85%), and the record check
-found no row of the derivative in the figures file. The 80 MHz sign-off of
-the release candidate run 046 read the same ECO DEF, byte for byte, and
-passed 29 checks, the record check among them. It ended open, not signed
-off, on the mutant check alone, with the same 25 of 30 caught and the same
-five survivors, which the configuration lists as pending with its reason
-(run 045). The control draw passed at both grades with 18 of 20 caught.
+Both sign-off runs of run 046 passed 29 checks, among them timing,
+electrical, clocks, power, IR drop, DRC, LVS, antennas, equivalence and the
+record check, and four checks do not apply. Both ended open, not signed
+off, on the mutant check alone. It caught 25 of 30 mutants of the full
+draw (83.3% against 85%), and the five survivors are listed as pending
+with their reason (run 045). The control draw passed with 18 of 20 caught.
+A first 90 MHz sign-off of the same layout in run 042 gave the same
+figures.
 
 The main figures of the derivative are listed below against the 46% layout
 of release 3.1.

@@ -34,7 +34,13 @@ lists the floorplans tried for the 46% outline in release 3.1, and its row
 gives the kept one at seed 1. Run 038 is the 46% layout of release 3.1,
 run 039 measures the sign-off runs' memory, and run 040 is the release
 run of 3.1, whose row gives the 46% layout's figures; the compact layout's
-equal run 032's. From run 024 on, the flow times its stages on the
+equal run 032's. Run 041 closes the compact outline's pockets again and
+gives its layout at seed 1, which is kept. Run 042 is the layout of the
+wide-bank derivative, run 043 the review of its plan, run 044 times the
+released layouts with the derived SRAM derates (its row gives the 46%
+layout, unchanged), and run 045 reads the derivative's surviving mutants.
+Run 046 is the release candidate's ``make signoff`` on all six
+configurations, and its row gives the derivative's figures. From run 024 on, the flow times its stages on the
 sign-off's extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
@@ -89,6 +95,12 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 038 46% layout           a61e1d5    signoff    0.477     0.00      0.096     4         0      456,060
 039 sign-off memory      0370bd6    analysis   \-        \-        \-        \-        \-     \-
 040 release 3.1          9bbe077    release    0.477     0.00      0.096     4         0      456,060
+041 compact pockets      bc20ca9    signoff    0.353     0.00      0.081     19        0      462,317
+042 wide floorplan       0a3f231    signoff    0.443     0.00      0.085     0         0      451,477
+043 wide review          0e5f80e    analysis   \-        \-        \-        \-        \-     \-
+044 SRAM derates         d32705d    signoff    0.476     0.00      0.096     4         \-     456,060
+045 wide mutants         caa337e    analysis   \-        \-        \-        \-        \-     \-
+046 4.0 candidate        dda903f    signoff    0.443     0.00      0.085     0         0      451,477
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
