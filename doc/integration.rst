@@ -1022,10 +1022,14 @@ netlist, ports, pin sides, registers, clocks, port budgets, resets, test
 modes and limits, on a smaller die. Its hand-off views are those of the
 46% outline, built in ``build/compact/handoff/`` by the same rules: GDS,
 routed netlist with and without power pins, LEF, Liberty and SPEF for each
-corner, and SDC for each mode and grade. The figures of this section come
-from the compact build of run 032 (sources of commit ``6a36fa9``), its
-sign-off runs (``orw_engine_compact`` and ``orw_engine_compact_90``) and the
-project's power and IR scripts on them.
+corner, and SDC for each mode and grade. Release 4.0 closes the outline's
+dead-end pockets beside H0 and H1 with soft blockages (run 041), so the
+layout differs from that of release 3.0 while its die, macros and pins stay
+as they were. The figures of this section come from that layout (run 041,
+seed 1) and its sign-off runs in the release candidate's ``make signoff``
+(run 046, ``orw_engine_compact`` and ``orw_engine_compact_90``). The power
+figures at ss and ff are those of the project's power script on the
+layout of run 032 and were not run again.
 
 13.1 Outline and pins
 ---------------------
@@ -1060,35 +1064,32 @@ is in ``orw_engine.lef`` of the compact views and in the pin plan.
 13.2 Power and static IR drop
 -----------------------------
 
-The workload power of the compact layout at each corner is listed below, as
-``make power`` gives it from each grade's sign-off activity, with the 5 mW
-that the limits add for each SRAM.
+The workload power of the compact layout at each corner is listed below,
+with the 5 mW that the limits add for each SRAM. The tt row is the
+sign-off's figure on the layout of run 041 (run 046). The ss and ff rows
+are those of ``make power`` on the layout of run 032, which was not run
+again.
 
 ================ =============== ================ ================
 Corner           Supply          80 MHz (mW)      90 MHz (mW)
 ================ =============== ================ ================
-tt_025C_1v80     1.80 V          117.69           125.97
+tt_025C_1v80     1.80 V          118.22           126.57
 ss_100C_1v60     1.60 V          107.87           114.92
 ff_n40C_1v95     1.95 V          124.01           133.06
 ================ =============== ================ ================
 
-The static IR drop with the supplies at the met5 strap ends on the west
-and east edges is listed below, from ``make power-ir``. The sign-off's own
-figure at tt_025C_1v80 is 3.17 mV (80 MHz) and 3.50 mV (90 MHz).
-
-================ ======================== ========================
-Corner           80 MHz                   90 MHz
-================ ======================== ========================
-tt_025C_1v80     3.17 mV, 0.176%          3.50 mV, 0.194%
-ff_n40C_1v95     3.20 mV, 0.164%          3.54 mV, 0.181%
-================ ======================== ========================
+The sign-off's static IR drop at tt_025C_1v80, with the supplies at the
+met5 strap ends, is 3.31 mV (0.184%) at 80 MHz and 3.66 mV (0.203%) at
+90 MHz (run 046). ``make power-ir`` was not run on this layout.
 
 13.3 Timing
 -----------
 
-The worst slacks of the compact layout at sign-off are +1.451 ns of setup
-at 80 MHz and +0.540 ns at 90 MHz (ss_100C_1v60), and +0.079 ns of hold at
-ff_n40C_1v95. Its views were checked against both of its sign-offs as in
+The worst slacks of the compact layout at sign-off are +1.180 ns of setup
+at 80 MHz and +0.486 ns at 90 MHz (ss_100C_1v60), both on the read path
+from B7's port 1 to ``u_resampler.window[1][23]``, and +0.081 ns at
+ff_n40C_1v95, a removal check of ``u_regs.current[499]`` (run 046, derived
+SRAM derates). Its views were checked against both of its sign-offs as in
 section 12, with 256 items passed for each grade.
 
 14 Wide-bank derivative
