@@ -113,8 +113,11 @@ worst hold at ff_n40C_1v95 +0.065 ns (``reg_req`` to ``u_regs.ack_q``).
 Both configurations of the derivative ended open on the mutant bar, which
 ``tb/pending`` lists (run 045). The compact layout failed the project's
 hold-repair cell check. The four-state runs read the released build's RTL
-only. ``signoff run --release`` was not run on this candidate, and with
-two of the released build's 26 caught mutants caught only by an extra
-testbench its mutant check may fall below the bar at a release. The scan
+only. ``signoff run --release`` ran on ``orw_engine`` only, on the same layout
+built in a second folder from commit ``3ab9884`` (``signoff run
+signoff/orw_engine.toml --release -j 3``). It gave SIGNOFF FAIL on the
+mutant check alone, 24 of 30 caught by the locked testbench against 26,
+with the other 29 checks passed. The other five configurations were not
+run with ``--release``. The scan
 hops on one clock-tree leaf were not counted for the compact layout of run
 041.
