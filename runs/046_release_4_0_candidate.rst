@@ -60,7 +60,12 @@ the derivative and failed on the compact layout: 13 paths within 0.5 ns of
 its worst 90 MHz setup slack (+0.486 ns) pass a hold-repair cell, among
 1,835 paths to 414 endpoints in that window. ``make signoff`` therefore
 ended with an error after 140 minutes. Run 041 had not run this check on
-the closed pockets at any seed.
+the closed pockets at any seed. Twelve of the 13 paths run from
+``trk_in_data`` to ``u_pass.stage1_data`` through a port hold cell, and one
+from H1's port 0 to ``u_height.captured_posts[28]``, with +0.939 to +0.982
+ns of setup. They entered the check's window because the worst setup of
+the layout fell from +0.540 to +0.486 ns, which lowered the window's limit
+to +0.986 ns (``build/compact/cons/hold_cells.log``).
 
 The hold-repair cells of each layout, by class, are listed below.
 
