@@ -403,8 +403,9 @@ OWN_CHECKS   := check-placed check-clock-slew check-clock-trunk report-clock-tre
 OWN_CHECKS_90 := check-views VIEWS_GRADE=90mhz VIEWS_SIGNOFF=build/signoff/$(SIGNOFF_NAME)_90 \
                  VIEWS_CHECK_DIR=$(BUILD_DIR)/views_check_90
 
-# The four-state reset run reads the RTL alone, so it runs with the 46% outline.
-VERIFY_RUNS  := scan-shift $(if $(filter standard,$(OUTLINE)),four-state)
+# The four-state reset run reads the RTL alone, so it runs with the 46% outline
+# for the released build and with the wide outline for the derivative.
+VERIFY_RUNS  := scan-shift $(if $(filter standard wide,$(OUTLINE)),four-state)
 
 # Check settings: the routed DEF and netlist
 SIGNOFF_SETTINGS := ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v

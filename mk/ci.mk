@@ -7,7 +7,7 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_SUB_MAKE      = $(MAKE) --no-print-directory
 CI_STEPS         = signoff signoff-wide flow equiv early placed flow-compact equiv-compact \
                    early-compact placed-compact flow-wide equiv-wide early-wide placed-wide \
-                   four-state scan-shift tables released unit
+                   four-state four-state-wide scan-shift tables released unit
 
 .PHONY: ci
 
@@ -43,6 +43,7 @@ ci:
 	  step placed$$suffix $(CI_SUB_MAKE) OUTLINE=$$outline place check-placed; \
 	done; \
 	step four-state $(CI_SUB_MAKE) four-state; \
+	step four-state-wide $(CI_SUB_MAKE) OUTLINE=wide four-state; \
 	step scan-shift $(CI_SUB_MAKE) scan-shift; \
 	step tables     python3 model/gen_tables.py --check rtl/orw_tables_pkg.sv; \
 	step released   $(CI_SUB_MAKE) check-released-netlist; \

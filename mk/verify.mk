@@ -92,13 +92,14 @@ FOUR_STATE_CASES    = both core reg
 FOUR_STATE_TIMEOUT ?= 300
 FOUR_STATE_MODELS   = $(SRAM_MODELS) $(KIT_CELL_MODELS)
 
-# Each case starts from the unknown state, in its own run.
+# Each case starts from the unknown state, in its own run, with the defines
+# of the outline's design file.
 four-state:
 	@mkdir -p $(FOUR_STATE_DIR)
 	@printf '%s\n' $(FOUR_STATE_BENCH) $(RTL_FILES) $(FOUR_STATE_MODELS) > $(FOUR_STATE_DIR)/files.f
 	@status=0; \
 	for case in $(FOUR_STATE_CASES); do \
-	  timeout $(FOUR_STATE_TIMEOUT) $(call sim_four_state,orw_four_state_tb,$(FOUR_STATE_DIR)/files.f,+reset=$$case) \
+	  timeout $(FOUR_STATE_TIMEOUT) $(call sim_four_state,orw_four_state_tb,$(FOUR_STATE_DIR)/files.f,$(SIM_DEFINES) +reset=$$case) \
 	    > $(FOUR_STATE_DIR)/$$case.log 2>&1 || status=1; \
 	  grep -m 10 -E '^FAIL|FOUR STATE' $(FOUR_STATE_DIR)/$$case.log; \
 	  grep -q '^FOUR STATE PASS' $(FOUR_STATE_DIR)/$$case.log || { status=1; echo "four-state: reset=$$case FAIL"; }; \
@@ -115,7 +116,7 @@ four-state-selftest:
 	@printf '%s\n' $(FOUR_STATE_BENCH) \
 	  $(patsubst rtl/orw_out_pack.sv,$(FOUR_STATE_DIR)/selftest/orw_out_pack.sv,$(RTL_FILES)) \
 	  $(FOUR_STATE_MODELS) > $(FOUR_STATE_DIR)/selftest/files.f
-	@if timeout $(FOUR_STATE_TIMEOUT) $(call sim_four_state,orw_four_state_tb,$(FOUR_STATE_DIR)/selftest/files.f,+reset=both) \
+	@if timeout $(FOUR_STATE_TIMEOUT) $(call sim_four_state,orw_four_state_tb,$(FOUR_STATE_DIR)/selftest/files.f,$(SIM_DEFINES) +reset=both) \
 	    > $(FOUR_STATE_DIR)/selftest/both.log 2>&1; then \
 	  echo "four-state-selftest: the copy without the reset passed"; exit 1; fi
 	@grep -m 3 '^FAIL  pix_valid' $(FOUR_STATE_DIR)/selftest/both.log
