@@ -1512,8 +1512,9 @@ section 4.1). The worst setup into an SRAM pin at 80 MHz is +2.812 ns at
 Run 042 also records that ``make check-views`` passed 256 items on the
 derivative's views against its 90 MHz sign-off, and that the scan-shift
 simulation on the routed netlist passed through all eight chains. The
-views were not checked against the 80 MHz sign-off. The four-state
-simulation, ``make power`` and ``make power-ir`` were not run on the
-derivative. The clock-tree and scan-enable reports ran in run 042, but
+views were not checked against the 80 MHz sign-off. The four-state reset
+runs passed on the derivative's RTL in all three cases (``make OUTLINE=wide
+four-state`` on commit ``d331236``). ``make power`` and ``make power-ir``
+were not run on the derivative. The clock-tree and scan-enable reports ran in run 042, but
 their tables (sections 4 and 7) and the spare cell reach of section 10 are
 not given for the derivative.

@@ -182,6 +182,24 @@ make target ended UNDECIDED in the budget of 1,800 s, and a hand run of the
 same miter proved it by k-induction, so it is reported as undecided
 (section 5.8).
 
+Release 4.0 moves the tile manager's shared code into include files, and
+the sign-off draws the released build's mutants again from the moved
+expressions; its netlist is unchanged. In run 046 the check caught 26 of 30
+in the full draw and passed, and in the ``--release`` run on
+``orw_engine`` the main testbench alone caught 24 of 30, two short of the
+bar: the survivors are 5, 12, 18 and 26, and 21 (``cell_fresh`` held at 1)
+and 23 (H1's port 0 chip select held active) are caught only by the extra
+testbenches ``orw_victim_tb`` and ``orw_shift_terrain_tb``. Run 047 ran the
+main testbench against those six with the arguments that it takes and the
+design file does not use: every test at ``+seed=1`` to 5, every test from
+six random simulator starts, and the random test at seeds 6 to 60. None
+caught any of them, so the run list is unchanged. The same runs showed
+that the random test fails without any mutant at 6 of 60 seeds (4, 17, 18,
+22, 36 and 43), in both builds: its wait for PENDING gives up after 4,000
+status reads on a long random frame, and the next start, which interface
+4.1 refuses while one is pending, is then expected to run. The design file
+runs seed 1, which passes.
+
 The mutant run of release 1.0, described in the rest of this section, was
 made on the working tree with the command below, into its own folder.
 
@@ -1096,5 +1114,7 @@ states and requires its ports to stay idle for 2,000 cycles with no start
 written (interface 7.2). It passes on the RTL and fails on a copy without
 the reset of ``reset_done`` (``make sim-extra-wide-selftest``), but none of
 its twelve starts reaches that state on the sign-off's mutated netlist, so
-the count is unchanged. ``make sim-extra`` now also runs the derivative's
+the count is unchanged. Run 047 also ran the main testbench against the
+derivative's survivors 4, 11, 16, 24 and 28 with every test at seeds 1 to 3
+and from three random simulator starts, and none was caught. ``make sim-extra`` now also runs the derivative's
 extra testbenches on the derivative's RTL (``make sim-extra-wide``).

@@ -63,9 +63,11 @@ ended with an error after 140 minutes. Run 041 had not run this check on
 the closed pockets at any seed. Twelve of the 13 paths run from
 ``trk_in_data`` to ``u_pass.stage1_data`` through a port hold cell, and one
 from H1's port 0 to ``u_height.captured_posts[28]``, with +0.939 to +0.982
-ns of setup. They entered the check's window because the worst setup of
-the layout fell from +0.540 to +0.486 ns, which lowered the window's limit
-to +0.986 ns (``build/compact/cons/hold_cells.log``).
+ns of setup, against a window to +0.986 ns
+(``build/compact/cons/hold_cells.log``). They entered the window with the
+layout of run 041: on release 3.1's compact layout the check passed with a
+worst of +0.540 ns. An earlier version of this record gave the derived SRAM
+derates as the cause, which these paths do not cross (run 048).
 
 The hold-repair cells of each layout, by class, are listed below.
 

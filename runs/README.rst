@@ -40,7 +40,12 @@ wide-bank derivative, run 043 the review of its plan, run 044 times the
 released layouts with the derived SRAM derates (its row gives the 46%
 layout, unchanged), and run 045 reads the derivative's surviving mutants.
 Run 046 is the release candidate's ``make signoff`` on all six
-configurations, and its row gives the derivative's figures. From run 024 on, the flow times its stages on the
+configurations, and its row gives the derivative's figures. Run 047 runs
+the locked testbench with other arguments against the surviving mutants,
+run 048 tries an ECO step on the compact layout's hold-repair cells, which
+was not kept, and run 049 reads the derivative's trunk wire off the rule at
+three seeds, on layouts equal to run 042's; these three have no figures of
+their own. From run 024 on, the flow times its stages on the
 sign-off's extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
@@ -101,6 +106,9 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 044 SRAM derates         d32705d    signoff    0.476     0.00      0.096     4         \-     456,060
 045 wide mutants         caa337e    analysis   \-        \-        \-        \-        \-     \-
 046 4.0 candidate        dda903f    signoff    0.443     0.00      0.085     0         0      451,477
+047 locked bench probe   d331236    analysis   \-        \-        \-        \-        \-     \-
+048 compact hold cells   72308d9    eco        \-        \-        \-        \-        \-     \-
+049 wide trunks          d331236    droute     \-        \-        \-        \-        \-     \-
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
