@@ -45,7 +45,9 @@ the locked testbench with other arguments against the surviving mutants,
 run 048 tries an ECO step on the compact layout's hold-repair cells, which
 was not kept, and run 049 reads the derivative's trunk wire off the rule at
 three seeds, on layouts equal to run 042's; these three have no figures of
-their own. From run 024 on, the flow times its stages on the
+their own. Run 050 is release 4.0's ``make signoff`` and ``signoff run
+--release`` on all six configurations, and its row gives the derivative's
+figures, equal to run 046's. From run 024 on, the flow times its stages on the
 sign-off's extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
@@ -109,6 +111,7 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 047 locked bench probe   d331236    analysis   \-        \-        \-        \-        \-     \-
 048 compact hold cells   72308d9    eco        \-        \-        \-        \-        \-     \-
 049 wide trunks          d331236    droute     \-        \-        \-        \-        \-     \-
+050 release 4.0          d331236    release    0.443     0.00      0.085     0         0      451,477
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
