@@ -2523,13 +2523,18 @@ module orw_tb;
   // ==========================================================================
 
   task automatic test_review();
-    view_t v;
-    view_t w;
-    Frame  a;
-    Frame  b;
-    Frame  c;
-    int    weights [0:3];
-    bit    found;
+    view_t  v;
+    view_t  w;
+    Frame   a;
+    Frame   b;
+    Frame   c;
+    int     weights [0:3];
+    bit     found;
+    view_t  descent [1:4];
+    Frame   d [1:4];
+    int     cells;
+    longint cycles;
+    real    rate;
 
     // R2: a lone requester is granted at either extreme weight
     case_begin("r2_lone_requester");
@@ -2720,6 +2725,47 @@ module orw_tb;
       if (!found)
         fail($sformatf("prefetch never requested tile column %0d row 1", column));
     end
+    case_end();
+
+    // The descent sequence with the strips moved against the tile grid, so
+    // that the first grid row of starts 1 and 2 lies across tile rows 1 and
+    // 2 and starts 3 and 4 also begin across tile edges. A descent does not
+    // choose where its strips fall, so the rate must hold here too.
+    case_begin("descent_tile_boundaries");
+    dma_latency          = 64;
+    dma_jitter           = 0;
+    dma_gap_percent      = 0;
+    treq_ready_percent   = 100;
+    ready_mode           = READY_SPARSE;
+    terrain_version_next = 0;
+    first_request_cycle  = -1;
+    arm_first_request    = 1'b1;
+    for (int n = 1; n <= 4; n++)
+      descent[n] = descent_view(n);
+    descent[1].y0 += 24.0;
+    descent[2].y0 += 24.0;
+    descent[3].x0 -= 4.0;
+    descent[4].x0 += 8.0;
+    descent[4].y0 -= 4.0;
+    start_view("across 1", descent[1], CTRL_LOAD_TERRAIN, d[1]);
+    wait_pending_clear();
+    start_view("across 2", descent[2], CTRL_KEEP_TILES, d[2]);
+    wait_pending_clear();
+    start_view("across 3", descent[3], 0, d[3]);
+    wait_pending_clear();
+    start_view("across 4", descent[4], 0, d[4]);
+    wait_idle(1000000);
+    cells = 0;
+    for (int n = 1; n <= 4; n++)
+      cells += d[n].grid_w * d[n].grid_h;
+    cycles = d[4].last_beat_cycle - first_request_cycle;
+    rate   = (d[4].last_beat_cycle > 0 && cycles > 0) ? real'(cells) / real'(cycles) : 0.0;
+    note($sformatf("descent across tile edges: %0d cells in %0d cycles, %0.4f cells a cycle",
+                   cells, cycles, rate));
+    if (rate < 0.8)
+      fail($sformatf("descent across tile edges: sustained rate %0.4f is below 0.8", rate));
+    arm_first_request = 1'b0;
+    ready_mode        = READY_ALWAYS;
     case_end();
   endtask
 
