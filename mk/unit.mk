@@ -26,7 +26,10 @@ UNIT_WIDE_BENCH := tests/unit/orw_tile_manager_wide_tb.sv
 UNIT_LOG_FILTER := grep -v -E '^ *[0-9]+ (Reading|Writing) '
 
 # $(call unit_list,FILE,DEFINES,SOURCES)
-unit_list = mkdir -p $(dir $(1)) && printf '%s\n' +incdir+tests/unit $(addprefix +define+,$(2)) $(3) > $(1)
+# The RTL's include files are found through its folders, so that an edited
+# copy of a source file elsewhere still finds them.
+unit_list = mkdir -p $(dir $(1)) && printf '%s\n' +incdir+tests/unit $(addprefix +incdir+,$(SIM_INC_DIRS)) \
+  $(addprefix +define+,$(2)) $(3) > $(1)
 
 # $(call unit_run,NAME,TOP,FILE_LIST,PASS_PATTERN): status 0 when the run
 # exits 0, prints the pass line and no failure
@@ -96,6 +99,10 @@ UNIT_BAD_EDIT_wide_skipped     := s/end else if (warp_request & ~tiles_same) beg
 UNIT_BAD_EDIT_wide_reset       := s/^        word_held     <= 1'"'"'b0;$$/        word_held     <= word_held;/
 UNIT_BAD_EDIT_wide_test_mode   := s/\.csb0   (~(port0_enable & ~test_mode)),/.csb0   (~port0_enable),/
 
+# The macro pins stand in an include file, which the copy takes in first so
+# that the edit finds its line.
+UNIT_BAD_INLINE_wide_test_mode := rtl/orw_sram_macro_pins.svh
+
 UNIT_BAD_RUNS := $(foreach copy,$(UNIT_BAD_COPIES),$(firstword $(subst :, ,$(copy)))) \
                  $(foreach define,$(UNIT_BAD_DEFINES),$(firstword $(subst :, ,$(define))))
 
@@ -103,13 +110,16 @@ unit_bad_name  = $(firstword $(subst :, ,$(1)))
 unit_bad_file  = $(lastword $(subst :, ,$(1)))
 unit_bad_path  = $(UNIT_BAD_DIR)/$(call unit_bad_name,$(1))/$(notdir $(call unit_bad_file,$(1)))
 unit_bad_wide  = $(filter wide_%,$(call unit_bad_name,$(1)))
+unit_bad_inline = $(if $(UNIT_BAD_INLINE_$(call unit_bad_name,$(1))),\
+  sed -e '/`include "$(notdir $(UNIT_BAD_INLINE_$(call unit_bad_name,$(1))))"/{r $(UNIT_BAD_INLINE_$(call unit_bad_name,$(1)))' -e 'd}',cat)
 unit_bad_files = $(if $(call unit_bad_wide,$(1)),$(UNIT_WIDE_RTL) $(UNIT_WIDE_MODELS),$(UNIT_RTL) $(SIM_MODELS))
 
 # $(call unit_bad_copy,NAME:FILE): the edited copy of FILE and the file list
 # that takes it in place of FILE
 define unit_bad_copy
 	@mkdir -p $(dir $(call unit_bad_path,$(1)))
-	@sed '$(UNIT_BAD_EDIT_$(call unit_bad_name,$(1)))' $(call unit_bad_file,$(1)) > $(call unit_bad_path,$(1))
+	@$(call unit_bad_inline,$(1)) $(call unit_bad_file,$(1)) \
+	  | sed '$(UNIT_BAD_EDIT_$(call unit_bad_name,$(1)))' > $(call unit_bad_path,$(1))
 	@if cmp -s $(call unit_bad_file,$(1)) $(call unit_bad_path,$(1)); then \
 	  echo "unit-selftest: FAIL, the line that $(call unit_bad_name,$(1)) edits was not found"; exit 1; fi
 	@$(call unit_list,$(UNIT_BAD_DIR)/$(call unit_bad_name,$(1)).f,\
