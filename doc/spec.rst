@@ -281,13 +281,30 @@ makes progress. One request is made per cycle at most, demand first.
 6.4 Prefetch
 ------------
 
-For each valid cell that leaves D in a grid row j below
-GRID_HEIGHT - PF_ROWS, the manager looks up the tile that holds the point
-(x_int + PF_DX, y_int + PF_DY). If that point lies inside the image and the
-tile is neither resident, requested nor filling, the tile is requested into
-the lowest-index empty slot, or else the lowest-index stale slot. Otherwise nothing is requested. Either way the
-slot that holds, or is given, the tile is marked with the cell's grid row. A wrong prediction costs
-only throughput, since a demand miss still fetches what a cell needs.
+For each valid cell that leaves D in a grid row j with j + PF_ROWS at most
+GRID_HEIGHT, the manager takes the point (x_int + PF_DX, y_int + PF_DY). If
+that point lies inside the image, the prefetch region is the window that a
+cell at the point would read, clamped at the image edges as a cell's window
+is. In the first grid row (j = 0) the region stretches from the cell's own
+window to that one, because no earlier row has looked at the rows between.
+The region's tiles are those at its four corners, so at most two tile
+columns and two tile rows, which covers the whole region while PF_DX and
+PF_DY stay within 28 pixels.
+
+Each region tile that is neither resident, requested nor filling is
+requested into the lowest-index empty slot, or else the lowest-index stale
+slot, the first missing corner in the order top left, top right, bottom
+left, bottom right. One cell names one tile, and the next cells of the row,
+whose regions are mostly the same, name the rest. Every slot that holds, or
+is given, a region tile is marked with the cell's grid row. A wrong
+prediction costs only throughput, since a demand miss still fetches what a
+cell needs.
+
+The point lies about 24 pixels ahead, and PF_ROWS rows move the windows by
+at least that distance. Row GRID_HEIGHT - PF_ROWS is the last to look
+ahead, and its region reaches past the windows of the last row. The region
+of a cell is found two cycles after the cell reaches T, so a demand miss of
+the cell itself is requested first.
 
 6.5 Frame start
 ---------------

@@ -11,6 +11,8 @@ module orw_tile_request (
   input  logic            t_ok,
   input  logic            t_fresh,
   input  logic [9:0]      t_row,
+  input  logic [10:0]     t_ox,
+  input  logic [10:0]     t_oy,
   input  logic [12:0]     t_x_int,
   input  logic [12:0]     t_y_int,
   input  logic            demand_valid,
@@ -73,30 +75,122 @@ module orw_tile_request (
   logic [13:0] point_x;
   logic [13:0] point_y;
   logic [10:0] row_ahead;
-  logic        point_inside;
-  logic        prefetch_valid;
-  logic [5:0]  prefetch_column;
-  logic [5:0]  prefetch_row;
+  logic        ahead_valid;
+  logic        ahead_first;
+  logic [13:0] ahead_x;
+  logic [13:0] ahead_y;
+  logic [10:0] ahead_ox;
+  logic [10:0] ahead_oy;
 
-  assign point_x      = {t_x_int[12], t_x_int} + {{2{cfg_pf_dx[11]}}, cfg_pf_dx};
-  assign point_y      = {t_y_int[12], t_y_int} + {{2{cfg_pf_dy[11]}}, cfg_pf_dy};
-  assign row_ahead    = {1'b0, t_row} + {3'b0, cfg_pf_rows};
-  assign point_inside = ~point_x[13] & (point_x[12:0] < {1'b0, cfg_image_width})
-                      & ~point_y[13] & (point_y[12:0] < {1'b0, cfg_image_height});
+  assign point_x   = {t_x_int[12], t_x_int} + {{2{cfg_pf_dx[11]}}, cfg_pf_dx};
+  assign point_y   = {t_y_int[12], t_y_int} + {{2{cfg_pf_dy[11]}}, cfg_pf_dy};
+  assign row_ahead = {1'b0, t_row} + {3'b0, cfg_pf_rows};
 
   // Once for each valid cell, in its first cycle at T
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      prefetch_valid  <= 1'b0;
-      prefetch_column <= '0;
-      prefetch_row    <= '0;
+      ahead_valid <= 1'b0;
+      ahead_first <= 1'b0;
+      ahead_x     <= '0;
+      ahead_y     <= '0;
+      ahead_ox    <= '0;
+      ahead_oy    <= '0;
     end else begin
-      prefetch_valid  <= t_cell & t_ok & t_fresh & point_inside
-                       & (row_ahead < {1'b0, cfg_grid_height});
-      prefetch_column <= point_x[10:5];
-      prefetch_row    <= point_y[10:5];
+      ahead_valid <= t_cell & t_ok & t_fresh & (row_ahead <= {1'b0, cfg_grid_height});
+      ahead_first <= t_row == '0;
+      ahead_x     <= point_x;
+      ahead_y     <= point_y;
+      ahead_ox    <= t_ox;
+      ahead_oy    <= t_oy;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Prefetch region
+  // ---------------------------------------------------------------------------
+
+  // The region is the window of a cell at the point, so that a window which
+  // only reaches a tile with its edge still finds it resident. In the first
+  // grid row it stretches back to the cell's own window, because no earlier
+  // row has looked at the rows in between.
+  logic        point_inside;
+  logic [10:0] point_ox;
+  logic [10:0] point_oy;
+  logic [10:0] low_x;
+  logic [10:0] low_y;
+  logic [10:0] high_x;
+  logic [10:0] high_y;
+  logic        region_valid;
+  logic [1:0][5:0] region_column;
+  logic [1:0][5:0] region_row;
+
+  assign point_inside = ~ahead_x[13] & (ahead_x[12:0] < {1'b0, cfg_image_width})
+                      & ~ahead_y[13] & (ahead_y[12:0] < {1'b0, cfg_image_height});
+
+  // Window origin of a cell at the point, clamped as the projection clamps it
+  function automatic logic [10:0] window_origin(input logic [12:0] position, input logic [11:0] size);
+    if (position == '0)
+      window_origin = '0;
+    else if (position + 13'd3 > {1'b0, size})
+      window_origin = size[10:0] - 11'd4;
+    else
+      window_origin = position[10:0] - 11'd1;
+  endfunction
+
+  assign point_ox = window_origin(ahead_x[12:0], cfg_image_width);
+  assign point_oy = window_origin(ahead_y[12:0], cfg_image_height);
+
+  always_comb begin
+    low_x  = (ahead_first && ahead_ox < point_ox) ? ahead_ox : point_ox;
+    low_y  = (ahead_first && ahead_oy < point_oy) ? ahead_oy : point_oy;
+    high_x = ((ahead_first && ahead_ox > point_ox) ? ahead_ox : point_ox) + 11'd3;
+    high_y = ((ahead_first && ahead_oy > point_oy) ? ahead_oy : point_oy) + 11'd3;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      region_valid  <= 1'b0;
+      region_column <= '0;
+      region_row    <= '0;
+    end else begin
+      region_valid  <= ahead_valid & point_inside;
+      region_column <= {6'(high_x >> 5), 6'(low_x >> 5)};
+      region_row    <= {6'(high_y >> 5), 6'(low_y >> 5)};
+    end
+  end
+
+  // The first region tile that no slot holds or awaits. Each later cell
+  // names the next one, since most cells of a row share a region.
+  logic [3:0][7:0] region_match;
+  logic [3:0]      region_missing;
+  logic [7:0]      region_slots;
+  logic            prefetch_valid;
+  logic [5:0]      prefetch_column;
+  logic [5:0]      prefetch_row;
+
+  always_comb begin
+    region_slots = '0;
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        region_match[tile][slot] = slot_live[slot]
+                                 & (slot_column[slot] == region_column[tile % 2])
+                                 & (slot_row[slot] == region_row[tile / 2]);
+      end
+      region_missing[tile] = ~|region_match[tile];
+      region_slots        |= {8{region_valid}} & region_match[tile];
+    end
+
+    prefetch_column = region_column[0];
+    prefetch_row    = region_row[0];
+    for (int tile = 3; tile >= 0; tile--) begin
+      if (region_missing[tile]) begin
+        prefetch_column = region_column[tile % 2];
+        prefetch_row    = region_row[tile / 2];
+      end
+    end
+  end
+
+  assign prefetch_valid = region_valid & (|region_missing);
 
   // ---------------------------------------------------------------------------
   // Candidate, demand first
@@ -171,9 +265,13 @@ module orw_tile_request (
   assign issue_column = candidate_column;
   assign issue_row    = candidate_row;
 
-  // Slots that hold the prefetch tile or are taken for it
-  assign prefetch_slots = {8{candidate_valid & ~candidate_demand}}
-                        & (candidate_match | ({8{issue}} & (8'b1 << issue_slot)));
+  // Slots that hold a region tile or are taken for one. A slot that a demand
+  // request takes in the same cycle loses its mark.
+  logic [7:0] issue_mask;
+
+  assign issue_mask     = {8{issue}} & (8'b1 << issue_slot);
+  assign prefetch_slots = (region_slots & ~issue_mask)
+                        | ({8{~candidate_demand}} & issue_mask);
 
   // ---------------------------------------------------------------------------
   // Request channel
@@ -222,6 +320,7 @@ module orw_tile_request (
   assign order_parity  = treq_data[30];
   assign order_drop    = treq_drop;
 
-  assign request_idle  = ~treq_valid & ~terrain_pending & ~candidate_valid & ~prefetch_valid;
+  assign request_idle  = ~treq_valid & ~terrain_pending & ~candidate_valid
+                       & ~ahead_valid & ~region_valid;
 
 endmodule

@@ -46,6 +46,8 @@
     .t_ok             (t_ok),
     .t_fresh          (cell_fresh),
     .t_row            (t_row),
+    .t_ox             (t_ox[10:0]),
+    .t_oy             (t_oy[10:0]),
     .t_x_int          (t_x_int),
     .t_y_int          (t_y_int),
     .demand_valid     (demand_valid),

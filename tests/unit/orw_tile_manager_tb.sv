@@ -324,15 +324,18 @@ module orw_tile_manager_tb;
     // (0, 1) comes back and is fetched once more after that.
     expect_requests("sweep with eviction", requests_before, 12);
 
-    // Prefetch 40 rows ahead
+    // Prefetch 40 rows ahead. The first cell fetches its own tile on demand,
+    // and its prefetch region follows one request later.
     cfg_pf_dy   = 12'd40;
     cfg_pf_rows = 8'd0;
+    requests_before = tile_requests;
     cells.push_back(make_cell(40, 140, 60));
     wait_idle();
+    expect_requests("demand and prefetch", requests_before, 2);
     requests_before = tile_requests;
     cells.push_back(make_cell(40, 141, 61));
     wait_idle();
-    expect_requests("prefetch", requests_before, 1);
+    expect_requests("prefetch region requested", requests_before, 0);
     if (last_column != 1 || last_row != 5) begin
       fail($sformatf("prefetch requested tile (%0d, %0d)", last_column, last_row));
     end
