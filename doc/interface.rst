@@ -74,10 +74,10 @@ An access is a four-phase handshake on ``reg_clk``. The master raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the
 block answers with ``reg_ack`` one or more cycles later (one cycle in this
 design), with ``reg_rdata`` valid for a read, the master drops ``reg_req``,
-and the block drops ``reg_ack``. A write takes effect in the cycle in which
-``reg_ack`` rises. Read data of a write access and of an unmapped address
-are 0. ``reg_ack`` is 0 while ``reg_rst_n`` is asserted and in the cycle
-after it is released.
+and the block drops ``reg_ack`` in the next cycle. A write takes effect in
+the cycle in which ``reg_ack`` rises. Read data of a write access and of an
+unmapped address are 0. ``reg_ack`` is 0 while ``reg_rst_n`` is asserted and
+in the cycle after it is released.
 
 3.2 Register map
 ----------------
@@ -118,8 +118,9 @@ Addr    Name            Access Reset            Fields
                                                 [31:24] PF_ROWS
 ======= =============== ====== ================ ====================================================
 
-A write of ARB_WEIGHT above 16 stores 16. GRID_WIDTH is a multiple of 4 by
-construction, since bits [1:0] are not stored.
+CTRL and STATUS_CLEAR read as 0. A write of ARB_WEIGHT above 16 stores 16.
+GRID_WIDTH is a multiple of 4 by construction, since bits [1:0] are not
+stored.
 
 In the wide-bank build (specification, section 10) ARB_WEIGHT is stored
 and read back exactly as above, but it has no effect. That build gives the
@@ -155,11 +156,22 @@ start, and no reset clears it. A start while PENDING is 1 is acknowledged
 normally, changes nothing else and sets the sticky REFUSED bit. A start
 with GRID_WIDTH or GRID_HEIGHT at 0 is refused alike.
 
-The core takes a pending start when it is idle and out of reset. It then
-loads its shadow registers from the holding set, and PENDING returns to 0
-in the register domain a few cycles later. Register writes after an
-accepted start, and a register-port reset, never reach the frame that the
-start describes. One start can be pending while a frame runs.
+The core takes a pending start in its first ``core_clk`` cycle that is idle
+and out of reset, and loads its shadow registers from the holding set at the
+end of that cycle. The load comes two ``core_clk`` cycles after a running
+frame ends (section 4.2, step 6). The frame ends at the ``core_clk`` edge at
+which its last beat is transferred, or later if a tile request or fill is
+still outstanding then. For a start accepted while the core is idle, the
+load comes at most one ``reg_clk`` cycle plus four ``core_clk`` cycles after
+the acceptance, which is the ``reg_clk`` edge at which ``reg_ack`` rises.
+PENDING returns to 0 in the register domain at most one ``core_clk`` cycle
+plus three ``reg_clk`` cycles after the load. The bound is therefore three
+``core_clk`` cycles plus three ``reg_clk`` cycles from the end of a running
+frame, and four ``reg_clk`` cycles plus five ``core_clk`` cycles from the
+acceptance when the core is idle. With the clocks of section 2 these come
+to four and five ``reg_clk`` cycles (160 ns and 200 ns). Register writes
+after an accepted start, and a register-port reset, never reach the frame
+that the start describes. One start can be pending while a frame runs.
 
 4.2 Frame
 ---------
@@ -192,7 +204,8 @@ Bit            Meaning
 BUSY           A start is pending or latched by the core, or a frame runs
 PENDING        A start has been accepted and not yet taken by the core
 REFUSED        A start was refused since the last clear (sticky)
-TERRAIN_VALID  The terrain memories hold a complete patch
+TERRAIN_VALID  The terrain memories hold a complete patch. It is 0 from the
+               terrain request until the last terrain beat is written
 CORE_IN_RESET  The core is held in reset
 ============== ===========================================================
 
@@ -208,15 +221,15 @@ reads 0x10 while the core is in reset and 0x00 once it is out.
 
 Each request is one word on ``treq_data``, given below.
 
-======== ================ =================================================
+======== ================ ================================================================
 Bits     Field            Meaning
-======== ================ =================================================
+======== ================ ================================================================
 [31]     TERRAIN          1 for the terrain patch, 0 for an image tile
 [30]     PARITY           Frame parity of an image tile (0 for terrain)
 [29:12]  --               0
-[11:6]   TILE_ROW         Tile row, pixel rows 32 x TILE_ROW to + 31
-[5:0]    TILE_COL         Tile column, pixel columns 32 x TILE_COL to + 31
-======== ================ =================================================
+[11:6]   TILE_ROW         Tile row, pixel rows 32 x TILE_ROW to + 31 (0 for terrain)
+[5:0]    TILE_COL         Tile column, pixel columns 32 x TILE_COL to + 31 (0 for terrain)
+======== ================ ================================================================
 
 An image tile is answered by 128 fill beats and the terrain patch by 512.
 The DMA answers requests in the order in which they were accepted, with
@@ -297,26 +310,39 @@ passthrough_cycles            Cycles from a ``trk_in`` beat to its ``trk_out`` c
 Software splits a map wider than one strip into grids of one strip each.
 With s image pixels per cell and heading theta between the grid's rows
 and the image axes, the strip width W is the largest multiple of 4 for which
-(W - 1) x s x max(abs(cos theta), abs(sin theta)) + 4 is at most 97. A
-strip row's windows then span at most four tile columns (or rows, near 90
-and 270 degrees). Examples: s = 1.0 and theta = 0 give W = 92, s = 0.8 gives
-116, and s = 1.1 at 15 degrees gives 88.
+(W - 1) x s x max(abs(cos theta), abs(sin theta)) + 4 is at most 97. Where
+s varies over the grid, its largest value applies. A strip row's windows
+then span at most four tile columns (or rows, near 90 and 270 degrees).
+Examples: s = 1.0 and theta = 0 give W = 92, s = 0.8 gives 116, and s = 1.1
+at 15 degrees gives 88.
 
 6.3 Descent sequence
 --------------------
 
 The sustained rate is defined over the sequence of four starts below. The
-DMA answers each request after 64 cycles, then gives one beat a cycle.
+DMA answers each request 64 cycles after accepting it, or when the previous
+response ends if that is later, and then gives one beat a cycle.
 ``pix_ready`` is 1 except in 1 of 16 cycles at random.
 
-===== ============ ===== ======== ========= ====================================
-Start Image        s     Heading  Grid      Notes
-===== ============ ===== ======== ========= ====================================
-1     new (A)      1.0   0        92 x 192  Terrain loaded first
-2     A, kept      1.0   0        92 x 192  Next strip, east of start 1
-3     new (B)      1.1   15       84 x 192  New image, tilted
-4     new (C)      0.8   90       116 x 192 Rows move along image x
-===== ============ ===== ======== ========= ====================================
+Every start has a 512 x 384 image and uses the terrain patch that start 1
+loads, with heights from -150 to 150. U0 and V0 are 0.5 posts, except that
+start 2 continues the strip of start 1 from U0 = 28.17 posts. DU is 77/256
+posts a cell (60/256 for start 4) and DV is 37/256. PREFETCH is given as
+PF_DX, PF_DY and PF_ROWS, as the testbench programs it. The first cell is
+the image position (x, y) in pixels of grid cell (0, 0) at height 0. The
+figures that the testbench reports come from the workload placement. Its
+review run repeats the sequence with the starts moved against the 32-pixel
+tile grid, as in the column for the placement across tile edges.
+
+===== ============ ===== ======== ========= ============ ============== ============== ===========================
+Start Image        s     Heading  Grid      PREFETCH     First cell     First cell     Notes
+                                                         (workload)     (across edges)
+===== ============ ===== ======== ========= ============ ============== ============== ===========================
+1     new (A)      1.0   0        92 x 192  0, 24, 24    64.3, 40.6     64.3, 64.6     Terrain loaded first
+2     A, kept      1.0   0        92 x 192  0, 24, 24    156.3, 40.6    156.3, 64.6    Next strip, east of start 1
+3     new (B)      1.1   15       84 x 192  -6, 23, 22   120.4, 60.7    116.4, 60.7    New image, tilted
+4     new (C)      0.8   90       116 x 192 -24, 0, 30   400.6, 100.3   408.6, 96.3    Rows move along image x
+===== ============ ===== ======== ========= ============ ============== ============== ===========================
 
 Each image fill beat costs the warp one cycle, because every window reads
 port 0 of all eight banks. At s = 1.0 and theta = 0 a strip of 92 cells uses
@@ -352,12 +378,14 @@ asynchronously and leaves it only on ``core_clk`` edges after the release.
 --------------------
 
 A core reset clears the pipeline, the tile slots, the fill queues, the
-output buffer and the request channel, and marks the terrain invalid. It
-holds ``fill_ready``, ``treq_valid`` and ``pix_valid`` at 0. The register
-file, the holding set and PENDING are kept. A start that is pending, or
-whose handshake has not completed, is taken once the core is out of reset.
-A frame that was running is abandoned and is not restarted. The first start
-after a core reset loads the terrain, whatever its LOAD_TERRAIN bit says.
+output buffer and the request channel, marks the terrain invalid and sets
+the frame parity to 0, so that the first new image after it has PARITY 1.
+It holds ``fill_ready``, ``treq_valid`` and ``pix_valid`` at 0. The register
+file, the holding set and PENDING are kept. A start that is pending is taken
+once the core is out of reset. A start that the core took less than three
+``reg_clk`` cycles before the reset may run again after it. Any other frame
+that was running is abandoned and is not restarted. The first start after a
+core reset loads the terrain, whatever its LOAD_TERRAIN bit says.
 
 A start accepted at least four ``reg_clk`` cycles before ``core_rst_n`` is
 released is taken as soon as the core leaves reset. Its terrain request is
@@ -373,8 +401,10 @@ it.
 A register-port reset returns every register to its reset value, clears
 PENDING and REFUSED, and holds ``reg_ack`` at 0. A frame in progress
 finishes from the shadow registers. A start whose request has already
-reached the core is latched there and runs, and one that has not is
-dropped. The handshake returns to idle without a transfer. While a start
+reached the core is latched there and runs unless a core reset comes
+before the core takes it. A start whose request has not reached the core is
+dropped. The handshake returns to idle without a transfer. A request still
+held when the reset ends is then performed as a new access. While a start
 latched by the core still waits to be taken, a new start is refused, so
 that its holding set is not overwritten, although PENDING reads 0.
 
