@@ -5,7 +5,7 @@
 MODEL_SRC_DIR   ?= model/murphi
 MODEL_DIR       ?= build/model
 MODEL_THREADS   ?= 4
-MODEL_TIMEOUT   ?= 300
+MODEL_TIMEOUT   ?= 1800
 MODEL_CC        ?= cc
 MODEL_CFLAGS    ?= -std=c11 -O2 -mcx16
 RUMUR           ?= rumur

@@ -67,9 +67,11 @@ var
   slots:            array [slot_t] of slot_record;
   content:          array [slot_t] of array [beat_t] of tile_t;
 
-  -- prefetch and requests
+  -- prefetch point, region and requests
   prefetch_valid:   boolean;
   prefetch_tile:    tile_t;
+  region_valid:     boolean;
+  region_tile:      tile_t;
   candidate:        source_t;
   candidate_tile:   tile_t;
   request_valid:    boolean;
@@ -309,9 +311,9 @@ begin
   elsif need(1) then
     next_source := DEMAND;
     next_tile := t_tiles[1];
-  elsif prefetch_valid then
+  elsif region_valid then
     next_source := PREFETCH;
-    next_tile := prefetch_tile;
+    next_tile := region_tile;
   endif;
 
   -- bank port 0 and the write queue
@@ -397,6 +399,14 @@ begin
   else
     candidate_tile := next_tile;
   endif;
+  -- The region's tile is any tile, chosen with the cell at T, so it stands
+  -- for whichever region tile the hardware names two cycles later.
+  region_valid := prefetch_valid;
+  if prefetch_valid then
+    region_tile := prefetch_tile;
+  else
+    undefine region_tile;
+  endif;
   if t_cell & t_fresh & t_prefetch then
     prefetch_valid := true;
     prefetch_tile := t_prefetch_tile;
@@ -466,6 +476,8 @@ ruleset setting: weight_t do
     undefine content;
     prefetch_valid := false;
     undefine prefetch_tile;
+    region_valid := false;
+    undefine region_tile;
     candidate := NONE;
     undefine candidate_tile;
     request_valid := false;
