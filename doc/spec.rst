@@ -269,12 +269,23 @@ every bank's write queue. Each bank has a write queue of two entries, and
 
 When a valid cell at T misses, the manager requests each missing tile that
 is neither requested nor filling. The victim slot is the lowest-index slot
-of the first class that has one, in the order: empty slots, stale resident
-slots, and any resident slot that the cell at T does not use. A resident slot is stale when
-no cell at T read it in the current or previous grid row, and its tile was
-not marked by prefetch (below) in any grid row j with j + PF_ROWS at or
-above the current row. A prefetched tile therefore survives until the
-windows have had time to reach it. A demand request clears the mark. Eviction clears the tag at least one cycle before the
+of the first class that has one, in the order below.
+
+1. Empty slots.
+2. Stale resident slots. A resident slot is stale when no cell at T read it
+   in the current or previous grid row, and its tile was not marked by
+   prefetch (below) in any grid row j with j + PF_ROWS at or above the
+   current row.
+3. Resident slots that no cell at T read in the current or previous grid
+   row, marked or not.
+4. Any resident slot that the cell at T does not use.
+
+A prefetch request takes only the first two classes, so a prefetched tile
+survives until the windows have had time to reach it, unless a demand miss
+finds no empty or stale slot. A demand miss takes a prefetched tile before
+a tile that the current row reads, since a row whose windows read many
+tiles would otherwise evict one that it reads again. A demand request
+clears the mark. Eviction clears the tag at least one cycle before the
 first write. The cell at T needs at most four slots, so a demand miss always
 makes progress. One request is made per cycle at most, demand first.
 
@@ -288,7 +299,7 @@ cell at the point would read, clamped at the image edges as a cell's window
 is. In the first grid row (j = 0) the region stretches from the cell's own
 window to that one, because no earlier row has looked at the rows between.
 The region's tiles are those at its four corners, so at most two tile
-columns and two tile rows, which covers the whole region while PF_DX and
+columns and two tile rows, which cover the whole region while PF_DX and
 PF_DY stay within 28 pixels.
 
 Each region tile that is neither resident, requested nor filling is
@@ -296,9 +307,12 @@ requested into the lowest-index empty slot, or else the lowest-index stale
 slot, the first missing corner in the order top left, top right, bottom
 left, bottom right. One cell names one tile, and the next cells of the row,
 whose regions are mostly the same, name the rest. Every slot that holds, or
-is given, a region tile is marked with the cell's grid row. A wrong
-prediction costs only throughput, since a demand miss still fetches what a
-cell needs.
+is given, a tile of the window at the point is marked with the cell's grid
+row. The other tiles of a first-row region are not marked, so that they
+do not hold a slot for PF_ROWS rows after the windows have left them. Such
+a tile can be taken as a stale slot before its first read, and a wrong
+prediction likewise costs only throughput, since a demand miss still
+fetches what a cell needs.
 
 The point lies about 24 pixels ahead, and PF_ROWS rows move the windows by
 at least that distance. Row GRID_HEIGHT - PF_ROWS is the last to look

@@ -402,38 +402,38 @@ function mode (section 5.8).
 
 The mutant keeps the prefetch mark of slot 2 when a demand request takes
 that slot, where specification 6.3 clears it. A demand can take a marked
-slot only in the third victim class, when no slot is empty or stale and the
-slot is the lowest-index resident one that the cell at T does not use. No
-run reaches that class. A debug copy of the RTL counted 510 slot
-assignments over the eleven runs, and none was of the third class.
+slot only in victim classes 3 and 4, when no slot is empty or stale. On
+the RTL before run 051, whose only class after the stale one was class 4,
+a debug copy counted 510 slot assignments over the eleven runs of the
+testbench, and none was of that class. The count was not repeated on the
+present RTL.
 
-A port sequence does tell the mutant apart. In a scratch case after a core
-reset (grid 4 x 131, scale 3.0, heading 0, image 128 x 2048, relief 0,
-PREFETCH ``0x41FF_8020``, so PF_ROWS 65, PF_DY -8 and PF_DX 32), the design
-makes 35 requests and the mutant 34. The design's 23rd request,
-``0x4000_01C2`` (tile column 2, row 7), goes into slot 2, which holds a tile
-taken by a third-class demand in grid row 51, and the mutant never makes
-it.
+A port sequence does tell the mutant apart. In a case after a core reset
+(grid 4 x 131, scale 3.0, heading 0, image 128 x 2048, relief 0, PREFETCH
+``0x41FF_8020``, so PF_ROWS 65, PF_DY -8 and PF_DX 32), the design makes 36
+requests and the mutant 35. The design's 24th request, ``0x4000_01C2``
+(tile column 2, row 7), goes into slot 2, which holds a tile taken by a
+third-class demand in grid row 51, and the mutant never makes it.
 
 Release 2.0 fixes that order in specification 6.3 and 6.4, as the RTL has
 always chosen: the lowest-index slot of the first class that has one. The
-expected request then follows from the specification, and the extra
+expected requests then follow from the specification, and the extra
 testbench ``tests/extra/orw_victim_tb.sv`` (``[[extra_bench]]`` of the
 sign-off) runs the case above with cell (0, 0) at image pixel (30.5, 38.5)
-and the DMA answering after 64 cycles. The case's description gave no
-origin, so it was taken from the geometry that the description implies
-(grid row 51 the first whose windows reach tile row 6, grid row 65 the only
-one that prefetches tile row 7, windows across tile columns 0 and 1 and
-prefetch points in column 2). Of the origins from x 23.5 to 31.5 and y 37.5
-to 39.5, those at x 30.5 and 31.5 give the case, for every y and for DMA
-latencies of 16 to 128 cycles. The bench checks 35 requests with the 23rd
-at ``0x4000_01C2``, 131 beats, no pixel 0 and the end of the frame. On the
-RTL it passes, and on a hand-applied copy of mutant 93 it fails.
+and the DMA answering after 64 cycles. In that geometry grid row 51 is the
+first whose windows reach tile row 6, grid rows 65 and 66 are the only
+ones that prefetch tile row 7, the windows lie across tile columns 0 and 1
+and the prefetch regions reach column 2. The bench checks 36 requests with
+the 24th at ``0x4000_01C2``, 131 beats, no pixel 0 and the end of the
+frame. On the RTL of run 051 it passes, and on a copy of that RTL with
+mutant 93 applied by hand it fails as below. The origins from x 23.5 to
+31.5 and y 37.5 to 39.5 and the DMA latencies of 16 to 128 cycles were
+swept only on the single-tile prefetch rule before run 051.
 
 .. code-block:: text
 
-   ERROR core cycle 6379 (79744000): 34 requests, expected 35
-   ERROR core cycle 6379 (79744000): request 23 is 0x40000200, expected 0x400001c2 (tile column 2, row 7)
+   ERROR core cycle 6485 (81069000): 35 requests, expected 36
+   ERROR core cycle 6485 (81069000): request 24 is 0x40000200, expected 0x400001c2 (tile column 2, row 7)
 
 5.7 Row of a bubble at T (110)
 ------------------------------

@@ -33,6 +33,7 @@ module orw_tile_request (
   input  logic [7:0]      slot_empty,
   input  logic [7:0]      slot_spare,
   input  logic [7:0]      slot_recent,
+  input  logic [7:0]      slot_ahead,
   input  logic [7:0][5:0] slot_column,
   input  logic [7:0][5:0] slot_row,
   output logic            issue,
@@ -113,16 +114,22 @@ module orw_tile_request (
   // only reaches a tile with its edge still finds it resident. In the first
   // grid row it stretches back to the cell's own window, because no earlier
   // row has looked at the rows in between.
-  logic        point_inside;
-  logic [10:0] point_ox;
-  logic [10:0] point_oy;
-  logic [10:0] low_x;
-  logic [10:0] low_y;
-  logic [10:0] high_x;
-  logic [10:0] high_y;
-  logic        region_valid;
+  logic            point_inside;
+  logic [10:0]     point_ox;
+  logic [10:0]     point_oy;
+  logic [10:0]     low_x;
+  logic [10:0]     low_y;
+  logic [10:0]     high_x;
+  logic [10:0]     high_y;
+  logic [1:0][5:0] corner_column;
+  logic [1:0][5:0] corner_row;
+  logic [1:0][5:0] point_column;
+  logic [1:0][5:0] point_row;
+  logic [3:0]      corner_marked;
+  logic            region_valid;
   logic [1:0][5:0] region_column;
   logic [1:0][5:0] region_row;
+  logic [3:0]      region_marked;
 
   assign point_inside = ~ahead_x[13] & (ahead_x[12:0] < {1'b0, cfg_image_width})
                       & ~ahead_y[13] & (ahead_y[12:0] < {1'b0, cfg_image_height});
@@ -147,15 +154,33 @@ module orw_tile_request (
     high_y = ((ahead_first && ahead_oy > point_oy) ? ahead_oy : point_oy) + 11'd3;
   end
 
+  assign corner_column = {6'(high_x >> 5), 6'(low_x >> 5)};
+  assign corner_row    = {6'(high_y >> 5), 6'(low_y >> 5)};
+
+  // Only the tiles of the window at the point are marked. The other tiles of
+  // a first-row region are read in the first rows, whose use keeps them, and
+  // a mark would hold them for PF_ROWS rows after the windows have left.
+  assign point_column = {6'((point_ox + 11'd3) >> 5), 6'(point_ox >> 5)};
+  assign point_row    = {6'((point_oy + 11'd3) >> 5), 6'(point_oy >> 5)};
+
+  always_comb begin
+    for (int tile = 0; tile < 4; tile++) begin
+      corner_marked[tile] = ((corner_column[tile % 2] == point_column[0]) | (corner_column[tile % 2] == point_column[1]))
+                          & ((corner_row[tile / 2] == point_row[0]) | (corner_row[tile / 2] == point_row[1]));
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       region_valid  <= 1'b0;
       region_column <= '0;
       region_row    <= '0;
+      region_marked <= '0;
     end else begin
       region_valid  <= ahead_valid & point_inside;
-      region_column <= {6'(high_x >> 5), 6'(low_x >> 5)};
-      region_row    <= {6'(high_y >> 5), 6'(low_y >> 5)};
+      region_column <= corner_column;
+      region_row    <= corner_row;
+      region_marked <= corner_marked;
     end
   end
 
@@ -177,7 +202,7 @@ module orw_tile_request (
                                  & (slot_row[slot] == region_row[tile / 2]);
       end
       region_missing[tile] = ~|region_match[tile];
-      region_slots        |= {8{region_valid}} & region_match[tile];
+      region_slots        |= {8{region_valid & region_marked[tile]}} & region_match[tile];
     end
 
     prefetch_column = region_column[0];
@@ -228,6 +253,7 @@ module orw_tile_request (
 
   logic [7:0] candidate_match;
   logic [7:0] slot_stale;
+  logic [7:0] slot_waiting;
   logic       victim_found;
   logic       terrain_pending;
   logic       terrain_send;
@@ -240,16 +266,21 @@ module orw_tile_request (
     end
   end
 
-  assign slot_stale = slot_spare & ~slot_recent;
+  assign slot_stale   = slot_spare & ~slot_recent & ~slot_ahead;
+  assign slot_waiting = slot_spare & ~slot_recent;
 
   // Empty first, then a resident slot not used in this or the previous grid
-  // row. Only a demand miss may take any resident slot that the cell at T
-  // does not use.
+  // row and not marked by prefetch. A demand miss may then take a slot that
+  // only prefetch marked, and last any resident slot that the cell at T
+  // does not use, so that a row whose windows read many tiles does not
+  // evict one that the row reads again.
   always_comb begin
     if (slot_empty != '0) begin
       issue_slot = lowest(slot_empty);
     end else if (slot_stale != '0) begin
       issue_slot = lowest(slot_stale);
+    end else if (slot_waiting != '0) begin
+      issue_slot = lowest(slot_waiting);
     end else begin
       issue_slot = lowest(slot_spare);
     end

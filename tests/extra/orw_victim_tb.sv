@@ -18,7 +18,7 @@ module orw_victim_tb;
   // Cell (0, 0) projects to (30.5, 38.5). Each row of windows straddles tile
   // columns 0 and 1, and three of the four prefetch points fall in column 2,
   // which no window reads. Grid row 51 is the first whose windows reach tile
-  // row 6, and grid row 65 is the only row that prefetches tile row 7.
+  // row 6, and grid rows 65 and 66 are the only rows that prefetch tile row 7.
   localparam int GRID_WIDTH   = 4;
   localparam int GRID_HEIGHT  = 131;
   localparam int IMAGE_WIDTH  = 128;
@@ -39,8 +39,8 @@ module orw_victim_tb;
   localparam logic [31:0] CTRL_START    = 32'h0000_0003;
 
   // Expected requests
-  localparam int          REQUEST_TOTAL = 35;
-  localparam int          MARKED_INDEX  = 23;
+  localparam int          REQUEST_TOTAL = 36;
+  localparam int          MARKED_INDEX  = 24;
   localparam logic [31:0] MARKED_WORD   = 32'h4000_01C2;
   localparam int          BEAT_TOTAL    = GRID_WIDTH * GRID_HEIGHT / 4;
 
