@@ -40,8 +40,8 @@ R9   A held stage H takes the next cell's posts     high     Terrain read only w
      after a stall                                           by a register that no stall holds
 R10  Nearly equal poses of a new image hit old      high     Frame parity in the tags                       review: r10_new_image_same_pose
      tags
-R11  Cold strip starts and terrain reloads pull     medium   Terrain loaded only on request, budget counts  workload: workload_descent
-     the sustained rate under 0.8                            strip turns and frame starts
+R11  Cold strip starts and terrain reloads pull     medium   Terrain loaded only on request, budget counts  workload: workload_descent; review: descent_tile_boundaries;
+     the sustained rate under 0.8                            strip turns and frame starts                   placement sweep of run 051 (worst 0.8071)
 R12  Large scales, 45 degrees and 180 degrees break high     Descent sequence bounded (interface 6.3),      workload start 3; review: heading_90, r12_heading_180, heading_270
      the budget and the freeing rule                         prefetch along the motion vector
 R13  SRAM address and mask pins carry a 0.04 ns     high     Run-time Liberty view holds them to 0.15 ns,   sign-off electrical: 212 pins, worst 0.101 ns
@@ -462,9 +462,9 @@ W14  The outline, the pair channel and every        medium   Derive the outline 
      2,401.6 um, a core of about 2,204 um wide and
      a die of about 5.39 mm2, below the limit of
      5.5 mm2
-W15  The sustained budget on the four starts of     low      Holds against 0.8, and the arithmetic is       Workload run of the locked testbench on the derivative: 0.9202,
-     interface 6.3 (0.946 to 0.975, 75,606 to                right. The best case is too high, however: in  80,118 cycles (run 046), below the plan's budget; specification
-     77,910 cycles)                                          run 040 the frames take 14,530 cycles more     10.8 gives the tile waits that cause it
+W15  The sustained budget on the four starts of     low      Holds against 0.8, and the arithmetic is       Locked testbench on the derivative: workload 0.9415, across tile
+     interface 6.3 (0.946 to 0.975, 75,606 to                right. The best case is too high, however: in  edges 0.9302; worst placement found 0.9203 (run 051), below the
+     77,910 cycles)                                          run 040 the frames take 14,530 cycles more     plan's budget; specification 10.8 gives the cycles by cause
                                                              than their cells, of which their 13,824 image
                                                              beats can account for at most 13,824, so at
                                                              least 706 cycles stay, and the best case is
@@ -497,7 +497,7 @@ W18  The locked testbench cannot run on the         high     The plan must name 
                                                              entries and run-time views of the derivative's
                                                              sign-off configurations
 W19  The released build must elaborate and          medium   Add a check that synthesizes without the       make check-released-netlist, a step of make ci, with its selftest;
-     synthesize exactly as release 3.1, but no               define and compares the netlist, instance and  the released netlist equals release 3.1's byte for byte
-     check is planned                                        net names included, with that of release 3.1,
+     synthesize exactly as release 3.1, but no               define and compares the netlist, instance and  it pins the released netlist of run 051, whose prefetch mend
+     check is planned                                        net names included, with that of release 3.1,  changed the released build as it did the derivative
                                                              and an equivalence run, both in CI
 ==== ============================================== ======== ============================================== ==================================================================

@@ -329,37 +329,47 @@ loads, with heights from -150 to 150. U0 and V0 are 0.5 posts, except that
 start 2 continues the strip of start 1 from U0 = 28.17 posts. DU is 77/256
 posts a cell (60/256 for start 4) and DV is 37/256. PREFETCH is given as
 PF_DX, PF_DY and PF_ROWS, as the testbench programs it. The first cell is
-the image position (x, y) in pixels of grid cell (0, 0) at height 0. The
-figures that the testbench reports come from the workload placement. Its
-review run repeats the sequence with the starts moved against the 32-pixel
-tile grid, as in the column for the placement across tile edges.
+the image position (x, y) in pixels of grid cell (0, 0) at height 0, at
+three placements against the 32-pixel tile grid. The testbench's workload
+run uses the first, its review run the second, and the third is the worst
+placement found by a sweep (specification, section 10.8).
 
-===== ============ ===== ======== ========= ============ ============== ============== ===========================
-Start Image        s     Heading  Grid      PREFETCH     First cell     First cell     Notes
-                                                         (workload)     (across edges)
-===== ============ ===== ======== ========= ============ ============== ============== ===========================
-1     new (A)      1.0   0        92 x 192  0, 24, 24    64.3, 40.6     64.3, 64.6     Terrain loaded first
-2     A, kept      1.0   0        92 x 192  0, 24, 24    156.3, 40.6    156.3, 64.6    Next strip, east of start 1
-3     new (B)      1.1   15       84 x 192  -6, 23, 22   120.4, 60.7    116.4, 60.7    New image, tilted
-4     new (C)      0.8   90       116 x 192 -24, 0, 30   400.6, 100.3   408.6, 96.3    Rows move along image x
-===== ============ ===== ======== ========= ============ ============== ============== ===========================
+===== ============ ===== ======== ========= ============ ============== ============== ============== ===========================
+Start Image        s     Heading  Grid      PREFETCH     First cell     First cell     First cell     Notes
+                                                         (workload)     (across edges) (worst found)
+===== ============ ===== ======== ========= ============ ============== ============== ============== ===========================
+1     new (A)      1.0   0        92 x 192  0, 24, 24    64.3, 40.6     64.3, 64.6     76.3, 64.6     Terrain loaded first
+2     A, kept      1.0   0        92 x 192  0, 24, 24    156.3, 40.6    156.3, 64.6    168.3, 64.6    Next strip, east of start 1
+3     new (B)      1.1   15       84 x 192  -6, 23, 22   120.4, 60.7    116.4, 60.7    150.4, 84.7    New image, tilted
+4     new (C)      0.8   90       116 x 192 -24, 0, 30   400.6, 100.3   408.6, 96.3    414.6, 100.3   Rows move along image x
+===== ============ ===== ======== ========= ============ ============== ============== ============== ===========================
 
-Each image fill beat costs the warp one cycle, because every window reads
-port 0 of all eight banks. At s = 1.0 and theta = 0 a strip of 92 cells uses
-four tile columns, 128 pixels, so the fill costs 128 / 92 / 8 = 0.174 cycles
-a cell and the rate is at most 1 / 1.174 = 0.85. Strip ends and frame starts
-add one partial tile row and one DMA latency each. The terrain load costs
-512 cycles once. The budget for the sequence is 0.80 to 0.84.
+The sustained rate of each build at the three placements is listed below.
+The figure that the block is held to is the one at the worst placement
+found.
+
+====================== ================ ================ ================
+Build                  Workload         Across edges     Worst found
+====================== ================ ================ ================
+Released               0.8258           0.8106           0.8071
+Wide-bank derivative   0.9415           0.9302           0.9203
+====================== ================ ================ ================
+
+Each image fill beat costs the warp one cycle in the released build,
+because every window reads port 0 of all eight banks. At s = 1.0 and theta
+= 0 a strip of 92 cells uses four tile columns, 128 pixels, so the fill
+costs 128 / 92 / 8 = 0.174 cycles a cell and the rate within a strip is at
+most 1 / 1.174 = 0.85. Each start also waits for the tiles of its first
+grid row, four or eight of them, which the DMA delivers in about 820 to
+1,300 cycles, and the terrain load costs about 590 cycles once. The rate
+of the sequence is then 0.80 to 0.83.
 
 In the wide-bank build a fill beat costs the warp nothing, because fill
 writes and window reads use different bank ports. Within a strip the rate
-is then 1.0, and the sequence loses only the terrain load, each start's
-fold and first tiles, and the demand misses of each start's first grid
-row. ``pix_ready`` low in 1 of 16 cycles costs about nothing, since the
-output buffer holds eight beats. The budget for the sequence was 0.93 to
-0.97, and the derivative's RTL gave 0.9202, because cells also wait for
-tiles in each start's first grid row and at tile columns that prefetch does
-not reach (specification, section 10.8).
+is then 1.0, and the sequence loses the terrain load, the first grid row
+of each start and a few demand misses of the tilted start, so that its
+rate is 0.92 to 0.94. ``pix_ready`` low in 1 of 16 cycles costs about
+nothing in either build, since the output buffer holds eight beats.
 
 7 Reset
 =======

@@ -1264,62 +1264,55 @@ Stages B to O never stall.
 ---------------------
 
 The descent sequence of the interface document (section 6.3) has 73,728
-cells. Release 3.1 took 90,101 cycles for it, with 112 image tiles and the
-terrain patch, 14,848 fill beats (workload log of the release sign-off, run
-040). Each image beat cost the warp a cycle there. In the derivative a beat
-costs nothing, so the rate within a strip is 1.0 while the tiles are
-resident ahead of the windows. At s = 1.0 and heading 0 the windows of a
-92-cell strip enter a new tile row every 32 grid rows (2,944 cycles) and
-need its four tiles. Prefetch requests them about 24 grid rows (2,208
-cycles) ahead, and the DMA delivers them in 4 x (64 + 128) = 768 cycles.
-The other starts leave a larger margin, so no window waits within a strip.
+cells. Both builds share the tile manager's prefetch and victim rules (6.3
+and 6.4). In the released build each image fill beat costs the warp a
+cycle, and in the derivative a beat costs nothing, so that the rate within
+a strip is 1.0 while the tiles are resident ahead of the windows. At s =
+1.0 and heading 0 the windows of a 92-cell strip enter a new tile row every
+32 grid rows (2,944 cycles) and read up to four new tiles there. Prefetch
+requests the window at a point about 24 grid rows (2,208 cycles) ahead,
+and the DMA delivers four tiles requested together in 64 + 4 x 128 = 576
+cycles, because it answers a request 64 cycles after accepting it or when
+the previous response ends. The tiles of a new tile row are therefore
+resident before the windows arrive, as long as a slot is free for them.
 
-The costs that remain are listed below. The gaps between starts contain no
-warp cycle and are taken from the release's workload log, and the first
-grid row is an estimate.
+The cycles of the sequence split as listed below, at three placements of
+the starts against the tile grid: the workload's, the review run's across
+tile edges, and the worst placement found by a sweep of 558 placements in
+the released build and 450 in the derivative (interface 6.3 names all
+three). The released build's lowest total is one cycle more, 91,349, with
+start 3 one pixel higher, at the same rate to four places. The counts come
+from a probe bound into the RTL of commit ``4e23fb8`` (run 051), and they
+add up to each total.
 
-==================================== ========== ====================================
-Cost                                 Cycles     Origin
-==================================== ========== ====================================
-Terrain load, first tile and fold    959        First request to first beat of
-of start 1                                      start 1 (run 040)
-Gaps before starts 2, 3 and 4        919        437, 241 and 241 (run 040), fold,
-                                                first tiles and the pipeline
-First grid row of each start         up to      Up to three more tiles of the first
-                                     2,304      tile row on demand, 64 + 128 cycles
-                                                each, since prefetch looks along
-                                                the rows' motion
-``pix_ready`` low in 1 of 16 cycles  about 0    The port takes a beat in 15 of 16
-                                                cycles against the 1 in 4 that the
-                                                walk fills, and the 8-beat output
-                                                buffer absorbs a low cycle
-==================================== ========== ====================================
+========================== ============ ============ ============ ============ ============ ============
+Cycles                     Released,    Released,    Released,    Derivative,  Derivative,  Derivative,
+                           workload     across edges worst        workload     across edges worst
+========================== ============ ============ ============ ============ ============ ============
+Cells                      73,728       73,728       73,728       73,728       73,728       73,728
+Fill beats on the warp's   10,820       11,661       11,179       0            0            0
+bank port
+Waits in the first grid    3,985        4,624        5,080        3,833        4,592        5,056
+row of each start
+Waits in later rows        0            195          614          0            195          585
+Terrain load, pipeline     632          632          636          633          632          637
+drain and resumes
+Gaps between starts        111          111          111          111          111          111
+Total                      89,276       90,951       91,348       78,305       79,258       80,117
+Rate (cells a cycle)       0.8258       0.8106       0.8071       0.9415       0.9302       0.9203
+========================== ============ ============ ============ ============ ============ ============
 
-The sequence then takes 76,312 to 77,910 cycles, a sustained rate of 0.946
-to 0.966, since the workload log of run 040 holds at least 706 cycles that
-no beat explains. Start 3, at 15 degrees, may wait for more than three
-tiles in its first row. The budget is 0.93 to 0.97, against the limit of
-0.8 and 0.8183 in release 3.1.
-
-The workload run of the testbench on the derivative's RTL (commit
-``3e973f3``) took 80,118 cycles, a rate of 0.9202, below that budget. Cells
-at T waited 5,671 cycles for tiles, which the budget above leaves out or
-underestimates. The causes are listed below.
-
-==================================== ========== ====================================
-Wait                                 Cycles     Cause
-==================================== ========== ====================================
-First grid row of starts 1 to 4      4,299      915, 1,109, 1,212 and 1,063. The
-                                                prefetch requests of the first row
-                                                queue ahead of its later demand
-                                                misses
-Windows at x = 63 in start 1         1,176      196 at each tile row. Tile column 1
-                                                lies west of every prefetch point
-Start 3 at grid row 190              196        One such wait
-==================================== ========== ====================================
-
-Both causes lie in the prefetch and request rules of 6.3 and 6.4, which the
-derivative keeps as released.
+The first grid row of a start is fetched on demand, a tile column at a
+time, so each start waits 64 cycles and the fills of four tiles (a row
+inside one tile row, 820 to 940 cycles) or of eight (a row across a tile
+row edge, 1,180 to 1,300 cycles) before its first rows run. The prefetch
+region of the first row reaches the tile rows that the next rows need, but
+no look-ahead along the row was kept (run 051). In the released build the
+fill beats of the rest of the frame cost the warp about one cycle each.
+The later waits are demand misses of the tilted start 3, whose rows read
+up to eight tiles, so that prefetch finds no free slot. A gap between
+starts is 37 cycles, 2 from the last beat to the next start and 35 to its
+first request, and the terrain load before start 1 about 590 cycles.
 
 10.9 SRAM power
 ---------------

@@ -53,8 +53,8 @@ directed cases named ``r1`` to ``r12`` cover the findings of
 ========================================= ==================================================================
 Run                                       Cases and checks
 ========================================= ==================================================================
-``+test=workload``                        The descent sequence of interface 6.3 at the worst tile
-                                          alignment, with no tile fetched twice in a strip (R8)
+``+test=workload``                        The descent sequence of interface 6.3 at its workload
+                                          placement, with no tile fetched twice in a strip (R8)
 ``+test=resident``                        A frame with every tile resident and no request, its rate (R7),
                                           and the output latency
 ``+test=passthrough``                     Pass-through under traffic and under each reset, delay of
@@ -76,7 +76,8 @@ Run                                       Cases and checks
                                           frames (S1), a pending start on the last miss (S2), headings
                                           of 90, 180 (R12) and 270 degrees, tiles that go stale when
                                           every grid row ends on a credit stall, prefetch beside the
-                                          windows
+                                          windows, and the descent sequence with its starts across tile
+                                          edges (``descent_tile_boundaries``), which fails below 0.8
 ``+test=random``                          24 random frames of random geometry, weights, prefetch words,
                                           ready patterns and DMA timing
 ``+test=resets_both``, random start       The resets_both cases from a random start state of every
@@ -119,16 +120,18 @@ case of the borders run with 20 and 60.
 3 Figures
 =========
 
-The figures are defined in interface 6.1. The values of the last run are
-listed below.
+The figures are defined in interface 6.1. The values that the runs gave on
+the RTL of run 051 are listed below. The review run's descent across tile
+edges gives 73,728 cells in 90,953 cycles there (0.8106), and the worst
+placement found by the sweep of run 051 gives 0.8071 (interface 6.3).
 
 ============================= ============ ========== ================
 Figure                        Run          Value      Goal
 ============================= ============ ========== ================
-sustained_cells_per_cycle     workload     0.8183     at least 0.8
-cycles                        workload     90,101     (descent span)
+sustained_cells_per_cycle     workload     0.8258     at least 0.8
+cycles                        workload     89,276     (descent span)
 descent_start_ns              workload     2,668      (marker)
-descent_end_ns                workload     1,129,628  (marker)
+descent_end_ns                workload     1,119,308  (marker)
 resident_cells_per_cycle      resident     1.0000     at least 1.0
 latency_cycles                resident     22         at most 22
 passthrough_cycles            passthrough  2          exactly 2
