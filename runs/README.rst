@@ -47,8 +47,13 @@ was not kept, and run 049 reads the derivative's trunk wire off the rule at
 three seeds, on layouts equal to run 042's; these three have no figures of
 their own. Run 050 is release 4.0's ``make signoff`` and ``signoff run
 --release`` on all six configurations, and its row gives the derivative's
-figures, equal to run 046's. From run 024 on, the flow times its stages on the
-sign-off's extraction.
+figures, equal to run 046's. Run 051 mends the tile manager's prefetch in
+both builds, and its row gives the 46% layout of the new RTL, which all
+three outlines were laid out again for. Run 052 is release 5.0's candidate
+``make signoff`` with ``--record`` on all six configurations, and run 053
+release 5.0's ``make signoff`` from a clean clone; both rows give the 46%
+layout. From run 024 on, the flow times its stages on the sign-off's
+extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
 on the flow scripts while they were written, before their first commit
@@ -112,6 +117,8 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 048 compact hold cells   72308d9    eco        \-        \-        \-        \-        \-     \-
 049 wide trunks          d331236    droute     \-        \-        \-        \-        \-     \-
 050 release 4.0          d331236    release    0.443     0.00      0.085     0         0      451,477
+051 prefetch region      4e23fb8    eco        0.407     0.00      0.057     1         0      461,005
+052 5.0 candidate        a4245a0    signoff    0.407     0.00      0.057     1         0      461,005
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
