@@ -98,7 +98,8 @@ report_checks -from $port -path_delay max -fields {slew cap fanout} -digits 3
 # ------------------------------------------------------------------------------
 
 # Every clock gate must open in test mode, so its test enable must come from
-# the test port through buffers and an even number of inverters.
+# the test port through buffers and an even number of inverters. An
+# inverting buffer (bufinv) counts as an inverter.
 set test_port [expr {[info exists ::env(TEST_ENABLE_PORT)] ? $::env(TEST_ENABLE_PORT) : "test_mode"}]
 set gates [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"]
 if {![llength $gates]} {
@@ -112,7 +113,7 @@ foreach gate $gates {
         set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
         if {$driver eq ""} break
         set inst [get_cells -of_objects $driver]
-        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlymetal|inv|clkinv)} [get_property $inst ref_name] -> kind]} break
+        if {![regexp {^sky130_fd_sc_hd__(bufinv|buf|clkbuf|dlymetal|inv|clkinv)} [get_property $inst ref_name] -> kind]} break
         set inverted [expr {$inverted ^ [string match *inv $kind]}]
         set pin [get_pins [get_full_name $inst]/A]
     }
