@@ -1099,7 +1099,9 @@ of setup at 80 MHz at ss_100C_1v60, on the read path from B7's port 0 to
 ``u_resampler.window[2][1]``, an estimate, and +0.223 ns at 90 MHz, from
 ``u_regs.shadow_q[20]`` to the prefetch point register
 ``u_tiles.u_request.ahead_x[10]``. Hold closes at +0.089 ns at
-ff_n40C_1v95, a removal check of ``u_regs.current[475]``. The hold-repair
+ff_n40C_1v95, a removal check of ``u_regs.current[475]``, and the worst
+hold check proper is +0.093 ns, from ``u_proj.r2_y[7]`` to
+``u_proj.r3_y[7]``. The hold-repair
 cell check passes on this layout, with no path within 0.5 ns of the worst
 setup slack at 90 MHz through a hold-repair cell (1,091 paths to 151
 endpoints).
@@ -1111,12 +1113,12 @@ and 26.5 ps below the flat timing of their SPEF, against a tolerance of
 20 ps. The models are pessimistic there, so a chip timed on them is safe,
 but the check fails. The scan-enable report of run 052 counted 8 of the 35
 clock gates with their test enable on ``test_mode`` and failed at every
-corner. Run again on the same sign-off netlist and SPEF
-(``make OUTLINE=compact report-scan-enable``), it counts all 35 and passes
-at every corner with the same timing, and the test enable of every gate in
-that netlist traces to ``test_mode`` through buffers and an even number of
-inverters. The cause of the first result was not found. The scan-shift
-simulation of the routed netlist passed through all eight chains.
+corner, because it took the inverting buffer ``bufinv_8`` in the
+``test_mode`` tree for a plain buffer. With that buffer counted as an
+inverter (commit ``9cbcb94``), the report on the same sign-off netlist and
+SPEF counts all 35 gates and passes at every corner with the same timing.
+The scan-shift simulation of the routed netlist passed through all eight
+chains.
 
 14 Wide-bank derivative
 =======================
