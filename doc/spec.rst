@@ -1282,8 +1282,10 @@ tile edges, and the worst placement found by a sweep of 558 placements in
 the released build and 450 in the derivative (interface 6.3 names all
 three). The released build's lowest total is one cycle more, 91,349, with
 start 3 one pixel higher, at the same rate to four places. The counts come
-from a probe bound into the RTL of commit ``4e23fb8`` (run 051), and they
-add up to each total.
+from a probe bound into the RTL of commit ``4e23fb8`` (run 051), in runs
+of the sequence alone from power-up, and they add up to each total. The
+review run of the testbench, where the sequence follows other cases, takes
+90,953 cycles across tile edges in the released build, two more.
 
 ========================== ============ ============ ============ ============ ============ ============
 Cycles                     Released,    Released,    Released,    Derivative,  Derivative,  Derivative,

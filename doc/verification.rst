@@ -732,8 +732,8 @@ Main testbench, the 8 runs above    all pass           all pass           all 8 
 ==================================  =================  =================  =========================
 
 With the strict models the workload run gives the same figures as with the
-bench's models (sustained 0.8183, 90,101 cycles), as do the resident run
-(1.0000, latency 22 cycles). The strict models draw their undefined words
+bench's models (sustained 0.8258, 89,276 cycles on the RTL of run 051), as
+do the resident run (1.0000, latency 22 cycles). The strict models draw their undefined words
 from a generator of their own, so the bench's random stimulus is not moved.
 The victim testbench checks tile requests and not pixels, so it passes on
 the broken copy. On that copy, every run also passes with the bench's
@@ -1056,9 +1056,9 @@ Main testbench, the 8 runs of 8.1   all pass           all 8 fail
 ``orw_shift_terrain_tb``            pass               fail (1 error)
 ==================================  =================  =========================
 
-The workload run on the strict models gives a sustained rate of 0.9202
-cells a cycle over 80,118 cycles, and the resident run 1.0000 with a
-latency of 22 cycles. The victim testbench checks tile requests and not
+The workload run on the strict models gives a sustained rate of 0.9415
+cells a cycle over 78,305 cycles on the RTL of run 051, and the resident
+run 1.0000 with a latency of 22 cycles. The victim testbench checks tile requests and not
 pixels, so it passes on the broken copy. The first error of the workload
 run on that copy is the following.
 
