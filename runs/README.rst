@@ -119,6 +119,7 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 050 release 4.0          d331236    release    0.443     0.00      0.085     0         0      451,477
 051 prefetch region      4e23fb8    eco        0.407     0.00      0.057     1         0      461,005
 052 5.0 candidate        a4245a0    signoff    0.407     0.00      0.057     1         0      461,005
+053 release 5.0          9cbcb94    release    0.407     0.00      0.057     1         0      461,005
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
