@@ -74,13 +74,19 @@ proc scale_values {line factor} {
 }
 
 # Rewrites the model: the delay tables of each timing group named in factors
-# are scaled, and each group named in estimates gets a comment. A group is
-# named "pin,timing_type,related_pin,early|late" and a factor list holds the
-# rise and the fall factor.
-proc finish_model {raw final factors estimates header} {
+# are scaled, each group named in estimates gets a comment, and the setup and
+# hold groups named in timed are matched to the router's timing (match_group).
+# A group is named "pin,timing_type,related_pin,early|late" (timed leaves out
+# the side) and a factor list holds the rise and the fall factor. Returns the
+# counts of scaled and marked groups and of compared tables, and the shifted
+# tables as {key table delta}.
+proc finish_model {raw final factors estimates header timed} {
     set in [open $raw]
     set lines [split [read $in] \n]
     close $in
+    set zero_start [zero_start_templates $lines]
+    set compared 0
+    set shifted {}
 
     set out {}
     set group {}
@@ -117,6 +123,14 @@ proc finish_model {raw final factors estimates header} {
             set side [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
         }
         set key "$pin,$type,$related,$side"
+        if {$type in {setup_rising hold_rising} && [dict exists $timed "$pin,$type,$related"]} {
+            lassign [match_group $group "$pin,$type,$related" [dict get $timed "$pin,$type,$related"] $zero_start] \
+                group count tables
+            incr compared $count
+            foreach table $tables {
+                lappend shifted [list "$pin,$type,$related" {*}$table]
+            }
+        }
         if {[dict exists $estimates $key]} {
             set group [linsert $group 1 "        /* estimate: [dict get $estimates $key] */"]
             incr marked
@@ -150,7 +164,77 @@ proc finish_model {raw final factors estimates header} {
     set file [open $final w]
     puts -nonewline $file [join $out \n]
     close $file
-    return [list $scaled $marked]
+    return [list $scaled $marked $compared $shifted]
+}
+
+# Adds delta to every number of a values line, five decimals as above
+proc shift_values {line delta} {
+    if {![regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+        return $line
+    }
+    set shifted [lmap value [split $numbers ,] {format %.5f [expr {$value + $delta}]}]
+    return "$head[join $shifted ,]$tail"
+}
+
+# Templates of a Liberty text whose two axes both start at zero transition,
+# as a dict of name to 1 or 0
+proc zero_start_templates {lines} {
+    set zero_start [dict create]
+    set template ""
+    foreach line $lines {
+        if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+            dict set zero_start $template 0
+            set starts {}
+        } elseif {$template ne "" && [regexp {^\s*index_[12]\("([^",]+)} $line -> first]} {
+            lappend starts $first
+            if {[llength $starts] == 2} {
+                dict set zero_start $template [expr {[lindex $starts 0] == 0 && [lindex $starts 1] == 0}]
+                set template ""
+            }
+        }
+    }
+    return $zero_start
+}
+
+# Shifts a setup or hold group's constraint tables to the router's timing.
+# Each table's first entry, at zero clock and data transition, is compared
+# with the constraint that the router times for the same pin, data edge and
+# clock ({rise VALUE fall VALUE}), and a table that differs by more than a
+# picosecond is shifted by the difference. Returns the group, the number of
+# tables compared and the shifted ones as {table delta}.
+proc match_group {group key timed zero_start} {
+    set rewritten {}
+    set table ""
+    set delta ""
+    set compared 0
+    set shifted {}
+    foreach entry $group {
+        if {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $entry -> table template]} {
+            if {![dict exists $zero_start $template] || ![dict get $zero_start $template]} {
+                error "views: template $template of $key does not start at zero transition"
+            }
+            set delta ""
+        } elseif {$table ne "" && $delta eq "" && [regexp {values\("([^",]+)} $entry -> first]} {
+            if {![dict exists $timed $table]} {
+                error "views: the router times no $table path for $key"
+            }
+            set delta [expr {[dict get $timed $table] - $first}]
+            incr compared
+            if {abs($delta) > 0.001} {
+                lappend shifted [list $table $delta]
+                lappend rewritten [format "        /* %s_constraint shifted by %+.5f ns to the router's timing */" $table $delta]
+            } else {
+                set delta 0.0
+            }
+        }
+        if {$table ne "" && [regexp {^\s*\}} $entry]} {
+            set table ""
+        } elseif {$table ne "" && $delta ne "" && $delta != 0.0} {
+            set entry [shift_values $entry $delta]
+        }
+        lappend rewritten $entry
+    }
+    return [list $rewritten $compared $shifted]
 }
 
 # Rectangles that cover the die on one layer but for its pins, which all lie
@@ -311,6 +395,63 @@ foreach clock [all_clocks] {
 }
 
 # ------------------------------------------------------------------------------
+# Setup and hold arcs against the router's timing
+# ------------------------------------------------------------------------------
+
+# The model writer can give a setup or hold arc a constraint that the router's
+# own timing of the same paths does not find. Each input's worst path for each
+# data edge and capture clock is timed here with the model's constraints, at
+# zero transition on the input and the clock port, which is the first entry of
+# each table. Paths bounded by set_max_delay alone have no clock edge and are
+# left out. A constraint
+# counts from the clock edge at the clock port: for setup it is the capture
+# edge less uncertainty, slack and the data's arrival at the input; for hold
+# it is the arrival less the hold edge, uncertainty and slack.
+proc timed_constraint {port edge clock check} {
+    with_output_to_variable text {
+        report_checks -${edge}_from [get_ports $port] -to [get_clocks $clock] \
+            -path_delay [expr {$check eq "setup" ? "max" : "min"}] -digits 6
+    }
+    if {[string match "*No paths found*" $text]} {
+        return ""
+    }
+    set edges [regexp -all -inline -line {^\s*\S+\s+(\S+)\s+clock \S+ \((?:rise|fall) edge\)} $text]
+    set port_name [string map {[ \\[ ] \\]} $port]
+    if {[llength $edges] != 4 && [regexp -line {^\s*\S+\s+\S+\s+(max|min)_delay} $text]} {
+        return ""
+    }
+    if {[llength $edges] != 4
+        || ![regexp -line "^\\s*\\S+\\s+(\\S+)\\s+\[\\^v\]\\s+$port_name \\(in\\)" $text -> arrival]
+        || ![regexp -line {^\s*(\S+)\s+\S+\s+clock uncertainty} $text -> uncertainty]
+        || ![regexp -line {^\s*(\S+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack]} {
+        error "views: cannot read the $check path from $port ($edge) to $clock:\n$text"
+    }
+    set capture [lindex $edges 3]
+    set uncertainty [expr {abs($uncertainty)}]
+    if {$check eq "setup"} {
+        return [expr {$capture - $uncertainty - $slack - $arrival}]
+    }
+    return [expr {$arrival - $capture - $uncertainty - $slack}]
+}
+
+set timed {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $port_clocks $name]} continue
+    dict for {related clocks} $port_clocks {
+        set clock [lindex $clocks 0]
+        foreach check {setup hold} {
+            foreach edge {rise fall} {
+                set value [timed_constraint $name $edge $clock $check]
+                if {$value ne ""} {
+                    dict set timed "$name,${check}_rising,$related" $edge $value
+                }
+            }
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Arcs through the SRAMs
 # ------------------------------------------------------------------------------
 
@@ -444,10 +585,19 @@ set header [list \
     "  comment : \"$design_top at $corner_name with the $corner corner derates of constraints/[file tail $::env(SDC_FUNC)]\";" \
     "  /* Clock-to-output and clock tree arcs derated from the router's underated model by arrival ratio. */" \
     "  /* Arcs through an SRAM are estimates, the SRAMs having a typical view only. Pins with such arcs: [expr {[llength $estimate_pins] ? [join $estimate_pins { }] : {none}}]. */"]
-lassign [finish_model $raw_lib $handoff_dir/$design_top.$corner_name.lib $factors $estimates $header] scaled marked
+lassign [finish_model $raw_lib $handoff_dir/$design_top.$corner_name.lib $factors $estimates $header $timed] \
+    scaled marked compared shifted
 puts "views: $scaled timing groups derated, $marked marked as estimates on [llength $estimate_pins] pins"
 if {!$scaled} {
     error "views: no timing group of $raw_lib was derated"
+}
+puts "views: $compared setup and hold tables compared with the router's timing, [llength $shifted] shifted"
+foreach entry $shifted {
+    lassign $entry key table delta
+    puts [format "views: shifted %s %s by %+.5f ns" $key $table $delta]
+}
+if {!$compared} {
+    error "views: no setup or hold table of $raw_lib was compared with the router's timing"
 }
 
 # ------------------------------------------------------------------------------
