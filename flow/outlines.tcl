@@ -156,6 +156,15 @@ switch -- $outline {
         error "outlines: no outline '$outline'"
     }
 }
+
+# Hold repair's setup guard (settings.tcl): the 46% layout's worst 90 MHz
+# slack of +0.408 ns (run 053) needs at least 1.16 ns, where the compact
+# layout's +0.223 ns and the derivative's +0.202 ns need less than the
+# default of 1.0 ns.
+if {$outline eq "standard"} {
+    set hold_setup_guard 1.25
+}
+
 # The wide-bank derivative keeps the 46% outline's column order, lane,
 # density and pin spacing. Its banks face their port-1 address pins to the
 # lookup in the centre column, and the upper bank of each read pair is turned

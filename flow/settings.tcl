@@ -71,12 +71,12 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
 set setup_margin        0.0
 set hold_margin         0.05
 # Hold repair takes no setup slack below this, so that no path near the
-# worst setup slack carries a hold-repair cell. Repair at global route times
-# on estimated wires, which read up to 0.25 ns more setup slack than
-# sign-off on the paths near the worst: in run 054, at a guard of 1.0 ns, the
-# endpoints that the 46% layout's 90 MHz sign-off put within 0.5 ns of its
-# worst slack (up to +0.908 ns) had up to +1.115 ns at global route.
-set hold_setup_guard    1.25
+# worst setup slack carries a hold-repair cell. The guard must lie above the
+# worst 90 MHz sign-off slack plus the hold-repair cell check's window of
+# 0.5 ns plus the slack that global route's estimated wires read above
+# sign-off there, up to 0.25 ns in run 054. outlines.tcl raises it for an
+# outline whose worst slack needs more.
+set hold_setup_guard    1.0
 set max_utilization     80
 set port_buffer         sky130_fd_sc_hd__buf_2
 
