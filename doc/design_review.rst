@@ -289,7 +289,7 @@ L8   Clock-pin slew and the trunk rule with the     medium   Holds for slew. For
      clock gates of B3 and B7                                the centre of its registers before the tree is
                                                              built (found in run 037, variant H)
 L9   Hold at ff_n40C_1v95, and hold-repair cells    medium   Holds with repair at both corners as before;   Sign-off ``slack`` (hold at every corner) and ``make
-     kept off paths near the worst setup slack               the scan order by leaf takes most shift-mode   report-hold-cells`` (run 038)
+     kept off paths near the worst setup slack               the scan order by leaf takes most shift-mode   report-hold-cells`` (runs 038 and 056; the check failed in run 053 and passes with the 46% outline's guard of run 054)
                                                              repair away
 L10  Scan chains and the scan-enable fanout (6,039  low      Holds                                          ``report-scan-enable``, ``scan-shift`` and the chain items of
      flops on 516 nets) over the wider spread                                                               ``check-placed`` (run 038)

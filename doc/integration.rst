@@ -45,6 +45,15 @@ beside them where a table compares. Timing, power and IR figures that
 involve the SRAMs are estimates, because the SRAMs have a typical view
 only.
 
+Release 5.1 keeps this netlist and lays the 46% outline out again with
+hold repair's setup guard at 1.25 ns in place of 1.0 ns (section 9), so
+its placement, clock tree and routing differ from run 052's. The figures
+of sections 1 to 12 remain those of run 052 except where the text names
+run 056, the ``make signoff`` of release 5.1 on the sources of commit
+``e356414``; the main figures of run 056 are listed in the second table
+below. The compact and derivative layouts of release 5.1 are those of run
+052.
+
 In run 052 each grade passed all 29 of its applicable sign-off checks,
 among them timing, electrical, clocks, power, IR drop, DRC, LVS, antennas,
 equivalence and mutants. Five checks do not apply to this configuration,
@@ -53,9 +62,11 @@ among them the record check, since the run wrote its figures to
 of the outline (``make outline-checks``), the placed-design check, clock
 slew, the clock trunk rule, the clock tree and scan enable reports, the
 views against both sign-offs, the scan-shift simulation through all eight
-chains and the four-state reset runs pass. The hold-repair cell check
-fails on two paths (section 9). Sections 6 and 11 and the derates of
-section 9 hold no figure of the layout.
+chains and the four-state reset runs passed. The hold-repair cell check
+failed on two paths (section 9). In run 056 both grades passed all 30 of
+their sign-off checks, the record check among them, and every own check
+of the outline passed, the hold-repair cell check among them. Sections 6
+and 11 and the derates of section 9 hold no figure of the layout.
 
 The main figures of the layout are listed below.
 
@@ -80,6 +91,24 @@ Descent sequence, cycles     89,276 and 0.8258 at the     90,101 and 0.8183 at t
 and sustained rate           workload placement, 91,348   workload placement
                              and 0.8071 at the worst
                              placement found (run 051)
+============================ ============================ ============================
+
+The main figures of the 46% layout of release 5.1 that differ from run
+052's are listed below, from the sign-off runs and own checks of run 056.
+
+============================ ============================ ============================
+Figure                       Release 5.1 (run 056)        Release 5.0 (run 052)
+============================ ============================ ============================
+Standard cells, fill and     44,099 (461,246 um2)         44,048 (461,005 um2)
+taps aside
+Cells named ``hold*``        506                          453
+Cells of the hold-repair     488 added, 71 resized        366 added, 141 resized
+lists in the netlist
+Signal wire                  3,136 mm                     3,135 mm
+Worst setup at ss, 80 and    +1.551, +0.446 ns            +1.577, +0.408 ns
+90 MHz
+Worst hold at ff             +0.058 ns                    +0.058 ns
+Power at tt, 80 and 90 MHz   118.3, 126.7 mW              118.2, 126.6 mW
 ============================ ============================ ============================
 
 The cell, register, wire and workload figures come from both sign-off
@@ -150,7 +179,8 @@ their seven ``set_timing_derate`` lines.
 LEF and netlists against the DEF, SPEF capacitance, flat and model timing).
 On the views of run 052 it gave 256 passed and 0 failed against the 80 MHz
 sign-off (``build/views_check``), and the same against the 90 MHz sign-off
-with ``orw_engine_func_90mhz.sdc`` (``build/views_check_90``).
+with ``orw_engine_func_90mhz.sdc`` (``build/views_check_90``). On the views
+of run 056 it gave the same counts against both.
 
 2 Outline and pins
 ==================
@@ -750,11 +780,39 @@ cells in the flow's hold-repair lists, 366 added cells (1,547.7 um2) and
 The ECO stage repaired nothing. ``make report-hold-cells`` on the 90 MHz
 sign-off netlist and SPEF of run 052 (``build/cons/hold_cells.log``) times
 1,861 paths to 382 endpoints within 0.5 ns of the worst setup slack at
-90 MHz, and two of them pass a cell of those lists, so the check fails.
+90 MHz, and two of them pass a cell of those lists, so the check failed.
 Both run from ``pix_ready`` through its input buffer ``input9170``, which
 hold repair resized to a ``clkbuf_4`` at global route, into
 ``u_walker.beat_row[5]`` and ``u_walker.beat_row[6]``, at +0.829 and
 +0.842 ns. No cell named ``hold*`` lies on such a path.
+
+Hold repair keeps off paths with less setup slack than its guard, and at
+global route it times on estimated wires. Over the 385 endpoints of that
+window, those wires read from 0.21 ns less to 0.25 ns more slack than the
+sign-off, and up to +1.115 ns, while the guard was 1.0 ns; the paths
+through ``input9170`` read +1.086 ns before hold repair (run 054). Release
+5.1 therefore sets the guard of the 46% outline to 1.25 ns
+(``flow/outlines.tcl``), above the worst 90 MHz slack plus the window plus
+0.25 ns, and keeps 1.0 ns for the compact and derivative outlines, whose
+worst slacks are 0.19 and 0.21 ns lower. In run 056 the 46% layout keeps
+``input9170`` a ``buf_6``, and ``make report-hold-cells`` times 2,343 paths
+to 426 endpoints within 0.5 ns of the worst setup slack at 90 MHz
+(+0.446 ns), none through a cell of the hold-repair lists, so the check
+passes. Those lists hold 488 added cells (2,472.4 um2) and 71 resized
+cells (685.7 um2) in its netlist, which holds 506 cells named ``hold*``.
+Its worst slacks are listed below in ns; the worst paths run as in run
+052.
+
+====== ============== ============= ============= ==========
+Mode   Corner         Setup 80 MHz  Setup 90 MHz  Hold
+====== ============== ============= ============= ==========
+func   ss_100C_1v60   +1.551        +0.446        +0.174
+func   tt_025C_1v80   +3.634        +2.687        +0.142
+func   ff_n40C_1v95   +4.357        +3.118        +0.058
+shift  ss_100C_1v60   +13.235       +13.235       +0.174
+shift  tt_025C_1v80   +17.384       +17.384       +0.142
+shift  ff_n40C_1v95   +18.107       +18.107       +0.058
+====== ============== ============= ============= ==========
 
 Each cell named ``hold*`` is given the class of the paths that it delays,
 as run 023 defines them. Scan shift cells end at a scan flop's SCD or SCE
@@ -1014,7 +1072,15 @@ With the slow corner's derates that the SDC files carry, the views read
 lower than the sign-off at tt and ff (at ff_n40C_1v95 and 80 MHz, setup
 +4.130 ns and hold -0.014 ns), which is why section 1 asks a chip team to
 replace those lines. Each Liberty model reproduces the flat timing of its
-own SPEF within 12.8 ps at every port checked, at either grade. A chip team
+own SPEF within 12.8 ps at every port checked, at either grade. Before a
+model is written out, the views stage times each input's worst setup and
+hold path for each data edge and capture clock in the same session, at
+zero transition on the input and the clock port, which is the first entry
+of each table, and shifts any setup or hold table whose first entry
+differs from that by more than 1 ps; the log lists each shifted table and
+the model marks it with a comment. On the 46% layout of run 056 no table
+differed (section 13 gives the one that did on the compact
+layout). A chip team
 that times the block flat should read the hand-off SPEF with the hand-off
 SDC of its grade, so that its figures agree with the models. The sign-off's
 own SPEF of run 052 is written with the sign-off output of each grade
@@ -1106,12 +1172,20 @@ cell check passes on this layout, with no path within 0.5 ns of the worst
 setup slack at 90 MHz through a hold-repair cell (1,091 paths to 151
 endpoints).
 
-Its views were checked against both of its sign-offs as in section 12, and
-254 items passed and 2 failed for each grade. The Liberty models of
-ss_100C_1v60 and tt_025C_1v80 give the hold arc of ``pix_ready`` 60.8 ps
-and 26.5 ps below the flat timing of their SPEF, against a tolerance of
-20 ps. The models are pessimistic there, so a chip timed on them is safe,
-but the check fails. The scan-enable report of run 052 counted 8 of the 35
+Its views were checked against both of its sign-offs as in section 12. In
+run 052, 254 items passed and 2 failed for each grade: the model writer
+had given the falling hold arc of ``pix_ready`` a constraint 65.2 ps above
+the router's own timing of the same paths at ss_100C_1v60 (43.6 ps at tt
+and 14.2 ps at ff), so the models of ss_100C_1v60 and tt_025C_1v80 read
+the hold slack there 60.8 ps and 26.5 ps below the flat timing of their
+SPEF, against a tolerance of 20 ps. The views stage of release 5.1 times
+each input's worst setup and hold path for each data edge and capture
+clock at the tables' first entry, zero transition on the input and the
+clock port, and shifts a table that differs from that by more than 1 ps
+(run 054). On this layout it compares 984 tables at each corner and
+shifts that one alone, and in run 056 all 256 items passed for each grade;
+the hold at ``pix_ready`` reads +1.2143 ns in the model against +1.2099 ns
+flat at ss. The scan-enable report of run 052 counted 8 of the 35
 clock gates with their test enable on ``test_mode`` and failed at every
 corner, because it took the inverting buffer ``bufinv_8`` in the
 ``test_mode`` tree for a plain buffer. With that buffer counted as an

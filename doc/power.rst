@@ -19,7 +19,11 @@ sequence takes 91,348 cycles, 0.8071 cells a cycle (run 051), but the
 sign-off, and every power figure of this document, takes the activity of
 the workload placement. The Liberty part of the sign-off's figure is split by kind
 below, from ``make power`` on the sign-off runs of the 46% layout of
-release 5.0 (run 052, ``build/power``).
+release 5.0 (run 052, ``build/power``). Release 5.1 lays the 46% outline
+out again with another hold-repair guard, and its sign-off reads 118.3 mW
+at 80 MHz and 126.7 mW at 90 MHz against 118.2 and 126.6 mW in run 052
+(run 056); ``make power`` was not run on that layout, so the split below
+and the other figures of this document remain those of run 052.
 
 =============================  ===========  ===========
 Kind                           80 MHz (mW)  90 MHz (mW)

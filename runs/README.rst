@@ -52,7 +52,12 @@ both builds, and its row gives the 46% layout of the new RTL, which all
 three outlines were laid out again for. Run 052 is release 5.0's candidate
 ``make signoff`` with ``--record`` on all six configurations, and run 053
 release 5.0's ``make signoff`` from a clean clone; both rows give the 46%
-layout. From run 024 on, the flow times its stages on the sign-off's
+layout. Run 054 finds the causes of the two own checks that failed in run
+053 and has no figures of its own. Run 055 builds the three layouts with
+hold repair's setup guard at 1.25 ns on every outline and signs off the
+46% layout, whose figures its row gives; its compact layout was not kept.
+Run 056 is release 5.1's ``make signoff`` from a clean clone, and its row
+gives the 46% layout, equal to run 055's. From run 024 on, the flow times its stages on the sign-off's
 extraction.
 
 The commit is that of the sources that the run read. Runs 001 to 007 ran
@@ -120,6 +125,9 @@ Run                      Commit     Stage      WNS ns    TNS ns    Hold ns   Ove
 051 prefetch region      4e23fb8    eco        0.407     0.00      0.057     1         0      461,005
 052 5.0 candidate        a4245a0    signoff    0.407     0.00      0.057     1         0      461,005
 053 release 5.0          9cbcb94    release    0.407     0.00      0.057     1         0      461,005
+054 signoff checks       a72fc17    analysis   \-        \-        \-        \-        \-     \-
+055 guard all outlines   c8038bb    signoff    0.445     0.00      0.058     1         0      461,239
+056 release 5.1          e356414    release    0.445     0.00      0.058     1         0      461,239
 =======================  =========  =========  ========  ========  ========  ========  =====  =========
 
 2 Worst setup paths at 90 MHz
