@@ -110,5 +110,5 @@ run, which was stopped after eight checks had passed (design, size,
 structure, crossings, placement, antenna, equivalence and LVS) and its
 timing had written the slack tables of every corner, before the timing
 check's verdict; ``make report-hold-cells`` ran on its netlist and SPEF
-and passed. The guard is committed in ``c8038bb``; it changes all three
-layouts from the clock tree on, and run 055 builds and signs them off.
+and passed. The guard is committed in ``c8038bb`` for every outline, and run
+055 builds the three layouts with it and signs off the 46% layout.
